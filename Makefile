@@ -6,6 +6,7 @@ SHELL        := /bin/bash
 PROJECT_ROOT := $(CURDIR)
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
+PYTHON_EXE   ?= python3
 THREADS      ?= 8
 BUILD        := build/pmi
 
@@ -25,11 +26,14 @@ PLACE_DENSITY ?= 0.55
 GPL_TIMING_DRIVEN ?= 0
 REPAIR_SETUP      ?= 0
 
-export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP
+# Hold repair after the clock tree
+REPAIR_HOLD       ?= 1
+
+export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP REPAIR_HOLD
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all cases check-model unit bench early check-floorplan ci synth floorplan place clean
+.PHONY: all cases check-model unit bench early check-floorplan ci synth floorplan place cts grt route final gds clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -55,6 +59,21 @@ $(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/pdn.tcl flow/views.tcl FORCE
 
 $(BUILD)/stamps/place: flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/views.tcl constraints/func.sdc FORCE
 	$(call stamp,$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(REPAIR_SETUP))
+
+$(BUILD)/stamps/cts: flow/cts.tcl flow/views.tcl constraints/func.sdc FORCE
+	$(call stamp,cts)
+
+$(BUILD)/stamps/hold: flow/hold.tcl flow/views.tcl constraints/func.sdc FORCE
+	$(call stamp,$(REPAIR_HOLD))
+
+$(BUILD)/stamps/grt: flow/global_route.tcl flow/views.tcl constraints/func.sdc FORCE
+	$(call stamp,grt)
+
+$(BUILD)/stamps/route: flow/detail_route.tcl flow/views.tcl FORCE
+	$(call stamp,route)
+
+$(BUILD)/stamps/final: flow/final.tcl FORCE
+	$(call stamp,final)
 
 # ----------------------------------------------------------------------------
 # Model and test cases
@@ -97,6 +116,50 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/place
 	STAGE_IN=$< STAGE_OUT=$@ $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing, final database and stream
+# ----------------------------------------------------------------------------
+STAGE = STAGE_IN=$< STAGE_OUT=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) $(OPENROAD)
+
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_place.odb $(BUILD)/stamps/cts
+	$(STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/4_1_tree.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb $(BUILD)/stamps/hold
+	$(STAGE) flow/hold.tcl 2>&1 | tee $(BUILD)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+grt: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/stamps/grt
+	$(STAGE) flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+route: $(BUILD)/5_2_route.odb
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/route
+	$(STAGE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+
+final: $(BUILD)/6_final.odb
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/final
+	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# The SRAM views have no layout, so their cells stay empty in the stream.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt \
+	    --lef-files $(BUILD)/klayout_tech.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	    --reference-dir $(PROJECT_ROOT)/$(BUILD) \
+	    --map-files $(wildcard $(PLATFORM_DIR)/*map)
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=pmi \
+	    -rd in_def=$(PROJECT_ROOT)/$(BUILD)/6_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds" \
+	    -rd seal_file="" \
+	    -rd out_file=$(PROJECT_ROOT)/$@ \
+	    -rd tech_file=$(PROJECT_ROOT)/$(BUILD)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
 # Unit benches

@@ -30,6 +30,13 @@ global_placement {*}$placement_options
 source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, scan ports included, so the
+# ports see one known cell and the outside load never lands on a flop.
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Electrical repair and timing
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -43,6 +43,39 @@ proc port_net {block name} {
     return $net
 }
 
+# The RTL ties scan_out low. Its tie net keeps the port's name, so it is
+# renamed where another constant port shares it and removed otherwise, with
+# the buffer and tie cell that drive it, to keep the netlist single-driven.
+proc release_tie {block net chain} {
+    if {[llength [$net getBTerms]] > 0} {
+        $net rename "scan_out_tie_$chain"
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set inputs {}
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        foreach input $inputs {
+            if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+                set tie [[lindex [$input getITerms] 0] getInst]
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $input
+            } elseif {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+                odb::dbNet_destroy $input
+            }
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
 for {set chain 0} {$chain < 16} {incr chain} {
     set flops [lindex $chains $chain]
     if {[llength $flops] == 0} {
@@ -59,7 +92,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
-    if {[$out getNet] ne "NULL"} { $out disconnect }
+    set tie_net [$out getNet]
+    if {$tie_net ne "NULL"} {
+        $out disconnect
+        release_tie $block $tie_net $chain
+    }
     $out connect $previous
     puts "scan_stitch: chain $chain has [llength $flops] flops"
 }
