@@ -29,7 +29,7 @@ export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all cases check-model unit bench early check-floorplan ci synth floorplan place clean
+.PHONY: all cases check-model unit bench early check-floorplan check-clock check-design ci synth floorplan place clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -116,6 +116,22 @@ early: $(BUILD)/3_place.odb
 
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep FLOORPLAN; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The clock and design checks read the final database unless CHECK_DB names
+# another. The clock check loads one corner per session.
+CHECK_DB ?= $(BUILD)/6_final.odb
+
+check-clock: $(CHECK_DB)
+	@mkdir -p $(BUILD)
+	@status=0; for corner in SS TT FF; do \
+	    CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner $(OPENROAD) flow/check_clock.tcl > $(BUILD)/check_clock_$$corner.log 2>&1 || status=1; \
+	    grep CLOCK $(BUILD)/check_clock_$$corner.log; \
+	done; exit $$status
+
+check-design: $(CHECK_DB)
+	@mkdir -p $(BUILD)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_design.tcl 2>&1 | tee $(BUILD)/check_design.log | grep DESIGN; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 # The continuous-integration set: model, unit benches, testbench and

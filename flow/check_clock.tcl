@@ -1,0 +1,247 @@
+# ============================================================================
+# check_clock.tcl        Clock tree latency, skew and SRAM clocking
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/views.tcl
+
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "CLOCK FAIL: $message"
+    incr failures
+}
+
+proc pass {message} {
+    puts "CLOCK PASS: $message"
+}
+
+proc verdict {} {
+    global failures
+    if {$failures > 0} {
+        puts "CLOCK CHECK FAILED: $failures rules broken"
+        exit 1
+    }
+    puts "CLOCK CHECK PASSED"
+}
+
+# One corner per session, so that each reads its own libraries only
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
+if {$corner ni {SS TT FF}} {
+    fail "CHECK_CORNER is '$corner', not SS, TT or FF"
+    verdict
+}
+
+read_db $::env(CHECK_DB)
+read_libs $corner
+set ::clock_tree_built    1
+set ::flow_test_pins_free 1
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_parasitics
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Late arrival in ps of the rising clock edge at a pin, empty where the
+# propagated clock does not reach it
+proc clock_arrival {pin clock} {
+    set arrival ""
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} continue
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$arrival eq "" || $time > $arrival} {
+                set arrival $time
+            }
+        }
+        $paths finish
+    }
+    return $arrival
+}
+
+proc rule {width} {
+    puts "CLOCK [string repeat - $width]"
+}
+
+proc short_name {name} {
+    regsub {^u_estimate_buffer\.g_} $name "" name
+    regsub {(\.u_sram)?/macro$} $name "" name
+    return $name
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew
+# ----------------------------------------------------------------------------
+# Every register clock pin counts as a sink, and so does every SRAM clk pin.
+# Latency runs from the clock port, so it leaves out the port's own arrival.
+set latency_limit 350.0
+set skew_limit    80.0
+set clock_rows    {}
+foreach clock {clk_core clk_ring} {
+    set port_arrival [clock_arrival [sta::get_port_pin_error port [get_ports $clock]] $clock]
+    if {$port_arrival eq ""} {
+        fail "$clock has no propagated arrival at its port"
+        continue
+    }
+
+    set sinks [all_registers -clock $clock -clock_pins]
+    set latest  ""
+    set earliest ""
+    set missing 0
+    foreach pin $sinks {
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival eq ""} {
+            incr missing
+            continue
+        }
+        set latency [expr {$arrival - $port_arrival}]
+        if {$latest eq "" || $latency > [lindex $latest 0]} {
+            set latest [list $latency [get_full_name $pin]]
+        }
+        if {$earliest eq "" || $latency < [lindex $earliest 0]} {
+            set earliest [list $latency [get_full_name $pin]]
+        }
+    }
+    if {[llength $sinks] == 0 || $latest eq ""} {
+        fail "$clock reaches no sinks"
+        continue
+    }
+    if {$missing > 0} {
+        fail "$clock has no propagated arrival at $missing of [llength $sinks] sinks"
+    }
+
+    set maximum [lindex $latest 0]
+    set minimum [lindex $earliest 0]
+    set skew    [expr {$maximum - $minimum}]
+    set result  "pass"
+    if {$maximum > $latency_limit} {
+        fail "$clock insertion delay [format %.1f $maximum] ps above $latency_limit ps at [lindex $latest 1]"
+        set result "FAIL"
+    }
+    if {$skew > $skew_limit} {
+        fail "$clock skew [format %.1f $skew] ps above $skew_limit ps, from [lindex $earliest 1] to [lindex $latest 1]"
+        set result "FAIL"
+    }
+    if {$result eq "pass"} {
+        pass "$clock insertion delay [format %.1f $maximum] ps, skew [format %.1f $skew] ps"
+    }
+    lappend clock_rows [list $clock [llength $sinks] $minimum $maximum $skew $result]
+    puts "CLOCK INFO: $clock earliest sink [lindex $earliest 1]"
+    puts "CLOCK INFO: $clock latest sink [lindex $latest 1]"
+}
+
+puts "CLOCK"
+puts "CLOCK Latency of the late rising edge at $corner, with placement parasitics, in ps."
+rule 62
+puts [format "CLOCK %-10s %8s %10s %10s %8s %5s %5s %8s" Clock Sinks "Min" "Max" Skew Limit "" Result]
+puts [format "CLOCK %-10s %8s %10s %10s %8s %5s %5s %8s" "" "" latency latency "" delay skew ""]
+rule 62
+foreach row $clock_rows {
+    lassign $row clock sinks minimum maximum skew result
+    puts [format "CLOCK %-10s %8d %10.1f %10.1f %8.1f %5.0f %5.0f %8s" $clock $sinks $minimum $maximum $skew $latency_limit $skew_limit $result]
+}
+rule 62
+
+# ----------------------------------------------------------------------------
+# SRAM clocking
+# ----------------------------------------------------------------------------
+# The address registers of an SRAM are the start points of the paths into its
+# addr_in pins, because a bank multiplexer sits between most of them and the
+# pins. Hold cells are the buffers that end an input path, met walking back
+# from the pin until the first other cell.
+proc input_chain {iterm} {
+    set cells 0
+    set held  0
+    set net   [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+        incr cells
+        if {[string match hold* [$inst getName]]} {
+            incr held
+        }
+        set net "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return [list $cells $held]
+}
+
+set srams [get_cells -filter "ref_name == fakeram_256x128" *]
+if {[llength $srams] != 10} {
+    fail "[llength $srams] SRAMs found, not 10"
+}
+
+set sram_rows {}
+foreach sram $srams {
+    set name  [get_full_name $sram]
+    set clock_pin [get_pins -of_objects $sram -filter "name == clk"]
+    set arrival [clock_arrival $clock_pin clk_core]
+    set slew    [get_property $clock_pin slew_max]
+    if {$arrival eq ""} {
+        fail "[short_name $name] clk has no clk_core arrival"
+        continue
+    }
+
+    set flop_arrivals {}
+    set addresses [get_pins -of_objects $sram -filter "name =~ addr_in*"]
+    foreach start [get_fanin -to $addresses -startpoints_only -flat] {
+        set launch [clock_arrival $start clk_core]
+        if {$launch ne ""} {
+            lappend flop_arrivals $launch
+        }
+    }
+    if {[llength $flop_arrivals] == 0} {
+        fail "[short_name $name] has no clk_core register ahead of addr_in"
+        continue
+    }
+    set earliest [tcl::mathfunc::min {*}$flop_arrivals]
+    set latest   [tcl::mathfunc::max {*}$flop_arrivals]
+
+    set inputs 0
+    set buffered 0
+    set cells 0
+    set held 0
+    set longest 0
+    foreach iterm [[sta::sta_to_db_inst $sram] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        lassign [input_chain $iterm] count hold_count
+        incr inputs
+        incr cells $count
+        incr held $hold_count
+        if {$count > 0} {
+            incr buffered
+        }
+        set longest [expr {max($longest, $count)}]
+    }
+
+    lappend sram_rows [list [short_name $name] $arrival [llength $flop_arrivals] $earliest $latest \
+        [expr {$arrival - $earliest}] $slew $inputs $buffered $cells $longest $held]
+}
+
+puts "CLOCK"
+puts "CLOCK SRAM clock against its address registers at $corner, in ps. Lead is the SRAM"
+puts "CLOCK clock arrival minus the earliest register clock arrival. Buffers are counted"
+puts "CLOCK on the input paths (Hold: those named by hold repair)."
+rule 98
+puts [format "CLOCK %-12s %7s %5s %8s %8s %7s %6s %7s %9s %8s %8s %5s" \
+    SRAM "Clock" Regs "Reg min" "Reg max" Lead Slew Inputs Buffered Buffers Longest Hold]
+rule 98
+foreach row $sram_rows {
+    puts [format "CLOCK %-12s %7.1f %5d %8.1f %8.1f %7.1f %6.1f %7d %9d %8d %8d %5d" {*}$row]
+}
+rule 98
+puts "CLOCK"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+verdict
