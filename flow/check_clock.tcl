@@ -135,15 +135,15 @@ foreach clock {clk_core clk_ring} {
 
 puts "CLOCK"
 puts "CLOCK Latency of the late rising edge at $corner, with placement parasitics, in ps."
-rule 62
-puts [format "CLOCK %-10s %8s %10s %10s %8s %5s %5s %8s" Clock Sinks "Min" "Max" Skew Limit "" Result]
-puts [format "CLOCK %-10s %8s %10s %10s %8s %5s %5s %8s" "" "" latency latency "" delay skew ""]
-rule 62
+rule 70
+puts [format "CLOCK %-10s %6s %8s %8s %7s %9s %7s %7s" Clock Sinks Min Max "" "Latency" "Skew" ""]
+puts [format "CLOCK %-10s %6s %8s %8s %7s %9s %7s %7s" "" "" latency latency Skew limit limit Result]
+rule 70
 foreach row $clock_rows {
     lassign $row clock sinks minimum maximum skew result
-    puts [format "CLOCK %-10s %8d %10.1f %10.1f %8.1f %5.0f %5.0f %8s" $clock $sinks $minimum $maximum $skew $latency_limit $skew_limit $result]
+    puts [format "CLOCK %-10s %6d %8.1f %8.1f %7.1f %9.0f %7.0f %7s" $clock $sinks $minimum $maximum $skew $latency_limit $skew_limit $result]
 }
-rule 62
+rule 70
 
 # ----------------------------------------------------------------------------
 # SRAM clocking
