@@ -79,39 +79,51 @@ proc short_name {name} {
 # Latency runs from the clock port, so it leaves out the port's own arrival.
 set latency_limit 350.0
 set skew_limit    80.0
-set clock_rows    {}
-foreach clock {clk_core clk_ring} {
+set clocks        {clk_core clk_ring}
+
+set sinks     [all_registers -clock_pins]
+set unclocked 0
+set arrivals  {}
+foreach pin $sinks {
+    set reached 0
+    foreach clock $clocks {
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival ne ""} {
+            dict lappend arrivals $clock [list $arrival [get_full_name $pin]]
+            set reached 1
+        }
+    }
+    if {!$reached} {
+        incr unclocked
+        if {$unclocked <= 5} {
+            puts "CLOCK INFO: no propagated clock at [get_full_name $pin]"
+        }
+    }
+}
+if {[llength $sinks] == 0} {
+    fail "no register clock pins found"
+}
+if {$unclocked > 0} {
+    fail "$unclocked of [llength $sinks] register and SRAM clock pins have no propagated clock"
+}
+
+set clock_rows {}
+foreach clock $clocks {
     set port_arrival [clock_arrival [sta::get_port_pin_error port [get_ports $clock]] $clock]
     if {$port_arrival eq ""} {
         fail "$clock has no propagated arrival at its port"
         continue
     }
-
-    set sinks [all_registers -clock $clock -clock_pins]
-    set latest  ""
-    set earliest ""
-    set missing 0
-    foreach pin $sinks {
-        set arrival [clock_arrival $pin $clock]
-        if {$arrival eq ""} {
-            incr missing
-            continue
-        }
-        set latency [expr {$arrival - $port_arrival}]
-        if {$latest eq "" || $latency > [lindex $latest 0]} {
-            set latest [list $latency [get_full_name $pin]]
-        }
-        if {$earliest eq "" || $latency < [lindex $earliest 0]} {
-            set earliest [list $latency [get_full_name $pin]]
-        }
-    }
-    if {[llength $sinks] == 0 || $latest eq ""} {
+    if {![dict exists $arrivals $clock]} {
         fail "$clock reaches no sinks"
         continue
     }
-    if {$missing > 0} {
-        fail "$clock has no propagated arrival at $missing of [llength $sinks] sinks"
-    }
+
+    set ranked   [lsort -real -index 0 [dict get $arrivals $clock]]
+    set earliest [lindex $ranked 0]
+    set latest   [lindex $ranked end]
+    lset earliest 0 [expr {[lindex $earliest 0] - $port_arrival}]
+    lset latest   0 [expr {[lindex $latest 0] - $port_arrival}]
 
     set maximum [lindex $latest 0]
     set minimum [lindex $earliest 0]
@@ -128,7 +140,7 @@ foreach clock {clk_core clk_ring} {
     if {$result eq "pass"} {
         pass "$clock insertion delay [format %.1f $maximum] ps, skew [format %.1f $skew] ps"
     }
-    lappend clock_rows [list $clock [llength $sinks] $minimum $maximum $skew $result]
+    lappend clock_rows [list $clock [llength $ranked] $minimum $maximum $skew $result]
     puts "CLOCK INFO: $clock earliest sink [lindex $earliest 1]"
     puts "CLOCK INFO: $clock latest sink [lindex $latest 1]"
 }
