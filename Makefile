@@ -118,6 +118,46 @@ check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep FLOORPLAN; \
 	    test $${PIPESTATUS[0]} -eq 0
 
+# ----------------------------------------------------------------------------
+# Stack timing
+# ----------------------------------------------------------------------------
+# Two abutted instances, u1 above u0, timed flat at SS for setup and FF for
+# hold, in the functional and the shift mode. A run without parasitics or
+# clock trees needs STACK_NO_SPEF=1 or STACK_IDEAL_CLOCKS=1 and is marked
+# as not for sign-off.
+STACK_WORK         ?= $(BUILD)/stack
+STACK_NETLIST      ?= $(BUILD)/6_final.v
+STACK_SPEF_SS      ?= $(BUILD)/6_final_SS.spef
+STACK_SPEF_FF      ?= $(BUILD)/6_final_FF.spef
+STACK_SDC_FUNC     ?= flow/stack_func.sdc
+STACK_SDC_SHIFT    ?= flow/stack_shift.sdc
+STACK_NO_SPEF      ?= 0
+STACK_IDEAL_CLOCKS ?= 0
+STACK_THREADS      ?= 4
+
+stack-timing:
+	@mkdir -p $(STACK_WORK)
+	@rm -f $(STACK_WORK)/pmi_stack.v $(STACK_WORK)/stack_*.rows
+	@test -f $(STACK_NETLIST) || { echo "STACK FAIL: missing $(STACK_NETLIST)"; exit 1; }
+	$(PYTHON) flow/stack_netlist.py $(STACK_NETLIST) $(STACK_WORK)/pmi_stack.v
+	@status=0; \
+	for session in func:SS func:FF shift:SS shift:FF; do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    spef=$(STACK_SPEF_SS); sdc=$(STACK_SDC_FUNC); \
+	    test $$corner = FF && spef=$(STACK_SPEF_FF); \
+	    test $$mode = shift && sdc=$(STACK_SDC_SHIFT); \
+	    echo "stack-timing: $$mode $$corner"; \
+	    STACK_MODE=$$mode STACK_CORNER=$$corner STACK_SDC=$$sdc STACK_SPEF=$$spef \
+	    STACK_NETLIST=$(STACK_NETLIST) STACK_WRAPPER=$(STACK_WORK)/pmi_stack.v \
+	    STACK_NO_SPEF=$(STACK_NO_SPEF) STACK_IDEAL_CLOCKS=$(STACK_IDEAL_CLOCKS) \
+	    STACK_RESULT=$(STACK_WORK)/stack_$${mode}_$${corner}.rows \
+	    sta -no_init -exit -threads $(STACK_THREADS) flow/stack_timing.tcl \
+	        > $(STACK_WORK)/stack_$${mode}_$${corner}.log 2>&1 || status=1; \
+	    grep '^STACK' $(STACK_WORK)/stack_$${mode}_$${corner}.log; \
+	done; \
+	$(PYTHON) flow/stack_table.py $(STACK_WORK) || status=1; \
+	exit $$status
+
 # The continuous-integration set: model, unit benches, testbench and
 # mutants, then the flow through placement with the early sign-off and the
 # floorplan rules.
