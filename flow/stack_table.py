@@ -17,7 +17,7 @@ for mode in ("func", "shift"):
         name = "%s/stack_%s_%s.rows" % (work, mode, corner)
         try:
             with open(name) as handle:
-                lines = [line.split(None, 7) for line in handle if line.strip()]
+                lines = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
         except OSError:
             failures.append("no result from the %s %s session (%s)" % (mode, corner, name))
             continue
@@ -28,23 +28,27 @@ for mode in ("func", "shift"):
                 notes.add("clocks ideal")
             elif len(fields) == 8:
                 group, _, _, value, ends, covered, pins, endpoint = fields
-                slack[group, check] = (float(value), "%s/%s" % (covered, pins), endpoint.strip("{}"))
+                slack[group, check] = (float(value), int(covered), int(pins), endpoint)
 
 # Table
 print()
-print("%-6s %-6s %-6s %10s %8s  %s" % ("Hop", "Mode", "Check", "Slack ps", "Pins", "Worst endpoint"))
+row = "%-6s %-6s %-9s %9s %8s  %s"
+print(row % ("Hop", "Mode", "Check", "Slack ps", "Pins", "Worst endpoint"))
 print("-" * 78)
 for group, mode in GROUPS:
     for check, corner in SESSIONS.items():
         label = "%s %s" % ("setup" if check == "max" else "hold", corner)
         if (group, check) not in slack:
-            print("%-6s %-6s %-9s %7s %8s  %s" % (group, mode, label, "n/a", "", "no report"))
+            print(row % (group, mode, label, "n/a", "", "no report"))
             failures.append("no %s %s figure for the %s hop" % (label.split()[0], corner, group))
             continue
-        value, coverage, endpoint = slack[group, check]
-        print("%-6s %-6s %-9s %7.1f %8s  %s" % (group, mode, label, value, coverage, endpoint))
+        value, covered, pins, endpoint = slack[group, check]
+        print(row % (group, mode, label, "%.1f" % value, "%d/%d" % (covered, pins), endpoint))
         if value < 0:
             failures.append("%s hop %s slack %.1f ps" % (group, label, value))
+        if covered < pins:
+            failures.append("%s hop %s: %d of %d joined pins have no constrained path"
+                            % (group, label, pins - covered, pins))
 print("-" * 78)
 
 if failures:

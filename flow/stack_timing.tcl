@@ -79,7 +79,8 @@ report_clock_properties
 # only.
 set groups [dict get {func {rpt ring} shift {scan}} $mode]
 
-set rows {}
+set rows      {}
+set uncovered 0
 foreach group $groups {
     set hop_pins {}
     foreach net [get_nets -quiet "u0_${group}_*"] {
@@ -109,7 +110,8 @@ foreach group $groups {
         }
     }
     if {[llength $bare]} {
-        puts "STACK WARNING ($session): $group hop pins without a constrained path: [join $bare]"
+        puts "STACK FAIL ($session): $group hop pins without a constrained path: [join $bare]"
+        incr uncovered [llength $bare]
     }
 
     lappend rows [list $group $check $corner $slack $reached \
@@ -124,10 +126,14 @@ foreach group $groups {
 # Result
 # ----------------------------------------------------------------------------
 set handle [open $result.new w]
-puts $handle [list parasitics [expr {$no_spef ? "missing" : $spef}]]
-puts $handle [list clocks [expr {$::stack_ideal_clocks ? "ideal" : "propagated"}]]
+puts $handle [join [list parasitics [expr {$no_spef ? "missing" : $spef}]] \t]
+puts $handle [join [list clocks [expr {$::stack_ideal_clocks ? "ideal" : "propagated"}]] \t]
 foreach row $rows {
-    puts $handle $row
+    puts $handle [join $row \t]
 }
 close $handle
 file rename -force $result.new $result
+
+# Every joined pin must be timed, so a bare pin fails the session after its
+# figures are written.
+if {$uncovered} { exit 1 }
