@@ -7,6 +7,7 @@ module estimate_buffer
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                ready_rst_n,
   input  logic                enable,
 
   // West port
@@ -51,7 +52,7 @@ module estimate_buffer
   logic         word_take;
   logic         stall;
 
-  assign est_ready = ready_q & rst_n;
+  assign est_ready = ready_q;
   assign word_take = est_valid & est_ready;
 
   always_ff @(posedge clk) begin
@@ -143,14 +144,12 @@ module estimate_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q         <= 1'b1;
       closed_q        <= 2'b00;
       fill_bank_q     <= 1'b0;
       fill_active_q   <= 1'b0;
       expected_tone_q <= 8'd0;
       expected_row_q  <= 2'd0;
     end else begin
-      ready_q     <= !closed_next[fill_bank_next];
       closed_q    <= closed_next;
       fill_bank_q <= fill_bank_next;
 
@@ -165,6 +164,15 @@ module estimate_buffer
         expected_tone_q <= (word_row_q == 2'd3) ? word_tone_q + 8'd1 : word_tone_q;
       end
     end
+  end
+
+  // The early reset clears ready one edge before the domain reset takes
+  // effect, and ready stays low until the domain reset has been released.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n || !rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= !closed_next[fill_bank_next];
   end
 
   always_ff @(posedge clk) begin

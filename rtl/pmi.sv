@@ -48,23 +48,29 @@ module pmi
   // ==========================================================================
   // Resets and enable
   // ==========================================================================
+  logic core_early_rst_n;
   logic core_rst_n;
   logic ring_rst_n;
   logic ring_enable;
   logic core_enable;
 
-  reset_synchronizer u_core_reset (
-    .clk        (clk_core),
-    .rst_in_n   (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_out_n  (core_rst_n)
+  // The instance names end in _sync, which keeps these flops out of the scan
+  // swap like those of the two-flop synchronizers.
+  reset_synchronizer u_core_reset_sync (
+    .clk          (clk_core),
+    .rst_in_n     (rst_core_n),
+    .test_mode    (test_mode),
+    .rst_early_n  (core_early_rst_n),
+    .rst_out_n    (core_rst_n)
   );
 
-  reset_synchronizer u_ring_reset (
-    .clk        (clk_ring),
-    .rst_in_n   (rst_ring_n),
-    .test_mode  (test_mode),
-    .rst_out_n  (ring_rst_n)
+  // The ring domain has no ready output, so its early reset is not used
+  reset_synchronizer u_ring_reset_sync (
+    .clk          (clk_ring),
+    .rst_in_n     (rst_ring_n),
+    .test_mode    (test_mode),
+    .rst_early_n  (),
+    .rst_out_n    (ring_rst_n)
   );
 
   synchronizer #(.WIDTH(1)) u_enable_sync (
@@ -95,6 +101,7 @@ module pmi
   estimate_buffer u_estimate_buffer (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .ready_rst_n     (core_early_rst_n),
     .enable          (core_enable),
     .est_valid       (est_valid),
     .est_ready       (est_ready),
@@ -349,18 +356,19 @@ module pmi
   // Report chain
   // ==========================================================================
   report_link u_report_link (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .in_valid   (rpt_in_valid),
-    .in_data    (rpt_in_data),
-    .in_ready   (rpt_in_ready),
-    .out_valid  (rpt_out_valid),
-    .out_data   (rpt_out_data),
-    .out_ready  (rpt_out_ready),
-    .own_valid  (own_valid),
-    .own_data   (own_data),
-    .own_ready  (own_ready),
-    .own_sent   (own_sent)
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .ready_rst_n  (core_early_rst_n),
+    .in_valid     (rpt_in_valid),
+    .in_data      (rpt_in_data),
+    .in_ready     (rpt_in_ready),
+    .out_valid    (rpt_out_valid),
+    .out_data     (rpt_out_data),
+    .out_ready    (rpt_out_ready),
+    .own_valid    (own_valid),
+    .own_data     (own_data),
+    .own_ready    (own_ready),
+    .own_sent     (own_sent)
   );
 
   // ==========================================================================

@@ -5,6 +5,7 @@
 module report_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_rst_n,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   output logic        in_ready,
@@ -107,7 +108,7 @@ module report_link (
   // ==========================================================================
 
   // Ready is computed from the occupancy after this edge, so no skid entry
-  // is needed. The reset term lets rpt_in_ready fall before the next edge.
+  // is needed. The early reset clears it one edge before the link is reset.
   logic       out_valid_next;
   logic [2:0] occupancy_next;
 
@@ -115,12 +116,12 @@ module report_link (
   assign occupancy_next = 3'(buffer_count_next) + 3'(out_valid_next);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!ready_rst_n || !rst_n)
       ready <= 1'b0;
     else
       ready <= occupancy_next < 3'(CAPACITY);
   end
 
-  assign in_ready = ready && rst_n;
+  assign in_ready = ready;
 
 endmodule
