@@ -14,6 +14,7 @@ package pmi_pkg;
   parameter logic [7:0] ADDR_CONTROL = 8'h00;
   parameter logic [7:0] ADDR_SUBBAND = 8'h01;
   parameter logic [7:0] ADDR_NOISE   = 8'h02;
+  parameter logic [7:0] ADDR_COMMIT  = 8'h03;
   parameter logic [7:0] ADDR_MASK0   = 8'h04;
   parameter logic [7:0] ADDR_MASK1   = 8'h05;
   parameter logic [7:0] ADDR_MASK2   = 8'h06;

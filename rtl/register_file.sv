@@ -17,14 +17,17 @@ module register_file (
 
   import pmi_pkg::*;
 
-  logic        control_enable;
-  logic [1:0]  control_carrier;
-  logic [1:0]  subband_size;
-  logic [4:0]  subband_first;
-  logic [23:0] noise;
-  logic [31:0] mask0;
-  logic [31:0] mask1;
-  logic [31:0] mask2;
+  localparam config_t CONFIG_RESET = '{
+    carrier:       2'd0,
+    subband_size:  2'd2,
+    subband_first: 5'd8,
+    noise:         24'h001000,
+    mask:          '1
+  };
+
+  logic    control_enable;
+  config_t staged;
+  config_t active;
 
   // ==========================================================================
   // Writable registers
@@ -32,31 +35,34 @@ module register_file (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      control_enable  <= 1'b1;
-      control_carrier <= 2'd0;
-      subband_size    <= 2'd2;
-      subband_first   <= 5'd8;
-      noise           <= 24'h001000;
-      mask0           <= 32'hFFFF_FFFF;
-      mask1           <= 32'hFFFF_FFFF;
-      mask2           <= 32'hFFFF_FFFF;
+      control_enable <= 1'b1;
+      staged         <= CONFIG_RESET;
     end else if (write) begin
       case (address)
         ADDR_CONTROL: begin
-          control_enable  <= write_data[0];
-          control_carrier <= write_data[5:4];
+          control_enable <= write_data[0];
+          staged.carrier <= write_data[5:4];
         end
         ADDR_SUBBAND: begin
-          subband_size  <= write_data[1:0];
-          subband_first <= write_data[12:8];
+          staged.subband_size  <= write_data[1:0];
+          staged.subband_first <= write_data[12:8];
         end
-        ADDR_NOISE: noise <= write_data[23:0];
-        ADDR_MASK0: mask0 <= write_data;
-        ADDR_MASK1: mask1 <= write_data;
-        ADDR_MASK2: mask2 <= write_data;
+        ADDR_NOISE: staged.noise        <= write_data[23:0];
+        ADDR_MASK0: staged.mask[31:0]   <= write_data;
+        ADDR_MASK1: staged.mask[63:32]  <= write_data;
+        ADDR_MASK2: staged.mask[95:64]  <= write_data;
         default: ;
       endcase
     end
+  end
+
+  // The snapshot copies the active set, which changes only here and all at
+  // once, so no report sees part of a reconfiguration.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      active <= CONFIG_RESET;
+    else if (write && address == ADDR_COMMIT)
+      active <= staged;
   end
 
   // ==========================================================================
@@ -65,12 +71,12 @@ module register_file (
 
   always_comb begin
     case (read_address)
-      ADDR_CONTROL: read_data = {26'd0, control_carrier, 3'd0, control_enable};
-      ADDR_SUBBAND: read_data = {19'd0, subband_first, 6'd0, subband_size};
-      ADDR_NOISE:   read_data = {8'd0, noise};
-      ADDR_MASK0:   read_data = mask0;
-      ADDR_MASK1:   read_data = mask1;
-      ADDR_MASK2:   read_data = mask2;
+      ADDR_CONTROL: read_data = {26'd0, staged.carrier, 3'd0, control_enable};
+      ADDR_SUBBAND: read_data = {19'd0, staged.subband_first, 6'd0, staged.subband_size};
+      ADDR_NOISE:   read_data = {8'd0, staged.noise};
+      ADDR_MASK0:   read_data = staged.mask[31:0];
+      ADDR_MASK1:   read_data = staged.mask[63:32];
+      ADDR_MASK2:   read_data = staged.mask[95:64];
       ADDR_STATUS:  read_data = {status.reports, status.dropped};
       ADDR_STATUS1: read_data = {16'd0, status.truncated};
       ADDR_ID:      read_data = ID_VALUE;
@@ -82,11 +88,7 @@ module register_file (
   // Outputs
   // ==========================================================================
 
-  assign config_live.carrier       = control_carrier;
-  assign config_live.subband_size  = subband_size;
-  assign config_live.subband_first = subband_first;
-  assign config_live.noise         = noise;
-  assign config_live.mask          = {mask2, mask1, mask0};
-  assign enable                    = control_enable;
+  assign config_live = active;
+  assign enable      = control_enable;
 
 endmodule

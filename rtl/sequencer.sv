@@ -328,6 +328,11 @@ module sequencer
   covariance_start_when_free : assert property (@(posedge clk) disable iff (!rst_n)
     !cov_start || (!cov_ready && !cov_busy));
 
+  // A lane copies the covariance in the cycle after its issue, so a load may
+  // come only once the previous estimate has issued everything.
+  covariance_load_after_issue : assert property (@(posedge clk) disable iff (!rst_n)
+    !cov_load || ((scan_active_q == '0) && (issue_valid == '0)));
+
   fetch_in_report : assert property (@(posedge clk) disable iff (!rst_n)
     !read_enable || (read_address < length_q));
 
