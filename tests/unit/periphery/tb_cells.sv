@@ -156,17 +156,20 @@ module tb_cells (
 
   logic       reset_in_n = 1'b1;
   logic       reset_test_mode = 1'b0;
+  logic       reset_early_n;
   logic       reset_out_n;
   logic [3:0] sync_d = '0;
   logic [3:0] sync_q;
   logic [3:0] sync_history[int];
   int         sync_checks;
+  int         reset_checks;
 
   reset_synchronizer reset_sync (
-    .clk       (clk),
-    .rst_in_n  (reset_in_n),
-    .test_mode (reset_test_mode),
-    .rst_out_n (reset_out_n)
+    .clk         (clk),
+    .rst_in_n    (reset_in_n),
+    .test_mode   (reset_test_mode),
+    .rst_early_n (reset_early_n),
+    .rst_out_n   (reset_out_n)
   );
 
   synchronizer #(.WIDTH(4)) sync (
@@ -185,26 +188,40 @@ module tb_cells (
     sync_d <= 4'($urandom);
   end
 
+  task automatic expect_resets(input logic early_n, input logic out_n, input string when);
+    reset_checks++;
+    if (reset_early_n !== early_n || reset_out_n !== out_n)
+      fail($sformatf("early and domain reset %b%b %s, expected %b%b",
+                     reset_early_n, reset_out_n, when, early_n, out_n));
+  endtask
+
   task automatic reset_sync_test();
+    // The stages have no reset, so they fill from the input first
+    repeat (4) @(posedge clk);
     repeat (50) begin
-      // Asynchronous assertion, release after exactly two edges
+      // Assertion is synchronized: early tap after two edges, domain after three
       @(posedge clk);
       #($urandom_range(PERIOD - 20, 10));
       reset_in_n = 1'b0;
       #1;
-      if (reset_out_n)
-        fail("reset output did not assert at once");
-      repeat ($urandom_range(4, 1)) @(posedge clk);
+      expect_resets(1'b1, 1'b1, "right after the input fell");
+      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+        @(posedge clk);
+        #1;
+        expect_resets(edge_count < 2, edge_count < 3, $sformatf("%0d edges after the input fell", edge_count));
+      end
+
+      // Release in the same order
+      repeat ($urandom_range(3)) @(posedge clk);
       #($urandom_range(PERIOD - 20, 10));
       reset_in_n = 1'b1;
-      @(posedge clk);
       #1;
-      if (reset_out_n)
-        fail("reset released after one edge");
-      @(posedge clk);
-      #1;
-      if (!reset_out_n)
-        fail("reset not released after two edges");
+      expect_resets(1'b0, 1'b0, "right after the input rose");
+      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+        @(posedge clk);
+        #1;
+        expect_resets(edge_count >= 2, edge_count >= 3, $sformatf("%0d edges after the input rose", edge_count));
+      end
     end
 
     // Bypass in test mode
@@ -213,10 +230,11 @@ module tb_cells (
       #($urandom_range(3 * PERIOD, 10));
       reset_in_n = !reset_in_n;
       #1;
-      if (reset_out_n != reset_in_n)
+      if (reset_out_n != reset_in_n || reset_early_n != reset_in_n)
         fail("reset synchronizer not bypassed in test mode");
     end
-    reset_in_n      = 1'b1;
+    reset_in_n = 1'b1;
+    repeat (3) @(posedge clk);
     reset_test_mode = 1'b0;
   endtask
 
@@ -232,8 +250,8 @@ module tb_cells (
       gate_test();
       reset_sync_test();
     join
-    $display("cells        %0d SRAM reads, %0d gated pulses, %0d synchronizer samples checked",
-             reads_checked, pulses_seen, sync_checks);
+    $display("cells        %0d SRAM reads, %0d gated pulses, %0d synchronizer samples, %0d reset samples checked",
+             reads_checked, pulses_seen, sync_checks, reset_checks);
     finished = 1'b1;
   end
 

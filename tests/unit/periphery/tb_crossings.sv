@@ -32,17 +32,19 @@ module tb_crossings (
   always #(ring_half) clk_ring = !clk_ring;
 
   reset_synchronizer core_reset_sync (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_raw_n),
-    .test_mode (1'b0),
-    .rst_out_n (rst_core_n)
+    .clk         (clk_core),
+    .rst_in_n    (rst_core_raw_n),
+    .test_mode   (1'b0),
+    .rst_early_n (),
+    .rst_out_n   (rst_core_n)
   );
 
   reset_synchronizer ring_reset_sync (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_ring_raw_n),
-    .test_mode (1'b0),
-    .rst_out_n (rst_ring_n)
+    .clk         (clk_ring),
+    .rst_in_n    (rst_ring_raw_n),
+    .test_mode   (1'b0),
+    .rst_early_n (),
+    .rst_out_n   (rst_ring_n)
   );
 
   config_crossing snapshot_dut (

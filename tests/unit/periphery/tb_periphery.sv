@@ -9,15 +9,18 @@ module tb_periphery;
   logic ring_finished;
   logic crossings_finished;
   logic cells_finished;
+  logic ready_finished;
   int   link_failures;
   int   ring_failures;
   int   crossings_failures;
   int   cells_failures;
+  int   ready_failures;
 
-  tb_report_link link      (.finished(link_finished),      .failures(link_failures));
-  tb_ring        ring      (.finished(ring_finished),      .failures(ring_failures));
-  tb_crossings   crossings (.finished(crossings_finished), .failures(crossings_failures));
-  tb_cells       cells     (.finished(cells_finished),     .failures(cells_failures));
+  tb_report_link    link      (.finished(link_finished),      .failures(link_failures));
+  tb_ring           ring      (.finished(ring_finished),      .failures(ring_failures));
+  tb_crossings      crossings (.finished(crossings_finished), .failures(crossings_failures));
+  tb_cells          cells     (.finished(cells_finished),     .failures(cells_failures));
+  tb_estimate_ready ready     (.finished(ready_finished),     .failures(ready_failures));
 
   initial begin
     int total;
@@ -26,14 +29,14 @@ module tb_periphery;
     $display("periphery    seed %0d", seed);
 
     fork
-      wait (link_finished && ring_finished && crossings_finished && cells_finished);
+      wait (link_finished && ring_finished && crossings_finished && cells_finished && ready_finished);
       #20ms;
     join_any
 
-    total = link_failures + ring_failures + crossings_failures + cells_failures;
-    if (!(link_finished && ring_finished && crossings_finished && cells_finished)) begin
-      $display("periphery    TIMEOUT link %b ring %b crossings %b cells %b",
-               link_finished, ring_finished, crossings_finished, cells_finished);
+    total = link_failures + ring_failures + crossings_failures + cells_failures + ready_failures;
+    if (!(link_finished && ring_finished && crossings_finished && cells_finished && ready_finished)) begin
+      $display("periphery    TIMEOUT link %b ring %b crossings %b cells %b est_ready %b",
+               link_finished, ring_finished, crossings_finished, cells_finished, ready_finished);
       total++;
     end
     if (total == 0)

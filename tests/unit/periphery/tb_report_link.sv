@@ -10,7 +10,10 @@ module tb_report_link (
   localparam int PERIOD = 940;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_raw_n = 1'b0;
+  logic        link_test_mode = 1'b0;
+  logic        early_n;
+  logic        rst_n;
   logic        in_valid = 1'b0;
   logic [63:0] in_data = '0;
   logic        in_ready;
@@ -24,19 +27,28 @@ module tb_report_link (
 
   always #(PERIOD / 2) clk = !clk;
 
+  reset_synchronizer reset_sync (
+    .clk         (clk),
+    .rst_in_n    (rst_raw_n),
+    .test_mode   (link_test_mode),
+    .rst_early_n (early_n),
+    .rst_out_n   (rst_n)
+  );
+
   report_link dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_data   (in_data),
-    .in_ready  (in_ready),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_ready (out_ready),
-    .own_valid (own_valid),
-    .own_data  (own_data),
-    .own_ready (own_ready),
-    .own_sent  (own_sent)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ready_rst_n (early_n),
+    .in_valid    (in_valid),
+    .in_data     (in_data),
+    .in_ready    (in_ready),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .out_ready   (out_ready),
+    .own_valid   (own_valid),
+    .own_data    (own_data),
+    .own_ready   (own_ready),
+    .own_sent    (own_sent)
   );
 
   task automatic fail(input string message);
@@ -95,6 +107,7 @@ module tb_report_link (
 
   int          cycle;
   bit          last_load_own;
+  bit          previous_early_n;
   bit          previous_reset_n;
   bit          previous_hold;
   logic [63:0] previous_out_data;
@@ -153,9 +166,9 @@ module tb_report_link (
     held_total = forward_expected.size() + ((out_valid && out_data[63]) ? 1 : 0);
     buffered   = forward_expected.size() - ((out_valid && !out_data[63]) ? 1 : 0);
     out_free   = !out_valid || out_ready;
-    if (!rst_n || !previous_reset_n) begin
+    if (!previous_early_n || !previous_reset_n) begin
       if (in_ready)
-        fail("rpt_in_ready high during or right after reset");
+        fail("rpt_in_ready high after an edge with the early or domain reset asserted");
     end else begin
       if (in_ready != (held_total < 3))
         fail($sformatf("rpt_in_ready %b with %0d reports held", in_ready, held_total));
@@ -188,6 +201,7 @@ module tb_report_link (
     if (!rst_n)
       expect_empty = 1'b1;
     previous_out_data = out_data;
+    previous_early_n  = early_n;
     previous_reset_n  = rst_n;
 
     // Scoreboard: a report leaves only at the head of its own source queue
@@ -222,20 +236,54 @@ module tb_report_link (
     end
   end
 
+  // rpt_in_ready is a plain flop output, so it moves only at clock edges,
+  // also when test mode passes the raw reset straight through.
+  realtime last_edge_time;
+  int      ready_moves;
+
+  always @(posedge clk) last_edge_time = $realtime;
+
+  always @(in_ready) begin
+    ready_moves++;
+    if ($realtime != last_edge_time)
+      fail("rpt_in_ready moved between clock edges");
+  end
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
 
-  task automatic pulse_reset(input int cycles);
+  int reset_timing_checks;
+
+  // Raw reset at a random point of the cycle. Ready must fall at the third
+  // edge, the output register clear at the fourth, and ready rise again at
+  // the fourth edge after the release.
+  task automatic pulse_reset(input int cycles, input bit test);
     @(posedge clk);
+    link_test_mode = test;
     #($urandom_range(PERIOD - 100, 100));
-    rst_n = 1'b0;
-    #1;
-    if (in_ready || own_ready)
-      fail("ready did not fall with the reset");
+    rst_raw_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 4 && !test; edge_count++) begin
+      @(posedge clk);
+      #1;
+      if (edge_count == 3 && in_ready)
+        fail("rpt_in_ready high after the third edge of a reset");
+      if (edge_count == 4 && out_valid)
+        fail("rpt_out_valid high after the fourth edge of a reset");
+    end
     repeat (cycles) @(posedge clk);
-    #20;
-    rst_n = 1'b1;
+    #($urandom_range(PERIOD - 100, 100));
+    rst_raw_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 4 && !test; edge_count++) begin
+      @(posedge clk);
+      #1;
+      if (in_ready != (edge_count == 4))
+        fail($sformatf("rpt_in_ready %b %0d edges after the release", in_ready, edge_count));
+    end
+    if (!test)
+      reset_timing_checks++;
+    repeat (4) @(posedge clk);
+    link_test_mode = 1'b0;
   endtask
 
   task automatic traffic(input int cycles, input int in_percent, input int out_percent, input int own_percent);
@@ -256,7 +304,7 @@ module tb_report_link (
     traffic(0, 0, 0, 0);
     repeat (5) @(posedge clk);
     #20;
-    rst_n = 1'b1;
+    rst_raw_n = 1'b1;
 
     // Random traffic
     traffic(3000, 50, 50, 30);
@@ -276,7 +324,7 @@ module tb_report_link (
     // Reset pulses under traffic
     for (int pulse = 0; pulse < 40; pulse++) begin
       traffic($urandom_range(60, 5), $urandom_range(100), $urandom_range(100), $urandom_range(100));
-      pulse_reset($urandom_range(8, 3));
+      pulse_reset($urandom_range(8, 3), pulse % 4 == 3);
     end
     traffic(2000, 60, 70, 40);
 
@@ -292,6 +340,10 @@ module tb_report_link (
              latency_count[0], latency_count[1], latency_count[2], latency_count[3]);
     $display("report_link  worst hop with rpt_out_ready high: valid after edge k+%0d over %0d reports",
              bounded_latency_max, bounded_count);
+    $display("report_link  %0d resets timed, rpt_in_ready moved %0d times",
+             reset_timing_checks, ready_moves);
+    if (reset_timing_checks < 20)
+      fail("too few resets timed");
     finished = 1'b1;
   end
 

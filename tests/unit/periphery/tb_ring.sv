@@ -30,10 +30,11 @@ module tb_ring (
   always #(PERIOD / 2) clk = !clk;
 
   reset_synchronizer reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_raw_n),
-    .test_mode (1'b0),
-    .rst_out_n (rst_n)
+    .clk         (clk),
+    .rst_in_n    (rst_raw_n),
+    .test_mode   (1'b0),
+    .rst_early_n (),
+    .rst_out_n   (rst_n)
   );
 
   ring_stop dut (
@@ -98,11 +99,15 @@ module tb_ring (
     endcase
   endfunction
 
+  // Reads see the staged set, the snapshot sees the active set
   logic [31:0] model[256];
+  logic [31:0] active[256];
 
   task automatic reset_model();
-    for (int address = 0; address < 256; address++)
-      model[address] = reset_value(8'(address));
+    for (int address = 0; address < 256; address++) begin
+      model[address]  = reset_value(8'(address));
+      active[address] = reset_value(8'(address));
+    end
   endtask
 
   function automatic logic [31:0] model_read(input logic [7:0] address);
@@ -130,6 +135,10 @@ module tb_ring (
   int          protected_writes;
   int          reset_reads;
   bit          checking_reset_reads;
+  int          commits;
+  int          changing_commits;
+  int          assert_edges;
+  bit          counting_assert;
 
   always @(posedge clk) begin
     logic [47:0] frame;
@@ -139,10 +148,18 @@ module tb_ring (
 
     cycle++;
 
-    // Reset release: first frame accepted at the third edge
+    // Reset takes effect at the fourth edge after either change of the
+    // input, so the first frame is accepted at the fourth edge after release
+    if (counting_assert) begin
+      assert_edges++;
+      if (!rst_n && assert_edges != 4)
+        fail($sformatf("ring reset asserted at edge %0d after rst_ring_n fell", assert_edges));
+      if (!rst_n)
+        counting_assert = 1'b0;
+    end
     if (counting_release) begin
       release_edges++;
-      if (rst_n && release_edges != 3)
+      if (rst_n && release_edges != 4)
         fail($sformatf("ring reset released at edge %0d after rst_ring_n", release_edges));
       if (rst_n)
         counting_release = 1'b0;
@@ -153,10 +170,10 @@ module tb_ring (
       fail($sformatf("ring_out_valid %b, expected %b", out_valid, expected_valid[cycle]));
     else if (out_valid && out_data != expected_frame[cycle])
       fail($sformatf("ring_out_data %h, expected %h", out_data, expected_frame[cycle]));
-    if (cycle > 1 && (config_live.carrier != model[0][5:4] || enable != model[0][0] ||
-        config_live.subband_size != model[1][1:0] || config_live.subband_first != model[1][12:8] ||
-        config_live.noise != model[2][23:0] || config_live.mask != {model[6], model[5], model[4]}))
-      fail("config_live or enable differs from the registers");
+    if (cycle > 4 && (config_live.carrier != active[0][5:4] || enable != model[0][0] ||
+        config_live.subband_size != active[1][1:0] || config_live.subband_first != active[1][12:8] ||
+        config_live.noise != active[2][23:0] || config_live.mask != {active[6], active[5], active[4]}))
+      fail("config_live differs from the committed registers, or enable from CONTROL");
 
     // Frames in flight are lost in reset
     if (!rst_n) begin
@@ -173,6 +190,14 @@ module tb_ring (
           if (writable(address) != 32'hFFFF_FFFF && (writable(address) | frame[31:0]) != writable(address))
             protected_writes++;
           model[address] = (model[address] & ~writable(address)) | (frame[31:0] & writable(address));
+          if (address == ADDR_COMMIT) begin
+            commits++;
+            if ({active[0][5:4], active[1], active[2], active[4], active[5], active[6]} !=
+                {model[0][5:4], model[1], model[2], model[4], model[5], model[6]})
+              changing_commits++;
+            for (int index = 0; index <= 6; index++)
+              active[index] = model[index];
+          end
           writes_done++;
         end else begin
           expected_valid[cycle + 1] = 1'b1;
@@ -236,9 +261,12 @@ module tb_ring (
   endtask
 
   task automatic pulse_reset(input int cycles);
+    wait (rst_n);
     @(posedge clk);
     #($urandom_range(PERIOD - 200, 200));
-    rst_raw_n = 1'b0;
+    rst_raw_n       = 1'b0;
+    assert_edges    = 0;
+    counting_assert = 1'b1;
     repeat (cycles) @(posedge clk);
     #($urandom_range(PERIOD - 200, 200));
     rst_raw_n        = 1'b1;
@@ -258,7 +286,7 @@ module tb_ring (
     #1000;
     rst_raw_n        = 1'b1;
     counting_release = 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (3) @(posedge clk);
     @(negedge clk);
 
     // Reset values of the whole map, back to back
@@ -284,6 +312,16 @@ module tb_ring (
       send({2'd1, 3'd0, 3'd0, address, 32'd0});
     end
 
+    // Staged writes reach config_live together, at the COMMIT
+    for (int round = 0; round < 20; round++) begin
+      for (int address = 0; address <= 6; address++)
+        if (address != 3)
+          send({2'd0, 3'd0, 3'd0, 8'(address), 32'($urandom)});
+      repeat (3) @(negedge clk);
+      send({2'd0, 3'd0, 3'd0, ADDR_COMMIT, 32'($urandom)});
+      send({2'd1, 3'd0, 3'd0, ADDR_COMMIT, 32'd0});
+    end
+
     // Random frames with resets
     random_frames(3000, 70);
     for (int pulse = 0; pulse < 30; pulse++) begin
@@ -298,8 +336,10 @@ module tb_ring (
     random_frames(1000, 100);
     repeat (4) @(posedge clk);
 
-    $display("ring         %0d writes, %0d reads, %0d forwarded frames, %0d writes to read-only bits",
-             writes_done, reads_done, forwarded, protected_writes);
+    $display("ring         %0d writes, %0d reads, %0d forwarded frames, %0d writes to read-only bits, %0d commits",
+             writes_done, reads_done, forwarded, protected_writes, commits);
+    if (commits < 40 || changing_commits < 20)
+      fail($sformatf("%0d commits, %0d of them changing the configuration", commits, changing_commits));
     finished = 1'b1;
   end
 
