@@ -166,6 +166,7 @@ class Case:
         self.frame(pm.ring_frame(1, hop, address, 0, spare))
 
     def configure(self, enable=1, carrier=None, size=None, first=None, noise=None, mask=None):
+        """Staged writes, then the COMMIT that makes them apply."""
         if carrier is not None:
             self.write(pm.ADDR_CONTROL, enable | (carrier << 4))
         if size is not None:
@@ -176,6 +177,7 @@ class Case:
             self.write(pm.ADDR_MASK0, mask & 0xFFFFFFFF)
             self.write(pm.ADDR_MASK1, (mask >> 32) & 0xFFFFFFFF)
             self.write(pm.ADDR_MASK2, (mask >> 64) & 0xFFFFFFFF)
+        self.write(pm.ADDR_COMMIT, 0)
 
     def read_status(self):
         self.drain()
@@ -184,7 +186,7 @@ class Case:
         self.read(pm.ADDR_STATUS1)
 
     def read_all(self):
-        for address in (0x00, 0x01, 0x02, 0x04, 0x05, 0x06, 0x0F):
+        for address in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x0F):
             self.read(address)
 
     def finish(self, directory):
@@ -574,8 +576,13 @@ def case_ring(directory):
     case.read(pm.ADDR_MASK1)
     case.read(pm.ADDR_CONTROL)
 
+    # COMMIT reads as 0 whatever was written to it
+    case.read(pm.ADDR_COMMIT)
+    case.write(pm.ADDR_COMMIT, 0xDEADBEEF)
+    case.read(pm.ADDR_COMMIT)
+
     # Unmapped and read-only addresses
-    for address in (0x03, 0x07, 0x0A, 0x0E, 0x10, 0x80, 0xFF):
+    for address in (0x07, 0x0A, 0x0E, 0x10, 0x80, 0xFF):
         case.write(address, 0xDEADBEEF)
         case.read(address)
     case.drain()
@@ -584,11 +591,20 @@ def case_ring(directory):
         case.write(address, 0xFFFFFFFF)
         case.read(address)
 
-    # One report on the written configuration
+    # One report on the committed configuration. The staged writes after the
+    # COMMIT are read back but never reach the report.
     case.configure(carrier=3, size=1, first=2, noise=800, mask=random_mask(rng, 12, (27, 61, 75)))
+    case.write(pm.ADDR_CONTROL, 0x11)
+    case.write(pm.ADDR_SUBBAND, 0x0303)
+    case.write(pm.ADDR_NOISE, 5000)
+    case.write(pm.ADDR_MASK1, 0)
     case.read_all()
     case.words(channel(rng, 6, 10.0))
     case.read_status()
+
+    config = case.model.records[0]['config']
+    require(config['noise'] == 800 and config['carrier'] == 3 and config['size'] == 1,
+            'ring report took staged values')
     return case.finish(directory)
 
 

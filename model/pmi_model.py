@@ -57,6 +57,7 @@ def split_frame(frame):
 ADDR_CONTROL = 0x00
 ADDR_SUBBAND = 0x01
 ADDR_NOISE   = 0x02
+ADDR_COMMIT  = 0x03
 ADDR_MASK0   = 0x04
 ADDR_MASK1   = 0x05
 ADDR_MASK2   = 0x06
@@ -239,8 +240,11 @@ class PmiModel:
 
     # Resets
 
+    # Writes go to the staged set, which reads return. COMMIT copies it into
+    # the active set, which the snapshot takes. CONTROL.enable acts at once.
     def _ring_reset(self):
         self.registers = {address: reset for address, (_, reset) in WRITABLE.items()}
+        self.active = dict(self.registers)
         self.cycles_since_close = None
 
     def _core_reset(self):
@@ -259,15 +263,15 @@ class PmiModel:
         return self.registers[ADDR_CONTROL] & 1
 
     def config(self):
-        subband = self.registers[ADDR_SUBBAND]
+        subband = self.active[ADDR_SUBBAND]
         return {
-            'carrier': (self.registers[ADDR_CONTROL] >> 4) & 3,
+            'carrier': (self.active[ADDR_CONTROL] >> 4) & 3,
             'size':    subband & 3,
             'first':   (subband >> 8) & 0x1F,
-            'noise':   self.registers[ADDR_NOISE],
-            'mask':    (self.registers[ADDR_MASK2] << 64)
-                       | (self.registers[ADDR_MASK1] << 32)
-                       | self.registers[ADDR_MASK0],
+            'noise':   self.active[ADDR_NOISE],
+            'mask':    (self.active[ADDR_MASK2] << 64)
+                       | (self.active[ADDR_MASK1] << 32)
+                       | self.active[ADDR_MASK0],
         }
 
     def read_register(self, address):
@@ -340,8 +344,10 @@ class PmiModel:
                 self._check_status_read()
             self.frames.append(ring_frame(2, 0, address, self.read_register(address)))
             return
-        if address in WRITABLE:
+        if address == ADDR_COMMIT:
             self._check_config_change()
+            self.active = dict(self.registers)
+        elif address in WRITABLE:
             was_enabled = self.enable
             self.registers[address] = data & WRITABLE[address][0]
             if was_enabled and not self.enable:
@@ -351,7 +357,7 @@ class PmiModel:
 
     def _check_config_change(self):
         if self.cycles_since_close is not None and self.cycles_since_close < 200:
-            raise CaseRuleError('configuration change %d cycles after a bank close'
+            raise CaseRuleError('COMMIT or ring reset %d cycles after a bank close'
                                 % self.cycles_since_close)
 
     def _check_status_read(self):
