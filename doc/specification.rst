@@ -305,8 +305,8 @@ words (rows 0 to 3) in tone order. The estimate buffer frames reports itself:
   counted, and a partial fill is discarded. Reports that have closed are still
   searched and sent.
 
-``est_ready`` is high while a bank is free to fill or filling, and the core is
-out of reset. When a bank closes and the other bank still holds a report under
+``est_ready`` is a register output. It is high while a bank is free to fill or
+filling and the core is out of reset (section 7.3). When a bank closes and the other bank still holds a report under
 search, at most one more word is taken and held, and ``est_ready`` falls. It
 rises when the searched bank is released, which is when its search ends.
 
@@ -314,12 +314,21 @@ rises when the searched bank is released, which is when its search ends.
 -----------------
 
 When a bank closes, the core requests a configuration snapshot (section 7.2).
-The report's record holds its length N, the snapshot of ``SUBBAND``, ``NOISE``,
-``MASK0`` to ``MASK2`` and ``CONTROL.carrier``, and it travels with the report
-to the selector. A configuration write that reaches the register file before
-the bank closes applies to that report. A write that lands within 200 core
-cycles after the close may or may not apply. A later write never changes the
-report.
+The report's record holds its length N and the snapshot of the active
+``SUBBAND``, ``NOISE``, ``MASK0`` to ``MASK2`` and ``CONTROL.carrier``
+(section 6.2), and it travels with the report to the selector. A ``COMMIT``
+write that reaches the register file before the bank closes applies to that
+report. A ``COMMIT`` that lands within 200 core cycles after the close may or
+may not apply, and a later one never changes the report. Writes to the staged
+registers alone never change a report.
+
+The search of a bank starts only after the snapshot of its own close has
+arrived. Snapshots are taken one at a time in close order, so a bank that
+closes while the previous snapshot is pending waits for it. The request also
+waits for as long as the ring domain is held in reset, and it is answered
+after the ring reset ends with the reset values. A report of one estimate,
+which closes 4 words after it starts, therefore waits in its bank, and the
+fill goes on in the other bank until that one closes too.
 
 4.3 Subband plan
 ----------------
@@ -348,6 +357,21 @@ the current subband, one sum per hypothesis:
 Since every term is positive, the saturated result does not depend on the
 order of additions. Sums of hypotheses that the mask does not allow are not
 defined and are never read.
+
+The hypotheses of an estimate are issued only once its covariance is
+complete. The covariance unit forms the next estimate's covariance while the
+lanes search the current one, and the sequencer loads its result into the
+lanes' covariance register only when the unit reports it ready and every
+hypothesis of the current estimate has been issued. Each lane copies the
+covariance in the cycle after its issue, so the load never overtakes an
+issue. With a sparse mask the scan over the 96 / ``LANES`` hypothesis slots
+can end before the 67-cycle covariance latency, and the issue then waits.
+
+A subband flush starts only when every lane result of the subband has been
+added to its sum. The next subband is issued only after the flush has ended,
+and with it the read-modify-write of SRAM 9, so one flush never overlaps
+another. The first flush of a report also waits until the selector has read
+the previous report from SRAMs 8 and 9.
 
 4.5 Selection
 -------------
@@ -388,8 +412,8 @@ Bits           Field        Content
 The report link passes reports from ``rpt_in`` to ``rpt_out`` and inserts the
 block's own reports. Both ports use valid/ready: a report moves on a rising
 edge of ``clk_core`` where valid and ready are both high, and valid and data
-hold until then. ``rpt_in_ready`` is registered, then ANDed with the core's
-synchronized reset.
+hold until then. ``rpt_in_ready`` is a register output with no combinational
+path from any input.
 
 * Reports from the south leave in the order they arrived, and so do own
   reports. When both are waiting, the link alternates between them.
@@ -432,14 +456,22 @@ The ring stop applies the hop rule to each frame:
 A frame sampled on ``ring_in`` at rising edge k of ``clk_ring`` is driven on
 ``ring_out`` from edge k + 2, and sampled by the next instance at edge k + 3.
 A hop therefore takes 3 cycles. A write at hop 0 takes effect in the register
-at edge k + 2. Frames that arrive while the ring domain is in reset are lost,
-and ``ring_out_valid`` is low during that reset.
+at edge k + 2. Frames sampled while the ring domain is in reset are lost, and
+``ring_out_valid`` is low while the reset is in effect (section 7.3).
 
 6.2 Register map
 ----------------
 
+The configuration is held twice. Writes to ``SUBBAND``, ``NOISE``, ``MASK0``
+to ``MASK2`` and ``CONTROL.carrier`` go to a staged set, which reads return. A
+write of any data to ``COMMIT`` copies the whole staged set into the active set
+in one ``clk_ring`` cycle. The snapshot copies only the active set, so a report
+never holds part of a reconfiguration. ``CONTROL.enable`` is not staged and
+acts at once. A ring reset sets both sets to the reset values.
+
 The registers are listed in the following table. Unlisted addresses read as 0
-and ignore writes; read-only registers ignore writes.
+and ignore writes. Read-only registers ignore writes, and the write-only
+``COMMIT`` reads as 0.
 
 ======= =========== ==== ================================================== ============
 Address Name        Type Fields                                             Reset
@@ -448,6 +480,7 @@ Address Name        Type Fields                                             Rese
 0x01    SUBBAND     rw   [1:0] size (0: 2, 1: 4, 2: 8, 3: 16 estimates),     0x00000802
                          [12:8] first
 0x02    NOISE       rw   [23:0] sigma^2                                      0x00001000
+0x03    COMMIT      wo   any write copies the staged set to the active set   0x00000000
 0x04    MASK0       rw   hypotheses 0 to 31                                  0xFFFFFFFF
 0x05    MASK1       rw   hypotheses 32 to 63                                 0xFFFFFFFF
 0x06    MASK2       rw   hypotheses 64 to 95                                 0xFFFFFFFF
@@ -471,8 +504,15 @@ most 128 core cycles old. A core reset clears them.
 ``clk_core`` clocks every unit except ``ring_stop``, ``register_file`` and the
 ring side of the crossings, which run on ``clk_ring``. The two clocks are
 asynchronous. Clock gates (``clock_gate``, an ICG cell) sit on each lane, the
-covariance unit, each of the 96 running sums and the selector. In
+covariance unit, each of the 96 running sums and the selector. The sequencer,
+the flush engine and the other core units run on the ungated clock. In
 ``test_mode`` every gate is open.
+
+Every gate's enable includes the core's domain reset, so reset opens every
+gate and every gated flop is clocked while the reset is in effect. The gate
+adds no cycle, because its latch passes an enable that rises after one edge
+to the next edge. Gated flops are therefore reset at the same edge as the rest
+of the domain.
 
 7.2 Crossings
 -------------
@@ -482,7 +522,7 @@ acknowledge handshakes, each signal through a two-flop ``synchronizer``.
 
 * Snapshot (core requests, ring responds). The core raises its request only
   while its synchronized acknowledge is low. The ring side, on a synchronized
-  request, copies the configuration registers into a held register and raises
+  request, copies the active configuration set into a held register and raises
   the acknowledge. The core copies the held register when it sees the
   acknowledge, then lowers the request; the ring side then lowers the
   acknowledge.
@@ -496,10 +536,45 @@ acknowledge handshakes, each signal through a two-flop ``synchronizer``.
 7.3 Resets
 ----------
 
-``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
-through a reset synchronizer in their own domain. Every other flop has a
-synchronous reset from the synchronized reset. In ``test_mode`` the reset
-synchronizers are bypassed. Each reset clears only its own domain.
+``rst_core_n`` and ``rst_ring_n`` are sampled by a reset synchronizer in their
+own domain, a chain of three plain flops without an asynchronous clear, so
+assertion is synchronized as well as release. The second flop gives the early
+reset and the third the domain reset. Every flop of the domain has a
+synchronous reset from the domain reset, except the two ready flops behind
+``est_ready`` and ``rpt_in_ready``, which are cleared while the early or the
+domain reset is asserted. A ready output therefore falls one edge before the
+logic behind it is reset, and rises only after that logic has been released.
+Both ready outputs are plain register outputs with no combinational path from
+any input, so a reset of one instance never moves a ready inside the setup
+window of its neighbour. In ``test_mode`` both outputs of the synchronizer
+follow the reset input directly. Each reset clears only its own domain.
+
+The timing is given in the following table in rising edges of the domain's
+own clock, counted from the first edge after the reset input changes. A signal
+that changes at edge n holds its new value from just after that edge. Every
+count can be one higher when the input changes within the setup window of
+the first flop.
+
+=============================== ======================= ========================
+Signal                          After the input falls   After the input rises
+=============================== ======================= ========================
+Early reset                     Asserted at edge 2      Released at edge 2
+Domain reset                    Asserted at edge 3      Released at edge 3
+``est_ready``, ``rpt_in_ready`` Low from edge 3         High from edge 4
+Logic of the domain             Reset at edge 4         Runs from edge 4
+``rpt_out_valid``               Low from edge 4         Low until a report is
+                                                        sent
+``ring_out_valid``              Low from edge 4         Low until a frame leaves
+=============================== ======================= ========================
+
+A word or report may still be taken up to edge 3 after the fall and is then
+lost with the rest of the domain. A report valid on ``rpt_out`` moves at edge
+4 if ``rpt_out_ready`` is high and is lost otherwise. A ring frame sampled at
+edge 1 or earlier still leaves on ``ring_out``, and one sampled later is lost.
+After the release, a word or report offered at once is taken at edge 5, and a
+ring frame is executed if it is sampled at edge 4 or later. In time, the ready
+outputs fall 2 to 3 cycles after the reset input falls and rise 3 to 4 cycles
+after it rises, each one cycle later when the setup window is missed.
 
 The following table gives what each reset does.
 
@@ -509,19 +584,21 @@ Reset           Effect
 ``rst_core_n``  Empties both banks, the lanes, the sums, the selector, the
                 report queue and the report link. Every report not yet sent on
                 ``rpt_out``, forwarded or own, is lost. Clears the status
-                counters. ``est_ready`` and ``rpt_in_ready`` fall within the
-                reset's propagation delay and ``rpt_out_valid`` falls at the
-                next edge. A snapshot or status transfer in progress is
-                finished by the ring side alone.
-``rst_ring_n``  Sets the registers to their reset values and empties the ring
-                stop. Frames are lost while it lasts. A pending snapshot
-                request is answered after the reset with the reset values.
+                counters. A snapshot or status transfer in progress is finished
+                by the ring side alone.
+``rst_ring_n``  Sets the staged and the active registers to their reset values
+                and empties the ring stop. Frames are lost while it lasts. A
+                pending snapshot request is answered after the reset with the
+                reset values.
 =============== ================================================================
 
 Each reset must be held low for at least 3 cycles of its own clock, with that
-clock running. After the release the first transfer may be offered at once:
-``est_ready`` and ``rpt_in_ready`` rise 2 to 3 core cycles after the release,
-and a ring frame is accepted from the third ring edge after it.
+clock running. Such a pulse is sampled low by at least two edges even when
+both of its changes fall in a setup window, so the domain reset is asserted
+for at least two edges. One edge is enough for every flop, the gated ones
+included, because reset opens every clock gate and a gate passes its enable
+to the next edge (section 7.1). The two-flop synchronizers have no reset and
+settle within two edges of their own clock, which runs through the reset.
 
 A core reset is a recovery action that also blocks the report chain for its
 length. The normal way to switch a carrier off is ``CONTROL.enable``, which
@@ -656,9 +733,10 @@ at most 80 ps on each clock.
 =======================
 
 In ``test_mode`` the reset synchronizers are bypassed and every clock gate is
-open. Every flop except those of the two-flop synchronizers is a scan flop
-(SDFH, whose only output is QN, so each chain inverts at every stage). The
-flow inserts 16 chains, stitched by location from south to north:
+open. Every flop except those of the two-flop and reset synchronizers is a
+scan flop (SDFH, whose only output is QN, so each chain inverts at every
+stage). The synchronizer flops sit in instances whose names end in ``_sync``,
+by which the flow leaves them plain. The flow inserts 16 chains, stitched by location from south to north:
 ``scan_in[i]`` enters on the south edge and ``scan_out[i]`` leaves on the north
 edge at the same offset. Chains 0 to 14 hold the ``clk_core`` flops in vertical
 slices from west to east, and chain 15 holds the ``clk_ring`` flops. In the
