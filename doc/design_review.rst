@@ -13,7 +13,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. The following table gives each fault found,
 its severity, the change made, and the test or run that covers it. Testbench
 runs are named by their plusargs (``+test=NAME``), model checks by their
-printed names.
+printed names. Items S1 to S5 come from a second pass over the plan.
 
 ===== ========================================== ======== ================================================ ==================================================
 Item  Failing case                               Severity Fix                                              Covered by
@@ -57,4 +57,21 @@ R11   Storage sized for 96 hypotheses, not 128   medium   No change: the four-po
                                                                                                            every SRAM address
 R12   West pins beside the SRAM bands            low      West pins inside the middle band with 2 um to    ``flow/check_floorplan.tcl`` pin rules
                                                           spare
+S1    A reset of one instance drops              high     Assertion synchronized by three plain flops. The ``+test=resets`` (core resets at many phases,
+      ``est_ready`` or ``rpt_in_ready`` through           second stage clears the ready flops one edge     ready outputs timed against ``clk_core`` edges);
+      the AND with the asynchronous reset,                before the third resets the domain, and the AND  ``+test=reset_core``; the periphery unit bench
+      inside the setup window of its neighbour            gates are gone                                   (readies against the raw reset, also in test mode)
+S2    A sparse mask ends the scan of an estimate medium   No change. The covariance loads only when ready  ``+test=short +more=sparse`` (one-hypothesis masks
+      before its covariance is ready, or starts           and after the last issue, and a flush starts     on subbands of 2, reports back to back); RTL
+      a flush while SRAM 9 is still updated               only after the previous one has ended            assertions on the covariance load and the flush
+S3    A bank is searched before the snapshot of  high     No change. The search waits for the snapshot,    ``+test=ring +more=staging`` (a report through a
+      its own close arrives, during a long ring           which a ring reset delays until its release and  ring reset of 1 us); ``+test=short +more=sparse``
+      reset or for a report of one estimate               answers with the reset values                    (one-estimate reports back to back);
+                                                                                                           ``+test=resets``
+S4    A report takes part of a reconfiguration   high     Staged registers, made active together by a      ``+test=ring +more=staging``; the ``ring`` case
+      written across its close                            write to the write-only ``COMMIT`` at 0x03       (``COMMIT`` read back, staged writes left out of
+                                                                                                           the report); the periphery unit bench
+S5    A synchronous reset misses the flops       medium   No change. Every gate enable includes the domain ``+test=resets`` (core resets during the search
+      behind a closed clock gate                          reset, which lasts at least two edges, and the   and every flush of the ``flush`` case)
+                                                          gates add no cycle
 ===== ========================================== ======== ================================================ ==================================================

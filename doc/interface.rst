@@ -75,9 +75,11 @@ cycle counts in section 9 hold for these periods. With a slower ``clk_ring``
 the snapshot window and the status lag grow in proportion.
 
 ``rst_core_n`` and ``rst_ring_n`` may be asserted and released at any time,
-asynchronously to both clocks, and in either order. Each must be held low for
-at least 3 cycles of its own clock with that clock running. A shorter pulse is
-not supported. Each reset clears only its own domain (section 11).
+asynchronously to both clocks, and in either order. Both the assertion and
+the release are synchronized inside the block, so every output of a domain
+changes only at a rising edge of its own clock. Each reset must be held low
+for at least 3 cycles of its own clock with that clock running. A shorter
+pulse is not supported. Each reset clears only its own domain (section 11).
 
 ``scan_enable`` and ``test_mode`` must be held at 0 for every behaviour in this
 document. With ``test_mode`` at 1 the reset synchronizers are bypassed and the
@@ -90,7 +92,8 @@ clock gates are open, so the reset timing of section 9 does not apply.
 -------------
 
 A word moves on a rising edge of ``clk_core`` where ``est_valid`` and
-``est_ready`` are both high. ``est_ready`` does not depend on ``est_valid``.
+``est_ready`` are both high. ``est_ready`` is a register output and depends on
+no input within the cycle.
 The block places no rule on ``est_valid`` between transfers. A word offered and
 withdrawn before it is taken has no effect, and any number of idle cycles may
 separate two words.
@@ -152,8 +155,8 @@ when it is framed.
 A report moves on ``rpt_in`` or ``rpt_out`` on a rising edge of ``clk_core``
 where valid and ready are both high. Valid and data are held until then,
 which the block guarantees on ``rpt_out`` and requires on ``rpt_in``.
-``rpt_out_valid`` does not depend on ``rpt_out_ready``, and ``rpt_in_ready``
-does not depend on ``rpt_in_valid``. The only exception to the hold rule is a
+``rpt_out_valid`` and ``rpt_in_ready`` are register outputs and depend on no
+input within the cycle. The only exception to the hold rule is a
 core reset, which can end ``rpt_out_valid`` without a transfer (section 11).
 
 Forwarded reports pass unchanged. Own reports are packed as in Oldcastle-PMI
@@ -192,7 +195,8 @@ handled as in the following table.
 ============ ======= =================================== =========================================
 Kind         Hop     Action                              On ``ring_out``
 ============ ======= =================================== =========================================
-0 (write)    0       Write performed on an rw register   Nothing
+0 (write)    0       Write to an rw register, or commit  Nothing
+                     at ``COMMIT``
 1 (read)     0       Register read                       Response of kind 2, hop 0, spare 0, with
                                                          the same address and register data
 0 or 1       1 to 7  None                                Same frame with hop - 1
@@ -217,15 +221,23 @@ leaves an empty cycle in its place.
 7.1 Register map
 ----------------
 
+Writes to ``SUBBAND``, ``NOISE``, ``MASK0`` to ``MASK2`` and
+``CONTROL.carrier`` are staged. A read returns the staged value, and a write
+of any data to ``COMMIT`` copies every staged value into the active set in one
+``clk_ring`` cycle. Only the active set is taken into a report.
+``CONTROL.enable`` is not staged and acts at once. Both sets start from the
+reset values.
+
 The registers are listed in the following table. Bits not named in section 7.2
 read as 0 and ignore writes. Unlisted addresses read as 0.
 
 ======= =========== ====== ============ ==========================================
-Address Name        Access Reset        Taken into the report snapshot
+Address Name        Access Reset        Active value taken into the snapshot
 ======= =========== ====== ============ ==========================================
 0x00    CONTROL     rw     0x00000001   ``carrier`` only
 0x01    SUBBAND     rw     0x00000802   yes
 0x02    NOISE       rw     0x00001000   yes
+0x03    COMMIT      wo     0x00000000   no
 0x04    MASK0       rw     0xFFFFFFFF   yes
 0x05    MASK1       rw     0xFFFFFFFF   yes
 0x06    MASK2       rw     0xFFFFFFFF   yes
@@ -249,6 +261,8 @@ SUBBAND     [1:0]    size      rw     2          Codes 0 to 3 give S = 2, 4, 8 a
 SUBBAND     [12:8]   first     rw     8          Length of subband 0. A value of 0 or
                                                  above S is taken as S
 NOISE       [23:0]   sigma2    rw     0x001000   Noise power in covariance LSBs
+COMMIT      [31:0]   commit    wo     0          A write of any data makes the staged
+                                                 values active. Reads as 0
 MASK0       [31:0]   mask      rw     all ones   Bit b allows hypothesis b
 MASK1       [31:0]   mask      rw     all ones   Bit b allows hypothesis 32 + b
 MASK2       [31:0]   mask      rw     all ones   Bit b allows hypothesis 64 + b
@@ -266,13 +280,16 @@ ID          [31:0]   id        ro     0x504D0001 Block identifier
 8.1 Snapshot
 ------------
 
-When a bank closes, the core copies the snapshot registers of section 7.1 into
-the report record. The copy is made at one ``clk_ring`` edge inside the
-snapshot window of section 9. It therefore holds every write executed up to
-some frame of the ring stream and none after it. A write never appears in
-part, but a report can hold the old value of one register and the new value of
-another when a series of writes straddles the copy. Snapshots are taken in the
-order of the closes.
+When a bank closes, the core copies the active values of the snapshot
+registers of section 7.1 into the report record. The copy is made at one
+``clk_ring`` edge inside the snapshot window of section 9. The active set
+changes only at a ``COMMIT``, all at once, so a report holds either every
+value of a ``COMMIT`` or none of them. Staged writes reach a report only
+through a later ``COMMIT``. Snapshots are taken in the order of the closes.
+
+The search of a report starts only after its snapshot has arrived. While the
+ring domain is in reset the request waits, however long the reset lasts, and
+it is answered after the release with the reset values.
 
 8.2 Status
 ----------
@@ -291,7 +308,9 @@ section 9 before the read reaches the ring stop.
 
 The timing relations that a testbench can rely on are given in the following
 table. Edge k is the edge on which the event named in the first column is
-sampled.
+sampled. Edges after a reset input changes are counted from the first edge
+after the change, and each count can be one higher when the change falls in
+the setup window of the reset synchronizer.
 
 +------------------------------------+----------------------------------------------------+
 | Relation                           | Value                                              |
@@ -306,25 +325,27 @@ sampled.
 | ``rpt_in`` at ``clk_core`` edge k  | latest, so at most 3 ``clk_core`` cycles, with     |
 |                                    | ``rpt_out_ready`` high and no own report waiting   |
 +------------------------------------+----------------------------------------------------+
-| ``est_ready`` and ``rpt_in_ready`` | Low within the propagation delay of the reset,     |
-| after ``rst_core_n`` falls         | without a clock edge                               |
+| ``est_ready`` and ``rpt_in_ready`` | Low from the third ``clk_core`` edge. A word or    |
+| after ``rst_core_n`` falls         | report can still be taken at the first three edges |
 +------------------------------------+----------------------------------------------------+
-| ``rpt_out_valid`` after            | Low from the first ``clk_core`` edge               |
-| ``rst_core_n`` falls               |                                                    |
+| ``rpt_out_valid`` after            | Low from the fourth ``clk_core`` edge. The report  |
+| ``rst_core_n`` falls               | on ``rpt_out`` moves at any of the first four      |
+|                                    | edges where ``rpt_out_ready`` is high              |
 +------------------------------------+----------------------------------------------------+
-| ``ring_out_valid`` after           | Low from the first ``clk_ring`` edge               |
-| ``rst_ring_n`` falls               |                                                    |
+| ``ring_out_valid`` after           | Low from the fourth ``clk_ring`` edge. A frame     |
+| ``rst_ring_n`` falls               | sampled on the first edge or earlier still leaves  |
 +------------------------------------+----------------------------------------------------+
-| ``est_ready`` and ``rpt_in_ready`` | High 2 to 3 ``clk_core`` cycles after the release  |
-| after ``rst_core_n`` rises         |                                                    |
+| ``est_ready`` and ``rpt_in_ready`` | High from the fourth ``clk_core`` edge after the   |
+| after ``rst_core_n`` rises         | release, so a word or report offered at the        |
+|                                    | release is taken at the fifth                      |
 +------------------------------------+----------------------------------------------------+
-| First ring frame after             | Executed if sampled on the third ``clk_ring`` edge |
-| ``rst_ring_n`` rises               | after the release or later. Frames sampled on the  |
-|                                    | first two edges are lost                           |
+| First ring frame after             | Executed if sampled on the fourth ``clk_ring``     |
+| ``rst_ring_n`` rises               | edge after the release or later. Frames sampled on |
+|                                    | the first three edges are lost                     |
 +------------------------------------+----------------------------------------------------+
-| Snapshot window, from the          | A register updated before that edge applies to the |
-| ``clk_core`` edge that takes the   | report. One updated within 200 ``clk_core`` cycles |
-| closing word                       | after it may or may not apply. One updated later   |
+| Snapshot window, from the          | A ``COMMIT`` executed before that edge applies to  |
+| ``clk_core`` edge that takes the   | the report. One within 200 ``clk_core`` cycles     |
+| closing word                       | after it may or may not apply. One executed later  |
 |                                    | never applies                                      |
 +------------------------------------+----------------------------------------------------+
 | Status lag                         | A read shows counts at most 128 ``clk_core``       |
@@ -357,9 +378,14 @@ following table.
 | the other bank is pending          | ended. Both are taken within their own snapshot    |
 |                                    | window, in close order                             |
 +------------------------------------+----------------------------------------------------+
-| Configuration write near the       | Applies if the register is updated before the      |
-| snapshot of a closing bank         | close, may or may not apply within the snapshot    |
-|                                    | window, and never applies later (section 8.1)      |
+| ``COMMIT`` near the snapshot of a  | Applies if executed before the close, may or may   |
+| closing bank                       | not apply within the snapshot window, and never    |
+|                                    | applies later (section 8.1). Staged writes alone   |
+|                                    | never apply                                        |
++------------------------------------+----------------------------------------------------+
+| Bank close while the ring domain   | The snapshot request waits for the end of the ring |
+| is in reset                        | reset and is answered with the reset values. The   |
+|                                    | search of that report waits for it                 |
 +------------------------------------+----------------------------------------------------+
 | Flush of the first subband of the  | The flush waits until the selector has read the    |
 | next report while the selector     | previous report. The search stalls meanwhile, and  |
@@ -391,14 +417,15 @@ following table.
 -------------------------
 
 The effect of each reset on a transfer or state at the moment it is asserted
-is given in the following table. A word or report that the testbench saw taken
-on or before the edge at which the reset is asserted counts as taken.
+is given in the following table. A word or report taken up to the third
+``clk_core`` edge after ``rst_core_n`` falls counts as taken (section 9).
 
 +--------------------------+--------------------------------+--------------------------------+
 | In flight                | ``rst_core_n``                 | ``rst_ring_n``                 |
 +==========================+================================+================================+
-| Word offered on          | Not taken during the reset.    | No effect                      |
-| ``est_*``                | Taken after the release if     |                                |
+| Word offered on          | Taken up to the third edge,    | No effect                      |
+| ``est_*``                | then not until the release.    |                                |
+|                          | Taken after the release if     |                                |
 |                          | still offered, and framed as a |                                |
 |                          | new word                       |                                |
 +--------------------------+--------------------------------+--------------------------------+
@@ -409,23 +436,26 @@ on or before the edge at which the reset is asserted counts as taken.
 | the selector and the own |                                |                                |
 | queue                    |                                |                                |
 +--------------------------+--------------------------------+--------------------------------+
-| Report offered on        | Not taken during the reset.    | No effect                      |
-| ``rpt_in``               | Taken after the release        |                                |
+| Report offered on        | Taken up to the third edge,    | No effect                      |
+| ``rpt_in``               | then not until the release.    |                                |
+|                          | Taken after the release        |                                |
 +--------------------------+--------------------------------+--------------------------------+
 | Forwarded reports held   | Lost                           | No effect                      |
 | in the link              |                                |                                |
 +--------------------------+--------------------------------+--------------------------------+
 | Report valid on          | Delivered if ``rpt_out_ready`` | No effect                      |
-| ``rpt_out``              | is high at the first           |                                |
-|                          | ``clk_core`` edge, otherwise   |                                |
-|                          | lost. ``rpt_out_valid`` is low |                                |
-|                          | from that edge                 |                                |
+| ``rpt_out``              | is high at one of the first    |                                |
+|                          | four ``clk_core`` edges,       |                                |
+|                          | otherwise lost.                |                                |
+|                          | ``rpt_out_valid`` is low from  |                                |
+|                          | the fourth edge                |                                |
 +--------------------------+--------------------------------+--------------------------------+
-| Frame held in the ring   | No effect. The ring keeps      | Lost, with no response         |
-| stop or arriving on      | forwarding and executing       |                                |
-| ``ring_in``              |                                |                                |
+| Frame held in the ring   | No effect. The ring keeps      | Lost, with no response, unless |
+| stop or arriving on      | forwarding and executing       | sampled on the first ring edge |
+| ``ring_in``              |                                | after the fall or earlier      |
 +--------------------------+--------------------------------+--------------------------------+
-| rw registers             | Kept                           | Reset values.                  |
+| rw registers             | Kept                           | Staged and active values take  |
+|                          |                                | the reset values.              |
 |                          |                                | ``CONTROL.enable`` becomes 1   |
 +--------------------------+--------------------------------+--------------------------------+
 | ``STATUS`` and           | Keep the last copy, or a newer | 0 until the first status       |
@@ -458,7 +488,8 @@ the chain and the ring forwarding.
 When both resets overlap, each domain is cleared as in section 11.1, and the
 releases may come in either order. If the core is released first and a bank
 closes while the ring domain is still in reset, the snapshot request waits and
-is answered after the ring release with the reset values. ``STATUS`` and
+is answered after the ring release with the reset values. The search of that
+report waits for the snapshot. ``STATUS`` and
 ``STATUS1`` read 0 until the first status transfer after both releases, which
 also brings zero counts unless words were dropped or reports sent in between.
 
@@ -472,7 +503,7 @@ the enable synchronizer runs during the reset. No fill is active, so the first
 word stored must be tone 0 row 0, and any other word is dropped and counted
 from zero.
 
-A frame sampled on the first or second ``clk_ring`` edge after ``rst_ring_n``
-rises is lost, with no response. From the third edge on, frames are executed
-normally. A read then returns the reset values, and ``STATUS`` and ``STATUS1``
+A frame sampled on the first, second or third ``clk_ring`` edge after
+``rst_ring_n`` rises is lost, with no response. From the fourth edge on,
+frames are executed normally. A read then returns the reset values, and ``STATUS`` and ``STATUS1``
 return 0 until the first status transfer after the release.
