@@ -45,7 +45,7 @@ reason = "scan flops and chains are inserted after synthesis by the flow"
 scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
-reason = "outside resets, asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "outside resets, sampled for assertion and release by plain flops in each domain: a two-stage chain whose last stage gives the early reset of the ready flops and feeds a third flop for the domain reset"
 
 [[crossing]]
 scheme = "other"
