@@ -450,9 +450,11 @@ is given in the following table. A word or report taken up to the third
 |                          | ``rpt_out_valid`` is low from  |                                |
 |                          | the fourth edge                |                                |
 +--------------------------+--------------------------------+--------------------------------+
-| Frame held in the ring   | No effect. The ring keeps      | Lost, with no response, unless |
-| stop or arriving on      | forwarding and executing       | sampled on the first ring edge |
-| ``ring_in``              |                                | after the fall or earlier      |
+| Frame held in the ring   | No effect. The ring keeps      | A frame held at the fall or    |
+| stop or arriving on      | forwarding and executing       | sampled on the first edge      |
+| ``ring_in``              |                                | after it still leaves. Later   |
+|                          |                                | frames are lost, with no       |
+|                          |                                | response                       |
 +--------------------------+--------------------------------+--------------------------------+
 | rw registers             | Kept                           | Staged and active values take  |
 |                          |                                | the reset values.              |
@@ -504,6 +506,6 @@ word stored must be tone 0 row 0, and any other word is dropped and counted
 from zero.
 
 A frame sampled on the first, second or third ``clk_ring`` edge after
-``rst_ring_n`` rises is lost, with no response. From the fourth edge on,
-frames are executed normally. A read then returns the reset values, and ``STATUS`` and ``STATUS1``
-return 0 until the first status transfer after the release.
+``rst_ring_n`` rises is lost, with no response. From the fourth edge on, frames
+are executed normally. A read then returns the reset values, and ``STATUS`` and
+``STATUS1`` return 0 until the first status transfer after the release.
