@@ -150,8 +150,8 @@ class Case:
     def core_reset(self, cycles):
         self.add((pm.OP_CRST, cycles))
 
-    def ring_reset(self, cycles):
-        self.add((pm.OP_RRST, cycles))
+    def ring_reset(self, cycles, background=False):
+        self.add((pm.OP_RRST, (int(background) << 16) | cycles))
 
     def south(self, report):
         self.add((pm.OP_SOUTH, report))
@@ -176,6 +176,10 @@ class Case:
             self.write(pm.ADDR_MASK0, mask & 0xFFFFFFFF)
             self.write(pm.ADDR_MASK1, (mask >> 32) & 0xFFFFFFFF)
             self.write(pm.ADDR_MASK2, (mask >> 64) & 0xFFFFFFFF)
+        self.commit()
+
+    def commit(self, data=0):
+        self.write(pm.ADDR_COMMIT, data)
 
     def read_status(self):
         self.drain()
@@ -493,6 +497,7 @@ def case_reset_ring(directory):
 
     # Reset sets CONTROL.enable again
     case.write(pm.ADDR_CONTROL, 0x20)
+    case.commit()
     case.ring_reset(3)
     case.wait(50)
     case.words(channel(rng, 8, 10.0))
@@ -528,6 +533,7 @@ def case_chain(directory):
     interleaved(h, stop=5, last=False)
     case.wait(200)
     case.write(pm.ADDR_CONTROL, 0x10)
+    case.commit()
     case.words(h, 5, 8, last=False)
     for _ in range(3):
         case.south(random_report(rng))
@@ -535,6 +541,7 @@ def case_chain(directory):
 
     # Switched on again, the rest of the partial report is dropped
     case.write(pm.ADDR_CONTROL, 0x21)
+    case.commit()
     case.words(h, 8)
     interleaved(channel(rng, 12, 10.0))
     interleaved(channel(rng, 12, 10.0), every=3)
@@ -574,8 +581,10 @@ def case_ring(directory):
     case.read(pm.ADDR_MASK1)
     case.read(pm.ADDR_CONTROL)
 
-    # Unmapped and read-only addresses
-    for address in (0x03, 0x07, 0x0A, 0x0E, 0x10, 0x80, 0xFF):
+    # COMMIT reads as 0, unmapped and read-only addresses
+    case.write(pm.ADDR_COMMIT, 0xDEADBEEF)
+    case.read(pm.ADDR_COMMIT)
+    for address in (0x07, 0x0A, 0x0E, 0x10, 0x80, 0xFF):
         case.write(address, 0xDEADBEEF)
         case.read(address)
     case.drain()
@@ -625,6 +634,139 @@ def case_sums(directory):
     return case.finish(directory)
 
 
+def case_sparse(directory):
+    rng = np.random.default_rng(12)
+    case = Case('sparse')
+    noise = 1024
+
+    # One hypothesis a report on the shortest subbands, each configured during
+    # the first words while the report before it is searched
+    singles = [13, 86, 0, 95, 45, 71, 13, 86]
+    for index, hypothesis in enumerate(singles):
+        h = channel(rng, 137, float(rng.uniform(0.0, 20.0)))
+
+        def setup(carrier=index % 4, hypothesis=hypothesis):
+            case.configure(carrier=carrier, size=0, first=1, noise=noise, mask=1 << hypothesis)
+
+        if index == 0:
+            setup()
+            case.words(h)
+        else:
+            case.report(h, setup)
+
+        # Reports with the same mask and no gap at all
+        if index >= 6:
+            for _ in range(index - 5):
+                case.words(channel(rng, 137, float(rng.uniform(0.0, 20.0))))
+    case.drain()
+
+    # One-estimate reports back to back, long after a committed change
+    case.configure(carrier=3, size=3, first=5, noise=700, mask=random_mask(rng, 20, (9, 41, 77)))
+    case.wait(2000)
+    for _ in range(8):
+        case.words(channel(rng, 1, 10.0))
+    case.read_status()
+
+    records = case.model.records
+    best = [record['best'] for record in records[:11]]
+    require(best == [13, 86, 0, 95, 45, 71, 13, 13, 86, 86, 86], 'sparse best %s' % best)
+    require(all(record['subbands'] == 19 and record['truncated'] for record in records[:11]),
+            'sparse subband counts')
+    require(len({str(record['config']) for record in records[11:]}) == 1, 'sparse short reports')
+    require(records[11]['config']['carrier'] == 3, 'sparse short report carrier')
+    return case.finish(directory)
+
+
+def case_staging(directory):
+    rng = np.random.default_rng(13)
+    case = Case('staging')
+    rank1 = mask_of(range(0, 32))
+    rank4 = mask_of(range(80, 96))
+    case.configure(carrier=1, size=1, first=3, noise=1024, mask=rank1)
+    case.words(channel(rng, 20, 10.0))
+    case.drain()
+
+    # Mask staged in three frames, with a fill starting between them
+    h = channel(rng, 20, 10.0)
+    case.write(pm.ADDR_MASK0, rank4 & 0xFFFFFFFF)
+    case.words(h, 0, 1, last=False)
+    case.write(pm.ADDR_MASK1, (rank4 >> 32) & 0xFFFFFFFF)
+    case.write(pm.ADDR_MASK2, (rank4 >> 64) & 0xFFFFFFFF)
+    for address in (pm.ADDR_MASK0, pm.ADDR_COMMIT, pm.ADDR_MASK2):
+        case.read(address)
+    case.words(h, 1)
+    case.wait(250)
+    case.commit(0x5A5A5A5A)
+    case.words(channel(rng, 20, 10.0))
+    case.drain()
+
+    # Staged long before, committed during the fill
+    case.write(pm.ADDR_SUBBAND, 2 | (4 << 8))
+    case.write(pm.ADDR_NOISE, 300)
+    case.write(pm.ADDR_CONTROL, 0x21)
+    case.wait(500)
+    h = channel(rng, 24, 10.0)
+    case.words(h, 0, 3, last=False)
+    case.commit()
+    case.words(h, 3)
+    case.drain()
+
+    # CONTROL.enable acts at once, its carrier waits for COMMIT
+    h = channel(rng, 12, 10.0)
+    case.write(pm.ADDR_CONTROL, 0x30)
+    case.words(h, 0, 2, last=False)
+    case.write(pm.ADDR_CONTROL, 0x31)
+    case.words(channel(rng, 12, 10.0))
+    case.wait(250)
+    case.commit()
+    case.words(channel(rng, 12, 10.0))
+    case.drain()
+
+    # A ring reset clears the staged set
+    case.write(pm.ADDR_NOISE, 77)
+    case.write(pm.ADDR_MASK1, 0x0000FFFF)
+    case.ring_reset(3)
+    case.wait(50)
+    case.read_all()
+    case.commit()
+    case.words(channel(rng, 8, 10.0))
+    case.drain()
+
+    # Full report sent while the ring domain is held in reset for 1 us
+    case.configure(carrier=2, size=0, first=3, noise=500, mask=random_mask(rng, 30, (22, 60)))
+    case.wait(300)
+    case.ring_reset(200, background=True)
+    case.words(channel(rng, 137, 10.0))
+    case.drain()
+    case.wait(1000)
+    case.read_all()
+    case.read_status()
+
+    records = case.model.records
+    reset = pm.PmiModel().config()
+    ranks = [record['rank'] for record in records[:3]]
+    require(ranks == [1, 1, 4], 'staging ranks %s' % ranks)
+    require(records[3]['config']['noise'] == 300 and records[3]['config']['carrier'] == 2,
+            'staging commit during the fill')
+    carriers = [record['config']['carrier'] for record in records[4:6]]
+    require(carriers == [2, 3], 'staging carriers %s' % carriers)
+    require(records[6]['config'] == reset and records[7]['config'] == reset,
+            'staging reset values')
+    require(records[7]['length'] == 137, 'staging full report')
+    return case.finish(directory)
+
+
+def case_flush(directory):
+    rng = np.random.default_rng(14)
+    noise = 1024
+    case = Case('flush')
+    case.configure(carrier=1, size=0, first=1, noise=noise, mask=group_mask(13) | mask_of([86]))
+    case.words(pick_channel(rng, 7, 40.0, noise, 1))
+    record = case.model.records[0]
+    require(record['subbands'] == 4 and record['rank'] == 1, 'flush report')
+    return case.finish(directory)
+
+
 CASES = [
     case_workload,
     case_config,
@@ -637,6 +779,9 @@ CASES = [
     case_ring,
     case_short,
     case_sums,
+    case_sparse,
+    case_staging,
+    case_flush,
 ]
 
 

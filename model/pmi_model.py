@@ -57,6 +57,7 @@ def split_frame(frame):
 ADDR_CONTROL = 0x00
 ADDR_SUBBAND = 0x01
 ADDR_NOISE   = 0x02
+ADDR_COMMIT  = 0x03
 ADDR_MASK0   = 0x04
 ADDR_MASK1   = 0x05
 ADDR_MASK2   = 0x06
@@ -239,8 +240,10 @@ class PmiModel:
 
     # Resets
 
+    # Reads and CONTROL.enable see the staged set, reports the active set
     def _ring_reset(self):
         self.registers = {address: reset for address, (_, reset) in WRITABLE.items()}
+        self.active = dict(self.registers)
         self.cycles_since_close = None
 
     def _core_reset(self):
@@ -259,15 +262,15 @@ class PmiModel:
         return self.registers[ADDR_CONTROL] & 1
 
     def config(self):
-        subband = self.registers[ADDR_SUBBAND]
+        subband = self.active[ADDR_SUBBAND]
         return {
-            'carrier': (self.registers[ADDR_CONTROL] >> 4) & 3,
+            'carrier': (self.active[ADDR_CONTROL] >> 4) & 3,
             'size':    subband & 3,
             'first':   (subband >> 8) & 0x1F,
-            'noise':   self.registers[ADDR_NOISE],
-            'mask':    (self.registers[ADDR_MASK2] << 64)
-                       | (self.registers[ADDR_MASK1] << 32)
-                       | self.registers[ADDR_MASK0],
+            'noise':   self.active[ADDR_NOISE],
+            'mask':    (self.active[ADDR_MASK2] << 64)
+                       | (self.active[ADDR_MASK1] << 32)
+                       | self.active[ADDR_MASK0],
         }
 
     def read_register(self, address):
@@ -340,6 +343,9 @@ class PmiModel:
                 self._check_status_read()
             self.frames.append(ring_frame(2, 0, address, self.read_register(address)))
             return
+        if address == ADDR_COMMIT:
+            self._check_config_change()
+            self.active = dict(self.registers)
         if address in WRITABLE:
             self._check_config_change()
             was_enabled = self.enable
@@ -413,7 +419,10 @@ class PmiModel:
             self._check_config_change()
             self._ring_reset()
             self.status_ready = False
-            self.ring_idle_cycles = 0
+            # A background reset overlaps the commands after it, so ring
+            # frames wait for its length at up to 6 core cycles a ring cycle.
+            background = (payload >> 16) & 1
+            self.ring_idle_cycles = -6 * (payload & 0xFFFF) if background else 0
         elif op not in (OP_SOUTH, OP_END):
             raise CaseRuleError('unknown command op %d' % op)
         self.last_op = op
