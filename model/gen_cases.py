@@ -634,6 +634,9 @@ def case_sums(directory):
     return case.finish(directory)
 
 
+# The testbench can run the next three cases after another case without a
+# reset, so they configure every register first and read no status.
+
 def case_sparse(directory):
     rng = np.random.default_rng(12)
     case = Case('sparse')
@@ -665,7 +668,7 @@ def case_sparse(directory):
     case.wait(2000)
     for _ in range(8):
         case.words(channel(rng, 1, 10.0))
-    case.read_status()
+    case.drain()
 
     records = case.model.records
     best = [record['best'] for record in records[:11]]
@@ -740,7 +743,6 @@ def case_staging(directory):
     case.drain()
     case.wait(1000)
     case.read_all()
-    case.read_status()
 
     records = case.model.records
     reset = pm.PmiModel().config()
