@@ -71,11 +71,11 @@
       "+test=ranks +gap=30 +ring_ps=5100",
       "+test=framing +stall=20 +gap=20",
       "+test=chain +gap=10 +ring_ps=4950",
-      "+test=ring +ring_ps=5050",
+      "+test=ring +ring_ps=5050 +more=staging",
       "+test=reset_core +stall=20 +gap=10",
       "+test=reset_ring +gap=10 +ring_ps=5100",
       "+test=resets",
-      "+test=short +stall=60 +gap=40 +ring_ps=4900",
+      "+test=short +stall=60 +gap=40 +ring_ps=4900 +more=sparse",
       "+test=sums +stall=20 +gap=10"
     ]
   },

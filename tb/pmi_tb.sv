@@ -41,6 +41,19 @@ module pmi_tb;
   localparam int RESET_RING = 1;
   localparam int RESET_BOTH = 2;
 
+  localparam logic [7:0] COMMIT_ADDRESS = 8'h03;
+
+  // Core reset edges, counted from the fall or from the release. The core
+  // reset is synchronized on assertion too, so the ready outputs may still be
+  // high at the first two edges after the fall, and the rest of the core,
+  // rpt_out_valid included, may run one edge longer.
+  localparam int READY_FALL_EDGES = 2;
+  localparam int CORE_RESET_EDGES = 3;
+  localparam int READY_RISE_FIRST = 3;
+  localparam int READY_RISE_LAST  = 5;
+
+  localparam int FLUSH_STEP = 32;
+
   // ==========================================================================
   // Ports and DUT
   // ==========================================================================
@@ -114,8 +127,13 @@ module pmi_tb;
   int      sweep_window  = 48;
   int      sweep_passes  = 1;
   int      seed          = 1;
+  string   more_cases    = "";
+  string   flush_case    = "flush";
   bit      force_ready   = 1'b0;
   bit      forced_ready  = 1'b1;
+  int      max_fails     = MAX_FAILS;
+  int      window        = 20;
+  realtime edge_window;
 
   // ==========================================================================
   // Random numbers
@@ -163,7 +181,7 @@ module pmi_tb;
     fail_count++;
     $display("BENCH FAIL %s (core edge %0d, ring edge %0d, %0t)",
              message, core_edge, ring_edge, $realtime);
-    if (fail_count >= MAX_FAILS) finish_run();
+    if (fail_count >= max_fails) finish_run();
   endfunction
 
   // ==========================================================================
@@ -246,6 +264,7 @@ module pmi_tb;
   longint own_last_edge     = -1;
   longint own_prev_edge     = -1;
   longint ready_low_edge    = 0;
+  longint ring_reset_closes = 0;
   longint watchdog_edges    = 2_000_000;
 
   // ==========================================================================
@@ -297,6 +316,17 @@ module pmi_tb;
   bit          core_reset_fell = 1'b1;
   bit          out_held        = 1'b0;
   logic [63:0] out_held_data;
+  int          reset_edges     = 0;
+  int          release_edges   = 0;
+  bit          link_cleared    = 1'b1;
+  bit          est_ready_last  = 1'b0;
+  bit          est_ready_fell  = 1'b0;
+  bit          in_ready_fell   = 1'b0;
+  bit          est_ready_rose  = 1'b0;
+  bit          in_ready_rose   = 1'b0;
+  bit          order_pending   = 1'b0;
+  longint      order_checks    = 0;
+  longint      core_resets     = 0;
 
   always @(negedge rst_core_n) core_reset_fell = 1'b1;
 
@@ -310,6 +340,22 @@ module pmi_tb;
     first_reset_edge = core_reset_fell;
     core_reset_fell  = 1'b0;
 
+    if (in_reset) begin
+      if (first_reset_edge) begin
+        reset_edges    = 0;
+        link_cleared   = 1'b0;
+        est_ready_fell = 1'b0;
+        in_ready_fell  = 1'b0;
+        order_pending  = out_held && est_ready_last;
+        core_resets++;
+      end
+      reset_edges++;
+      release_edges = 0;
+    end else if (release_edges >= 0) begin
+      release_edges++;
+    end
+    est_ready_last = est_ready === 1'b1;
+
     if (!finished && core_edge > watchdog_edges) begin
       fail($sformatf("watchdog: %0d own reports, %0d south reports, %0d ring frames outstanding",
                      own_expected.size(), south_offer.size() + south_link.size(),
@@ -319,15 +365,64 @@ module pmi_tb;
 
     // Reset behaviour
     if (in_reset && core_edge > 1) begin
-      if (est_ready)    fail("est_ready high during core reset");
-      if (rpt_in_ready) fail("rpt_in_ready high during core reset");
-      if (rpt_out_valid && !first_reset_edge) fail("rpt_out_valid high during core reset");
+      if (reset_edges > READY_FALL_EDGES) begin
+        if (est_ready)
+          fail($sformatf("est_ready high at edge %0d of a core reset", reset_edges));
+        if (rpt_in_ready)
+          fail($sformatf("rpt_in_ready high at edge %0d of a core reset", reset_edges));
+      end
+      if (est_ready && est_ready_fell)   fail("est_ready rose again during core reset");
+      if (rpt_in_ready && in_ready_fell) fail("rpt_in_ready rose again during core reset");
+      est_ready_fell |= !est_ready;
+      in_ready_fell  |= !rpt_in_ready;
+      if (rpt_out_valid && reset_edges > CORE_RESET_EDGES)
+        fail($sformatf("rpt_out_valid high at edge %0d of a core reset", reset_edges));
+    end
+
+    // A report held on rpt_out through the fall must still be valid at the
+    // first edge that shows est_ready low, because the ready outputs fall at
+    // least one edge before the core is reset.
+    if (in_reset && order_pending) begin
+      if (rpt_out_ready) begin
+        order_pending = 1'b0;
+      end else if (!est_ready) begin
+        if (!rpt_out_valid)
+          fail($sformatf("core reset had taken effect by edge %0d, when est_ready was first low",
+                         reset_edges));
+        order_checks++;
+        order_pending = 1'b0;
+      end
+    end
+
+    // Ready outputs after the release
+    if (!in_reset && release_edges > 0) begin
+      if (release_edges < READY_RISE_FIRST) begin
+        if (est_ready)
+          fail($sformatf("est_ready high %0d edges after core reset release", release_edges));
+        if (rpt_in_ready)
+          fail($sformatf("rpt_in_ready high %0d edges after core reset release", release_edges));
+        est_ready_rose = 1'b0;
+        in_ready_rose  = 1'b0;
+      end else begin
+        est_ready_rose |= est_ready;
+        in_ready_rose  |= rpt_in_ready;
+        if (release_edges == READY_RISE_LAST) begin
+          if (!est_ready_rose)
+            fail($sformatf("est_ready still low %0d edges after core reset release",
+                           release_edges));
+          if (!in_ready_rose)
+            fail($sformatf("rpt_in_ready still low %0d edges after core reset release",
+                           release_edges));
+          release_edges = -1;
+        end
+      end
     end
 
     // Estimate port
     if (est_valid && est_ready) begin
       est_accepted++;
       est_accept_edge = core_edge;
+      if (est_last && est_row == 2'd3 && !rst_ring_n) ring_reset_closes++;
     end
 
     // Output protocol
@@ -343,7 +438,7 @@ module pmi_tb;
     if (!rpt_out_ready) ready_low_edge = core_edge;
 
     // Report out
-    if (rpt_out_valid && rpt_out_ready && !(in_reset && !first_reset_edge)) begin
+    if (rpt_out_valid && rpt_out_ready && !(in_reset && reset_edges > CORE_RESET_EDGES)) begin
       south_match = south_link.size() > 0 && south_link[0] == rpt_out_data;
       if (south_match) begin
         if (south_link_idle[0] && ready_low_edge <= south_link_edge[0]
@@ -379,7 +474,8 @@ module pmi_tb;
 
     // Report in
     if (rpt_in_valid && rpt_in_ready) begin
-      if (in_reset) fail("report accepted on rpt_in during core reset");
+      if (in_reset && reset_edges > READY_FALL_EDGES)
+        fail("report accepted on rpt_in during core reset");
       south_link_idle.push_back(south_link.size() == 0);
       south_link.push_back(rpt_in_data);
       south_link_edge.push_back(core_edge);
@@ -389,13 +485,42 @@ module pmi_tb;
     end
 
     // Reports in the link are lost
-    if (in_reset) begin
+    if ((in_reset && reset_edges >= CORE_RESET_EDGES) || (!in_reset && !link_cleared)) begin
       south_lost += longint'(south_link.size());
       south_link.delete();
       south_link_edge.delete();
       south_link_idle.delete();
+      link_cleared = 1'b1;
     end
   end
+
+  // ==========================================================================
+  // Core port timing
+  // ==========================================================================
+
+  // Every change of these outputs must follow a clk_core rising edge within
+  // the window, also when rst_core_n falls between edges. Watching the
+  // changes themselves catches any phase, not just a set of sample points.
+  realtime core_rise_time   = 0.0;
+  longint  port_changes     = 0;
+  longint  reset_changes    = 0;
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+
+  function automatic void check_port_change(string name);
+    realtime since;
+    if ($realtime == 0.0) return;
+    since = $realtime - core_rise_time;
+    port_changes++;
+    if (!rst_core_n) reset_changes++;
+    if (since > edge_window)
+      fail($sformatf("%s changed %0d ps after a clk_core edge, rst_core_n %b",
+                     name, $rtoi(since / 1ps), rst_core_n));
+  endfunction
+
+  always @(est_ready)     check_port_change("est_ready");
+  always @(rpt_in_ready)  check_port_change("rpt_in_ready");
+  always @(rpt_out_valid) check_port_change("rpt_out_valid");
 
   // ==========================================================================
   // Ring-side monitor
@@ -548,6 +673,22 @@ module pmi_tb;
     core_step();
   endtask
 
+  // Ring reset under the commands that follow it, which must close a report
+  task automatic background_ring_reset(int cycles);
+    longint words;
+    longint closes;
+    ring_step();
+    #((0.1 + 0.7 * random_fraction()) * ring_period);
+    words      = est_accepted;
+    closes     = ring_reset_closes;
+    rst_ring_n = 1'b0;
+    #(cycles * ring_period);
+    rst_ring_n = 1'b1;
+    $display("ring reset of %0d cycles over %0d words and %0d closes",
+             cycles, est_accepted - words, ring_reset_closes - closes);
+    if (ring_reset_closes == closes) fail("no report closed during the background ring reset");
+  endtask
+
   task automatic run_command(logic [159:0] command);
     case (command[159:156])
       OP_EST: begin
@@ -571,7 +712,12 @@ module pmi_tb;
       end
       OP_RRST: begin
         if (command[15:0] < 3) fail("RRST shorter than 3 cycles");
-        pulse_ring_reset(int'(command[15:0]));
+        if (command[16])
+          fork
+            background_ring_reset(int'(command[15:0]));
+          join_none
+        else
+          pulse_ring_reset(int'(command[15:0]));
       end
       OP_SOUTH: begin
         south_offer.push_back(command[63:0]);
@@ -642,7 +788,10 @@ module pmi_tb;
   // register writes only.
   task automatic find_prefix();
     int reports;
-    prefix_end = 0;
+    prefix_end   = 0;
+    prefix_first = -1;
+    prefix_words = 0;
+    prefix_ring  = 1'b0;
     while (prefix_end < stim_count && stim_mem[prefix_end][159:156] != OP_DRAIN
            && stim_mem[prefix_end][159:156] != OP_END) begin
       case (stim_mem[prefix_end][159:156])
@@ -735,7 +884,8 @@ module pmi_tb;
     if (accepted - start < 3) fail("core reset not applied while words were accepted");
 
     finish_word();
-    if (est_accept_edge - release_edge < 3 || est_accept_edge - release_edge > 4)
+    if (est_accept_edge - release_edge < READY_RISE_FIRST
+        || est_accept_edge - release_edge > READY_RISE_LAST)
       fail($sformatf("first word after core reset taken %0d edges after release",
                      est_accept_edge - release_edge));
     replay_prefix(1'b0, 1'b1, 1'b1);
@@ -768,7 +918,8 @@ module pmi_tb;
     forced_ready = 1'b1;
 
     while (south_accept_edge <= release_edge) core_step();
-    if (south_accept_edge - release_edge < 3 || south_accept_edge - release_edge > 4)
+    if (south_accept_edge - release_edge < READY_RISE_FIRST
+        || south_accept_edge - release_edge > READY_RISE_LAST)
       fail($sformatf("first south report after core reset taken %0d edges after release",
                      south_accept_edge - release_edge));
     wait_quiet();
@@ -795,6 +946,7 @@ module pmi_tb;
   task automatic reset_ring_in_flight(logic [47:0] frame);
     longint count;
     send_frame(make_frame(KIND_WRITE, 3'd0, 3'd5, ADDR_NOISE, 32'h00AB_CDEF));
+    send_frame(make_frame(KIND_WRITE, 3'd0, 3'd0, COMMIT_ADDRESS, 32'h0000_0001));
     repeat (5) @(posedge clk_ring);
     expect_frame(make_frame(KIND_READ, 3'd0, 3'd6, ADDR_NOISE, 32'h1234_5678),
                  response(ADDR_NOISE, 32'h00AB_CDEF));
@@ -865,21 +1017,124 @@ module pmi_tb;
     wait_quiet();
   endtask
 
+  // Core reset at a given phase after an edge, with words and south reports
+  // moving, and with rpt_out_ready low if hold_out is set
+  task automatic reset_with_traffic(realtime phase, realtime length, bit hold_out);
+    force_ready  = 1'b1;
+    forced_ready = !hold_out;
+    repeat (6) begin
+      south_offer.push_back(random_report());
+      south_offered++;
+    end
+    feeder_stop = 1'b0;
+    fork
+      feed_words();
+      begin
+        repeat (5 + random_below(4)) @(posedge clk_core);
+        #(phase);
+        rst_core_n = 1'b0;
+        #(length);
+        rst_core_n = 1'b1;
+        repeat (8) @(posedge clk_core);
+        feeder_stop = 1'b1;
+      end
+    join
+    est_valid    = 1'b0;
+    forced_ready = 1'b1;
+    wait_quiet();
+    force_ready  = 1'b0;
+  endtask
+
+  // Falls 1 ps after an edge and 1 or 5 ps before one, and releases 1 ps
+  // before an edge, among random phases
+  task automatic resets_at_random_phases(int count);
+    realtime phase;
+    realtime length;
+    watchdog_edges = core_edge + 20_000 + longint'(count) * 400;
+    for (int i = 0; i < count; i++) begin
+      case (i % 6)
+        0:       phase = 1ps;
+        1:       phase = core_period - 1ps;
+        2:       phase = core_period - 5ps;
+        default: phase = (0.001 + 0.998 * random_fraction()) * core_period;
+      endcase
+      case (i % 4)
+        0:       length = 3.0 * core_period;
+        1:       length = 4.0 * core_period - phase - 1ps;
+        default: length = (3.0 + 2.0 * random_fraction()) * core_period;
+      endcase
+      reset_with_traffic(phase, length, random_below(3) == 0);
+    end
+  endtask
+
+  // Cycles from the close of the first report to its arrival on rpt_out
+  task automatic measure_search(output longint cycles);
+    longint close_edge;
+    replay_prefix(1'b1, 1'b0, 1'b1);
+    close_edge = est_accept_edge;
+    wait_quiet();
+    cycles = own_last_edge - close_edge;
+    $display("case %s: report out %0d cycles after its close", case_name, cycles);
+  endtask
+
+  // Minimum-length core reset a given number of edges after the close, then
+  // the same report again, which must match the model exactly
+  task automatic reset_in_search(int delay);
+    replay_prefix(1'b0, 1'b0, 1'b0);
+    repeat (delay) @(posedge clk_core);
+    #((0.05 + 0.9 * random_fraction()) * core_period);
+    rst_core_n = 1'b0;
+    #(3.0 * core_period);
+    rst_core_n = 1'b1;
+    core_step();
+    replay_prefix(1'b0, 1'b0, 1'b1);
+    wait_quiet();
+  endtask
+
+  // The flush case has short subbands, and the reset points are closer than
+  // the 48 cycles of a flush, so every flush of the search is hit. The last
+  // points stay clear of the report's arrival, which may move by a few
+  // cycles with the snapshot handshake.
+  task automatic run_flush_resets(string name);
+    longint search;
+    int     points;
+    case_name = name;
+    load_case();
+    find_prefix();
+    watchdog_edges = core_edge + 100_000;
+    measure_search(search);
+    points = int'((search - 30 + FLUSH_STEP - 1) / FLUSH_STEP);
+    watchdog_edges = core_edge + 20_000
+                     + longint'(points) * (2 * search + longint'(prefix_words) * 8 + 1000);
+    for (int delay = 0; delay < search - 30; delay += FLUSH_STEP) reset_in_search(delay);
+    $display("case %s: %0d core resets across the search, %0d cycles apart",
+             name, points, FLUSH_STEP);
+  endtask
+
   task automatic run_resets();
-    int search_cycles;
+    int     search_cycles;
+    longint search;
     find_prefix();
     search_cycles = (prefix_words / 4) * HYPOTHESES * 4 / LANES;
     watchdog_edges = core_edge + 100_000 + longint'(sweep_passes * sweep_window * 2 + 20)
                      * longint'(prefix_words * 8 + search_cycles * 2 + 2000);
 
     // Baseline
-    replay_prefix(1'b1, 1'b0, 1'b1);
-    wait_quiet();
+    measure_search(search);
 
     // Core reset against each interface
     for (int percent = 0; percent < 100; percent += 25) reset_during_words(percent);
     for (int percent = 0; percent < 100; percent += 25) reset_during_south(percent, 1'b0);
     reset_during_south(random_below(100), 1'b1);
+
+    // Core reset at many phases against both ready outputs
+    resets_at_random_phases(48);
+
+    // Minimum-length core reset in the middle of the search
+    watchdog_edges = core_edge + 20_000 + 3 * (2 * search + longint'(prefix_words) * 8 + 1000);
+    for (int quarter = 1; quarter <= 3; quarter++) reset_in_search(int'(search * quarter / 4));
+    watchdog_edges = core_edge + 100_000 + longint'(sweep_passes * sweep_window * 2 + 20)
+                     * longint'(prefix_words * 8 + search_cycles * 2 + 2000);
 
     // Ring reset with frames in flight
     reset_ring_in_flight(make_frame(KIND_READ, 3'd2, 3'd0, ADDR_ID, 32'd0));
@@ -897,6 +1152,27 @@ module pmi_tb;
 
     // Random start points
     repeat (6) reset_after_close(random_below(3), random_below(search_cycles / 2 + 1));
+
+    // Minimum-length core reset across the subband flushes
+    run_flush_resets(flush_case);
+  endtask
+
+  // Cases named in a comma-separated list, each run after the one before
+  // without a reset
+  task automatic run_more_cases(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) begin
+          wait_quiet();
+          case_name = list.substr(start, i - 1);
+          load_case();
+          run_case();
+        end
+        start = i + 1;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -928,12 +1204,17 @@ module pmi_tb;
     void'($value$plusargs("sweep=%d", sweep_window));
     void'($value$plusargs("passes=%d", sweep_passes));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("more=%s", more_cases));
+    void'($value$plusargs("flush=%s", flush_case));
+    void'($value$plusargs("max_fails=%d", max_fails));
+    void'($value$plusargs("window=%d", window));
     rng_state   = name_hash(test_name) ^ seed;
     if (rng_state == 0) rng_state = 1;
     core_period = period_ns * 1ns;
     ring_period = ring_ps * 1ps;
     core_skew   = real'($rtoi(core_period / 10.0 / 1ps)) * 1ps;
     ring_skew   = real'($rtoi(ring_period / 10.0 / 1ps)) * 1ps;
+    edge_window = core_period * window / 100.0;
     $display("test %s: clk_core %0d ps, clk_ring %0d ps, stall %0d%%, gap %0d%%, lanes %0d",
              test_name, $rtoi(core_period / 1ps), ring_ps, stall_percent, gap_percent, LANES);
 
@@ -960,6 +1241,7 @@ module pmi_tb;
     // Stimulus
     if (test_name == "resets") run_resets();
     else                       run_case();
+    run_more_cases(more_cases);
     wait_quiet();
     repeat (50) core_step();
 
@@ -976,6 +1258,8 @@ module pmi_tb;
       fail("no chain hop could be timed");
     $display("own reports %0d, south reports %0d delivered and %0d lost, ring frames %0d, chain hops timed %0d",
              own_checked, south_delivered, south_lost, ring_received, hop_checks);
+    $display("core resets %0d, ready order checks %0d, port changes %0d (%0d in core reset)",
+             core_resets, order_checks, port_changes, reset_changes);
     $display("simulated %0d core cycles", core_edge);
 
     // Figures
