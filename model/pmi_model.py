@@ -419,7 +419,10 @@ class PmiModel:
             self._check_config_change()
             self._ring_reset()
             self.status_ready = False
-            self.ring_idle_cycles = 0
+            # A background reset overlaps the commands after it, so ring
+            # frames wait for its length at up to 6 core cycles a ring cycle.
+            background = (payload >> 16) & 1
+            self.ring_idle_cycles = -6 * (payload & 0xFFFF) if background else 0
         elif op not in (OP_SOUTH, OP_END):
             raise CaseRuleError('unknown command op %d' % op)
         self.last_op = op
