@@ -43,14 +43,18 @@ module pmi_tb;
 
   localparam logic [7:0] COMMIT_ADDRESS = 8'h03;
 
-  // Core reset edges, counted from the fall or from the release. The core
-  // reset is synchronized on assertion too, so the ready outputs may still be
-  // high at the first two edges after the fall, and the rest of the core,
-  // rpt_out_valid included, may run one edge longer.
-  localparam int READY_FALL_EDGES = 2;
-  localparam int CORE_RESET_EDGES = 3;
-  localparam int READY_RISE_FIRST = 3;
-  localparam int READY_RISE_LAST  = 5;
+  // Reset edges, counted from the first edge that samples the fall or the
+  // release. The monitor sees the value from before each edge, so a ready
+  // that falls at edge 3 may still be high at three edges, and rpt_out_valid,
+  // low from edge 4, at four. After the release the readies rise at edge 4
+  // and the first word or report is taken at edge 5. The simulation has no
+  // setup window, so the counts are exact.
+  localparam int READY_FALL_EDGES   = 3;
+  localparam int CORE_RESET_EDGES   = 4;
+  localparam int READY_RISE_FIRST   = 5;
+  localparam int READY_RISE_LAST    = 5;
+  localparam int RING_RESET_EDGES   = 4;
+  localparam int RING_RELEASE_EDGES = 4;
 
   localparam int FLUSH_STEP = 32;
 
@@ -333,6 +337,7 @@ module pmi_tb;
   always @(posedge clk_core) begin : core_monitor
     bit first_reset_edge;
     bit in_reset;
+    bit core_resetting;
     bit south_match;
 
     core_edge++;
@@ -396,6 +401,9 @@ module pmi_tb;
 
     // Ready outputs after the release
     if (!in_reset && release_edges > 0) begin
+      if (rpt_out_valid && release_edges < READY_RISE_FIRST
+          && reset_edges + release_edges > CORE_RESET_EDGES)
+        fail($sformatf("rpt_out_valid high %0d edges after core reset release", release_edges));
       if (release_edges < READY_RISE_FIRST) begin
         if (est_ready)
           fail($sformatf("est_ready high %0d edges after core reset release", release_edges));
@@ -425,15 +433,18 @@ module pmi_tb;
       if (est_last && est_row == 2'd3 && !rst_ring_n) ring_reset_closes++;
     end
 
-    // Output protocol
-    if (out_held && !in_reset && !first_reset_edge) begin
+    // Output protocol. A short reset pulse can end before the core is reset,
+    // and a report may then still be withdrawn by the reset.
+    core_resetting = in_reset || (release_edges > 0
+                                  && reset_edges + release_edges <= CORE_RESET_EDGES);
+    if (out_held && !core_resetting && !first_reset_edge) begin
       if (!rpt_out_valid)
         fail("rpt_out_valid withdrawn before acceptance");
       else if (rpt_out_data != out_held_data)
         fail($sformatf("rpt_out_data changed before acceptance: %h to %h",
                        out_held_data, rpt_out_data));
     end
-    out_held      = rpt_out_valid && !rpt_out_ready && !in_reset;
+    out_held      = rpt_out_valid && !rpt_out_ready && !core_resetting;
     out_held_data = rpt_out_data;
     if (!rpt_out_ready) ready_low_edge = core_edge;
 
@@ -526,24 +537,39 @@ module pmi_tb;
   // Ring-side monitor
   // ==========================================================================
 
-  bit ring_reset_fell  = 1'b1;
-  int ring_reset_edges = 0;
+  // A frame sampled at the first edge after the fall still leaves, three
+  // edges later. After the release the first frame is executed at edge 4, so
+  // ring_out stays empty up to edge 6.
+  bit ring_reset_fell    = 1'b1;
+  int ring_reset_edges   = 0;
+  int ring_release_edges = -1;
 
   always @(negedge rst_ring_n) ring_reset_fell = 1'b1;
 
   always @(posedge clk_ring) begin : ring_monitor
-    bit first_reset_edge;
+    bit ring_quiet;
 
     ring_edge++;
-    first_reset_edge = ring_reset_fell;
-    ring_reset_fell  = 1'b0;
+    if (!rst_ring_n) begin
+      if (ring_reset_fell) ring_reset_edges = 0;
+      ring_reset_edges++;
+      ring_release_edges = 0;
+    end else if (ring_release_edges >= 0) begin
+      ring_release_edges++;
+      if (ring_release_edges >= RING_RELEASE_EDGES + 3) ring_release_edges = -1;
+    end
+    ring_reset_fell = 1'b0;
 
     // Reset behaviour
-    if (!rst_ring_n && ring_out_valid && !first_reset_edge)
-      fail("ring_out_valid high during ring reset");
+    ring_quiet = (!rst_ring_n || ring_release_edges > 0)
+                 && ring_reset_edges + (ring_release_edges > 0 ? ring_release_edges : 0)
+                    > RING_RESET_EDGES;
+    if (ring_quiet && ring_out_valid && ring_edge > 1)
+      fail($sformatf("ring_out_valid high %0d edges after a ring reset fall and %0d after its release",
+                     ring_reset_edges, ring_release_edges > 0 ? ring_release_edges : 0));
 
     // Frames out
-    if (ring_out_valid && !(!rst_ring_n && !first_reset_edge)) begin
+    if (ring_out_valid === 1'b1) begin
       ring_received++;
       if (ring_expected.size() == 0 || ring_due.size() == 0) begin
         fail($sformatf("unexpected ring frame %h", ring_out_data));
@@ -900,7 +926,7 @@ module pmi_tb;
     start        = south_accepted;
     force_ready  = 1'b1;
     forced_ready = !link_full;
-    repeat (8) begin
+    repeat (12) begin
       south_offer.push_back(random_report());
       south_offered++;
     end
@@ -917,11 +943,15 @@ module pmi_tb;
     release_edge = core_edge;
     forced_ready = 1'b1;
 
-    while (south_accept_edge <= release_edge) core_step();
-    if (south_accept_edge - release_edge < READY_RISE_FIRST
-        || south_accept_edge - release_edge > READY_RISE_LAST)
-      fail($sformatf("first south report after core reset taken %0d edges after release",
-                     south_accept_edge - release_edge));
+    if (south_offer.size() == 0) begin
+      fail("no south report left to offer at the core reset release");
+    end else begin
+      while (south_accept_edge <= release_edge) core_step();
+      if (south_accept_edge - release_edge < READY_RISE_FIRST
+          || south_accept_edge - release_edge > READY_RISE_LAST)
+        fail($sformatf("first south report after core reset taken %0d edges after release",
+                       south_accept_edge - release_edge));
+    end
     wait_quiet();
     force_ready = 1'b0;
   endtask
@@ -941,9 +971,17 @@ module pmi_tb;
     repeat (5) @(posedge clk_ring);
   endtask
 
-  // Ring reset with a frame inside the ring stop. The frame is lost, and the
-  // registers read back their reset values from the third edge after release.
-  task automatic reset_ring_in_flight(logic [47:0] frame);
+  function automatic logic [47:0] forwarded(logic [47:0] frame);
+    if (frame[47:46] != KIND_RESPONSE && frame[47:46] != KIND_RESERVED) frame[45:43] -= 3'd1;
+    return frame;
+  endfunction
+
+  // Ring reset around a forwarded frame, which must still leave. With lead 0
+  // the frame is sampled at the first edge of the reset, with lead 1 or 2 one
+  // or two edges before it. A frame sampled at edge 2 of the reset or at edge
+  // 3 after the release is lost, and one at edge 4 after the release reads
+  // the reset values.
+  task automatic reset_ring_in_flight(logic [47:0] frame, int lead);
     longint count;
     send_frame(make_frame(KIND_WRITE, 3'd0, 3'd5, ADDR_NOISE, 32'h00AB_CDEF));
     send_frame(make_frame(KIND_WRITE, 3'd0, 3'd0, COMMIT_ADDRESS, 32'h0000_0001));
@@ -955,10 +993,18 @@ module pmi_tb;
     ring_step();
     ring_in_valid = 1'b1;
     ring_in_data  = frame;
-    ring_step();
-    ring_in_valid = 1'b0;
-    #(1.7 * random_fraction() * ring_period);
-    rst_ring_n = 1'b0;
+    ring_expected.push_back(forwarded(frame));
+    ring_due.push_back(ring_edge + 4);
+    fork
+      begin
+        #((0.05 + 0.8 * random_fraction() + lead) * ring_period);
+        rst_ring_n = 1'b0;
+      end
+      begin
+        ring_step();
+        ring_in_valid = 1'b0;
+      end
+    join
     ring_step();
     ring_in_valid = 1'b1;
     ring_in_data  = make_frame(KIND_READ, 3'd1, 3'd0, ADDR_ID, 32'd0);
@@ -970,14 +1016,17 @@ module pmi_tb;
     @(posedge clk_ring);
     @(posedge clk_ring);
     #(ring_skew);
-    ring_expected.push_back(response(ADDR_NOISE, 32'h0000_1000));
     ring_in_valid = 1'b1;
+    ring_in_data  = make_frame(KIND_READ, 3'd0, 3'd0, ADDR_ID, 32'd0);
+    ring_step();
     ring_in_data  = make_frame(KIND_READ, 3'd0, 3'd0, ADDR_NOISE, 32'd0);
     ring_step();
     ring_in_valid = 1'b0;
+    ring_expected.push_back(response(ADDR_NOISE, 32'h0000_1000));
     ring_due.push_back(ring_edge + 3);
     repeat (5) @(posedge clk_ring);
-    if (ring_received != count + 1) fail("frame in flight survived the ring reset");
+    if (ring_received != count + 2)
+      fail($sformatf("%0d ring frames around the ring reset, expected 2", ring_received - count));
 
     expect_frame(make_frame(KIND_READ, 3'd0, 3'd7, ADDR_ID, 32'd0), response(ADDR_ID, ID_VALUE));
     expect_frame(make_frame(KIND_READ, 3'd2, 3'd3, ADDR_ID, 32'h5555_AAAA),
@@ -1137,8 +1186,9 @@ module pmi_tb;
                      * longint'(prefix_words * 8 + search_cycles * 2 + 2000);
 
     // Ring reset with frames in flight
-    reset_ring_in_flight(make_frame(KIND_READ, 3'd2, 3'd0, ADDR_ID, 32'd0));
-    reset_ring_in_flight(make_frame(KIND_RESPONSE, 3'd0, 3'd0, ADDR_ID, 32'h0BAD_0BAD));
+    reset_ring_in_flight(make_frame(KIND_READ, 3'd2, 3'd0, ADDR_ID, 32'd0), 0);
+    reset_ring_in_flight(make_frame(KIND_RESPONSE, 3'd0, 3'd0, ADDR_ID, 32'h0BAD_0BAD), 1);
+    reset_ring_in_flight(make_frame(KIND_WRITE, 3'd4, 3'd2, ADDR_NOISE, 32'h0000_0077), 2);
 
     // Snapshot window sweep
     for (int pass = 0; pass < sweep_passes; pass++) begin
