@@ -310,7 +310,8 @@ The timing relations that a testbench can rely on are given in the following
 table. Edge k is the edge on which the event named in the first column is
 sampled. Edges after a reset input changes are counted from the first edge
 after the change, and each count can be one higher when the change falls in
-the setup window of the reset synchronizer.
+the setup window of the reset synchronizer. A simulation without timing has no
+setup window and gives the counts exactly.
 
 +------------------------------------+----------------------------------------------------+
 | Relation                           | Value                                              |

@@ -553,7 +553,8 @@ The timing is given in the following table in rising edges of the domain's
 own clock, counted from the first edge after the reset input changes. A signal
 that changes at edge n holds its new value from just after that edge. Every
 count can be one higher when the input changes within the setup window of
-the first flop.
+the first flop. A simulation without timing has no setup window and gives
+the counts of the table exactly.
 
 =============================== ======================= ========================
 Signal                          After the input falls   After the input rises
@@ -568,8 +569,9 @@ Logic of the domain             Reset at edge 4         Runs from edge 4
 =============================== ======================= ========================
 
 A word or report may still be taken up to edge 3 after the fall and is then
-lost with the rest of the domain. A report valid on ``rpt_out`` moves at edge
-4 if ``rpt_out_ready`` is high and is lost otherwise. A ring frame sampled at
+lost with the rest of the domain. A report valid on ``rpt_out`` still moves at
+any of edges 1 to 4 where ``rpt_out_ready`` is high, and is lost if it has not
+moved by edge 4. A ring frame sampled at
 edge 1 or earlier still leaves on ``ring_out``, and one sampled later is lost.
 After the release, a word or report offered at once is taken at edge 5, and a
 ring frame is executed if it is sampled at edge 4 or later. In time, the ready
