@@ -11,7 +11,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/periphery
+build=${BUILD:-$root/build/periphery}
 seeds="1 2 3"
 
 rtl_files=(pmi_pkg synchronizer reset_synchronizer clock_gate sram_256x128
