@@ -150,8 +150,8 @@ class Case:
     def core_reset(self, cycles):
         self.add((pm.OP_CRST, cycles))
 
-    def ring_reset(self, cycles):
-        self.add((pm.OP_RRST, cycles))
+    def ring_reset(self, cycles, background=False):
+        self.add((pm.OP_RRST, (int(background) << 16) | cycles))
 
     def south(self, report):
         self.add((pm.OP_SOUTH, report))
@@ -166,6 +166,7 @@ class Case:
         self.frame(pm.ring_frame(1, hop, address, 0, spare))
 
     def configure(self, enable=1, carrier=None, size=None, first=None, noise=None, mask=None):
+        """Staged writes, then the COMMIT that makes them apply."""
         if carrier is not None:
             self.write(pm.ADDR_CONTROL, enable | (carrier << 4))
         if size is not None:
@@ -176,6 +177,10 @@ class Case:
             self.write(pm.ADDR_MASK0, mask & 0xFFFFFFFF)
             self.write(pm.ADDR_MASK1, (mask >> 32) & 0xFFFFFFFF)
             self.write(pm.ADDR_MASK2, (mask >> 64) & 0xFFFFFFFF)
+        self.commit()
+
+    def commit(self, data=0):
+        self.write(pm.ADDR_COMMIT, data)
 
     def read_status(self):
         self.drain()
@@ -184,7 +189,7 @@ class Case:
         self.read(pm.ADDR_STATUS1)
 
     def read_all(self):
-        for address in (0x00, 0x01, 0x02, 0x04, 0x05, 0x06, 0x0F):
+        for address in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x0F):
             self.read(address)
 
     def finish(self, directory):
@@ -493,6 +498,7 @@ def case_reset_ring(directory):
 
     # Reset sets CONTROL.enable again
     case.write(pm.ADDR_CONTROL, 0x20)
+    case.commit()
     case.ring_reset(3)
     case.wait(50)
     case.words(channel(rng, 8, 10.0))
@@ -528,6 +534,7 @@ def case_chain(directory):
     interleaved(h, stop=5, last=False)
     case.wait(200)
     case.write(pm.ADDR_CONTROL, 0x10)
+    case.commit()
     case.words(h, 5, 8, last=False)
     for _ in range(3):
         case.south(random_report(rng))
@@ -535,6 +542,7 @@ def case_chain(directory):
 
     # Switched on again, the rest of the partial report is dropped
     case.write(pm.ADDR_CONTROL, 0x21)
+    case.commit()
     case.words(h, 8)
     interleaved(channel(rng, 12, 10.0))
     interleaved(channel(rng, 12, 10.0), every=3)
@@ -574,8 +582,13 @@ def case_ring(directory):
     case.read(pm.ADDR_MASK1)
     case.read(pm.ADDR_CONTROL)
 
+    # COMMIT reads as 0 whatever was written to it
+    case.read(pm.ADDR_COMMIT)
+    case.write(pm.ADDR_COMMIT, 0xDEADBEEF)
+    case.read(pm.ADDR_COMMIT)
+
     # Unmapped and read-only addresses
-    for address in (0x03, 0x07, 0x0A, 0x0E, 0x10, 0x80, 0xFF):
+    for address in (0x07, 0x0A, 0x0E, 0x10, 0x80, 0xFF):
         case.write(address, 0xDEADBEEF)
         case.read(address)
     case.drain()
@@ -584,11 +597,20 @@ def case_ring(directory):
         case.write(address, 0xFFFFFFFF)
         case.read(address)
 
-    # One report on the written configuration
+    # One report on the committed configuration. The staged writes after the
+    # COMMIT are read back but never reach the report.
     case.configure(carrier=3, size=1, first=2, noise=800, mask=random_mask(rng, 12, (27, 61, 75)))
+    case.write(pm.ADDR_CONTROL, 0x11)
+    case.write(pm.ADDR_SUBBAND, 0x0303)
+    case.write(pm.ADDR_NOISE, 5000)
+    case.write(pm.ADDR_MASK1, 0)
     case.read_all()
     case.words(channel(rng, 6, 10.0))
     case.read_status()
+
+    config = case.model.records[0]['config']
+    require(config['noise'] == 800 and config['carrier'] == 3 and config['size'] == 1,
+            'ring report took staged values')
     return case.finish(directory)
 
 
@@ -625,6 +647,141 @@ def case_sums(directory):
     return case.finish(directory)
 
 
+# The testbench can run the next three cases after another case without a
+# reset, so they configure every register first and read no status.
+
+def case_sparse(directory):
+    rng = np.random.default_rng(12)
+    case = Case('sparse')
+    noise = 1024
+
+    # One hypothesis a report on the shortest subbands, each configured during
+    # the first words while the report before it is searched
+    singles = [13, 86, 0, 95, 45, 71, 13, 86]
+    for index, hypothesis in enumerate(singles):
+        h = channel(rng, 137, float(rng.uniform(0.0, 20.0)))
+
+        def setup(carrier=index % 4, hypothesis=hypothesis):
+            case.configure(carrier=carrier, size=0, first=1, noise=noise, mask=1 << hypothesis)
+
+        if index == 0:
+            setup()
+            case.words(h)
+        else:
+            case.report(h, setup)
+
+        # Reports with the same mask and no gap at all
+        if index >= 6:
+            for _ in range(index - 5):
+                case.words(channel(rng, 137, float(rng.uniform(0.0, 20.0))))
+    case.drain()
+
+    # One-estimate reports back to back, long after a committed change
+    case.configure(carrier=3, size=3, first=5, noise=700, mask=random_mask(rng, 20, (9, 41, 77)))
+    case.wait(2000)
+    for _ in range(8):
+        case.words(channel(rng, 1, 10.0))
+    case.drain()
+
+    records = case.model.records
+    best = [record['best'] for record in records[:11]]
+    require(best == [13, 86, 0, 95, 45, 71, 13, 13, 86, 86, 86], 'sparse best %s' % best)
+    require(all(record['subbands'] == 19 and record['truncated'] for record in records[:11]),
+            'sparse subband counts')
+    require(len({str(record['config']) for record in records[11:]}) == 1, 'sparse short reports')
+    require(records[11]['config']['carrier'] == 3, 'sparse short report carrier')
+    return case.finish(directory)
+
+
+def case_staging(directory):
+    rng = np.random.default_rng(13)
+    case = Case('staging')
+    rank1 = mask_of(range(0, 32))
+    rank4 = mask_of(range(80, 96))
+    case.configure(carrier=1, size=1, first=3, noise=1024, mask=rank1)
+    case.words(channel(rng, 20, 10.0))
+    case.drain()
+
+    # Mask staged in three frames, with a fill starting between them
+    h = channel(rng, 20, 10.0)
+    case.write(pm.ADDR_MASK0, rank4 & 0xFFFFFFFF)
+    case.words(h, 0, 1, last=False)
+    case.write(pm.ADDR_MASK1, (rank4 >> 32) & 0xFFFFFFFF)
+    case.write(pm.ADDR_MASK2, (rank4 >> 64) & 0xFFFFFFFF)
+    for address in (pm.ADDR_MASK0, pm.ADDR_COMMIT, pm.ADDR_MASK2):
+        case.read(address)
+    case.words(h, 1)
+    case.wait(250)
+    case.commit(0x5A5A5A5A)
+    case.words(channel(rng, 20, 10.0))
+    case.drain()
+
+    # Staged long before, committed during the fill
+    case.write(pm.ADDR_SUBBAND, 2 | (4 << 8))
+    case.write(pm.ADDR_NOISE, 300)
+    case.write(pm.ADDR_CONTROL, 0x21)
+    case.wait(500)
+    h = channel(rng, 24, 10.0)
+    case.words(h, 0, 3, last=False)
+    case.commit()
+    case.words(h, 3)
+    case.drain()
+
+    # CONTROL.enable acts at once, its carrier waits for COMMIT
+    h = channel(rng, 12, 10.0)
+    case.write(pm.ADDR_CONTROL, 0x30)
+    case.words(h, 0, 2, last=False)
+    case.write(pm.ADDR_CONTROL, 0x31)
+    case.words(channel(rng, 12, 10.0))
+    case.wait(250)
+    case.commit()
+    case.words(channel(rng, 12, 10.0))
+    case.drain()
+
+    # A ring reset clears the staged set
+    case.write(pm.ADDR_NOISE, 77)
+    case.write(pm.ADDR_MASK1, 0x0000FFFF)
+    case.ring_reset(3)
+    case.wait(50)
+    case.read_all()
+    case.commit()
+    case.words(channel(rng, 8, 10.0))
+    case.drain()
+
+    # Full report sent while the ring domain is held in reset for 1 us
+    case.configure(carrier=2, size=0, first=3, noise=500, mask=random_mask(rng, 30, (22, 60)))
+    case.wait(300)
+    case.ring_reset(200, background=True)
+    case.words(channel(rng, 137, 10.0))
+    case.drain()
+    case.wait(1000)
+    case.read_all()
+
+    records = case.model.records
+    reset = pm.PmiModel().config()
+    ranks = [record['rank'] for record in records[:3]]
+    require(ranks == [1, 1, 4], 'staging ranks %s' % ranks)
+    require(records[3]['config']['noise'] == 300 and records[3]['config']['carrier'] == 2,
+            'staging commit during the fill')
+    carriers = [record['config']['carrier'] for record in records[4:6]]
+    require(carriers == [2, 3], 'staging carriers %s' % carriers)
+    require(records[6]['config'] == reset and records[7]['config'] == reset,
+            'staging reset values')
+    require(records[7]['length'] == 137, 'staging full report')
+    return case.finish(directory)
+
+
+def case_flush(directory):
+    rng = np.random.default_rng(14)
+    noise = 1024
+    case = Case('flush')
+    case.configure(carrier=1, size=0, first=1, noise=noise, mask=group_mask(13) | mask_of([86]))
+    case.words(pick_channel(rng, 7, 40.0, noise, 1))
+    record = case.model.records[0]
+    require(record['subbands'] == 4 and record['rank'] == 1, 'flush report')
+    return case.finish(directory)
+
+
 CASES = [
     case_workload,
     case_config,
@@ -637,6 +794,9 @@ CASES = [
     case_ring,
     case_short,
     case_sums,
+    case_sparse,
+    case_staging,
+    case_flush,
 ]
 
 
