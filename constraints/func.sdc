@@ -91,9 +91,9 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # ----------------------------------------------------------------------------
 set reset_inputs [get_ports {rst_core_n rst_ring_n}]
 
-# Asynchronous reset assertion, bounded to one core cycle
+# Reset pins into their synchronizers, bounded to one core cycle
 set_max_delay 941 -ignore_clock_latency -from $reset_inputs
-# Reset assertion has no hold relation to either clock
+# Reset pins are asynchronous, so they have no hold relation to either clock
 set_false_path -hold -from $reset_inputs
 
 # Synchronized handshake and held data, core to ring
