@@ -44,15 +44,64 @@ module lane_gram (
     return difference;
   endfunction
 
-  function automatic zeta_t zeta_turn(input zeta_t x, input logic [1:0] quarter);
-    zeta_t turned;
+  // Times j^quarter, with one copy of the quarter for each field
+  function automatic logic signed [29:0] turn_re(input logic signed [29:0] re,
+                                                 input logic signed [29:0] im,
+                                                 input logic [1:0] quarter);
     case (quarter)
-      2'd0: turned = x;
-      2'd1: turned = '{-x.even_im, x.even_re, -x.odd_im, x.odd_re};
-      2'd2: turned = '{-x.even_re, -x.even_im, -x.odd_re, -x.odd_im};
-      default: turned = '{x.even_im, -x.even_re, x.odd_im, -x.odd_re};
+      2'd0:    return re;
+      2'd1:    return -im;
+      2'd2:    return -re;
+      default: return im;
     endcase
+  endfunction
+
+  function automatic logic signed [29:0] turn_im(input logic signed [29:0] re,
+                                                 input logic signed [29:0] im,
+                                                 input logic [1:0] quarter);
+    case (quarter)
+      2'd0:    return im;
+      2'd1:    return re;
+      2'd2:    return -im;
+      default: return -re;
+    endcase
+  endfunction
+
+  function automatic zeta_t zeta_turn(input zeta_t x, input logic [3:0][1:0] quarter);
+    zeta_t turned;
+    turned.even_re = turn_re(x.even_re, x.even_im, quarter[0]);
+    turned.even_im = turn_im(x.even_re, x.even_im, quarter[1]);
+    turned.odd_re = turn_re(x.odd_re, x.odd_im, quarter[2]);
+    turned.odd_im = turn_im(x.odd_re, x.odd_im, quarter[3]);
     return turned;
+  endfunction
+
+  // select[0] takes first, select[1] second, neither the third value
+  function automatic logic [29:0] choose(input logic [1:0] select,
+                                         input logic [29:0] first,
+                                         input logic [29:0] second,
+                                         input logic [29:0] other);
+    if (select[0]) begin
+      return first;
+    end
+    if (select[1]) begin
+      return second;
+    end
+    return other;
+  endfunction
+
+  function automatic zeta_t zeta_pick(input logic [3:0][1:0] select, input zeta_t first,
+                                      input zeta_t second, input zeta_t other);
+    zeta_t picked;
+    picked.even_re = choose(select[0], first.even_re, second.even_re, other.even_re);
+    picked.even_im = choose(select[1], first.even_im, second.even_im, other.even_im);
+    picked.odd_re = choose(select[2], first.odd_re, second.odd_re, other.odd_re);
+    picked.odd_im = choose(select[3], first.odd_im, second.odd_im, other.odd_im);
+    return picked;
+  endfunction
+
+  function automatic logic signed [29:0] gate(input logic signed [25:0] value, input logic on);
+    return on ? 30'(value) : 30'sd0;
   endfunction
 
   // conj(E + zeta O) = conj(E) + zeta (-j conj(O))
@@ -99,14 +148,79 @@ module lane_gram (
   logic [1:0]        rank;
   logic [23:0]       noise;
 
+  // Read only in stage 1, so the capture needs no enable
   always_ff @(posedge clk) begin
-    if (stage[0]) begin
-      covariance <= issue_cov;
-      beam <= issue_beam;
-      co_phase <= issue_co_phase;
-      rank <= issue_rank;
-      noise <= issue_noise;
+    covariance <= issue_cov;
+    beam <= issue_beam;
+    co_phase <= issue_co_phase;
+    rank <= issue_rank;
+    noise <= issue_noise;
+  end
+
+  // ==========================================================================
+  // Select copies
+  // ==========================================================================
+
+  // Every select below is held in several flops, each driving about 30
+  // loads. Each copy is kept, because synthesis would otherwise merge the
+  // copies into one flop and buffer its net as a long chain.
+  localparam int BLOCK_LOADS = 19;
+  localparam int ODD_COPIES = 18;
+  localparam int PAIR_COPIES = 16;
+  localparam int TURN_COPIES = 8;
+  localparam int SLOT_LOADS = 16;
+  localparam int SCALE_COPIES = 8;
+  localparam int ENTRY_LOADS = 4;
+
+  logic       block_load [BLOCK_LOADS];
+  logic [1:0] pair_phase [PAIR_COPIES];
+  logic       slot_load [SLOT_LOADS];
+  logic       loading_select;
+  logic [1:0] scale_phase [SCALE_COPIES];
+  logic [3:0] entry_load [ENTRY_LOADS];
+  logic       loading_load;
+
+  for (genvar n = 0; n < BLOCK_LOADS; n++) begin : g_block_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      block_load[n] <= stage[0];
     end
+  end
+
+  // pair_phase is {stage 3, stage 2}
+  for (genvar n = 0; n < PAIR_COPIES; n++) begin : g_pair_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pair_phase[n] <= stage[2:1];
+    end
+  end
+
+  for (genvar n = 0; n < SLOT_LOADS; n++) begin : g_slot_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slot_load[n] <= stage[2] || stage[3] || stage[4];
+    end
+  end
+
+  // scale_phase is {stage 7, stage 6}
+  for (genvar n = 0; n < SCALE_COPIES; n++) begin : g_scale_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      scale_phase[n] <= stage[6:5];
+    end
+  end
+
+  // entry_load is stages 8 to 5
+  for (genvar n = 0; n < ENTRY_LOADS; n++) begin : g_entry_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      entry_load[n] <= stage[7:4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    loading_select <= stage[2] || stage[3];
+    loading_load <= stage[4];
   end
 
   // ==========================================================================
@@ -135,8 +249,8 @@ module lane_gram (
   assign {t03_re, t03_im} = pair_turn(covariance.off_re[2], covariance.off_im[2], turn_beam);
   assign {t12_re, t12_im} = pair_turn(covariance.off_re[3], covariance.off_im[3], turn_back);
 
-  logic               block_odd;
-  logic [1:0]         block_co_phase;
+  logic               block_odd [ODD_COPIES];
+  logic [1:0]         block_co_phase [TURN_COPIES];
   logic signed [24:0] a11;
   logic signed [24:0] b11;
   logic signed [25:0] c11;
@@ -154,34 +268,48 @@ module lane_gram (
   logic signed [25:0] d12_re;
   logic signed [25:0] d12_im;
 
-  always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      block_odd <= odd;
-      block_co_phase <= co_phase;
-      a11 <= 25'($signed(covariance.diag[0])) + 25'($signed(covariance.diag[1]));
-      b11 <= 25'($signed(covariance.diag[0])) - 25'($signed(covariance.diag[1]));
-      c11 <= odd ? (26'(w01_re) - 26'(w01_im)) : (26'(w01_re) <<< 1);
-      d11 <= odd ? (26'(w01_re) + 26'(w01_im)) : (26'(w01_im) <<< 1);
-      a22 <= 25'($signed(covariance.diag[2])) + 25'($signed(covariance.diag[3]));
-      b22 <= 25'($signed(covariance.diag[2])) - 25'($signed(covariance.diag[3]));
-      c22 <= odd ? (26'(w23_re) - 26'(w23_im)) : (26'(w23_re) <<< 1);
-      d22 <= odd ? (26'(w23_re) + 26'(w23_im)) : (26'(w23_im) <<< 1);
-      a12_re <= 25'($signed(covariance.off_re[1])) + 25'($signed(covariance.off_re[4]));
-      a12_im <= 25'($signed(covariance.off_im[1])) + 25'($signed(covariance.off_im[4]));
-      b12_re <= 25'($signed(covariance.off_re[1])) - 25'($signed(covariance.off_re[4]));
-      b12_im <= 25'($signed(covariance.off_im[1])) - 25'($signed(covariance.off_im[4]));
-      c12_re <= 26'(t03_re) + 26'(t12_re);
-      c12_im <= 26'(t03_im) + 26'(t12_im);
-      d12_re <= 26'(t03_re) - 26'(t12_re);
-      d12_im <= 26'(t03_im) - 26'(t12_im);
+  for (genvar n = 0; n < ODD_COPIES; n++) begin : g_block_odd
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (block_load[0]) begin
+        block_odd[n] <= odd;
+      end
     end
+  end
+
+  for (genvar n = 0; n < TURN_COPIES; n++) begin : g_block_co_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (block_load[1]) begin
+        block_co_phase[n] <= co_phase;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_load[2]) a11 <= 25'($signed(covariance.diag[0])) + 25'($signed(covariance.diag[1]));
+    if (block_load[3]) b11 <= 25'($signed(covariance.diag[0])) - 25'($signed(covariance.diag[1]));
+    if (block_load[4]) c11 <= odd ? (26'(w01_re) - 26'(w01_im)) : (26'(w01_re) <<< 1);
+    if (block_load[5]) d11 <= odd ? (26'(w01_re) + 26'(w01_im)) : (26'(w01_im) <<< 1);
+    if (block_load[6]) a22 <= 25'($signed(covariance.diag[2])) + 25'($signed(covariance.diag[3]));
+    if (block_load[7]) b22 <= 25'($signed(covariance.diag[2])) - 25'($signed(covariance.diag[3]));
+    if (block_load[8]) c22 <= odd ? (26'(w23_re) - 26'(w23_im)) : (26'(w23_re) <<< 1);
+    if (block_load[9]) d22 <= odd ? (26'(w23_re) + 26'(w23_im)) : (26'(w23_im) <<< 1);
+    if (block_load[10]) a12_re <= 25'($signed(covariance.off_re[1])) + 25'($signed(covariance.off_re[4]));
+    if (block_load[11]) a12_im <= 25'($signed(covariance.off_im[1])) + 25'($signed(covariance.off_im[4]));
+    if (block_load[12]) b12_re <= 25'($signed(covariance.off_re[1])) - 25'($signed(covariance.off_re[4]));
+    if (block_load[13]) b12_im <= 25'($signed(covariance.off_im[1])) - 25'($signed(covariance.off_im[4]));
+    if (block_load[14]) c12_re <= 26'(t03_re) + 26'(t12_re);
+    if (block_load[15]) c12_im <= 26'(t03_im) + 26'(t12_im);
+    if (block_load[16]) d12_re <= 26'(t03_re) - 26'(t12_re);
+    if (block_load[17]) d12_im <= 26'(t03_im) - 26'(t12_im);
   end
 
   // Noise loading 4 r sigma^2
   logic [27:0] load_value;
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
+    if (block_load[18]) begin
       case (rank)
         2'd0:    load_value <= 28'(noise) << 2;
         2'd1:    load_value <= 28'(noise) << 3;
@@ -192,7 +320,7 @@ module lane_gram (
   end
 
   always_ff @(posedge clk) begin
-    if (stage[5]) begin
+    if (loading_load) begin
       loading <= load_value;
     end
   end
@@ -201,7 +329,8 @@ module lane_gram (
   // Beam-pair phase: X, P and Q
   // ==========================================================================
 
-  // Stage 2 takes the pair (l, l), stage 3 (l + 4, l + 4), stage 4 (l, l + 4)
+  // Stage 2 takes the pair (l, l), stage 3 (l + 4, l + 4), stage 4 (l, l + 4).
+  // Odd beams place c and d in the odd part, one block_odd copy per field.
   zeta_t a11_z;
   zeta_t b11_z;
   zeta_t c11_z;
@@ -222,19 +351,14 @@ module lane_gram (
     b22_z = zeta_place(26'(b22), 26'sd0, 1'b0);
     a12_z = zeta_place(26'(a12_re), 26'(a12_im), 1'b0);
     b12_z = zeta_place(26'(b12_re), 26'(b12_im), 1'b0);
-    c12_z = zeta_place(c12_re, c12_im, block_odd);
-    d12_z = zeta_place(d12_re, d12_im, block_odd);
-    if (block_odd) begin
-      c11_z = zeta_place(c11, -c11, 1'b1);
-      d11_z = zeta_place(d11, d11, 1'b1);
-      c22_z = zeta_place(c22, -c22, 1'b1);
-      d22_z = zeta_place(d22, d22, 1'b1);
-    end else begin
-      c11_z = zeta_place(c11, 26'sd0, 1'b0);
-      d11_z = zeta_place(26'sd0, d11, 1'b0);
-      c22_z = zeta_place(c22, 26'sd0, 1'b0);
-      d22_z = zeta_place(26'sd0, d22, 1'b0);
-    end
+    c11_z = '{gate(c11, !block_odd[0]), 30'sd0, gate(c11, block_odd[1]), gate(-c11, block_odd[2])};
+    d11_z = '{30'sd0, gate(d11, !block_odd[3]), gate(d11, block_odd[4]), gate(d11, block_odd[4])};
+    c22_z = '{gate(c22, !block_odd[5]), 30'sd0, gate(c22, block_odd[6]), gate(-c22, block_odd[7])};
+    d22_z = '{30'sd0, gate(d22, !block_odd[8]), gate(d22, block_odd[9]), gate(d22, block_odd[9])};
+    c12_z = '{gate(c12_re, !block_odd[10]), gate(c12_im, !block_odd[11]),
+              gate(c12_re, block_odd[12]), gate(c12_im, block_odd[13])};
+    d12_z = '{gate(d12_re, !block_odd[14]), gate(d12_im, !block_odd[15]),
+              gate(d12_re, block_odd[16]), gate(d12_im, block_odd[17])};
   end
 
   zeta_t x11;
@@ -245,38 +369,31 @@ module lane_gram (
   zeta_t turned_backward;
 
   always_comb begin
-    if (stage[2]) begin
-      x11 = zeta_add(a11_z, c11_z);
-      x22 = zeta_add(a22_z, c22_z);
-      x_forward = zeta_add(a12_z, c12_z);
-      x_backward = x_forward;
-    end else if (stage[3]) begin
-      x11 = zeta_sub(a11_z, c11_z);
-      x22 = zeta_sub(a22_z, c22_z);
-      x_forward = zeta_sub(a12_z, c12_z);
-      x_backward = x_forward;
-    end else begin
-      x11 = zeta_sub(b11_z, d11_z);
-      x22 = zeta_sub(b22_z, d22_z);
-      x_forward = zeta_sub(b12_z, d12_z);
-      x_backward = zeta_add(b12_z, d12_z);
-    end
-    turned_forward = zeta_turn(x_forward, block_co_phase);
-    turned_backward = zeta_conj(zeta_turn(x_backward, block_co_phase));
+    x11 = zeta_pick({pair_phase[3], pair_phase[2], pair_phase[1], pair_phase[0]},
+                    zeta_add(a11_z, c11_z), zeta_sub(a11_z, c11_z), zeta_sub(b11_z, d11_z));
+    x22 = zeta_pick({pair_phase[7], pair_phase[6], pair_phase[5], pair_phase[4]},
+                    zeta_add(a22_z, c22_z), zeta_sub(a22_z, c22_z), zeta_sub(b22_z, d22_z));
+    x_forward = zeta_pick({pair_phase[11], pair_phase[10], pair_phase[9], pair_phase[8]},
+                          zeta_add(a12_z, c12_z), zeta_sub(a12_z, c12_z), zeta_sub(b12_z, d12_z));
+    x_backward = zeta_pick({pair_phase[15], pair_phase[14], pair_phase[13], pair_phase[12]},
+                           zeta_add(a12_z, c12_z), zeta_sub(a12_z, c12_z), zeta_add(b12_z, d12_z));
+    turned_forward = zeta_turn(x_forward, {block_co_phase[3], block_co_phase[2],
+                                           block_co_phase[1], block_co_phase[0]});
+    turned_backward = zeta_conj(zeta_turn(x_backward, {block_co_phase[7], block_co_phase[6],
+                                                       block_co_phase[5], block_co_phase[4]}));
   end
 
+  // Read only in the stage after each write, so P and Q need no enable
   zeta_t p1;
   zeta_t p2;
   zeta_t q1;
   zeta_t q2;
 
   always_ff @(posedge clk) begin
-    if (stage[2] || stage[3] || stage[4]) begin
-      p1 <= zeta_add(x11, x22);
-      p2 <= zeta_sub(x11, x22);
-      q1 <= zeta_add(turned_forward, turned_backward);
-      q2 <= zeta_sub(turned_forward, turned_backward);
-    end
+    p1 <= zeta_add(x11, x22);
+    p2 <= zeta_sub(x11, x22);
+    q1 <= zeta_add(turned_forward, turned_backward);
+    q2 <= zeta_sub(turned_forward, turned_backward);
   end
 
   // ==========================================================================
@@ -297,15 +414,21 @@ module lane_gram (
     slot[1] = zeta_sub(p1, q1);
     slot[2] = zeta_sub(p2, q2);
     slot[3] = zeta_add(p2, q2);
-    slot_loading = (stage[3] || stage[4]) ? 30'(load_value) : 30'sd0;
+    slot_loading = loading_select ? 30'(load_value) : 30'sd0;
   end
 
   always_ff @(posedge clk) begin
-    if (stage[3] || stage[4] || stage[5]) begin
-      for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4; i++) begin
+      if (slot_load[4 * i]) begin
         slot_even_re[i] <= (i < 2) ? slot[i].even_re + slot_loading : slot[i].even_re;
+      end
+      if (slot_load[4 * i + 1]) begin
         slot_even_im[i] <= slot[i].even_im;
+      end
+      if (slot_load[4 * i + 2]) begin
         slot_odd_difference[i] <= slot[i].odd_re - slot[i].odd_im;
+      end
+      if (slot_load[4 * i + 3]) begin
         slot_odd_sum[i] <= slot[i].odd_re + slot[i].odd_im;
       end
     end
@@ -319,16 +442,14 @@ module lane_gram (
   logic [3:0][29:0] scale_even;
 
   always_comb begin
-    if (stage[6]) begin
-      scale_input = {slot_odd_sum[1], slot_odd_difference[1], slot_odd_sum[0], slot_odd_difference[0]};
-      scale_even = {slot_even_im[1], slot_even_re[1], slot_even_im[0], slot_even_re[0]};
-    end else if (stage[7]) begin
-      scale_input = {slot_odd_sum[3], slot_odd_difference[3], slot_odd_sum[2], slot_odd_difference[2]};
-      scale_even = {slot_even_im[3], slot_even_re[3], slot_even_im[2], slot_even_re[2]};
-    end else begin
-      scale_input = {slot_odd_sum[2], slot_odd_difference[2], slot_odd_difference[1], slot_odd_difference[0]};
-      scale_even = {slot_even_im[2], slot_even_re[2], slot_even_re[1], slot_even_re[0]};
-    end
+    scale_input[0] = choose(scale_phase[0], slot_odd_difference[0], slot_odd_difference[2], slot_odd_difference[0]);
+    scale_input[1] = choose(scale_phase[1], slot_odd_sum[0], slot_odd_sum[2], slot_odd_difference[1]);
+    scale_input[2] = choose(scale_phase[2], slot_odd_difference[1], slot_odd_difference[3], slot_odd_difference[2]);
+    scale_input[3] = choose(scale_phase[3], slot_odd_sum[1], slot_odd_sum[3], slot_odd_sum[2]);
+    scale_even[0] = choose(scale_phase[4], slot_even_re[0], slot_even_re[2], slot_even_re[0]);
+    scale_even[1] = choose(scale_phase[5], slot_even_im[0], slot_even_im[2], slot_even_re[1]);
+    scale_even[2] = choose(scale_phase[6], slot_even_re[1], slot_even_re[3], slot_even_re[2]);
+    scale_even[3] = choose(scale_phase[7], slot_even_im[1], slot_even_im[3], slot_even_im[2]);
   end
 
   // K = 46341 = 2^15 + 2^13 + 2^12 + 2^10 + 2^8 + 2^2 + 1
@@ -338,16 +459,15 @@ module lane_gram (
     return (x <<< 15) + (x <<< 13) + (x <<< 12) + (x <<< 10) + (x <<< 8) + (x <<< 2) + x;
   endfunction
 
+  // Read only in the stage after each write, so no enable
   logic [3:0][46:0] scaled;
   logic [3:0][29:0] scaled_even;
 
   always_ff @(posedge clk) begin
-    if (stage[4] || stage[5] || stage[6] || stage[7]) begin
-      for (int i = 0; i < 4; i++) begin
-        scaled[i] <= times_k(scale_input[i]);
-      end
-      scaled_even <= scale_even;
+    for (int i = 0; i < 4; i++) begin
+      scaled[i] <= times_k(scale_input[i]);
     end
+    scaled_even <= scale_even;
   end
 
   // ==========================================================================
@@ -364,31 +484,24 @@ module lane_gram (
     end
   end
 
+  // entry_load[i] enables the registers fed by entry i
   always_ff @(posedge clk) begin
-    if (stage[5]) begin
-      diagonal[0] <= entry[0];
-      diagonal[2] <= entry[1];
-      off_re[1] <= entry[2];
-      off_im[1] <= entry[3];
-    end
-    if (stage[6]) begin
-      diagonal[1] <= entry[0];
-      diagonal[3] <= entry[1];
-      off_re[4] <= entry[2];
-      off_im[4] <= entry[3];
-    end
-    if (stage[7]) begin
-      off_re[0] <= entry[0];
-      off_im[0] <= entry[1];
-      off_re[5] <= entry[2];
-      off_im[5] <= entry[3];
-    end
-    if (stage[8]) begin
-      off_re[2] <= entry[0];
-      off_im[2] <= entry[1];
-      off_re[3] <= entry[2];
-      off_im[3] <= -entry[3];
-    end
+    if (entry_load[0][0]) diagonal[0] <= entry[0];
+    if (entry_load[1][0]) diagonal[2] <= entry[1];
+    if (entry_load[2][0]) off_re[1] <= entry[2];
+    if (entry_load[3][0]) off_im[1] <= entry[3];
+    if (entry_load[0][1]) diagonal[1] <= entry[0];
+    if (entry_load[1][1]) diagonal[3] <= entry[1];
+    if (entry_load[2][1]) off_re[4] <= entry[2];
+    if (entry_load[3][1]) off_im[4] <= entry[3];
+    if (entry_load[0][2]) off_re[0] <= entry[0];
+    if (entry_load[1][2]) off_im[0] <= entry[1];
+    if (entry_load[2][2]) off_re[5] <= entry[2];
+    if (entry_load[3][2]) off_im[5] <= entry[3];
+    if (entry_load[0][3]) off_re[2] <= entry[0];
+    if (entry_load[1][3]) off_im[2] <= entry[1];
+    if (entry_load[2][3]) off_re[3] <= entry[2];
+    if (entry_load[3][3]) off_im[3] <= -entry[3];
   end
 
 endmodule
