@@ -111,13 +111,6 @@ module hypothesis_lane (
     .loading        (loading)
   );
 
-  // Stages 7 and 8 read context 1, stage 9 context 2
-  logic [1:0] normalize_rank;
-  logic       normalize_same_beam;
-
-  assign normalize_rank = stage[9] ? context_rank[2] : context_rank[1];
-  assign normalize_same_beam = stage[9] ? context_same_beam[2] : context_same_beam[1];
-
   logic [3:0][15:0] a;
   logic [5:0][15:0] b_re;
   logic [5:0][15:0] b_im;
@@ -125,9 +118,9 @@ module hypothesis_lane (
 
   lane_normalize normalize (
     .clk       (clk),
-    .stage     (stage[9:7]),
-    .rank      (normalize_rank),
-    .same_beam (normalize_same_beam),
+    .stage     (stage[8:8]),
+    .rank      (context_rank[1]),
+    .same_beam (context_same_beam[1]),
     .diagonal  (gram_diagonal),
     .off_re    (gram_re),
     .off_im    (gram_im),
@@ -174,7 +167,7 @@ module hypothesis_lane (
   lane_backend backend (
     .clk         (clk),
     .rst_n       (rst_n),
-    .stage       (stage[27:9]),
+    .stage       (stage[27:8]),
     .hypothesis  (context_hypothesis[3]),
     .rank        (context_rank[3]),
     .loading     (loading),

@@ -5,7 +5,7 @@
 module lane_backend (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [27:9]           stage,
+  input  logic [27:8]           stage,
   input  logic [6:0]            hypothesis,
   input  logic [1:0]            rank,
   input  logic [27:0]           loading,
@@ -20,6 +20,40 @@ module lane_backend (
 );
 
   localparam int DEPTH = 16;
+
+  // ==========================================================================
+  // Enable copies
+  // ==========================================================================
+
+  // The wide enables are registered here from the stage before, so the
+  // lane's stage flops keep their fan-out low. Each copy is kept, because
+  // synthesis would otherwise merge it with the other copies of its stage.
+  logic capture_load [2];
+  logic offset_load;
+  logic held_load;
+  logic determinant_load [2];
+
+  for (genvar n = 0; n < 2; n++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      capture_load[n] <= stage[8];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      determinant_load[n] <= stage[24];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    offset_load <= stage[10];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    held_load <= stage[14];
+  end
 
   function automatic logic [4:0] leading_one(input logic [30:0] value);
     logic [4:0] top;
@@ -56,8 +90,10 @@ module lane_backend (
   logic              loading_saturate [2];
 
   always_ff @(posedge clk) begin
-    if (stage[9]) begin
+    if (capture_load[0]) begin
       loading_value <= loading;
+    end
+    if (capture_load[1]) begin
       loading_top <= leading_one(31'(loading));
       loading_exponent <= exponent;
       loading_zero <= (loading == 28'd0);
@@ -67,14 +103,14 @@ module lane_backend (
   // offset = e - eL. Hypothesis values are copied forward every four stages
   // because the next issue overwrites the earlier register.
   always_ff @(posedge clk) begin
-    if (stage[11]) begin
+    if (offset_load) begin
       logic [16:0] rounded;
       rounded = mantissa(31'(loading_value), loading_top);
       loading_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
       loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top) - 8'(rounded[16]);
       loading_saturate[0] <= loading_zero;
     end
-    if (stage[15]) begin
+    if (held_load) begin
       loading_mantissa[1] <= loading_mantissa[0];
       loading_offset[1] <= loading_offset[0];
       loading_saturate[1] <= loading_saturate[0];
@@ -96,8 +132,10 @@ module lane_backend (
   logic              determinant_clear [2];
 
   always_ff @(posedge clk) begin
-    if (stage[25]) begin
+    if (determinant_load[0]) begin
       determinant_value <= determinant;
+    end
+    if (determinant_load[1]) begin
       determinant_top <= leading_one(determinant);
       determinant_zero <= (determinant == 31'd0);
     end
@@ -143,7 +181,7 @@ module lane_backend (
   end
 
   always_ff @(posedge clk) begin
-    if (stage[15]) begin
+    if (held_load) begin
       held_hypothesis <= hypothesis;
       held_rank <= rank;
     end

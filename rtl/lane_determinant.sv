@@ -34,17 +34,58 @@ module lane_determinant (
   // ==========================================================================
 
   // adjugate_phase[n] is high in stage 10 + n, row_phase[n] in stage 14 + n,
-  // accumulate_phase[n] in stage 20 + n
-  logic [2:0] adjugate_phase;
-  logic [2:0] row_phase;
-  logic       corner_phase;
-  logic [3:0] accumulate_phase;
+  // adjugate_load[n] in stage 12 + n, corner_phase in stage 21 and
+  // accumulate_start in stage 20. Each operand register has its own kept
+  // copy, because synthesis would otherwise merge the copies into one flop
+  // and buffer its net as a long chain.
+  localparam int ADJUGATE_OPERANDS = 7;
+  localparam int ROW_OPERANDS = 11;
 
-  always_ff @(posedge clk) begin
-    adjugate_phase <= stage[11:9];
-    row_phase <= stage[15:13];
-    corner_phase <= stage[20];
-    accumulate_phase <= stage[22:19];
+  logic [2:0] adjugate_phase [ADJUGATE_OPERANDS];
+  logic [2:0] row_phase [ROW_OPERANDS];
+  logic [2:0] adjugate_load [2];
+  logic       column_load [3];
+  logic       corner_phase [4];
+  logic       accumulate_start [2];
+
+  for (genvar n = 0; n < ADJUGATE_OPERANDS; n++) begin : g_adjugate_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      adjugate_phase[n] <= stage[11:9];
+    end
+  end
+
+  for (genvar n = 0; n < ROW_OPERANDS; n++) begin : g_row_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      row_phase[n] <= stage[15:13];
+    end
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_adjugate_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      adjugate_load[n] <= stage[13:11];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      accumulate_start[n] <= stage[19];
+    end
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : g_column_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_load[n] <= stage[11];
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_corner_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      corner_phase[n] <= stage[20];
+    end
   end
 
   // ==========================================================================
@@ -62,13 +103,13 @@ module lane_determinant (
   logic signed [15:0] w_im;
 
   always_ff @(posedge clk) begin
-    x_re <= pick3(adjugate_phase, b_re[1], b_re[0], b_re[0]);
-    x_im <= pick3(adjugate_phase, b_im[1], b_im[0], b_im[0]);
-    y_re <= pick3(adjugate_phase, b_re[3], b_re[3], b_re[1]);
-    y_im <= pick3(adjugate_phase, b_im[3], b_im[3], b_im[1]);
-    scalar <= pick3(adjugate_phase, a[2], a[1], a[0]);
-    w_re <= pick3(adjugate_phase, b_re[0], b_re[1], b_re[3]);
-    w_im <= pick3(adjugate_phase, b_im[0], b_im[1], b_im[3]);
+    x_re <= pick3(adjugate_phase[0], b_re[1], b_re[0], b_re[0]);
+    x_im <= pick3(adjugate_phase[1], b_im[1], b_im[0], b_im[0]);
+    y_re <= pick3(adjugate_phase[2], b_re[3], b_re[3], b_re[1]);
+    y_im <= pick3(adjugate_phase[3], b_im[3], b_im[3], b_im[1]);
+    scalar <= pick3(adjugate_phase[4], a[2], a[1], a[0]);
+    w_re <= pick3(adjugate_phase[5], b_re[0], b_re[1], b_re[3]);
+    w_im <= pick3(adjugate_phase[6], b_im[0], b_im[1], b_im[3]);
   end
 
   // 16x16 products as four registered 16x4 slices
@@ -118,18 +159,12 @@ module lane_determinant (
   logic signed [32:0] adj12_im;
 
   always_ff @(posedge clk) begin
-    if (stage[12]) begin
-      adj01_re <= adjugate_product[0] + adjugate_product[1] - adjugate_product[4];
-      adj01_im <= adjugate_product[2] - adjugate_product[3] - adjugate_product[5];
-    end
-    if (stage[13]) begin
-      adj02_re <= adjugate_product[0] - adjugate_product[1] - adjugate_product[4];
-      adj02_im <= adjugate_product[2] + adjugate_product[3] - adjugate_product[5];
-    end
-    if (stage[14]) begin
-      adj12_re <= adjugate_product[0] + adjugate_product[1] - adjugate_product[4];
-      adj12_im <= adjugate_product[3] - adjugate_product[2] - adjugate_product[5];
-    end
+    if (adjugate_load[0][0]) adj01_re <= adjugate_product[0] + adjugate_product[1] - adjugate_product[4];
+    if (adjugate_load[1][0]) adj01_im <= adjugate_product[2] - adjugate_product[3] - adjugate_product[5];
+    if (adjugate_load[0][1]) adj02_re <= adjugate_product[0] - adjugate_product[1] - adjugate_product[4];
+    if (adjugate_load[1][1]) adj02_im <= adjugate_product[2] + adjugate_product[3] - adjugate_product[5];
+    if (adjugate_load[0][2]) adj12_re <= adjugate_product[0] + adjugate_product[1] - adjugate_product[4];
+    if (adjugate_load[1][2]) adj12_im <= adjugate_product[3] - adjugate_product[2] - adjugate_product[5];
   end
 
   // ==========================================================================
@@ -142,11 +177,15 @@ module lane_determinant (
   logic signed [15:0] corner_late;
 
   always_ff @(posedge clk) begin
-    if (stage[12]) begin
+    if (column_load[0]) begin
       column_re[0] <= $signed(b_re[2]);
       column_im[0] <= $signed(b_im[2]);
+    end
+    if (column_load[1]) begin
       column_re[1] <= $signed(b_re[4]);
       column_im[1] <= $signed(b_im[4]);
+    end
+    if (column_load[2]) begin
       column_re[2] <= $signed(b_re[5]);
       column_im[2] <= $signed(b_im[5]);
     end
@@ -177,17 +216,17 @@ module lane_determinant (
   logic signed [15:0] second_re;
   logic signed [15:0] second_im;
   always_ff @(posedge clk) begin
-    row_diagonal <= pick3_wide(row_phase, 34'($signed(p12)), 34'($signed(p02)), 34'($signed(p01)));
-    row_first_re <= pick3_wide(row_phase, 34'(adj01_re), 34'(adj01_re), 34'(adj02_re));
-    row_first_im <= pick3_wide(row_phase, 34'(adj01_im), -34'(adj01_im), -34'(adj02_im));
-    row_second_re <= pick3_wide(row_phase, 34'(adj02_re), 34'(adj12_re), 34'(adj12_re));
-    row_second_im <= pick3_wide(row_phase, 34'(adj02_im), 34'(adj12_im), -34'(adj12_im));
-    own_re <= pick3(row_phase, column_re[0], column_re[1], column_re[2]);
-    own_im <= pick3(row_phase, column_im[0], column_im[1], column_im[2]);
-    first_re <= pick3(row_phase, column_re[1], column_re[0], column_re[0]);
-    first_im <= pick3(row_phase, column_im[1], column_im[0], column_im[0]);
-    second_re <= pick3(row_phase, column_re[2], column_re[2], column_re[1]);
-    second_im <= pick3(row_phase, column_im[2], column_im[2], column_im[1]);
+    row_diagonal <= pick3_wide(row_phase[0], 34'($signed(p12)), 34'($signed(p02)), 34'($signed(p01)));
+    row_first_re <= pick3_wide(row_phase[1], 34'(adj01_re), 34'(adj01_re), 34'(adj02_re));
+    row_first_im <= pick3_wide(row_phase[2], 34'(adj01_im), -34'(adj01_im), -34'(adj02_im));
+    row_second_re <= pick3_wide(row_phase[3], 34'(adj02_re), 34'(adj12_re), 34'(adj12_re));
+    row_second_im <= pick3_wide(row_phase[4], 34'(adj02_im), 34'(adj12_im), -34'(adj12_im));
+    own_re <= pick3(row_phase[5], column_re[0], column_re[1], column_re[2]);
+    own_im <= pick3(row_phase[6], column_im[0], column_im[1], column_im[2]);
+    first_re <= pick3(row_phase[7], column_re[1], column_re[0], column_re[0]);
+    first_im <= pick3(row_phase[8], column_im[1], column_im[0], column_im[0]);
+    second_re <= pick3(row_phase[9], column_re[2], column_re[2], column_re[1]);
+    second_im <= pick3(row_phase[10], column_im[2], column_im[2], column_im[1]);
   end
 
   // 34x16 products as four registered 34x4 slices
@@ -302,9 +341,15 @@ module lane_determinant (
 
   // Phases 0 to 2 take x^H v row by row, phase 3 takes a[3] C_3
   logic signed [31:0] corner_minor;
+  logic               corner_load;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    corner_load <= stage[18];
+  end
 
   always_ff @(posedge clk) begin
-    if (stage[19]) begin
+    if (corner_load) begin
       corner_minor <= $signed({1'b0, minor});
     end
   end
@@ -315,17 +360,10 @@ module lane_determinant (
   logic signed [41:0] quadratic_slice [2][4];
 
   always_ff @(posedge clk) begin
-    if (corner_phase) begin
-      quadratic_x[0] <= 38'(corner_minor);
-      quadratic_y[0] <= corner_late;
-      quadratic_x[1] <= '0;
-      quadratic_y[1] <= '0;
-    end else begin
-      quadratic_x[0] <= -38'(v_re);
-      quadratic_y[0] <= v_own_re;
-      quadratic_x[1] <= -38'(v_im);
-      quadratic_y[1] <= v_own_im;
-    end
+    quadratic_x[0] <= corner_phase[0] ? 38'(corner_minor) : -38'(v_re);
+    quadratic_y[0] <= corner_phase[1] ? corner_late : v_own_re;
+    quadratic_x[1] <= corner_phase[2] ? 38'sd0 : -38'(v_im);
+    quadratic_y[1] <= corner_phase[3] ? 16'sd0 : v_own_im;
   end
 
   // 38x16 products as four registered 38x4 slices
@@ -342,7 +380,8 @@ module lane_determinant (
   logic signed [55:0] sum;
 
   always_comb begin
-    sum = accumulate_phase[0] ? 56'sd0 : accumulator;
+    sum[27:0] = accumulate_start[0] ? 28'd0 : accumulator[27:0];
+    sum[55:28] = accumulate_start[1] ? 28'd0 : accumulator[55:28];
     for (int i = 0; i < 2; i++) begin
       for (int n = 0; n < 4; n++) begin
         sum = sum + (56'(quadratic_slice[i][n]) <<< (4 * n));
@@ -350,10 +389,10 @@ module lane_determinant (
     end
   end
 
+  // Stage 24 reads the last sum and stage 20 restarts, so the accumulator
+  // runs without an enable
   always_ff @(posedge clk) begin
-    if (|accumulate_phase) begin
-      accumulator <= sum;
-    end
+    accumulator <= sum;
   end
 
   always_ff @(posedge clk) begin

@@ -25,11 +25,18 @@ module lane_minors (
   // Phase selects
   // ==========================================================================
 
-  // phase[k] is high in stage 10 + k
-  logic [3:0] phase;
+  // phase[n][k] is high in stage 10 + k. Each operand register has its own
+  // kept copy, because synthesis would otherwise merge the copies into one
+  // flop and buffer its net as a long chain.
+  localparam int OPERANDS = 9;
 
-  always_ff @(posedge clk) begin
-    phase <= stage[12:9];
+  logic [3:0] phase [OPERANDS];
+
+  for (genvar n = 0; n < OPERANDS; n++) begin : g_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      phase[n] <= stage[12:9];
+    end
   end
 
   function automatic logic [15:0] pick(input logic [3:0] select,
@@ -56,15 +63,15 @@ module lane_minors (
   logic signed [15:0] ik_im;
 
   always_ff @(posedge clk) begin
-    a_i <= pick(phase, a[1], a[0], a[0], a[0]);
-    a_j <= pick(phase, a[2], a[2], a[1], a[1]);
-    a_k <= pick(phase, a[3], a[3], a[3], a[2]);
-    ij_re <= pick(phase, b_re[3], b_re[1], b_re[0], b_re[0]);
-    ij_im <= pick(phase, b_im[3], b_im[1], b_im[0], b_im[0]);
-    jk_re <= pick(phase, b_re[5], b_re[5], b_re[4], b_re[3]);
-    jk_im <= pick(phase, b_im[5], b_im[5], b_im[4], b_im[3]);
-    ik_re <= pick(phase, b_re[4], b_re[2], b_re[2], b_re[1]);
-    ik_im <= pick(phase, b_im[4], b_im[2], b_im[2], b_im[1]);
+    a_i <= pick(phase[0], a[1], a[0], a[0], a[0]);
+    a_j <= pick(phase[1], a[2], a[2], a[1], a[1]);
+    a_k <= pick(phase[2], a[3], a[3], a[3], a[2]);
+    ij_re <= pick(phase[3], b_re[3], b_re[1], b_re[0], b_re[0]);
+    ij_im <= pick(phase[4], b_im[3], b_im[1], b_im[0], b_im[0]);
+    jk_re <= pick(phase[5], b_re[5], b_re[5], b_re[4], b_re[3]);
+    jk_im <= pick(phase[6], b_im[5], b_im[5], b_im[4], b_im[3]);
+    ik_re <= pick(phase[7], b_re[4], b_re[2], b_re[2], b_re[1]);
+    ik_im <= pick(phase[8], b_im[4], b_im[2], b_im[2], b_im[1]);
   end
 
   // ==========================================================================
@@ -158,15 +165,23 @@ module lane_minors (
     second_ik_im <= keep_ik_im;
   end
 
-  // P12, P02 and P01 are the pair minors of phases 0 to 2
+  // P12, P02 and P01 are the pair minors of phases 0 to 2; pair_load[n] is
+  // high in stage 13 + n
+  logic [2:0] pair_load;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (stage[13]) begin
+    pair_load <= stage[14:12];
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_load[0]) begin
       p12 <= pair_minor;
     end
-    if (stage[14]) begin
+    if (pair_load[1]) begin
       p02 <= pair_minor;
     end
-    if (stage[15]) begin
+    if (pair_load[2]) begin
       p01 <= pair_minor;
     end
   end

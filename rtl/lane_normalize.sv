@@ -4,7 +4,7 @@
 
 module lane_normalize (
   input  logic                  clk,
-  input  logic [9:7]            stage,
+  input  logic [8:8]            stage,
   input  logic [1:0]            rank,
   input  logic                  same_beam,
   input  logic [3:0][30:0]      diagonal,
@@ -16,12 +16,73 @@ module lane_normalize (
   output logic [4:0]            exponent
 );
 
+  // rank and same_beam hold one hypothesis from stage 5 to stage 8 and are
+  // registered here for stages 6 to 9
+
+  // ==========================================================================
+  // Select copies
+  // ==========================================================================
+
+  // Every select below is held in several flops, each driving about 30
+  // loads. Each copy is kept, because synthesis would otherwise merge the
+  // copies into one flop and buffer its net as a long chain.
+  localparam int GROUPS = 16;
+  localparam int SHIFT_COPIES = 32;
+
+  // Group g is a[g] for g < 4, b_re[g - 4] for g < 10, else b_im[g - 10]
+  function automatic logic [1:0] group_column(input int g);
+    int i;
+    if (g < 4) begin
+      return 2'(g);
+    end
+    i = (g < 10) ? g - 4 : g - 10;
+    return (i < 3) ? 2'(i + 1) : ((i < 5) ? 2'(i - 1) : 2'd3);
+  endfunction
+
+  // column_source is {other beam, same beam, own column} for column 1
+  logic [2:0] column_source [3];
+  logic [3:1] largest_active;
+  logic       group_active [GROUPS];
+  logic       group_load [GROUPS];
+
+  for (genvar n = 0; n < 3; n++) begin : g_column_source
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_source[n] <= {rank == 2'd1 && !same_beam, rank == 2'd1 && same_beam, rank != 2'd1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 1; c < 4; c++) begin
+      largest_active[c] <= c <= int'(rank);
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    (* keep *)
+    always_ff @(posedge clk) begin
+      group_active[g] <= (group_column(g) <= rank);
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      group_load[g] <= stage[8];
+    end
+  end
+
   // ==========================================================================
   // Column mapping
   // ==========================================================================
 
   // Rank 2 uses column (l, -) or (l + 4, -) of the rank 4 Gram as its second
   // column; all other ranks use the leading columns as they are
+  function automatic logic signed [30:0] source(input logic [2:0] select,
+                                               input logic [30:0] own,
+                                               input logic [30:0] same,
+                                               input logic [30:0] other);
+    return $signed(({31{select[0]}} & own) | ({31{select[1]}} & same) | ({31{select[2]}} & other));
+  endfunction
+
   logic signed [30:0] column_diagonal [4];
   logic signed [30:0] column_re [6];
   logic signed [30:0] column_im [6];
@@ -34,42 +95,54 @@ module lane_normalize (
       column_re[i] = $signed(off_re[i]);
       column_im[i] = $signed(off_im[i]);
     end
-    if (rank == 2'd1) begin
-      column_diagonal[1] = same_beam ? $signed(diagonal[2]) : $signed(diagonal[3]);
-      column_re[0] = same_beam ? $signed(off_re[1]) : $signed(off_re[2]);
-      column_im[0] = same_beam ? $signed(off_im[1]) : $signed(off_im[2]);
-    end
+    column_diagonal[1] = source(column_source[0], diagonal[1], diagonal[2], diagonal[3]);
+    column_re[0] = source(column_source[1], off_re[0], off_re[1], off_re[2]);
+    column_im[0] = source(column_source[2], off_im[0], off_im[1], off_im[2]);
   end
 
   // ==========================================================================
   // Largest diagonal and exponent
   // ==========================================================================
 
+  // Each is read only in the stage after its write, so neither has an enable
   logic signed [30:0] largest;
+  logic [4:0]         shift_copy [SHIFT_COPIES];
 
   always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      logic signed [30:0] best;
-      best = column_diagonal[0];
-      for (int c = 1; c < 4; c++) begin
-        if (c <= int'(rank) && column_diagonal[c] > best) begin
-          best = column_diagonal[c];
-        end
+    logic signed [30:0] best;
+    best = column_diagonal[0];
+    for (int c = 1; c < 4; c++) begin
+      if (largest_active[c] && column_diagonal[c] > best) begin
+        best = column_diagonal[c];
       end
-      largest <= best;
+    end
+    largest <= best;
+  end
+
+  logic [4:0] top;
+
+  always_comb begin
+    top = '0;
+    for (int i = 0; i < 30; i++) begin
+      if (largest[i]) begin
+        top = 5'(i);
+      end
+    end
+    if (largest <= 31'sd0) begin
+      top = 5'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage[8]) begin
-      logic [4:0] top;
-      top = '0;
-      for (int i = 0; i < 30; i++) begin
-        if (largest[i]) begin
-          top = 5'(i);
-        end
-      end
-      exponent <= (largest > 31'sd0) ? top : 5'd0;
+    exponent <= top;
+  end
+
+  // Two copies for each scaled value, one for the shift and one for the
+  // rounding bits
+  for (genvar n = 0; n < SHIFT_COPIES; n++) begin : g_shift
+    (* keep *)
+    always_ff @(posedge clk) begin
+      shift_copy[n] <= top;
     end
   end
 
@@ -80,7 +153,8 @@ module lane_normalize (
   // sat_16(rne(x * 2^14, e)) covers both the exact left shift (e <= 14) and
   // the rounded right shift (e > 14)
   function automatic logic [15:0] scale(input logic signed [30:0] value,
-                                        input logic [4:0] shift);
+                                        input logic [4:0] shift,
+                                        input logic [4:0] round_shift);
     logic signed [44:0] widened;
     logic signed [44:0] quotient;
     logic [44:0]        below;
@@ -89,9 +163,9 @@ module lane_normalize (
     logic signed [44:0] rounded;
     widened = {value, 14'd0};
     quotient = widened >>> shift;
-    below = ((45'd1 << shift) >> 1) - 45'd1;
-    guard = (shift != 5'd0) && widened[6'(shift) - 6'd1];
-    sticky = (shift > 5'd1) && ((widened & below) != 45'd0);
+    below = ((45'd1 << round_shift) >> 1) - 45'd1;
+    guard = (round_shift != 5'd0) && widened[6'(round_shift) - 6'd1];
+    sticky = (round_shift > 5'd1) && ((widened & below) != 45'd0);
     rounded = quotient + $signed({44'd0, guard && (sticky || quotient[0])});
     if (rounded > 45'sd32767) begin
       return 16'h7FFF;
@@ -103,15 +177,17 @@ module lane_normalize (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (stage[9]) begin
-      for (int c = 0; c < 4; c++) begin
-        a[c] <= (c <= int'(rank)) ? scale(column_diagonal[c], exponent) : 16'd16384;
+    for (int c = 0; c < 4; c++) begin
+      if (group_load[c]) begin
+        a[c] <= group_active[c] ? scale(column_diagonal[c], shift_copy[2 * c], shift_copy[2 * c + 1]) : 16'd16384;
       end
-      for (int i = 0; i < 6; i++) begin
-        logic [1:0] column;
-        column = (i < 3) ? 2'(i + 1) : ((i < 5) ? 2'(i - 1) : 2'd3);
-        b_re[i] <= (column <= rank) ? scale(column_re[i], exponent) : 16'd0;
-        b_im[i] <= (column <= rank) ? scale(column_im[i], exponent) : 16'd0;
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (group_load[4 + i]) begin
+        b_re[i] <= group_active[4 + i] ? scale(column_re[i], shift_copy[8 + 2 * i], shift_copy[9 + 2 * i]) : 16'd0;
+      end
+      if (group_load[10 + i]) begin
+        b_im[i] <= group_active[10 + i] ? scale(column_im[i], shift_copy[20 + 2 * i], shift_copy[21 + 2 * i]) : 16'd0;
       end
     end
   end
