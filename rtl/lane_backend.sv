@@ -67,14 +67,18 @@ module lane_backend (
   endfunction
 
   // Mantissa in 32768 .. 65536; 65536 means a carry into the exponent
-  function automatic logic [16:0] mantissa(input logic [30:0] value, input logic [4:0] top);
-    logic [30:0] aligned;
+  // top_high and top_low are equal copies, one for each half of the shift
+  function automatic logic [16:0] mantissa(input logic [30:0] value, input logic [4:0] top_high,
+                                           input logic [4:0] top_low);
+    logic [30:0] aligned_high;
+    logic [30:0] aligned_low;
     logic        guard;
     logic        sticky;
-    aligned = value << (5'd30 - top);
-    guard = aligned[14];
-    sticky = |aligned[13:0];
-    return 17'(aligned[30:15]) + 17'(guard && (sticky || aligned[15]));
+    aligned_high = value << (5'd30 - top_high);
+    aligned_low = value << (5'd30 - top_low);
+    guard = aligned_low[14];
+    sticky = |aligned_low[13:0];
+    return 17'(aligned_high[30:15]) + 17'(guard && (sticky || aligned_high[15]));
   endfunction
 
   // ==========================================================================
@@ -82,7 +86,7 @@ module lane_backend (
   // ==========================================================================
 
   logic [27:0]       loading_value;
-  logic [4:0]        loading_top;
+  logic [4:0]        loading_top [2];
   logic [4:0]        loading_exponent;
   logic              loading_zero;
   logic [15:0]       loading_mantissa [3];
@@ -94,9 +98,17 @@ module lane_backend (
       loading_value <= loading;
     end
     if (capture_load[1]) begin
-      loading_top <= leading_one(31'(loading));
       loading_exponent <= exponent;
       loading_zero <= (loading == 28'd0);
+    end
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_loading_top
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (capture_load[1]) begin
+        loading_top[n] <= leading_one(31'(loading));
+      end
     end
   end
 
@@ -105,9 +117,9 @@ module lane_backend (
   always_ff @(posedge clk) begin
     if (offset_load) begin
       logic [16:0] rounded;
-      rounded = mantissa(31'(loading_value), loading_top);
+      rounded = mantissa(31'(loading_value), loading_top[0], loading_top[1]);
       loading_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
-      loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top) - 8'(rounded[16]);
+      loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top[0]) - 8'(rounded[16]);
       loading_saturate[0] <= loading_zero;
     end
     if (held_load) begin
@@ -125,7 +137,7 @@ module lane_backend (
   // ==========================================================================
 
   logic [30:0]       determinant_value;
-  logic [4:0]        determinant_top;
+  logic [4:0]        determinant_top [2];
   logic              determinant_zero;
   logic [15:0]       determinant_mantissa [2];
   logic [5:0]        determinant_exponent [2];
@@ -136,14 +148,13 @@ module lane_backend (
       determinant_value <= determinant;
     end
     if (determinant_load[1]) begin
-      determinant_top <= leading_one(determinant);
       determinant_zero <= (determinant == 31'd0);
     end
     if (stage[26]) begin
       logic [16:0] rounded;
-      rounded = mantissa(determinant_value, determinant_top);
+      rounded = mantissa(determinant_value, determinant_top[0], determinant_top[1]);
       determinant_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
-      determinant_exponent[0] <= 6'(determinant_top) + 6'(rounded[16]);
+      determinant_exponent[0] <= 6'(determinant_top[0]) + 6'(rounded[16]);
       determinant_clear[0] <= determinant_zero;
     end
     if (stage[27]) begin
@@ -204,16 +215,29 @@ module lane_backend (
   // ==========================================================================
 
   logic [30:0] minor_value;
-  logic [4:0]  minor_top;
+  logic [4:0]  minor_top [2];
   logic [16:0] minor_rounded;
   logic [15:0] minor_mantissa;
 
   always_ff @(posedge clk) begin
     minor_value <= minor;
-    minor_top <= leading_one(minor);
   end
 
-  assign minor_rounded = mantissa(minor_value, minor_top);
+  for (genvar n = 0; n < 2; n++) begin : g_top
+    (* keep *)
+    always_ff @(posedge clk) begin
+      minor_top[n] <= leading_one(minor);
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (determinant_load[1]) begin
+        determinant_top[n] <= leading_one(determinant);
+      end
+    end
+  end
+
+  assign minor_rounded = mantissa(minor_value, minor_top[0], minor_top[1]);
 
   always_ff @(posedge clk) begin
     minor_mantissa <= minor_rounded[16] ? 16'h8000 : minor_rounded[15:0];
@@ -345,7 +369,7 @@ module lane_backend (
     for (int i = 2; i <= DEPTH; i++) begin
       exponent_step[i] = 8'sd0;
     end
-    exponent_step[2] = -8'(minor_top) - 8'(minor_rounded[16]);
+    exponent_step[2] = -8'(minor_top[0]) - 8'(minor_rounded[16]);
     exponent_step[5] = -8'sd30 - 8'(q[31]) - 8'(q_rounded[16]);
     exponent_step[13] = 8'(determinant_exponent[1]);
     exponent_step[15] = 8'sd29 + 8'(p_top);

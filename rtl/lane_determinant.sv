@@ -39,7 +39,7 @@ module lane_determinant (
   // copy, because synthesis would otherwise merge the copies into one flop
   // and buffer its net as a long chain.
   localparam int ADJUGATE_OPERANDS = 7;
-  localparam int ROW_OPERANDS = 11;
+  localparam int ROW_OPERANDS = 15;
 
   logic [2:0] adjugate_phase [ADJUGATE_OPERANDS];
   logic [2:0] row_phase [ROW_OPERANDS];
@@ -211,10 +211,10 @@ module lane_determinant (
   logic signed [33:0] row_second_im;
   logic signed [15:0] own_re;
   logic signed [15:0] own_im;
-  logic signed [15:0] first_re;
-  logic signed [15:0] first_im;
-  logic signed [15:0] second_re;
-  logic signed [15:0] second_im;
+  logic signed [15:0] first_re [2];
+  logic signed [15:0] first_im [2];
+  logic signed [15:0] second_re [2];
+  logic signed [15:0] second_im [2];
   always_ff @(posedge clk) begin
     row_diagonal <= pick3_wide(row_phase[0], 34'($signed(p12)), 34'($signed(p02)), 34'($signed(p01)));
     row_first_re <= pick3_wide(row_phase[1], 34'(adj01_re), 34'(adj01_re), 34'(adj02_re));
@@ -223,10 +223,13 @@ module lane_determinant (
     row_second_im <= pick3_wide(row_phase[4], 34'(adj02_im), 34'(adj12_im), -34'(adj12_im));
     own_re <= pick3(row_phase[5], column_re[0], column_re[1], column_re[2]);
     own_im <= pick3(row_phase[6], column_im[0], column_im[1], column_im[2]);
-    first_re <= pick3(row_phase[7], column_re[1], column_re[0], column_re[0]);
-    first_im <= pick3(row_phase[8], column_im[1], column_im[0], column_im[0]);
-    second_re <= pick3(row_phase[9], column_re[2], column_re[2], column_re[1]);
-    second_im <= pick3(row_phase[10], column_im[2], column_im[2], column_im[1]);
+    // One copy of each for each of its two products
+    for (int n = 0; n < 2; n++) begin
+      first_re[n] <= pick3(row_phase[7 + n], column_re[1], column_re[0], column_re[0]);
+      first_im[n] <= pick3(row_phase[9 + n], column_im[1], column_im[0], column_im[0]);
+      second_re[n] <= pick3(row_phase[11 + n], column_re[2], column_re[2], column_re[1]);
+      second_im[n] <= pick3(row_phase[13 + n], column_im[2], column_im[2], column_im[1]);
+    end
   end
 
   // 34x16 products as four registered 34x4 slices
@@ -244,21 +247,21 @@ module lane_determinant (
     vector_x[1] = row_diagonal;
     vector_y[1] = own_im;
     vector_x[2] = row_first_re;
-    vector_y[2] = first_re;
+    vector_y[2] = first_re[0];
     vector_x[3] = row_first_im;
-    vector_y[3] = first_im;
+    vector_y[3] = first_im[0];
     vector_x[4] = row_first_re;
-    vector_y[4] = first_im;
+    vector_y[4] = first_im[1];
     vector_x[5] = row_first_im;
-    vector_y[5] = first_re;
+    vector_y[5] = first_re[1];
     vector_x[6] = row_second_re;
-    vector_y[6] = second_re;
+    vector_y[6] = second_re[0];
     vector_x[7] = row_second_im;
-    vector_y[7] = second_im;
+    vector_y[7] = second_im[0];
     vector_x[8] = row_second_re;
-    vector_y[8] = second_im;
+    vector_y[8] = second_im[1];
     vector_x[9] = row_second_im;
-    vector_y[9] = second_re;
+    vector_y[9] = second_re[1];
   end
 
   always_ff @(posedge clk) begin

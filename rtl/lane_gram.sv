@@ -124,16 +124,24 @@ module lane_gram (
     return placed;
   endfunction
 
+  // Both quarters are equal copies, one for each half
   function automatic logic signed [49:0] pair_turn(input logic signed [23:0] re,
                                                    input logic signed [23:0] im,
-                                                   input logic [1:0] quarter);
+                                                   input logic [1:0] quarter_re,
+                                                   input logic [1:0] quarter_im);
     logic signed [24:0] out_re;
     logic signed [24:0] out_im;
-    case (quarter)
-      2'd0:    begin out_re = 25'(re);  out_im = 25'(im);  end
-      2'd1:    begin out_re = -25'(im); out_im = 25'(re);  end
-      2'd2:    begin out_re = -25'(re); out_im = -25'(im); end
-      default: begin out_re = 25'(im); out_im = -25'(re); end
+    case (quarter_re)
+      2'd0:    out_re = 25'(re);
+      2'd1:    out_re = -25'(im);
+      2'd2:    out_re = -25'(re);
+      default: out_re = 25'(im);
+    endcase
+    case (quarter_im)
+      2'd0:    out_im = 25'(im);
+      2'd1:    out_im = 25'(re);
+      2'd2:    out_im = -25'(im);
+      default: out_im = -25'(re);
     endcase
     return {out_re, out_im};
   endfunction
@@ -143,7 +151,6 @@ module lane_gram (
   // ==========================================================================
 
   pmi_pkg::cov_t     covariance;
-  logic [2:0]        beam;
   logic [1:0]        co_phase;
   logic [1:0]        rank;
   logic [23:0]       noise;
@@ -151,10 +158,39 @@ module lane_gram (
   // Read only in stage 1, so the capture needs no enable
   always_ff @(posedge clk) begin
     covariance <= issue_cov;
-    beam <= issue_beam;
     co_phase <= issue_co_phase;
     rank <= issue_rank;
     noise <= issue_noise;
+  end
+
+  // The beam is held as kept copies of its turn and parity. turn_copy 0 to
+  // 5 turn w01, w23 and t03 (real, imaginary), 6 and 7 turn t12 back.
+  // odd_copy 0 to 3 select c11, d11, c22 and d22, 4 feeds block_odd.
+  localparam int TURN_BEAM_COPIES = 6;
+  localparam int ODD_SELECTS = 5;
+
+  logic [1:0] turn_copy [TURN_BEAM_COPIES + 2];
+  logic       odd_copy [ODD_SELECTS];
+
+  for (genvar n = 0; n < TURN_BEAM_COPIES; n++) begin : g_turn_beam
+    (* keep *)
+    always_ff @(posedge clk) begin
+      turn_copy[n] <= issue_beam[2:1];
+    end
+  end
+
+  for (genvar n = TURN_BEAM_COPIES; n < TURN_BEAM_COPIES + 2; n++) begin : g_turn_back
+    (* keep *)
+    always_ff @(posedge clk) begin
+      turn_copy[n] <= issue_beam[0] ? (2'd3 - issue_beam[2:1]) : (2'd0 - issue_beam[2:1]);
+    end
+  end
+
+  for (genvar n = 0; n < ODD_SELECTS; n++) begin : g_odd_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      odd_copy[n] <= issue_beam[0];
+    end
   end
 
   // ==========================================================================
@@ -229,9 +265,6 @@ module lane_gram (
 
   // Block 11 covers ports 0 and 1, block 22 ports 2 and 3, block 12 the
   // cross terms. a = T0 + T3, b = T0 - T3, c = T1 + T2, d = T1 - T2.
-  logic               odd;
-  logic [1:0]         turn_beam;
-  logic [1:0]         turn_back;
   logic signed [24:0] w01_re;
   logic signed [24:0] w01_im;
   logic signed [24:0] w23_re;
@@ -241,13 +274,10 @@ module lane_gram (
   logic signed [24:0] t12_re;
   logic signed [24:0] t12_im;
 
-  assign odd = beam[0];
-  assign turn_beam = beam[2:1];
-  assign turn_back = odd ? (2'd3 - beam[2:1]) : (2'd0 - beam[2:1]);
-  assign {w01_re, w01_im} = pair_turn(covariance.off_re[0], covariance.off_im[0], turn_beam);
-  assign {w23_re, w23_im} = pair_turn(covariance.off_re[5], covariance.off_im[5], turn_beam);
-  assign {t03_re, t03_im} = pair_turn(covariance.off_re[2], covariance.off_im[2], turn_beam);
-  assign {t12_re, t12_im} = pair_turn(covariance.off_re[3], covariance.off_im[3], turn_back);
+  assign {w01_re, w01_im} = pair_turn(covariance.off_re[0], covariance.off_im[0], turn_copy[0], turn_copy[1]);
+  assign {w23_re, w23_im} = pair_turn(covariance.off_re[5], covariance.off_im[5], turn_copy[2], turn_copy[3]);
+  assign {t03_re, t03_im} = pair_turn(covariance.off_re[2], covariance.off_im[2], turn_copy[4], turn_copy[5]);
+  assign {t12_re, t12_im} = pair_turn(covariance.off_re[3], covariance.off_im[3], turn_copy[6], turn_copy[7]);
 
   logic               block_odd [ODD_COPIES];
   logic [1:0]         block_co_phase [TURN_COPIES];
@@ -272,7 +302,7 @@ module lane_gram (
     (* keep *)
     always_ff @(posedge clk) begin
       if (block_load[0]) begin
-        block_odd[n] <= odd;
+        block_odd[n] <= odd_copy[4];
       end
     end
   end
@@ -289,12 +319,12 @@ module lane_gram (
   always_ff @(posedge clk) begin
     if (block_load[2]) a11 <= 25'($signed(covariance.diag[0])) + 25'($signed(covariance.diag[1]));
     if (block_load[3]) b11 <= 25'($signed(covariance.diag[0])) - 25'($signed(covariance.diag[1]));
-    if (block_load[4]) c11 <= odd ? (26'(w01_re) - 26'(w01_im)) : (26'(w01_re) <<< 1);
-    if (block_load[5]) d11 <= odd ? (26'(w01_re) + 26'(w01_im)) : (26'(w01_im) <<< 1);
+    if (block_load[4]) c11 <= odd_copy[0] ? (26'(w01_re) - 26'(w01_im)) : (26'(w01_re) <<< 1);
+    if (block_load[5]) d11 <= odd_copy[1] ? (26'(w01_re) + 26'(w01_im)) : (26'(w01_im) <<< 1);
     if (block_load[6]) a22 <= 25'($signed(covariance.diag[2])) + 25'($signed(covariance.diag[3]));
     if (block_load[7]) b22 <= 25'($signed(covariance.diag[2])) - 25'($signed(covariance.diag[3]));
-    if (block_load[8]) c22 <= odd ? (26'(w23_re) - 26'(w23_im)) : (26'(w23_re) <<< 1);
-    if (block_load[9]) d22 <= odd ? (26'(w23_re) + 26'(w23_im)) : (26'(w23_im) <<< 1);
+    if (block_load[8]) c22 <= odd_copy[2] ? (26'(w23_re) - 26'(w23_im)) : (26'(w23_re) <<< 1);
+    if (block_load[9]) d22 <= odd_copy[3] ? (26'(w23_re) + 26'(w23_im)) : (26'(w23_im) <<< 1);
     if (block_load[10]) a12_re <= 25'($signed(covariance.off_re[1])) + 25'($signed(covariance.off_re[4]));
     if (block_load[11]) a12_im <= 25'($signed(covariance.off_im[1])) + 25'($signed(covariance.off_im[4]));
     if (block_load[12]) b12_re <= 25'($signed(covariance.off_re[1])) - 25'($signed(covariance.off_re[4]));

@@ -28,7 +28,7 @@ module lane_minors (
   // phase[n][k] is high in stage 10 + k. Each operand register has its own
   // kept copy, because synthesis would otherwise merge the copies into one
   // flop and buffer its net as a long chain.
-  localparam int OPERANDS = 9;
+  localparam int OPERANDS = 17;
 
   logic [3:0] phase [OPERANDS];
 
@@ -55,10 +55,10 @@ module lane_minors (
   logic signed [15:0] a_i;
   logic signed [15:0] a_j;
   logic signed [15:0] a_k;
-  logic signed [15:0] ij_re;
-  logic signed [15:0] ij_im;
-  logic signed [15:0] jk_re;
-  logic signed [15:0] jk_im;
+  logic signed [15:0] ij_re [3];
+  logic signed [15:0] ij_im [3];
+  logic signed [15:0] jk_re [3];
+  logic signed [15:0] jk_im [3];
   logic signed [15:0] ik_re;
   logic signed [15:0] ik_im;
 
@@ -66,12 +66,15 @@ module lane_minors (
     a_i <= pick(phase[0], a[1], a[0], a[0], a[0]);
     a_j <= pick(phase[1], a[2], a[2], a[1], a[1]);
     a_k <= pick(phase[2], a[3], a[3], a[3], a[2]);
-    ij_re <= pick(phase[3], b_re[3], b_re[1], b_re[0], b_re[0]);
-    ij_im <= pick(phase[4], b_im[3], b_im[1], b_im[0], b_im[0]);
-    jk_re <= pick(phase[5], b_re[5], b_re[5], b_re[4], b_re[3]);
-    jk_im <= pick(phase[6], b_im[5], b_im[5], b_im[4], b_im[3]);
-    ik_re <= pick(phase[7], b_re[4], b_re[2], b_re[2], b_re[1]);
-    ik_im <= pick(phase[8], b_im[4], b_im[2], b_im[2], b_im[1]);
+    ik_re <= pick(phase[3], b_re[4], b_re[2], b_re[2], b_re[1]);
+    ik_im <= pick(phase[4], b_im[4], b_im[2], b_im[2], b_im[1]);
+    // One copy of each for each of its three products
+    for (int n = 0; n < 3; n++) begin
+      ij_re[n] <= pick(phase[5 + n], b_re[3], b_re[1], b_re[0], b_re[0]);
+      ij_im[n] <= pick(phase[8 + n], b_im[3], b_im[1], b_im[0], b_im[0]);
+      jk_re[n] <= pick(phase[11 + n], b_re[5], b_re[5], b_re[4], b_re[3]);
+      jk_im[n] <= pick(phase[14 + n], b_im[5], b_im[5], b_im[4], b_im[3]);
+    end
   end
 
   // ==========================================================================
@@ -93,26 +96,26 @@ module lane_minors (
   always_comb begin
     first_x[0] = a_i;
     first_y[0] = a_j;
-    first_x[1] = ij_re;
-    first_y[1] = ij_re;
-    first_x[2] = ij_im;
-    first_y[2] = ij_im;
-    first_x[3] = jk_re;
-    first_y[3] = jk_re;
-    first_x[4] = jk_im;
-    first_y[4] = jk_im;
+    first_x[1] = ij_re[0];
+    first_y[1] = ij_re[0];
+    first_x[2] = ij_im[0];
+    first_y[2] = ij_im[0];
+    first_x[3] = jk_re[0];
+    first_y[3] = jk_re[0];
+    first_x[4] = jk_im[0];
+    first_y[4] = jk_im[0];
     first_x[5] = ik_re;
     first_y[5] = ik_re;
     first_x[6] = ik_im;
     first_y[6] = ik_im;
-    first_x[7] = ij_re;
-    first_y[7] = jk_re;
-    first_x[8] = ij_im;
-    first_y[8] = jk_im;
-    first_x[9] = ij_re;
-    first_y[9] = jk_im;
-    first_x[10] = ij_im;
-    first_y[10] = jk_re;
+    first_x[7] = ij_re[1];
+    first_y[7] = jk_re[1];
+    first_x[8] = ij_im[1];
+    first_y[8] = jk_im[1];
+    first_x[9] = ij_re[2];
+    first_y[9] = jk_im[2];
+    first_x[10] = ij_im[2];
+    first_y[10] = jk_re[2];
   end
 
   always_ff @(posedge clk) begin
