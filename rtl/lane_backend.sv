@@ -33,16 +33,26 @@ module lane_backend (
   logic held_load;
   logic determinant_load [2];
 
-  for (genvar n = 0; n < 2; n++) begin : g_load
-    (* keep *)
-    always_ff @(posedge clk) begin
-      capture_load[n] <= stage[8];
-    end
+  for (genvar n = 0; n < 2; n++) begin : g_capture_load
+    logic copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      determinant_load[n] <= stage[24];
+      copy <= stage[8];
     end
+
+    assign capture_load[n] = copy;
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_determinant_load
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= stage[24];
+    end
+
+    assign determinant_load[n] = copy;
   end
 
   (* keep *)
@@ -104,12 +114,16 @@ module lane_backend (
   end
 
   for (genvar n = 0; n < 2; n++) begin : g_loading_top
+    logic [4:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (capture_load[1]) begin
-        loading_top[n] <= leading_one(31'(loading));
+        copy <= leading_one(31'(loading));
       end
     end
+
+    assign loading_top[n] = copy;
   end
 
   // offset = e - eL. Hypothesis values are copied forward every four stages
@@ -224,17 +238,27 @@ module lane_backend (
   end
 
   for (genvar n = 0; n < 2; n++) begin : g_top
+    logic [4:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      minor_top[n] <= leading_one(minor);
+      copy <= leading_one(minor);
     end
+
+    assign minor_top[n] = copy;
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_determinant_top
+    logic [4:0] copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (determinant_load[1]) begin
-        determinant_top[n] <= leading_one(determinant);
+        copy <= leading_one(determinant);
       end
     end
+
+    assign determinant_top[n] = copy;
   end
 
   assign minor_rounded = mantissa(minor_value, minor_top[0], minor_top[1]);

@@ -49,43 +49,69 @@ module lane_determinant (
   logic       accumulate_start [2];
 
   for (genvar n = 0; n < ADJUGATE_OPERANDS; n++) begin : g_adjugate_phase
+    logic [2:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      adjugate_phase[n] <= stage[11:9];
+      copy <= stage[11:9];
     end
+
+    assign adjugate_phase[n] = copy;
   end
 
   for (genvar n = 0; n < ROW_OPERANDS; n++) begin : g_row_phase
+    logic [2:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      row_phase[n] <= stage[15:13];
+      copy <= stage[15:13];
     end
+
+    assign row_phase[n] = copy;
   end
 
   for (genvar n = 0; n < 2; n++) begin : g_adjugate_load
-    (* keep *)
-    always_ff @(posedge clk) begin
-      adjugate_load[n] <= stage[13:11];
-    end
+    logic [2:0] copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      accumulate_start[n] <= stage[19];
+      copy <= stage[13:11];
     end
+
+    assign adjugate_load[n] = copy;
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_accumulate_start
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= stage[19];
+    end
+
+    assign accumulate_start[n] = copy;
   end
 
   for (genvar n = 0; n < 3; n++) begin : g_column_load
+    logic copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      column_load[n] <= stage[11];
+      copy <= stage[11];
     end
+
+    assign column_load[n] = copy;
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_corner_phase
+    logic copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      corner_phase[n] <= stage[20];
+      copy <= stage[20];
     end
+
+    assign corner_phase[n] = copy;
   end
 
   // ==========================================================================

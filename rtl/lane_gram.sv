@@ -173,24 +173,36 @@ module lane_gram (
   logic       odd_copy [ODD_SELECTS];
 
   for (genvar n = 0; n < TURN_BEAM_COPIES; n++) begin : g_turn_beam
+    logic [1:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      turn_copy[n] <= issue_beam[2:1];
+      copy <= issue_beam[2:1];
     end
+
+    assign turn_copy[n] = copy;
   end
 
   for (genvar n = TURN_BEAM_COPIES; n < TURN_BEAM_COPIES + 2; n++) begin : g_turn_back
+    logic [1:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      turn_copy[n] <= issue_beam[0] ? (2'd3 - issue_beam[2:1]) : (2'd0 - issue_beam[2:1]);
+      copy <= issue_beam[0] ? (2'd3 - issue_beam[2:1]) : (2'd0 - issue_beam[2:1]);
     end
+
+    assign turn_copy[n] = copy;
   end
 
   for (genvar n = 0; n < ODD_SELECTS; n++) begin : g_odd_copy
+    logic copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      odd_copy[n] <= issue_beam[0];
+      copy <= issue_beam[0];
     end
+
+    assign odd_copy[n] = copy;
   end
 
   // ==========================================================================
@@ -217,41 +229,61 @@ module lane_gram (
   logic       loading_load;
 
   for (genvar n = 0; n < BLOCK_LOADS; n++) begin : g_block_load
+    logic copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      block_load[n] <= stage[0];
+      copy <= stage[0];
     end
+
+    assign block_load[n] = copy;
   end
 
   // pair_phase is {stage 3, stage 2}
   for (genvar n = 0; n < PAIR_COPIES; n++) begin : g_pair_phase
+    logic [1:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      pair_phase[n] <= stage[2:1];
+      copy <= stage[2:1];
     end
+
+    assign pair_phase[n] = copy;
   end
 
   for (genvar n = 0; n < SLOT_LOADS; n++) begin : g_slot_load
+    logic copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      slot_load[n] <= stage[2] || stage[3] || stage[4];
+      copy <= stage[2] || stage[3] || stage[4];
     end
+
+    assign slot_load[n] = copy;
   end
 
   // scale_phase is {stage 7, stage 6}
   for (genvar n = 0; n < SCALE_COPIES; n++) begin : g_scale_phase
+    logic [1:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      scale_phase[n] <= stage[6:5];
+      copy <= stage[6:5];
     end
+
+    assign scale_phase[n] = copy;
   end
 
   // entry_load is stages 8 to 5
   for (genvar n = 0; n < ENTRY_LOADS; n++) begin : g_entry_load
+    logic [3:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      entry_load[n] <= stage[7:4];
+      copy <= stage[7:4];
     end
+
+    assign entry_load[n] = copy;
   end
 
   always_ff @(posedge clk) begin
@@ -299,21 +331,29 @@ module lane_gram (
   logic signed [25:0] d12_im;
 
   for (genvar n = 0; n < ODD_COPIES; n++) begin : g_block_odd
+    logic copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (block_load[0]) begin
-        block_odd[n] <= odd_copy[4];
+        copy <= odd_copy[4];
       end
     end
+
+    assign block_odd[n] = copy;
   end
 
   for (genvar n = 0; n < TURN_COPIES; n++) begin : g_block_co_phase
+    logic [1:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
       if (block_load[1]) begin
-        block_co_phase[n] <= co_phase;
+        copy <= co_phase;
       end
     end
+
+    assign block_co_phase[n] = copy;
   end
 
   always_ff @(posedge clk) begin

@@ -33,10 +33,14 @@ module lane_minors (
   logic [3:0] phase [OPERANDS];
 
   for (genvar n = 0; n < OPERANDS; n++) begin : g_phase
+    logic [3:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      phase[n] <= stage[12:9];
+      copy <= stage[12:9];
     end
+
+    assign phase[n] = copy;
   end
 
   function automatic logic [15:0] pick(input logic [3:0] select,

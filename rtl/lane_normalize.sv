@@ -46,10 +46,14 @@ module lane_normalize (
   logic       group_load [GROUPS];
 
   for (genvar n = 0; n < 3; n++) begin : g_column_source
+    logic [2:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      column_source[n] <= {rank == 2'd1 && !same_beam, rank == 2'd1 && same_beam, rank != 2'd1};
+      copy <= {rank == 2'd1 && !same_beam, rank == 2'd1 && same_beam, rank != 2'd1};
     end
+
+    assign column_source[n] = copy;
   end
 
   always_ff @(posedge clk) begin
@@ -59,15 +63,25 @@ module lane_normalize (
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    (* keep *)
-    always_ff @(posedge clk) begin
-      group_active[g] <= (group_column(g) <= rank);
-    end
+    logic copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      group_load[g] <= stage[8];
+      copy <= (group_column(g) <= rank);
     end
+
+    assign group_active[g] = copy;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_load
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= stage[8];
+    end
+
+    assign group_load[g] = copy;
   end
 
   // ==========================================================================
@@ -140,10 +154,14 @@ module lane_normalize (
   // Two copies for each scaled value, one for the shift and one for the
   // rounding bits
   for (genvar n = 0; n < SHIFT_COPIES; n++) begin : g_shift
+    logic [4:0] copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      shift_copy[n] <= top;
+      copy <= top;
     end
+
+    assign shift_copy[n] = copy;
   end
 
   // ==========================================================================
