@@ -5,7 +5,7 @@
 module lane_backend (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [27:9]           stage,
+  input  logic [27:8]           stage,
   input  logic [6:0]            hypothesis,
   input  logic [1:0]            rank,
   input  logic [27:0]           loading,
@@ -21,6 +21,50 @@ module lane_backend (
 
   localparam int DEPTH = 16;
 
+  // ==========================================================================
+  // Enable copies
+  // ==========================================================================
+
+  // The wide enables are registered here from the stage before, so the
+  // lane's stage flops keep their fan-out low. Each copy is kept, because
+  // synthesis would otherwise merge it with the other copies of its stage.
+  logic capture_load [2];
+  logic offset_load;
+  logic held_load;
+  logic determinant_load [2];
+
+  for (genvar n = 0; n < 2; n++) begin : g_capture_load
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= stage[8];
+    end
+
+    assign capture_load[n] = copy;
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_determinant_load
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= stage[24];
+    end
+
+    assign determinant_load[n] = copy;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    offset_load <= stage[10];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    held_load <= stage[14];
+  end
+
   function automatic logic [4:0] leading_one(input logic [30:0] value);
     logic [4:0] top;
     top = '0;
@@ -33,14 +77,18 @@ module lane_backend (
   endfunction
 
   // Mantissa in 32768 .. 65536; 65536 means a carry into the exponent
-  function automatic logic [16:0] mantissa(input logic [30:0] value, input logic [4:0] top);
-    logic [30:0] aligned;
+  // top_high and top_low are equal copies, one for each half of the shift
+  function automatic logic [16:0] mantissa(input logic [30:0] value, input logic [4:0] top_high,
+                                           input logic [4:0] top_low);
+    logic [30:0] aligned_high;
+    logic [30:0] aligned_low;
     logic        guard;
     logic        sticky;
-    aligned = value << (5'd30 - top);
-    guard = aligned[14];
-    sticky = |aligned[13:0];
-    return 17'(aligned[30:15]) + 17'(guard && (sticky || aligned[15]));
+    aligned_high = value << (5'd30 - top_high);
+    aligned_low = value << (5'd30 - top_low);
+    guard = aligned_low[14];
+    sticky = |aligned_low[13:0];
+    return 17'(aligned_high[30:15]) + 17'(guard && (sticky || aligned_high[15]));
   endfunction
 
   // ==========================================================================
@@ -48,7 +96,7 @@ module lane_backend (
   // ==========================================================================
 
   logic [27:0]       loading_value;
-  logic [4:0]        loading_top;
+  logic [4:0]        loading_top [2];
   logic [4:0]        loading_exponent;
   logic              loading_zero;
   logic [15:0]       loading_mantissa [3];
@@ -56,25 +104,39 @@ module lane_backend (
   logic              loading_saturate [2];
 
   always_ff @(posedge clk) begin
-    if (stage[9]) begin
+    if (capture_load[0]) begin
       loading_value <= loading;
-      loading_top <= leading_one(31'(loading));
+    end
+    if (capture_load[1]) begin
       loading_exponent <= exponent;
       loading_zero <= (loading == 28'd0);
     end
   end
 
+  for (genvar n = 0; n < 2; n++) begin : g_loading_top
+    logic [4:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (capture_load[1]) begin
+        copy <= leading_one(31'(loading));
+      end
+    end
+
+    assign loading_top[n] = copy;
+  end
+
   // offset = e - eL. Hypothesis values are copied forward every four stages
   // because the next issue overwrites the earlier register.
   always_ff @(posedge clk) begin
-    if (stage[11]) begin
+    if (offset_load) begin
       logic [16:0] rounded;
-      rounded = mantissa(31'(loading_value), loading_top);
+      rounded = mantissa(31'(loading_value), loading_top[0], loading_top[1]);
       loading_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
-      loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top) - 8'(rounded[16]);
+      loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top[0]) - 8'(rounded[16]);
       loading_saturate[0] <= loading_zero;
     end
-    if (stage[15]) begin
+    if (held_load) begin
       loading_mantissa[1] <= loading_mantissa[0];
       loading_offset[1] <= loading_offset[0];
       loading_saturate[1] <= loading_saturate[0];
@@ -89,23 +151,24 @@ module lane_backend (
   // ==========================================================================
 
   logic [30:0]       determinant_value;
-  logic [4:0]        determinant_top;
+  logic [4:0]        determinant_top [2];
   logic              determinant_zero;
   logic [15:0]       determinant_mantissa [2];
   logic [5:0]        determinant_exponent [2];
   logic              determinant_clear [2];
 
   always_ff @(posedge clk) begin
-    if (stage[25]) begin
+    if (determinant_load[0]) begin
       determinant_value <= determinant;
-      determinant_top <= leading_one(determinant);
+    end
+    if (determinant_load[1]) begin
       determinant_zero <= (determinant == 31'd0);
     end
     if (stage[26]) begin
       logic [16:0] rounded;
-      rounded = mantissa(determinant_value, determinant_top);
+      rounded = mantissa(determinant_value, determinant_top[0], determinant_top[1]);
       determinant_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
-      determinant_exponent[0] <= 6'(determinant_top) + 6'(rounded[16]);
+      determinant_exponent[0] <= 6'(determinant_top[0]) + 6'(rounded[16]);
       determinant_clear[0] <= determinant_zero;
     end
     if (stage[27]) begin
@@ -143,7 +206,7 @@ module lane_backend (
   end
 
   always_ff @(posedge clk) begin
-    if (stage[15]) begin
+    if (held_load) begin
       held_hypothesis <= hypothesis;
       held_rank <= rank;
     end
@@ -166,16 +229,39 @@ module lane_backend (
   // ==========================================================================
 
   logic [30:0] minor_value;
-  logic [4:0]  minor_top;
+  logic [4:0]  minor_top [2];
   logic [16:0] minor_rounded;
   logic [15:0] minor_mantissa;
 
   always_ff @(posedge clk) begin
     minor_value <= minor;
-    minor_top <= leading_one(minor);
   end
 
-  assign minor_rounded = mantissa(minor_value, minor_top);
+  for (genvar n = 0; n < 2; n++) begin : g_top
+    logic [4:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy <= leading_one(minor);
+    end
+
+    assign minor_top[n] = copy;
+  end
+
+  for (genvar n = 0; n < 2; n++) begin : g_determinant_top
+    logic [4:0] copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (determinant_load[1]) begin
+        copy <= leading_one(determinant);
+      end
+    end
+
+    assign determinant_top[n] = copy;
+  end
+
+  assign minor_rounded = mantissa(minor_value, minor_top[0], minor_top[1]);
 
   always_ff @(posedge clk) begin
     minor_mantissa <= minor_rounded[16] ? 16'h8000 : minor_rounded[15:0];
@@ -307,7 +393,7 @@ module lane_backend (
     for (int i = 2; i <= DEPTH; i++) begin
       exponent_step[i] = 8'sd0;
     end
-    exponent_step[2] = -8'(minor_top) - 8'(minor_rounded[16]);
+    exponent_step[2] = -8'(minor_top[0]) - 8'(minor_rounded[16]);
     exponent_step[5] = -8'sd30 - 8'(q[31]) - 8'(q_rounded[16]);
     exponent_step[13] = 8'(determinant_exponent[1]);
     exponent_step[15] = 8'sd29 + 8'(p_top);
