@@ -33,7 +33,7 @@ export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP REPAIR_HOLD
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all cases check-model unit bench early check-floorplan check-clock check-design ci synth floorplan place cts grt route final gds clean
+.PHONY: all cases check-model unit bench early check-floorplan check-clock check-design stack-timing signoff ci synth floorplan place cts grt route final gds clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -177,8 +177,9 @@ bench:
 early: $(BUILD)/3_place.odb
 	signoff run signoff/pmi.toml --early $(BUILD)/3_place.odb
 
-check-floorplan: $(BUILD)/3_place.odb
-	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep FLOORPLAN; \
+CHECK_FLOORPLAN_DB ?= $(BUILD)/3_place.odb
+check-floorplan: $(CHECK_FLOORPLAN_DB)
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep FLOORPLAN; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 # The clock and design checks read the final database unless CHECK_DB names
@@ -235,6 +236,18 @@ stack-timing:
 	    grep '^STACK' $(STACK_WORK)/stack_$${mode}_$${corner}.log; \
 	done; \
 	$(PYTHON) flow/stack_table.py $(STACK_WORK) || status=1; \
+	exit $$status
+
+# The whole sign-off from a clean checkout: every stage to the stream, then
+# the sign-off command and the project's own checks on the final database.
+# Every check runs, and the target fails if any of them failed.
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/pmi.toml || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) check-design || status=1; \
+	$(MAKE) check-clock || status=1; \
+	$(MAKE) stack-timing || status=1; \
 	exit $$status
 
 # The continuous-integration set: model, unit benches, testbench and

@@ -5,10 +5,14 @@
 include = "signoff/pmi.limits.toml"
 design  = "design.json"
 
+# The build folder can be pointed at another run with -D build=FOLDER.
+[vars]
+build = "build/pmi"
+
 [files]
-synth = "build/pmi/1_synth.v"
-odb   = "build/pmi/6_final.odb"
-gds   = "build/pmi/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
