@@ -33,7 +33,7 @@ export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP REPAIR_HOLD
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all cases check-model unit bench early check-floorplan check-clock check-design ci synth floorplan place cts grt route final gds clean
+.PHONY: all cases check-model unit scan-sim fourstate bench early check-floorplan check-clock check-design ci synth floorplan place cts grt route final gds clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -167,6 +167,18 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 unit:
 	BUILD=$(PROJECT_ROOT)/build/unit tests/unit/run.sh
 	BUILD=$(PROJECT_ROOT)/build/unit/periphery tests/unit/periphery/run.sh
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state simulation
+# ----------------------------------------------------------------------------
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SIM_THREADS  ?= 4
+
+scan-sim:
+	SCAN_NETLIST=$(SCAN_NETLIST) BUILD=$(PROJECT_ROOT)/build/scan THREADS=$(SIM_THREADS) tests/scan/run.sh
+
+fourstate:
+	BUILD=$(PROJECT_ROOT)/build/fourstate tests/fourstate/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off and own checks
