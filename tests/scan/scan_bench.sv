@@ -173,7 +173,7 @@ module scan_bench;
       $display("SCAN FAIL chains hold %0d flops, netlist has %0d scan flops", total, expected_flops);
       errors++;
     end
-    $display("SCAN %s %0d chains, %0d flops, %0d shifts, %0d failing chains",
+    $display("SCAN %s %0d chains, %0d flops, %0d shifts, %0d failures",
              errors == 0 ? "PASS" : "FAIL", CHAINS, total, cycle, errors);
     $finish;
   end
