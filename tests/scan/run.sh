@@ -34,5 +34,13 @@ verilator --binary --timing -j "$THREADS" -O1 -Wno-fatal -Wno-lint -Wno-style \
     $MODELS "$BUILD/stub_cells.v" "$NETLIST" "$ROOT/tests/scan/scan_bench.sv" > "$BUILD/build.log" 2>&1 \
     || { tail -20 "$BUILD/build.log"; echo "SCAN FAIL: build"; exit 1; }
 
+# Two drivers on a net only give a warning, and the simulation then takes
+# one of them, so a netlist with any such net fails here.
+if grep -q 'Warning-MULTIDRIVEN' "$BUILD/build.log"; then
+    grep 'Warning-MULTIDRIVEN' "$BUILD/build.log" | sed 's/^.*Warning-MULTIDRIVEN: [^ ]* /SCAN FAIL: two drivers on /; s/ have multiple.*//' | sort -u
+    echo "SCAN FAIL: netlist has nets with more than one driver"
+    exit 1
+fi
+
 "$BUILD/obj/scan_bench" +verilator+rand+reset+2 +flops="$(cat "$BUILD/scan_flops.txt")" | tee "$BUILD/run.log"
 grep -q '^SCAN PASS [0-9]* chains' "$BUILD/run.log"

@@ -73,7 +73,7 @@ module scan_bench;
     return value;
   endfunction
 
-  // One 10 ns shift cycle: sample, drive, core edge, ring edge 2 ns later
+  // One 10 ns shift, with the ring edge 2 ns after the core edge
   task automatic shift(input logic [CHAINS-1:0] bits);
     sampled[cycle] = scan_out;
     shifted[cycle] = bits;
