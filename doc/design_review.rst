@@ -38,9 +38,9 @@ R6    One domain's reset clears the other's      high     Each reset clears only
       half of the snapshot handshake, so the              four-phase handshake; the responder answers a    over the snapshot transfer at several clock
       search never starts                                 pending request after its reset                  offsets); ``+test=reset_ring``; the periphery
                                                                                                            unit bench (every handshake phase)
-R7    A registered ready stays high one edge     medium   Readies are ANDed with the synchronized reset,   ``+test=resets`` (reset at 0, 25, 50, 75% of a
-      into reset                                          with a bounded delay                             cycle with ``est_valid`` and ``rpt_in_valid``
-                                                                                                           held high)
+R7    A registered ready stays high one edge     medium   Readies are flops cleared by the second          ``+test=resets`` (reset at 0, 25, 50, 75% of a
+      into reset                                          synchronizer stage, one edge before the rest of  cycle with ``est_valid`` and ``rpt_in_valid``
+                                                          the domain is reset (see S1)                     held high)
 R8    The buffer trusts the estimator's          high     The buffer frames reports itself and stops at    ``+test=framing`` (tone 200 on the last word,
       framing; tone 200 overruns the subband              19 subbands                                      missing ``est_last``, out-of-sequence words);
       SRAM                                                                                                 ``+test=reset_core`` (core reset at tone 60)
