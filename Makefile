@@ -145,11 +145,10 @@ $(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
-	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(BUILD)/klayout.lyt \
-	    --lef-files $(BUILD)/klayout_tech.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	    --reference-dir $(PROJECT_ROOT)/$(BUILD) \
 	    --map-files $(wildcard $(PLATFORM_DIR)/*map)
 	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=pmi \
