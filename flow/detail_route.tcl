@@ -18,12 +18,21 @@ detailed_route \
     -droute_end_iter 64 \
     -verbose 1
 
+# The routed database is kept before filler, so that a failed filler step
+# costs no routing.
+write_db [file rootname $::env(STAGE_OUT)]_unfilled.odb
+
 # ----------------------------------------------------------------------------
 # Filler
 # ----------------------------------------------------------------------------
+# Each threshold flavour has its own implant, so each gets its own fillers.
 # Decap cells are left out after routing, since they can break spacing to
 # wires that are already drawn.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set fillers {}
+foreach flavour {L SL R} {
+    lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
