@@ -70,7 +70,7 @@
       "+test=subbands +stall=50 +ring_ps=4900",
       "+test=ranks +gap=30 +ring_ps=5100",
       "+test=framing +stall=20 +gap=20",
-      "+test=chain +gap=10 +ring_ps=4950",
+      "+test=chain +gap=10 +ring_ps=4950 +more=corners",
       "+test=ring +ring_ps=5050 +more=staging",
       "+test=reset_core +stall=20 +gap=10",
       "+test=reset_ring +gap=10 +ring_ps=5100",

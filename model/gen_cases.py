@@ -782,6 +782,69 @@ def case_flush(directory):
     return case.finish(directory)
 
 
+def diagonal_channel(length, magnitudes, coupling):
+    """The same estimate at every tone: port p on row p only, and port 2
+    leaking into row 0."""
+    h = np.zeros((length, 4, 4), dtype=complex)
+    for p, magnitude in enumerate(magnitudes):
+        h[:, p, p] = magnitude
+    h[:, 0, 2] = coupling
+    return h
+
+
+def mantissa_carries(estimate, noise, hypothesis):
+    """Mantissas of L, D, C_k and q that round up to 65536"""
+    def carry(value):
+        top = numerics.msb(value) if value > 0 else 0
+        return top > 15 and numerics.rne(value, top - 15) == 1 << 16
+
+    cov = numerics.covariance([[(int(x.real), int(x.imag)) for x in row]
+                               for row in estimate])
+    trace = numerics.lane_trace(cov, hypothesis, noise)
+    found = set()
+    if carry(trace['L']):
+        found.add('L')
+    if carry(trace['D']):
+        found.add('D')
+    if any(carry(trace['C'][k]) for k in range(trace['rank'])):
+        found.add('C')
+    if any(layer['q'] is not None and carry(layer['q']) for layer in trace['layers']):
+        found.add('q')
+    return found
+
+
+def case_corners(directory):
+    case = Case('corners')
+
+    # Full reports of one repeated estimate, each with a mantissa of the back
+    # end at 65536 after rounding, where the exponent takes the carry
+    plans = [
+        # carry  magnitudes                  coupling  noise      hypothesis
+        ('q',    (5787, 5787, 5787, 5798),   9,        16385,     32),
+        ('C',    (5788, 5788, 5788, 5796),   10,       10923,     64),
+        ('D',    (5791, 5791, 5791, 5798),   0,        16384,     32),
+        ('L',    (5791, 5791, 5791, 5798),   0,        0xFFFFFF,  32),
+    ]
+    for index, (carry, magnitudes, coupling, noise, hypothesis) in enumerate(plans):
+        h = diagonal_channel(137, magnitudes, coupling)
+        require(carry in mantissa_carries(h[0], noise, hypothesis), 'corners: no %s carry' % carry)
+
+        def setup(carrier=index % 4, noise=noise, hypothesis=hypothesis):
+            case.configure(carrier=carrier, size=3, first=0, noise=noise,
+                           mask=group_mask(hypothesis))
+
+        if index == 0:
+            setup()
+            case.words(h)
+        else:
+            case.report(h, setup)
+    case.drain()
+
+    capacity = [(report >> 15) & 0x7FF for report in case.model.reports]
+    require(all(value > 0 for value in capacity[:3]), 'corners capacity %s' % capacity)
+    return case.finish(directory)
+
+
 CASES = [
     case_workload,
     case_config,
@@ -797,6 +860,7 @@ CASES = [
     case_sparse,
     case_staging,
     case_flush,
+    case_corners,
 ]
 
 
