@@ -72,10 +72,10 @@
       "+test=framing +stall=20 +gap=20",
       "+test=chain +gap=10 +ring_ps=4950 +more=corners",
       "+test=ring +ring_ps=5050 +more=staging",
-      "+test=reset_core +stall=20 +gap=10",
+      "+test=reset_core +stall=20 +gap=10 +bypass",
       "+test=reset_ring +gap=10 +ring_ps=5100",
       "+test=resets",
-      "+test=short +stall=60 +gap=40 +ring_ps=4900 +more=sparse",
+      "+test=short +stall=60 +gap=40 +ring_ps=4900 +more=sparse +hold=2000",
       "+test=sums +stall=20 +gap=10"
     ]
   },

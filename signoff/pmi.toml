@@ -67,3 +67,16 @@ reason = "test pins are held by the tester for a whole test"
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "accumulator"
+text   = ["total[16] ? 16'hFFFF"]
+reason = "a subband sum adds at most 16 estimates of up to 4 layers of MI 255, 16,320 in all, and every flush and core reset clears the sums, so no input carries a 16-bit sum out"
+
+[[coverage.exclude]]
+module = "selector"
+text   = ["? 11'h7FF : best_value_q[17:7]"]
+reason = "best_value_q only loads a finished wideband sum, at most 137 estimates of up to 4 layers of MI 255 (139,740), which is below 2^18, so the capacity never saturates"

@@ -56,6 +56,10 @@ module pmi_tb;
   localparam int RING_RESET_EDGES   = 4;
   localparam int RING_RELEASE_EDGES = 4;
 
+  // In test mode the synchronizers pass the reset straight through, so both
+  // readies fall at the first edge and rise one edge after the release.
+  localparam int BYPASS_RISE_EDGES  = 2;
+
   localparam int FLUSH_STEP = 32;
 
   // ==========================================================================
@@ -137,6 +141,8 @@ module pmi_tb;
   bit      forced_ready  = 1'b1;
   int      max_fails     = MAX_FAILS;
   int      window        = 20;
+  int      hold_cycles   = 0;
+  bit      bypass_run    = 1'b0;
   realtime edge_window;
 
   // ==========================================================================
@@ -339,6 +345,8 @@ module pmi_tb;
     bit in_reset;
     bit core_resetting;
     bit south_match;
+    int rise_first;
+    int rise_last;
 
     core_edge++;
     in_reset         = !rst_core_n;
@@ -401,10 +409,12 @@ module pmi_tb;
 
     // Ready outputs after the release
     if (!in_reset && release_edges > 0) begin
-      if (rpt_out_valid && release_edges < READY_RISE_FIRST
+      rise_first = test_mode ? BYPASS_RISE_EDGES : READY_RISE_FIRST;
+      rise_last  = test_mode ? BYPASS_RISE_EDGES : READY_RISE_LAST;
+      if (rpt_out_valid && release_edges < rise_first
           && reset_edges + release_edges > CORE_RESET_EDGES)
         fail($sformatf("rpt_out_valid high %0d edges after core reset release", release_edges));
-      if (release_edges < READY_RISE_FIRST) begin
+      if (release_edges < rise_first) begin
         if (est_ready)
           fail($sformatf("est_ready high %0d edges after core reset release", release_edges));
         if (rpt_in_ready)
@@ -414,7 +424,7 @@ module pmi_tb;
       end else begin
         est_ready_rose |= est_ready;
         in_ready_rose  |= rpt_in_ready;
-        if (release_edges == READY_RISE_LAST) begin
+        if (release_edges == rise_last) begin
           if (!est_ready_rose)
             fail($sformatf("est_ready still low %0d edges after core reset release",
                            release_edges));
@@ -616,11 +626,25 @@ module pmi_tb;
     end
   endtask
 
+  // With hold_cycles set, every own report that reaches rpt_out also holds
+  // rpt_out_ready low that long, so that the reports behind it fill the
+  // selector's queue and wait in its last state.
   task automatic run_ready_driver();
-    int hold = 0;
+    int hold      = 0;
+    int long_hold = 0;
+    bit held_own  = 1'b0;
     forever begin
       core_step();
-      if (force_ready) begin
+      if (rpt_out_valid && rpt_out_ready) held_own = 1'b0;
+      if (hold_cycles > 0 && rpt_out_valid && !held_own && !force_ready
+          && !(south_link.size() > 0 && south_link[0] == rpt_out_data)) begin
+        held_own  = 1'b1;
+        long_hold = hold_cycles;
+      end
+      if (long_hold > 0) begin
+        rpt_out_ready = 1'b0;
+        long_hold--;
+      end else if (force_ready) begin
         rpt_out_ready = forced_ready;
         hold          = 0;
       end else if (hold > 0) begin
@@ -1207,6 +1231,41 @@ module pmi_tb;
     run_flush_resets(flush_case);
   endtask
 
+  // Core reset in test mode, which must reach both readies at the first edge
+  // after each change. Open clock gates let the sums take the bus in every
+  // cycle, so the block is reset again in functional mode before the flush
+  // case shows that it works.
+  task automatic bypass_reset_and_flush();
+    wait_quiet();
+    repeat (20) core_step();
+    test_mode = 1'b1;
+    core_step();
+
+    #((0.1 + 0.7 * random_fraction()) * core_period);
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    #(core_skew);
+    if (est_ready || rpt_in_ready)
+      fail($sformatf("test mode: readies %b%b one edge into a core reset", est_ready, rpt_in_ready));
+    repeat (2) @(posedge clk_core);
+    #((0.1 + 0.7 * random_fraction()) * core_period);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    #(core_skew);
+    if (!est_ready || !rpt_in_ready)
+      fail($sformatf("test mode: readies %b%b one edge after a core reset release",
+                     est_ready, rpt_in_ready));
+    repeat (10) core_step();
+    test_mode = 1'b0;
+    core_step();
+    pulse_core_reset(3);
+    repeat (10) core_step();
+
+    case_name = flush_case;
+    load_case();
+    run_case();
+  endtask
+
   // Cases named in a comma-separated list, each run after the one before
   // without a reset
   task automatic run_more_cases(string list);
@@ -1258,6 +1317,8 @@ module pmi_tb;
     void'($value$plusargs("flush=%s", flush_case));
     void'($value$plusargs("max_fails=%d", max_fails));
     void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("hold=%d", hold_cycles));
+    bypass_run = $test$plusargs("bypass");
     rng_state   = name_hash(test_name) ^ seed;
     if (rng_state == 0) rng_state = 1;
     core_period = period_ns * 1ns;
@@ -1292,6 +1353,7 @@ module pmi_tb;
     if (test_name == "resets") run_resets();
     else                       run_case();
     run_more_cases(more_cases);
+    if (bypass_run) bypass_reset_and_flush();
     wait_quiet();
     repeat (50) core_step();
 
