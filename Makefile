@@ -184,7 +184,7 @@ fourstate:
 # Sign-off and own checks
 # ----------------------------------------------------------------------------
 bench:
-	signoff run signoff/pmi.toml --only lock,design,bench,mutants
+	signoff run signoff/pmi.toml --only lock,design,bench,mutants,coverage
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/pmi.toml --early $(BUILD)/3_place.odb

@@ -75,7 +75,7 @@
       "+test=reset_core +stall=20 +gap=10 +bypass",
       "+test=reset_ring +gap=10 +ring_ps=5100",
       "+test=resets",
-      "+test=short +stall=60 +gap=40 +ring_ps=4900 +more=sparse +hold=2000",
+      "+test=short +stall=60 +gap=40 +ring_ps=4900 +more=sparse +hold=5000",
       "+test=sums +stall=20 +gap=10"
     ]
   },
