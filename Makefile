@@ -33,7 +33,7 @@ export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP REPAIR_HOLD
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all cases check-model unit scan-sim fourstate bench early check-floorplan check-clock check-design stack-timing signoff ci synth floorplan place cts grt route final gds clean
+.PHONY: all cases check-model unit scan-sim fourstate bench early check-floorplan check-clock check-design stack-timing signoff picture ci synth floorplan place cts grt route final gds clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -159,6 +159,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	    -rd tech_file=$(PROJECT_ROOT)/$(BUILD)/klayout.lyt \
 	    -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# The committed picture of the routed layout
+picture: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/gds_image.py $(BUILD)/6_final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/layout.png
 
 # ----------------------------------------------------------------------------
 # Unit benches

@@ -6,7 +6,7 @@
 C1: First Clock Tree and Global Routing
 =======================================
 
-Run C1 took the placed database of run P2 (commit 061e789) through the new
+Run C1 took the placed database of run P2 (rebuilt from commit 061e789) through the draft
 clock-tree stage (``flow/cts.tcl``) and the global-routing stage
 (``flow/global_route.tcl``). The SRAM clock pins were taken off before the
 tree was built and hung on the nearest leaf of the register tree after it.
@@ -51,3 +51,11 @@ M7 and these layer loads::
 
 Setup WNS at global route was -1,259 ps, TNS -2,797,235 ps, and hold WNS
 -154.6 ps with both corners loaded.
+
+Detailed routing of the same global route (run R1, 6 threads) reached zero
+violations after 1 hour 40 minutes: 40,268 markers after the first pass,
+4,262 after the second, 2,193 after the third and none after the sixth. The
+filler step then stopped with ``DPL-0050 No fillers found for SLVTN``,
+because repair had placed SL and R cells, and the stage wrote no database.
+The stage now writes the routed database before filler and places the
+fillers of every threshold flavour.

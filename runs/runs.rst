@@ -21,6 +21,13 @@ P1     130fde8    placement    -1,205     -2,817,489      -6.5         n/a      
 S4     63faf7c    synthesis    n/a        n/a             n/a          n/a       n/a     38,323            LANES=1, 202,818 cells
 P2     63faf7c    placement    -1,151     -2,371,610      -7.4         n/a       n/a     40,935            S4 placed, chains fixed
 P3     34b74db    placement    n/a        n/a             n/a          n/a       n/a     n/a               synthesis buffers removed; stopped in repair
+C1     061e789    clock tree   -1,202     -2,577,335      -138.9       n/a       n/a     41,327            P2 netlist; draft of 9831538 stages
+G1     061e789    global route -1,259     -2,797,234      -154.6       0         n/a     41,327            C1 routed globally
+R1     061e789    detail route n/a        n/a             n/a          0         0       n/a               filler stopped (DPL-0050), no database
+S5     84cc827    synthesis    n/a        n/a             n/a          n/a       n/a     38,491            202,297 cells; review fixes, lane copies
+P4     84cc827    placement    -1,057     -1,389,647      10.9         n/a       n/a     41,164            S5 placed; port buffers
+C2     84cc827    clock tree   -1,105     -1,579,958      13.8         n/a       n/a     42,795            10,095 hold buffers
+G2     84cc827    global route -1,154     -1,749,918      -0.6         0         n/a     42,795            C2 routed globally
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8

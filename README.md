@@ -64,24 +64,35 @@ are in `signoff/pending`.
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command,
-which judges every check that it makes), OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`, synthesis front end and the ASAP7 platform), Yosys with
-`read_slang`, Verilator, Icarus Verilog and Python 3. Only the ASAP7 kit of
-the platform is used.
+which judges every check that it makes; only SIGNOFF PASS is signed off),
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, synthesis front end and the
+ASAP7 platform), Yosys with `read_slang`, KLayout (stream out), Verilator,
+Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 
 ## Commands
 
 | Command                 | What it does                                                    |
 |-------------------------|-----------------------------------------------------------------|
-| `make ci`               | the test command: model checks, unit benches, testbench and mutants, synthesis, floorplan and placement, early sign-off and the floorplan rules |
+| `make ci`               | the test command: model checks, unit benches, testbench, mutants and coverage, synthesis, floorplan and placement, early sign-off and the floorplan rules |
+| `make signoff`          | every stage to the stream, then `signoff run signoff/pmi.toml` and every own check below |
 | `make check-model`      | model checks                                                    |
-| `make bench`            | `signoff run signoff/pmi.toml --only lock,design,bench,mutants` |
+| `make bench`            | `signoff run signoff/pmi.toml --only lock,design,bench,mutants,coverage` |
 | `make place`            | synthesis, floorplan, power grid, scan and placement            |
+| `make cts`              | clock trees, SRAM clock buffers and hold repair                 |
+| `make grt`, `make route`| global and detailed routing, filler                             |
+| `make final`, `make gds`| final database, DEF, netlist and SPEF; KLayout stream           |
 | `make early`            | `signoff run --early` on the placed database                    |
-| `make check-floorplan`  | floorplan and scan rules on the placed database                 |
+| `make check-floorplan`  | floorplan and scan rules (placed database unless `CHECK_FLOORPLAN_DB` names another) |
+| `make check-design`     | SLVT share, utilization, aspect and middle-band density         |
+| `make check-clock`      | insertion delay and skew at SS, TT and FF, SRAM clock against its address registers |
+| `make stack-timing`     | flat timing of two abutted instances at SS and FF in both modes |
+| `make scan-sim`         | flush and pattern through all 16 scan chains of the final netlist |
+| `make fourstate`        | four-state Icarus simulation: no control output unknown after reset |
+| `make picture`          | the routed layout picture, `runs/layout.png`                    |
 | `make cases`            | regenerate `tests/cases` from the model                         |
 
-Build results go to `build/`, which is never committed.
+Build results go to `build/`, which is never committed. Each stage writes
+its own database and reruns only when the content of its inputs changes.
 
 ## Known weaknesses
 
