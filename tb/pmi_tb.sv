@@ -70,6 +70,15 @@ module pmi_tb;
   logic         clk_ring      = 1'b0;
   logic         rst_core_n    = 1'b0;
   logic         rst_ring_n    = 1'b0;
+
+  // Outputs are judged only once the first reset of their domain has been
+  // released, because flops start in any state and the reset takes three
+  // edges to reach them.
+  logic         core_started  = 1'b0;
+  logic         ring_started  = 1'b0;
+
+  always @(posedge rst_core_n) core_started = 1'b1;
+  always @(posedge rst_ring_n) ring_started = 1'b1;
   logic         scan_enable   = 1'b0;
   logic         test_mode     = 1'b0;
   logic         est_valid     = 1'b0;
@@ -459,7 +468,7 @@ module pmi_tb;
     if (!rpt_out_ready) ready_low_edge = core_edge;
 
     // Report out
-    if (rpt_out_valid && rpt_out_ready && !(in_reset && reset_edges > CORE_RESET_EDGES)) begin
+    if (core_started && rpt_out_valid && rpt_out_ready && !(in_reset && reset_edges > CORE_RESET_EDGES)) begin
       south_match = south_link.size() > 0 && south_link[0] == rpt_out_data;
       if (south_match) begin
         if (south_link_idle[0] && ready_low_edge <= south_link_edge[0]
@@ -579,7 +588,7 @@ module pmi_tb;
                      ring_reset_edges, ring_release_edges > 0 ? ring_release_edges : 0));
 
     // Frames out
-    if (ring_out_valid === 1'b1) begin
+    if (ring_started && ring_out_valid === 1'b1) begin
       ring_received++;
       if (ring_expected.size() == 0 || ring_due.size() == 0) begin
         fail($sformatf("unexpected ring frame %h", ring_out_data));
