@@ -661,9 +661,8 @@ routed design by the scan flops (11 to 13% on this kit), by placement and
 timing repair (8 to 24%) and by the SRAM hold buffers (about 500 um2), which
 together are taken as 30%. The ten SRAMs take 14,045 um2.
 
-The core is derived in the following table from the synthesized logic area of
-run S3 (LANES = 1). It is fixed at RTL freeze from the area of the first full
-pass.
+The core of the first full pass was derived in the following table from the
+synthesized logic area of run S3 (LANES = 1).
 
 =================================== ================
 Quantity                            Value
@@ -676,6 +675,22 @@ Core width, sqrt(area / 2)          201.3 um
 Core width used (site multiple)     204.12 um
 Core height                         408.24 um
 Die, with a 1.08 um margin          206.28 x 410.40 um
+=================================== ================
+
+At RTL freeze the outline is set from the cell area of the first full pass
+(run F1), which includes scan, the clock trees, 10,095 hold buffers, repair
+buffers and taps, as given in the following table. F1 itself ran on the
+earlier outline, at 51.4% utilization.
+
+=================================== ================
+Quantity                            Value
+=================================== ================
+Cell area with SRAMs, run F1        42,795 um2
+Core area at 53%                    80,745 um2
+Core width, sqrt(area / 2)          200.93 um
+Core width used (3,721 sites)       200.93 um
+Core height (1,489 rows)            402.03 um
+Die, with a 1.08 um margin          203.09 x 404.19 um
 =================================== ================
 
 The least width that holds five SRAMs and three channels of 23 um is 154 um,

@@ -34,7 +34,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Mode
 # ----------------------------------------------------------------------------
 set_case_analysis 1 [get_ports scan_enable]
-set_case_analysis 1 [get_ports test_mode]
+# test_mode is left free here. With the clock gates' SE held at 1, OpenSTA
+# passes no rising edge through an ICG and leaves the gated flops untimed;
+# free, both values are timed, which covers shift.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

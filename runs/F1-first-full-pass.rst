@@ -29,7 +29,7 @@ Placement       P4           -1,057         10.9       41,164             17 min
 Clock tree      C2           -1,106         -144.5     n/a                8 min
 Hold repair     C2           -1,105         13.8       42,795             17 min
 Global route    G2           -1,154         -0.6       42,795             2 min
-Detailed route  R2           n/a            n/a        42,795             DRT_TIME
+Detailed route  R2           n/a            n/a        42,795             61 min
 =============== ============ ============== ========== ================== =============
 
 Synthesis gave 202,297 cells, of which the lane holds 168,764
@@ -70,3 +70,32 @@ Global routing had no overflow, with 1.71 m of wire and these layer loads::
   M2   49.76%   M3   41.83%   M4   17.71%
   M5   14.52%   M6    4.50%   M7    0.74%
 
+Detailed routing ended with no violation after seven passes (40,049,
+3,977, 1,862, 29, 3, 3 and 0 markers) in 59 minutes on 11 threads. The
+stream has 1.33 million filler cells; the SRAM cells are empty in it,
+since their views have no layout.
+
+4. Own checks
+=============
+
+The following table gives the project's own checks on the F1 databases.
+
+====================== ============================================================
+Check                  Result
+====================== ============================================================
+check-design           pass: SLVT 0.08%, utilization 51.36%, aspect 1.9895,
+                       middle band 43.52%
+check-clock            fail: clk_core 569 to 708 ps at SS, skew 139 ps
+check-floorplan        pass on the placed database, 16 chains, 17,479 scan flops
+scan-sim               pass on the final netlist: 16 chains (15 of 1,127 or 1,114
+                       flops and the ring chain of 587), flush and pattern
+stack-timing           fail: report hop setup -107.6 ps at SS (from instance 1's
+                       ``in_ready`` flop, launched late by the delayed register
+                       tree, into instance 0's report data); hold +174.8 ps; ring
+                       hop +4,354 ps and +189 ps
+====================== ============================================================
+
+The scan hop of the stack was first timed with ``test_mode`` held at 1,
+which leaves every flop behind a clock gate untimed in OpenSTA (13 of 16
+scan hops had no path). The stack's shift constraints now leave
+``test_mode`` free.

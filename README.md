@@ -9,42 +9,69 @@ a 64-bit report on a chain through the four stacked instances of the modem.
 It is hardened in ASAP7 as one flat block with ten 256x128 SRAMs at 1.0625 GHz
 (941 ps at SS, 0.63 V, 100 C).
 
-![placed layout, run P2](runs/layout.png)
+![routed layout, run F1](runs/layout.png)
 
-The picture shows run P2: SRAMs in grey, the lane in red, the covariance unit
-in orange, the accumulator in green, the estimate buffer in blue.
+The picture shows the routed stream of run F1, with the SRAM bands at the
+south and north edges and the logic in the middle band.
 
 ## Status
 
-The design is **not signed off**. The RTL passes its testbench and the
-mutation check in `signoff run --only lock,design,bench,mutants`; the layout
-has reached placement only, and the early sign-off of the placed database is
-open only on the four sdc items that the locked port budgets leave without a
-limit. The lane is about four times the planned size and misses the 941 ps
-period by more than a pipeline stage, so the trial netlist's timing target
-and the cell estimate are open. No clock tree, routing, GDS or full sign-off
-run has been made. The figures come from commit 84b8cf9 and earlier, as each
-row says.
-The table below gives each target with the run that measured it; targets
-without a figure are not yet measured.
+The design is **not signed off**. Run F1 took commit 84cc827 through every
+stage to a routed, streamed layout (detailed routing ended with no
+violation), and `signoff run signoff/pmi.toml` was run whole on it. The RTL
+passes its 12 testbench runs, the mutation check and the coverage check
+(99.77% of lines, 99.78% of branches). The open items, each with its figure
+and cause, stand in `signoff/pending`. The largest are the size of the lane
+(about four times the plan) and setup timing, which misses 941 ps by about
+1.1 ns in the lane's arithmetic stages. Own checks that the sign-off command
+does not make are listed below with their results.
+
+The table below gives each target with the run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | WNS -1,151 ps after placement    | P2   |
-| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench at 84b8cf9 |
-| Cells                                    | about 50,000 (limit 100,000) | 202,818 synthesized              | S4, P2 |
-| Utilization and outline                  | 53%, 2:1                  | 49.1%, 206.28 x 410.40 um        | P2   |
-| Floorplan and scan rules                 | see `flow/check_floorplan.tcl` | all pass, 16 chains, 16,594 scan flops | P2 |
-| Estimate port budget                     | 612 ps in and out         | reset to `est_ready` misses by 282 ps (flow constraints) | P1 |
-| Report chain and ring budgets            | 376 ps, 2.0 ns            | met after placement              | P1   |
-| Clock insertion delay and skew           | 350 ps, 80 ps             | not measured (no clock tree yet) | n/a  |
-| SLVT share                               | at most 25%               | not measured                     | n/a  |
-| Static IR drop                           | 2% per rail               | not measured                     | n/a  |
-| Liberty, stack timing, GDS, DRC, LVS     | sign-off                  | not run                          | n/a  |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | WNS -1,154 ps at global route    | F1 (G2) |
+| Hold                                     | 0 ps                      | -0.6 ps at global route, both corners loaded | F1 (G2) |
+| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench at 92398ad |
+| Cells                                    | about 50,000 (limit 100,000) | 202,297 synthesized, 217,646 placed | F1 (S5, C2) |
+| Utilization and outline                  | 53%, 2:1                  | 51.36%, 206.28 x 410.40 um        | F1   |
+| SLVT share                               | at most 25%               | 0.08%                            | F1   |
+| Middle band density                      | below 60%                 | 43.52%                           | F1   |
+| Clock insertion delay and skew, clk_core | 350 ps, 80 ps             | 708 ps, 139 ps at SS              | F1 (C2) |
+| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 276 ps, 22 ps at SS               | F1 (C2) |
+| Scan chains                              | 16, shift by simulation   | 16 chains, 17,479 flops, all pass | F1   |
+| Detailed routing                         | no violation              | 0 after 7 passes                 | F1 (R2) |
+| Floorplan and scan rules                 | see `flow/check_floorplan.tcl` | all pass                    | F1   |
+| Stack timing, IR drop, DRC, LVS          | sign-off                  | see `signoff/pending` and run F1 | F1   |
 
-Figures come from the runs listed in `runs/runs.rst` and the testbench of
-`signoff run --only lock,design,bench`. The open items with their figures
-are in `signoff/pending`.
+Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
+and from `make bench`.
+
+### Own checks
+
+Each of these is a project script, seen to fail once on a bad input. The
+sign-off command makes none of them.
+
+| Check                  | Result on F1                                                   |
+|------------------------|----------------------------------------------------------------|
+| `make check-design`    | pass (SLVT 0.08%, utilization 51.36%, aspect 1.9895, middle band 43.52%) |
+| `make check-clock`     | fail: clk_core insertion delay 708 ps and skew 139 ps at SS    |
+| `make check-floorplan` | pass on the placed database                                    |
+| `make scan-sim`        | pass: 16 chains, 17,479 flops, flush and 2,048-bit pattern     |
+| `make stack-timing`    | fail: report hop setup -107.6 ps at SS (hold +174.8 ps at FF); ring hop +4,354 and +189 ps |
+| `make fourstate`       | fail: Icarus 13 cannot compile the RTL (packed-struct and two-dimensional packed-array indexing in `accumulator.sv`, `covariance_unit.sv`, `selector.sv`, `sequencer.sv`); the same check passes on the RTL as converted by the synthesis front end |
+
+### RTL freeze
+
+The RTL is frozen at commit 84cc827, the RTL of run F1. The first full
+pass has 42,795 um2 of cell area, with the ten SRAMs (14,045 um2), scan,
+the clock trees, 10,095 hold buffers, repair buffers and taps, and 217,646
+standard cells. At 53% utilization and a 2:1 aspect, that gives a core of
+200.93 x 402.03 um and a die of 203.09 x 404.19 um (specification, section
+10.1). After the freeze, an RTL change needs a reason from a report, a
+review or a failing test. The lane's size (`pmi:size`) and setup timing
+(`pmi:slack`) are such reasons, and both need a change of the lane's
+algorithm.
 
 ## Layout of the repository
 
