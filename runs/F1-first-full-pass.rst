@@ -92,7 +92,8 @@ scan-sim               pass on the final netlist: 16 chains (15 of 1,127 or 1,11
 stack-timing           fail: report hop setup -107.6 ps at SS (from instance 1's
                        ``in_ready`` flop, launched late by the delayed register
                        tree, into instance 0's report data); hold +174.8 ps; ring
-                       hop +4,354 ps and +189 ps
+                       hop +4,354 ps and +189 ps; scan hops (all 16, shift mode)
+                       +9,363 ps and +113.6 ps
 ====================== ============================================================
 
 The scan hop of the stack was first timed with ``test_mode`` held at 1,

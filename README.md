@@ -58,7 +58,7 @@ sign-off command makes none of them.
 | `make check-clock`     | fail: clk_core insertion delay 708 ps and skew 139 ps at SS    |
 | `make check-floorplan` | pass on the placed database                                    |
 | `make scan-sim`        | pass: 16 chains, 17,479 flops, flush and 2,048-bit pattern     |
-| `make stack-timing`    | fail: report hop setup -107.6 ps at SS (hold +174.8 ps at FF); ring hop +4,354 and +189 ps |
+| `make stack-timing`    | fail: report hop setup -107.6 ps at SS (hold +174.8 ps at FF); ring hop +4,354 and +189 ps; all 16 scan hops +9,363 and +113.6 ps |
 | `make fourstate`       | fail: Icarus 13 cannot compile the RTL (packed-struct and two-dimensional packed-array indexing in `accumulator.sv`, `covariance_unit.sv`, `selector.sv`, `sequencer.sv`); the same check passes on the RTL as converted by the synthesis front end |
 
 ### RTL freeze
