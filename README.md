@@ -123,14 +123,30 @@ its own database and reruns only when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Two mutants of the lane survive the testbench without a proof that they
-  change nothing: an inverted bit of a Gram register (`lane_gram.sv`, line
-  367) and an inverted bit of a determinant partial sum (`lane_determinant.sv`,
-  line 266), which changes D by one LSB about once in 32 rank-4 hypotheses.
+- Mutants that survive the testbench without a proof (run F1's sign-off):
+  a bit of a Gram register (`lane_gram.sv`, line 558), a bit of a
+  determinant partial sum (`lane_determinant.sv`, line 334), a leading-one
+  condition in `lane_normalize.sv` (line 142), two status-transfer mutants
+  (`status_crossing.sv`, lines 36 and 46), `wide_compare` stuck at 1
+  (`selector.sv`, line 113), and the reset term of the lane and selector
+  clock-gate enables stuck at 0 (`pmi.sv` line 227, `selector.sv` line 51).
+  The last two change behaviour only from a start state that a legal run
+  never reaches (a lane flop valid while the lane is idle), which the RTL
+  simulation, starting from zeros, cannot create; no test catches them.
 - The lane keeps the minors and the determinant at Q.30 precision, which
   sets its size. Rounding the first-level products to 18 bits was modelled and
   gave errors of up to 26 LSB on correlated channels, so a smaller lane needs
   another algorithm, such as an LDL factorization in the log domain.
+- The lane's single clock gate drives about 10,000 flops, so its tree is
+  eight levels deep and the register tree is delayed to match it; the
+  insertion delay is twice the limit. The gate needs to be split by region.
+- The flow leaves `test_mode` free, so its own timing shows paths from the
+  reset pins through the synchronizers' test bypass that no mode has; the
+  shift mode bounds the same paths by 941 ps, which they miss by 109 ps
+  at SS, although the resets are static during shift.
 - The `func` and `shift` SDCs give the scan ports and the functional ports a
   40% budget in the mode where the locked limits give none
   (`signoff/pending`).
+- The four-state simulation cannot run on the RTL as written, because
+  Icarus 13 rejects its packed-struct indexing; it runs only on the RTL as
+  converted by the synthesis front end.
