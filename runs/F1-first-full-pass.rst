@@ -100,3 +100,50 @@ The scan hop of the stack was first timed with ``test_mode`` held at 1,
 which leaves every flop behind a clock gate untimed in OpenSTA (13 of 16
 scan hops had no path). The stack's shift constraints now leave
 ``test_mode`` free.
+
+5. Sign-off
+===========
+
+``signoff run signoff/pmi.toml`` was started on the F1 stream with 12
+cores and stopped after 1 hour 40 minutes, with routing, power, drop,
+LVS, crossings and the timing group's verdicts still running. The checks
+that ended are listed in the following table.
+
+=============== ========= ==========================================================
+Check           Verdict   Figures
+=============== ========= ==========================================================
+lock            pass
+size            open      189,530 cells against 150,000
+design          pass
+bench           pass      16 of 16 items
+coverage        pass      lines 99.77%, branches 99.78%
+mutants         pass      26 of 30 and 15 of 20 caught
+structure       pass
+placement       pass
+equiv           pass      final netlist equal to the synthesized one
+grid            pass
+drc             pass      the flow's KLayout deck, no rule broken
+gatesim         fail      every run failed at the first edges: the bench judged
+                          outputs before the synchronized reset had reached them
+rtl             fail      1,609 of 16,895 registers differ, nearly all fan-out
+                          copies of the lane
+=============== ========= ==========================================================
+
+The timing sessions had written their reports when the run was stopped.
+Their worst slacks, read from those reports, are given in the following
+table in ps.
+
+=========== ========== ========== ========== ==========
+Mode        Corner     Setup      Hold       Note
+=========== ========== ========== ========== ==========
+func        SS         -1,077     +1.2
+func        TT         -483       +0.8
+func        FF         -181       -5.6
+shift       SS         -109       -32.8      reset bypass; scan_in[15]
+shift       FF         +330       -30.1      scan_in[15] into the ring chain
+=========== ========== ========== ========== ==========
+
+The bench now judges the outputs only after each domain's first reset, and
+sampled gate runs of the synthesized netlist (workload, ranks, the test-mode
+reset and the staging case) pass from random and all-ones starts. The whole
+gate simulation, power, drop and LVS have not been run to the end on F1.
