@@ -105,7 +105,7 @@ scan hops had no path). The stack's shift constraints now leave
 ===========
 
 ``signoff run signoff/pmi.toml`` was started on the F1 stream with 12
-cores and stopped after 1 hour 40 minutes, with routing, power, drop,
+cores and stopped after about 1 hour 45 minutes, with routing, power, drop,
 LVS, crossings and the timing group's verdicts still running. The checks
 that ended are listed in the following table.
 

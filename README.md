@@ -18,7 +18,9 @@ south and north edges and the logic in the middle band.
 
 The design is **not signed off**. Run F1 took commit 84cc827 through every
 stage to a routed, streamed layout (detailed routing ended with no
-violation), and `signoff run signoff/pmi.toml` was run whole on it. The RTL
+violation). `signoff run signoff/pmi.toml` was started on it and stopped
+before its routing, power, drop, LVS and crossings checks had ended; run F1's
+record lists what ended and the worst slacks from its timing reports. The RTL
 passes its 12 testbench runs, the mutation check and the coverage check
 (99.77% of lines, 99.78% of branches). The open items, each with its figure
 and cause, stand in `signoff/pending`. The largest are the size of the lane
@@ -42,7 +44,9 @@ The table below gives each target with the run that measured it.
 | Scan chains                              | 16, shift by simulation   | 16 chains, 17,479 flops, all pass | F1   |
 | Detailed routing                         | no violation              | 0 after 7 passes                 | F1 (R2) |
 | Floorplan and scan rules                 | see `flow/check_floorplan.tcl` | all pass                    | F1   |
-| Stack timing, IR drop, DRC, LVS          | sign-off                  | see `signoff/pending` and run F1 | F1   |
+| DRC (flow's KLayout deck)                | no marker                 | pass                             | F1   |
+| Setup, all corners (sign-off reports)    | 0 ps                      | func SS -1,077, TT -483, FF -181 ps | F1 |
+| IR drop, power, LVS                      | sign-off                  | not ended (run stopped)          | F1   |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
 and from `make bench`.
