@@ -29,6 +29,7 @@ P4     84cc827    placement    -1,057     -1,389,647      10.9         n/a      
 C2     84cc827    clock tree   -1,105     -1,579,958      13.8         n/a       n/a     42,795            10,095 hold buffers
 G2     84cc827    global route -1,154     -1,749,918      -0.6         0         n/a     42,795            C2 routed globally
 R2     84cc827    detail route n/a        n/a             n/a          0         0       42,795            7 passes, 59 min; stream written
+X1     84cc827    sign-off     -1,077     n/a             -32.8        n/a       pass    42,795            stopped before routing, power, LVS ended
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8
