@@ -62,17 +62,30 @@ set_output_delay {*}$core_outside -max 376 $report_outputs
 set_output_delay {*}$core_outside -min 0   $report_outputs
 
 # ----------------------------------------------------------------------------
-# Scan ports, clk_core, 40% outside
+# Scan ports, 40% outside
 # ----------------------------------------------------------------------------
 # The chains continue into the instance above, like the report chain, so the
-# scan ports take the chain's share here too.
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# scan ports take the chain's share here too. Chains 0 to 14 hold clk_core
+# flops; chain 15 holds the ring flops, so its ports are timed against
+# clk_ring, which lets hold repair see the path from scan_in[15].
+set scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                             scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+                             scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                             scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                             scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 set_input_delay  {*}$core_outside -max 376 $scan_inputs
 set_input_delay  {*}$core_outside -min 0   $scan_inputs
 set_output_delay {*}$core_outside -max 376 $scan_outputs
 set_output_delay {*}$core_outside -min 0   $scan_outputs
+
+set ring_scan_outside [at_mean_arrival clk_ring]
+
+set_input_delay  {*}$ring_scan_outside -max 2000 [get_ports {scan_in[15]}]
+set_input_delay  {*}$ring_scan_outside -min 0    [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_scan_outside -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_scan_outside -min 0    [get_ports {scan_out[15]}]
 
 # ----------------------------------------------------------------------------
 # Ring, clk_ring, 40% outside
