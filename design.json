@@ -3,6 +3,8 @@
   "files": [
     "rtl/pmi_pkg.sv",
     "rtl/accumulator.sv",
+    "rtl/carry_save_pair.sv",
+    "rtl/carry_save_sum.sv",
     "rtl/clock_gate.sv",
     "rtl/config_crossing.sv",
     "rtl/covariance_unit.sv",
@@ -22,6 +24,7 @@
     "rtl/seed_table.sv",
     "rtl/selector.sv",
     "rtl/sequencer.sv",
+    "rtl/slice_product.sv",
     "rtl/sram_256x128.sv",
     "rtl/status_counters.sv",
     "rtl/status_crossing.sv",

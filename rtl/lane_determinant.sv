@@ -144,7 +144,6 @@ module lane_determinant (
   logic signed [15:0] adjugate_x [ADJUGATE];
   logic signed [15:0] adjugate_y [ADJUGATE];
   logic signed [19:0] adjugate_slice [ADJUGATE][4];
-  logic signed [32:0] adjugate_product [ADJUGATE];
 
   always_comb begin
     adjugate_x[0] = x_re;
@@ -161,21 +160,70 @@ module lane_determinant (
     adjugate_y[5] = scalar;
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ADJUGATE; i++) begin
-      for (int n = 0; n < 3; n++) begin
-        adjugate_slice[i][n] <= 20'(adjugate_x[i] * $signed({1'b0, adjugate_y[i][4 * n +: 4]}));
+  for (genvar i = 0; i < ADJUGATE; i++) begin : g_adjugate
+    for (genvar n = 0; n < 4; n++) begin : g_slice
+      logic [19:0] product;
+
+      slice_product #(
+        .X_WIDTH  (16),
+        .Y_WIDTH  (4),
+        .Y_SIGNED (n == 3),
+        .WIDTH    (20)
+      ) multiply (
+        .x       (adjugate_x[i]),
+        .y       (adjugate_y[i][4 * n +: 4]),
+        .product (product)
+      );
+
+      always_ff @(posedge clk) begin
+        adjugate_slice[i][n] <= $signed(product);
       end
-      adjugate_slice[i][3] <= 20'(adjugate_x[i] * $signed(adjugate_y[i][15:12]));
     end
   end
 
+  // Each entry sums the twelve placed slices of its three products in one
+  // carry-save tree; a subtracted product enters complemented, with 4 added
+  // back in the constant operand
+  logic [ADJUGATE - 1:0][3:0][32:0] adjugate_term;
+
   always_comb begin
     for (int i = 0; i < ADJUGATE; i++) begin
-      adjugate_product[i] = 33'(adjugate_slice[i][0]) + (33'(adjugate_slice[i][1]) <<< 4)
-                          + (33'(adjugate_slice[i][2]) <<< 8) + (33'(adjugate_slice[i][3]) <<< 12);
+      for (int n = 0; n < 4; n++) begin
+        adjugate_term[i][n] = 33'(adjugate_slice[i][n]) <<< (4 * n);
+      end
     end
   end
+
+  logic [32:0] sum_plus_re;
+  logic [32:0] sum_minus_re;
+  logic [32:0] sum_minus_im;
+  logic [32:0] sum_plus_im;
+  logic [32:0] sum_swap_im;
+
+  carry_save_sum #(.OPERANDS (13), .WIDTH (33)) add_plus_re (
+    .terms ({33'd4, adjugate_term[0], adjugate_term[1], ~adjugate_term[4]}),
+    .sum   (sum_plus_re)
+  );
+
+  carry_save_sum #(.OPERANDS (13), .WIDTH (33)) add_minus_re (
+    .terms ({33'd8, adjugate_term[0], ~adjugate_term[1], ~adjugate_term[4]}),
+    .sum   (sum_minus_re)
+  );
+
+  carry_save_sum #(.OPERANDS (13), .WIDTH (33)) add_minus_im (
+    .terms ({33'd8, adjugate_term[2], ~adjugate_term[3], ~adjugate_term[5]}),
+    .sum   (sum_minus_im)
+  );
+
+  carry_save_sum #(.OPERANDS (13), .WIDTH (33)) add_plus_im (
+    .terms ({33'd4, adjugate_term[2], adjugate_term[3], ~adjugate_term[5]}),
+    .sum   (sum_plus_im)
+  );
+
+  carry_save_sum #(.OPERANDS (13), .WIDTH (33)) add_swap_im (
+    .terms ({33'd8, adjugate_term[3], ~adjugate_term[2], ~adjugate_term[5]}),
+    .sum   (sum_swap_im)
+  );
 
   logic signed [32:0] adj01_re;
   logic signed [32:0] adj01_im;
@@ -185,12 +233,12 @@ module lane_determinant (
   logic signed [32:0] adj12_im;
 
   always_ff @(posedge clk) begin
-    if (adjugate_load[0][0]) adj01_re <= adjugate_product[0] + adjugate_product[1] - adjugate_product[4];
-    if (adjugate_load[1][0]) adj01_im <= adjugate_product[2] - adjugate_product[3] - adjugate_product[5];
-    if (adjugate_load[0][1]) adj02_re <= adjugate_product[0] - adjugate_product[1] - adjugate_product[4];
-    if (adjugate_load[1][1]) adj02_im <= adjugate_product[2] + adjugate_product[3] - adjugate_product[5];
-    if (adjugate_load[0][2]) adj12_re <= adjugate_product[0] + adjugate_product[1] - adjugate_product[4];
-    if (adjugate_load[1][2]) adj12_im <= adjugate_product[3] - adjugate_product[2] - adjugate_product[5];
+    if (adjugate_load[0][0]) adj01_re <= $signed(sum_plus_re);
+    if (adjugate_load[1][0]) adj01_im <= $signed(sum_minus_im);
+    if (adjugate_load[0][1]) adj02_re <= $signed(sum_minus_re);
+    if (adjugate_load[1][1]) adj02_im <= $signed(sum_plus_im);
+    if (adjugate_load[0][2]) adj12_re <= $signed(sum_plus_re);
+    if (adjugate_load[1][2]) adj12_im <= $signed(sum_swap_im);
   end
 
   // ==========================================================================
@@ -290,13 +338,28 @@ module lane_determinant (
     vector_y[9] = second_re[1];
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < VECTOR; i++) begin
-      for (int n = 0; n < 3; n++) begin
-        vector_slice[i][n] <= 38'(vector_x[i] * $signed({1'b0, vector_y[i][4 * n +: 4]}));
+  for (genvar i = 0; i < VECTOR; i++) begin : g_vector
+    for (genvar n = 0; n < 4; n++) begin : g_slice
+      logic [37:0] product;
+
+      slice_product #(
+        .X_WIDTH  (34),
+        .Y_WIDTH  (4),
+        .Y_SIGNED (n == 3),
+        .WIDTH    (38)
+      ) multiply (
+        .x       (vector_x[i]),
+        .y       (vector_y[i][4 * n +: 4]),
+        .product (product)
+      );
+
+      always_ff @(posedge clk) begin
+        vector_slice[i][n] <= $signed(product);
       end
-      vector_slice[i][3] <= 38'(vector_x[i] * $signed(vector_y[i][15:12]));
     end
+  end
+
+  always_ff @(posedge clk) begin
     vector_own_re <= own_re;
     vector_own_im <= own_im;
   end
@@ -307,7 +370,7 @@ module lane_determinant (
   // rounding stage.
   localparam logic [VECTOR - 1:0] NEGATE = 10'b00_1000_1000;
 
-  logic signed [51:0]  slice_term [VECTOR][4];
+  logic [VECTOR - 1:0][3:0][51:0] slice_term;
   logic signed [51:0]  first_terms_re;
   logic signed [51:0]  first_terms_im;
   logic signed [51:0]  second_terms_re;
@@ -325,17 +388,27 @@ module lane_determinant (
         slice_term[i][n] = (52'(vector_slice[i][n]) <<< (4 * n)) ^ {52{NEGATE[i]}};
       end
     end
-    first_terms_re = 52'sd4;
-    first_terms_im = 52'sd0;
-    second_terms_re = 52'sd4;
-    second_terms_im = 52'sd0;
-    for (int n = 0; n < 4; n++) begin
-      first_terms_re = first_terms_re + slice_term[0][n] + slice_term[2][n] + slice_term[3][n];
-      first_terms_im = first_terms_im + slice_term[1][n] + slice_term[4][n] + slice_term[5][n];
-      second_terms_re = second_terms_re + slice_term[6][n] + slice_term[7][n];
-      second_terms_im = second_terms_im + slice_term[8][n] + slice_term[9][n];
-    end
   end
+
+  carry_save_sum #(.OPERANDS (13), .WIDTH (52)) add_first_re (
+    .terms ({52'd4, slice_term[0], slice_term[2], slice_term[3]}),
+    .sum   (first_terms_re)
+  );
+
+  carry_save_sum #(.OPERANDS (12), .WIDTH (52)) add_first_im (
+    .terms ({slice_term[1], slice_term[4], slice_term[5]}),
+    .sum   (first_terms_im)
+  );
+
+  carry_save_sum #(.OPERANDS (9), .WIDTH (52)) add_second_re (
+    .terms ({52'd4, slice_term[6], slice_term[7]}),
+    .sum   (second_terms_re)
+  );
+
+  carry_save_sum #(.OPERANDS (8), .WIDTH (52)) add_second_im (
+    .terms ({slice_term[8], slice_term[9]}),
+    .sum   (second_terms_im)
+  );
 
   always_ff @(posedge clk) begin
     first_sum_re <= first_terms_re;
@@ -346,20 +419,35 @@ module lane_determinant (
     sum_own_im <= vector_own_im;
   end
 
-  function automatic logic signed [36:0] round15(input logic signed [51:0] value);
-    logic signed [51:0] rounded;
-    rounded = (value + 52'sd16383 + $signed({51'd0, value[15]})) >>> 15;
-    return rounded[36:0];
-  endfunction
 
   logic signed [36:0] v_re;
   logic signed [36:0] v_im;
   logic signed [15:0] v_own_re;
   logic signed [15:0] v_own_im;
 
+  // (a + b + 16383 + bit 15 of a + b) >>> 15, with bit 15 from a short
+  // adder of the low halves beside one carry-save tree
+  logic [15:0] low_re;
+  logic [15:0] low_im;
+  logic [51:0] rounded_re;
+  logic [51:0] rounded_im;
+
+  assign low_re = first_sum_re[15:0] + second_sum_re[15:0];
+  assign low_im = first_sum_im[15:0] + second_sum_im[15:0];
+
+  carry_save_sum #(.OPERANDS (4), .WIDTH (52)) round_re (
+    .terms ({first_sum_re, second_sum_re, 52'd16383, 52'(low_re[15])}),
+    .sum   (rounded_re)
+  );
+
+  carry_save_sum #(.OPERANDS (4), .WIDTH (52)) round_im (
+    .terms ({first_sum_im, second_sum_im, 52'd16383, 52'(low_im[15])}),
+    .sum   (rounded_im)
+  );
+
   always_ff @(posedge clk) begin
-    v_re <= round15(first_sum_re + second_sum_re);
-    v_im <= round15(first_sum_im + second_sum_im);
+    v_re <= $signed(rounded_re[51:15]);
+    v_im <= $signed(rounded_im[51:15]);
     v_own_re <= sum_own_re;
     v_own_im <= sum_own_im;
   end
@@ -396,27 +484,47 @@ module lane_determinant (
   end
 
   // 38x16 products as four registered 38x4 slices
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      for (int n = 0; n < 3; n++) begin
-        quadratic_slice[i][n] <= 42'(quadratic_x[i] * $signed({1'b0, quadratic_y[i][4 * n +: 4]}));
+  for (genvar i = 0; i < 2; i++) begin : g_quadratic
+    for (genvar n = 0; n < 4; n++) begin : g_slice
+      logic [41:0] product;
+
+      slice_product #(
+        .X_WIDTH  (38),
+        .Y_WIDTH  (4),
+        .Y_SIGNED (n == 3),
+        .WIDTH    (42)
+      ) multiply (
+        .x       (quadratic_x[i]),
+        .y       (quadratic_y[i][4 * n +: 4]),
+        .product (product)
+      );
+
+      always_ff @(posedge clk) begin
+        quadratic_slice[i][n] <= $signed(product);
       end
-      quadratic_slice[i][3] <= 42'(quadratic_x[i] * $signed(quadratic_y[i][15:12]));
     end
   end
 
   logic signed [55:0] accumulator;
   logic signed [55:0] sum;
 
+  logic [55:0]           held;
+  logic [1:0][3:0][55:0] quadratic_term;
+
   always_comb begin
-    sum[27:0] = accumulate_start[0] ? 28'd0 : accumulator[27:0];
-    sum[55:28] = accumulate_start[1] ? 28'd0 : accumulator[55:28];
+    held[27:0] = accumulate_start[0] ? 28'd0 : accumulator[27:0];
+    held[55:28] = accumulate_start[1] ? 28'd0 : accumulator[55:28];
     for (int i = 0; i < 2; i++) begin
       for (int n = 0; n < 4; n++) begin
-        sum = sum + (56'(quadratic_slice[i][n]) <<< (4 * n));
+        quadratic_term[i][n] = 56'(quadratic_slice[i][n]) <<< (4 * n);
       end
     end
   end
+
+  carry_save_sum #(.OPERANDS (9), .WIDTH (56)) add_quadratic (
+    .terms ({held, quadratic_term[0], quadratic_term[1]}),
+    .sum   (sum)
+  );
 
   // Stage 24 reads the last sum and stage 20 restarts, so the accumulator
   // runs without an enable

@@ -122,13 +122,28 @@ module lane_minors (
     first_y[10] = jk_re[2];
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < FIRST; i++) begin
-      for (int n = 0; n < 3; n++) begin
-        first_slice[i][n] <= 20'(first_x[i] * $signed({1'b0, first_y[i][4 * n +: 4]}));
+  for (genvar i = 0; i < FIRST; i++) begin : g_first
+    for (genvar n = 0; n < 4; n++) begin : g_slice
+      logic [19:0] product;
+
+      slice_product #(
+        .X_WIDTH  (16),
+        .Y_WIDTH  (4),
+        .Y_SIGNED (n == 3),
+        .WIDTH    (20)
+      ) multiply (
+        .x       (first_x[i]),
+        .y       (first_y[i][4 * n +: 4]),
+        .product (product)
+      );
+
+      always_ff @(posedge clk) begin
+        first_slice[i][n] <= $signed(product);
       end
-      first_slice[i][3] <= 20'(first_x[i] * $signed(first_y[i][15:12]));
     end
+  end
+
+  always_ff @(posedge clk) begin
     keep_a_i <= a_i;
     keep_a_j <= a_j;
     keep_a_k <= a_k;
@@ -140,7 +155,7 @@ module lane_minors (
   // Two-by-two minor, squares and b[i][j] b[j][k]
   // ==========================================================================
 
-  logic signed [32:0] first_product [FIRST];
+  logic [FIRST - 1:0][3:0][32:0] first_term;
   logic signed [32:0] pair_minor;
   logic signed [32:0] square_jk;
   logic signed [32:0] square_ik;
@@ -152,19 +167,53 @@ module lane_minors (
   logic signed [15:0] second_ik_re;
   logic signed [15:0] second_ik_im;
 
+  // Each sum takes the placed slices of its products in one carry-save tree;
+  // a subtracted product enters complemented, with 4 added back
   always_comb begin
     for (int i = 0; i < FIRST; i++) begin
-      first_product[i] = 33'(first_slice[i][0]) + (33'(first_slice[i][1]) <<< 4)
-                       + (33'(first_slice[i][2]) <<< 8) + (33'(first_slice[i][3]) <<< 12);
+      for (int n = 0; n < 4; n++) begin
+        first_term[i][n] = 33'(first_slice[i][n]) <<< (4 * n);
+      end
     end
   end
 
+  logic [32:0] pair_sum;
+  logic [32:0] square_jk_sum;
+  logic [32:0] square_ik_sum;
+  logic [32:0] chain_re_sum;
+  logic [32:0] chain_im_sum;
+
+  carry_save_sum #(.OPERANDS (13), .WIDTH (33)) add_pair (
+    .terms ({33'd8, first_term[0], ~first_term[1], ~first_term[2]}),
+    .sum   (pair_sum)
+  );
+
+  carry_save_sum #(.OPERANDS (8), .WIDTH (33)) add_square_jk (
+    .terms ({first_term[3], first_term[4]}),
+    .sum   (square_jk_sum)
+  );
+
+  carry_save_sum #(.OPERANDS (8), .WIDTH (33)) add_square_ik (
+    .terms ({first_term[5], first_term[6]}),
+    .sum   (square_ik_sum)
+  );
+
+  carry_save_sum #(.OPERANDS (9), .WIDTH (33)) add_chain_re (
+    .terms ({33'd4, first_term[7], ~first_term[8]}),
+    .sum   (chain_re_sum)
+  );
+
+  carry_save_sum #(.OPERANDS (8), .WIDTH (33)) add_chain_im (
+    .terms ({first_term[9], first_term[10]}),
+    .sum   (chain_im_sum)
+  );
+
   always_ff @(posedge clk) begin
-    pair_minor <= first_product[0] - first_product[1] - first_product[2];
-    square_jk <= first_product[3] + first_product[4];
-    square_ik <= first_product[5] + first_product[6];
-    chain_re <= first_product[7] - first_product[8];
-    chain_im <= first_product[9] + first_product[10];
+    pair_minor <= $signed(pair_sum);
+    square_jk <= $signed(square_jk_sum);
+    square_ik <= $signed(square_ik_sum);
+    chain_re <= $signed(chain_re_sum);
+    chain_im <= $signed(chain_im_sum);
     second_a_i <= keep_a_i;
     second_a_j <= keep_a_j;
     second_a_k <= keep_a_k;
@@ -217,12 +266,24 @@ module lane_minors (
     second_y[4] = second_ik_im;
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SECOND; i++) begin
-      for (int n = 0; n < 3; n++) begin
-        second_slice[i][n] <= 37'(second_x[i] * $signed({1'b0, second_y[i][4 * n +: 4]}));
+  for (genvar i = 0; i < SECOND; i++) begin : g_second
+    for (genvar n = 0; n < 4; n++) begin : g_slice
+      logic [36:0] product;
+
+      slice_product #(
+        .X_WIDTH  (33),
+        .Y_WIDTH  (4),
+        .Y_SIGNED (n == 3),
+        .WIDTH    (37)
+      ) multiply (
+        .x       (second_x[i]),
+        .y       (second_y[i][4 * n +: 4]),
+        .product (product)
+      );
+
+      always_ff @(posedge clk) begin
+        second_slice[i][n] <= $signed(product);
       end
-      second_slice[i][3] <= 37'(second_x[i] * $signed(second_y[i][15:12]));
     end
   end
 
@@ -231,26 +292,49 @@ module lane_minors (
   // ==========================================================================
 
   // The sum is registered in two parts to keep each stage's operand count low
-  logic signed [51:0] second_product [SECOND];
+  logic [SECOND - 1:0][3:0][51:0] second_term;
+  logic [51:0]        minors_sum;
+  logic [51:0]        chain_sum;
   logic signed [51:0] total_minors;
   logic signed [51:0] total_chain;
-  logic signed [51:0] total;
   logic signed [51:0] rounded;
 
   always_comb begin
     for (int i = 0; i < SECOND; i++) begin
-      second_product[i] = 52'(second_slice[i][0]) + (52'(second_slice[i][1]) <<< 4)
-                        + (52'(second_slice[i][2]) <<< 8) + (52'(second_slice[i][3]) <<< 12);
+      for (int n = 0; n < 4; n++) begin
+        second_term[i][n] = 52'(second_slice[i][n]) <<< (4 * n);
+      end
     end
   end
 
+  carry_save_sum #(.OPERANDS (13), .WIDTH (52)) add_minors (
+    .terms ({52'd8, second_term[0], ~second_term[1], ~second_term[2]}),
+    .sum   (minors_sum)
+  );
+
+  carry_save_sum #(.OPERANDS (8), .WIDTH (52)) add_chain (
+    .terms ({second_term[3], second_term[4]}),
+    .sum   (chain_sum)
+  );
+
   always_ff @(posedge clk) begin
-    total_minors <= second_product[0] - second_product[1] - second_product[2];
-    total_chain <= (second_product[3] + second_product[4]) <<< 1;
+    total_minors <= $signed(minors_sum);
+    total_chain <= $signed(chain_sum) <<< 1;
   end
 
-  assign total = total_minors + total_chain;
-  assign rounded = (total + 52'sd16383 + $signed({51'd0, total[15]})) >>> 15;
+  // (total + 16383 + bit 15 of total) >>> 15, with bit 15 from a short adder
+  // of the low halves beside one carry-save tree
+  logic [15:0] total_low;
+  logic [51:0] rounded_sum;
+
+  assign total_low = total_minors[15:0] + total_chain[15:0];
+
+  carry_save_sum #(.OPERANDS (4), .WIDTH (52)) round_total (
+    .terms ({total_minors, total_chain, 52'd16383, 52'(total_low[15])}),
+    .sum   (rounded_sum)
+  );
+
+  assign rounded = $signed(rounded_sum) >>> 15;
 
   always_ff @(posedge clk) begin
     if (rounded < 52'sd0) begin

@@ -14,6 +14,9 @@ verilator --binary --timing -j 3 -O2 -Wno-fatal -Wno-lint -Wno-style \
   "$ROOT/rtl/pmi_pkg.sv" \
   "$ROOT/rtl/log2_table.sv" \
   "$ROOT/rtl/seed_table.sv" \
+  "$ROOT/rtl/carry_save_pair.sv" \
+  "$ROOT/rtl/carry_save_sum.sv" \
+  "$ROOT/rtl/slice_product.sv" \
   "$ROOT/rtl/covariance_unit.sv" \
   "$ROOT/rtl/lane_gram.sv" \
   "$ROOT/rtl/lane_normalize.sv" \
