@@ -33,7 +33,7 @@ export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP REPAIR_HOLD
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all cases check-model unit scan-sim fourstate bench early check-floorplan check-clock check-design stack-timing signoff picture ci synth floorplan place cts grt route final gds clean
+.PHONY: all cases check-model unit scan-sim fourstate bench early check-floorplan check-clock check-design stack-timing signoff picture ci synth floorplan place cts grt route eco final gds clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -51,7 +51,7 @@ endef
 
 FORCE:
 
-$(BUILD)/stamps/synth: $(RTL) flow/config.mk constraints/func.sdc FORCE
+$(BUILD)/stamps/synth: $(RTL) flow/config.mk flow/synth.tcl constraints/func.sdc FORCE
 	$(call stamp,synth)
 
 $(BUILD)/stamps/floorplan: flow/floorplan.tcl flow/pdn.tcl flow/views.tcl FORCE
@@ -71,6 +71,9 @@ $(BUILD)/stamps/grt: flow/global_route.tcl flow/views.tcl constraints/func.sdc F
 
 $(BUILD)/stamps/route: flow/detail_route.tcl flow/views.tcl FORCE
 	$(call stamp,route)
+
+$(BUILD)/stamps/eco: flow/eco.tcl flow/views.tcl constraints/func.sdc FORCE
+	$(call stamp,eco)
 
 $(BUILD)/stamps/final: flow/final.tcl FORCE
 	$(call stamp,final)
@@ -137,8 +140,13 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/route
 	$(STAGE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
+# The hold ECO on the routed database
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/eco
+	$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
+
 final: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/final
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/final
 	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # The SRAM views have no layout, so their cells stay empty in the stream.

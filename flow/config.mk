@@ -32,3 +32,7 @@ export SYNTH_ARGS         = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export ABC_CLOCK_PERIOD_IN_PS  = 941
+
+# Own synthesis script: the ORFS passes with technology mapping by ABC's
+# Liberty script and a delay target (see flow/synth.tcl)
+export SYNTH_SCRIPT       = $(PROJECT_ROOT)/flow/synth.tcl
