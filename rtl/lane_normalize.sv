@@ -122,15 +122,24 @@ module lane_normalize (
   logic signed [30:0] largest;
   logic [4:0]         shift_copy [SHIFT_COPIES];
 
-  always_ff @(posedge clk) begin
-    logic signed [30:0] best;
-    best = column_diagonal[0];
+  // The largest of column 0 and the active columns, as a tree of two
+  // comparisons: an inactive column stands in as a copy of column 0, which
+  // leaves the largest value unchanged
+  logic signed [30:0] candidate [4];
+  logic signed [30:0] larger_low;
+  logic signed [30:0] larger_high;
+
+  always_comb begin
+    candidate[0] = column_diagonal[0];
     for (int c = 1; c < 4; c++) begin
-      if (largest_active[c] && column_diagonal[c] > best) begin
-        best = column_diagonal[c];
-      end
+      candidate[c] = largest_active[c] ? column_diagonal[c] : column_diagonal[0];
     end
-    largest <= best;
+    larger_low = (candidate[1] > candidate[0]) ? candidate[1] : candidate[0];
+    larger_high = (candidate[3] > candidate[2]) ? candidate[3] : candidate[2];
+  end
+
+  always_ff @(posedge clk) begin
+    largest <= (larger_high > larger_low) ? larger_high : larger_low;
   end
 
   logic [4:0] top;
