@@ -44,38 +44,6 @@ module lane_gram (
     return difference;
   endfunction
 
-  // Times j^quarter, with one copy of the quarter for each field
-  function automatic logic signed [29:0] turn_re(input logic signed [29:0] re,
-                                                 input logic signed [29:0] im,
-                                                 input logic [1:0] quarter);
-    case (quarter)
-      2'd0:    return re;
-      2'd1:    return -im;
-      2'd2:    return -re;
-      default: return im;
-    endcase
-  endfunction
-
-  function automatic logic signed [29:0] turn_im(input logic signed [29:0] re,
-                                                 input logic signed [29:0] im,
-                                                 input logic [1:0] quarter);
-    case (quarter)
-      2'd0:    return im;
-      2'd1:    return re;
-      2'd2:    return -im;
-      default: return -re;
-    endcase
-  endfunction
-
-  function automatic zeta_t zeta_turn(input zeta_t x, input logic [3:0][1:0] quarter);
-    zeta_t turned;
-    turned.even_re = turn_re(x.even_re, x.even_im, quarter[0]);
-    turned.even_im = turn_im(x.even_re, x.even_im, quarter[1]);
-    turned.odd_re = turn_re(x.odd_re, x.odd_im, quarter[2]);
-    turned.odd_im = turn_im(x.odd_re, x.odd_im, quarter[3]);
-    return turned;
-  endfunction
-
   // select[0] takes first, select[1] second, neither the third value
   function automatic logic [29:0] choose(input logic [1:0] select,
                                          input logic [29:0] first,
@@ -88,40 +56,6 @@ module lane_gram (
       return second;
     end
     return other;
-  endfunction
-
-  function automatic zeta_t zeta_pick(input logic [3:0][1:0] select, input zeta_t first,
-                                      input zeta_t second, input zeta_t other);
-    zeta_t picked;
-    picked.even_re = choose(select[0], first.even_re, second.even_re, other.even_re);
-    picked.even_im = choose(select[1], first.even_im, second.even_im, other.even_im);
-    picked.odd_re = choose(select[2], first.odd_re, second.odd_re, other.odd_re);
-    picked.odd_im = choose(select[3], first.odd_im, second.odd_im, other.odd_im);
-    return picked;
-  endfunction
-
-  function automatic logic signed [29:0] gate(input logic signed [25:0] value, input logic on);
-    return on ? 30'(value) : 30'sd0;
-  endfunction
-
-  // conj(E + zeta O) = conj(E) + zeta (-j conj(O))
-  function automatic zeta_t zeta_conj(input zeta_t x);
-    return '{x.even_re, -x.even_im, -x.odd_im, -x.odd_re};
-  endfunction
-
-  function automatic zeta_t zeta_place(input logic signed [25:0] re,
-                                       input logic signed [25:0] im,
-                                       input logic odd);
-    zeta_t placed;
-    placed = '0;
-    if (odd) begin
-      placed.odd_re = 30'(re);
-      placed.odd_im = 30'(im);
-    end else begin
-      placed.even_re = 30'(re);
-      placed.even_im = 30'(im);
-    end
-    return placed;
   endfunction
 
   // Both quarters are equal copies, one for each half
@@ -396,61 +330,224 @@ module lane_gram (
   end
 
   // ==========================================================================
-  // Beam-pair phase: X, P and Q
+  // Beam-pair phase: P and Q
   // ==========================================================================
 
-  // Stage 2 takes the pair (l, l), stage 3 (l + 4, l + 4), stage 4 (l, l + 4).
-  // Odd beams place c and d in the odd part, one block_odd copy per field.
-  zeta_t a11_z;
-  zeta_t b11_z;
-  zeta_t c11_z;
-  zeta_t d11_z;
-  zeta_t a22_z;
-  zeta_t b22_z;
-  zeta_t c22_z;
-  zeta_t d22_z;
-  zeta_t a12_z;
-  zeta_t b12_z;
-  zeta_t c12_z;
-  zeta_t d12_z;
+  // Stage 2 takes the pair (l, l) as A + C, stage 3 (l + 4, l + 4) as A - C
+  // and stage 4 (l, l + 4) as B - D, or B + D for the backward term. Odd
+  // beams move c and d to the odd part.
+  //
+  // P1 = X11 + X22 and P2 = X11 - X22. Q1 and Q2 are F + G and F - G, with
+  // F = j^k X12 and G = conj(j^k X21) for the co-phase k. The even parts of
+  // F + G and F - G reduce to j^k (X12 + X21) and j^k (X12 - X21), and the
+  // odd part of G to j^(3 - k) conj(O), so every field of P and Q is a sum of
+  // at most four picked words, each word shared by both sums of P or of Q.
+  function automatic logic [29:0] wide(input logic signed [25:0] value);
+    return 30'(value);
+  endfunction
+
+  function automatic logic [29:0] twice(input logic signed [25:0] value);
+    return 30'(value) << 1;
+  endfunction
+
+  function automatic logic add_c(input logic [1:0] phase);
+    return phase[0];
+  endfunction
+
+  function automatic logic sub_c(input logic [1:0] phase);
+    return !phase[0] && phase[1];
+  endfunction
+
+  function automatic logic use_a(input logic [1:0] phase);
+    return phase[0] || phase[1];
+  endfunction
+
+  // Picked words, one select copy each
+  logic [29:0] a_or_b_11;
+  logic [29:0] a_or_b_22;
+  logic [29:0] c_11;
+  logic [29:0] c_22;
+  logic [29:0] d_11;
+  logic [29:0] d_22;
+  logic [29:0] c_or_d_11;
+  logic [29:0] c_or_d_22;
+  logic [29:0] base_first;
+  logic [29:0] base_second;
+  logic [29:0] c_first;
+  logic [29:0] c_second;
+  logic [29:0] d_first;
+  logic [29:0] d_second;
+  logic [29:0] odd_first;
+  logic [29:0] odd_second;
 
   always_comb begin
-    a11_z = zeta_place(26'(a11), 26'sd0, 1'b0);
-    b11_z = zeta_place(26'(b11), 26'sd0, 1'b0);
-    a22_z = zeta_place(26'(a22), 26'sd0, 1'b0);
-    b22_z = zeta_place(26'(b22), 26'sd0, 1'b0);
-    a12_z = zeta_place(26'(a12_re), 26'(a12_im), 1'b0);
-    b12_z = zeta_place(26'(b12_re), 26'(b12_im), 1'b0);
-    c11_z = '{gate(c11, !block_odd[0]), 30'sd0, gate(c11, block_odd[1]), gate(-c11, block_odd[2])};
-    d11_z = '{30'sd0, gate(d11, !block_odd[3]), gate(d11, block_odd[4]), gate(d11, block_odd[4])};
-    c22_z = '{gate(c22, !block_odd[5]), 30'sd0, gate(c22, block_odd[6]), gate(-c22, block_odd[7])};
-    d22_z = '{30'sd0, gate(d22, !block_odd[8]), gate(d22, block_odd[9]), gate(d22, block_odd[9])};
-    c12_z = '{gate(c12_re, !block_odd[10]), gate(c12_im, !block_odd[11]),
-              gate(c12_re, block_odd[12]), gate(c12_im, block_odd[13])};
-    d12_z = '{gate(d12_re, !block_odd[14]), gate(d12_im, !block_odd[15]),
-              gate(d12_re, block_odd[16]), gate(d12_im, block_odd[17])};
+    a_or_b_11 = use_a(pair_phase[0]) ? wide(a11) : wide(b11);
+    a_or_b_22 = use_a(pair_phase[1]) ? wide(a22) : wide(b22);
+    c_or_d_11 = !block_odd[4] ? 30'd0 : use_a(pair_phase[2]) ? wide(c11) : wide(d11);
+    c_or_d_22 = !block_odd[5] ? 30'd0 : use_a(pair_phase[3]) ? wide(c22) : wide(d22);
+    c_11 = (use_a(pair_phase[4]) && !block_odd[0]) ? wide(c11) : 30'd0;
+    c_22 = (use_a(pair_phase[5]) && !block_odd[1]) ? wide(c22) : 30'd0;
+    d_11 = (!use_a(pair_phase[6]) && !block_odd[2]) ? wide(d11) : 30'd0;
+    d_22 = (!use_a(pair_phase[7]) && !block_odd[3]) ? wide(d22) : 30'd0;
+
+    case ({use_a(pair_phase[8]), block_co_phase[0][0]})
+      2'b11:   base_first = twice(a12_im);
+      2'b10:   base_first = twice(a12_re);
+      2'b01:   base_first = twice(b12_im);
+      default: base_first = twice(b12_re);
+    endcase
+    case ({use_a(pair_phase[9]), block_co_phase[1][0]})
+      2'b11:   base_second = twice(a12_re);
+      2'b10:   base_second = twice(a12_im);
+      2'b01:   base_second = twice(b12_re);
+      default: base_second = twice(b12_im);
+    endcase
+    case ({block_odd[10], use_a(pair_phase[10]), block_co_phase[6][0]})
+      3'b111:  odd_first = wide(c12_im);
+      3'b110:  odd_first = wide(c12_re);
+      3'b101:  odd_first = wide(d12_im);
+      3'b100:  odd_first = wide(d12_re);
+      default: odd_first = 30'd0;
+    endcase
+    case ({block_odd[11], use_a(pair_phase[11]), block_co_phase[7][0]})
+      3'b111:  odd_second = wide(c12_re);
+      3'b110:  odd_second = wide(c12_im);
+      3'b101:  odd_second = wide(d12_re);
+      3'b100:  odd_second = wide(d12_im);
+      default: odd_second = 30'd0;
+    endcase
+    c_first = !(use_a(pair_phase[12]) && !block_odd[6]) ? 30'd0 :
+              block_co_phase[2][0] ? twice(c12_im) : twice(c12_re);
+    c_second = !(use_a(pair_phase[13]) && !block_odd[7]) ? 30'd0 :
+               block_co_phase[3][0] ? twice(c12_re) : twice(c12_im);
+    d_first = !(!use_a(pair_phase[14]) && !block_odd[8]) ? 30'd0 :
+              block_co_phase[4][0] ? twice(d12_re) : twice(d12_im);
+    d_second = !(!use_a(pair_phase[15]) && !block_odd[9]) ? 30'd0 :
+               block_co_phase[5][0] ? twice(d12_im) : twice(d12_re);
   end
 
-  zeta_t x11;
-  zeta_t x22;
-  zeta_t x_forward;
-  zeta_t x_backward;
-  zeta_t turned_forward;
-  zeta_t turned_backward;
+  // Sums 0 to 3 are P1, P2, Q1 and Q2, fields 0 to 3 even_re, even_im,
+  // odd_re and odd_im. A negated word enters complemented (flip), and its
+  // one is counted into the last operand.
+  localparam int SUMS = 4;
+  localparam int FIELDS = 4;
+  localparam int MAX_OPERANDS = 4;
+
+  // Words used by field f of sum s
+  function automatic int used(input int s, input int f);
+    if (s < 2) begin
+      return (f == 0) ? 4 : 2;
+    end
+    if ((s == 2 && f == 1) || (s == 3 && f == 0)) begin
+      return 1;
+    end
+    return 2;
+  endfunction
+
+  logic [SUMS - 1:0][FIELDS - 1:0][MAX_OPERANDS - 1:0][29:0] operand;
+  logic [SUMS - 1:0][FIELDS - 1:0][MAX_OPERANDS - 1:0]       flip;
 
   always_comb begin
-    x11 = zeta_pick({pair_phase[3], pair_phase[2], pair_phase[1], pair_phase[0]},
-                    zeta_add(a11_z, c11_z), zeta_sub(a11_z, c11_z), zeta_sub(b11_z, d11_z));
-    x22 = zeta_pick({pair_phase[7], pair_phase[6], pair_phase[5], pair_phase[4]},
-                    zeta_add(a22_z, c22_z), zeta_sub(a22_z, c22_z), zeta_sub(b22_z, d22_z));
-    x_forward = zeta_pick({pair_phase[11], pair_phase[10], pair_phase[9], pair_phase[8]},
-                          zeta_add(a12_z, c12_z), zeta_sub(a12_z, c12_z), zeta_sub(b12_z, d12_z));
-    x_backward = zeta_pick({pair_phase[15], pair_phase[14], pair_phase[13], pair_phase[12]},
-                           zeta_add(a12_z, c12_z), zeta_sub(a12_z, c12_z), zeta_add(b12_z, d12_z));
-    turned_forward = zeta_turn(x_forward, {block_co_phase[3], block_co_phase[2],
-                                           block_co_phase[1], block_co_phase[0]});
-    turned_backward = zeta_conj(zeta_turn(x_backward, {block_co_phase[7], block_co_phase[6],
-                                                       block_co_phase[5], block_co_phase[4]}));
+    operand = '0;
+    flip = '0;
+
+    // P1 and P2
+    for (int s = 0; s < 2; s++) begin
+      logic [1:0] phase;
+      logic       odd;
+      logic       minus;
+
+      phase = pair_phase[4 + 2 * s];
+      odd = block_odd[12 + s];
+      minus = (s == 1);
+
+      operand[s][0] = {c_22, c_11, a_or_b_22, a_or_b_11};
+      flip[s][0][1] = minus;
+      flip[s][0][2] = sub_c(phase) && !odd;
+      flip[s][0][3] = (minus ? add_c(phase) : sub_c(phase)) && !odd;
+
+      operand[s][1][1:0] = {d_22, d_11};
+      flip[s][1][0] = !use_a(phase) && !odd;
+      flip[s][1][1] = !minus && !use_a(phase) && !odd;
+
+      phase = pair_phase[5 + 2 * s];
+      odd = block_odd[14 + s];
+
+      operand[s][2][1:0] = {c_or_d_22, c_or_d_11};
+      flip[s][2][0] = !add_c(phase) && odd;
+      flip[s][2][1] = (!add_c(phase) ^ minus) && odd;
+
+      operand[s][3][1:0] = {c_or_d_22, c_or_d_11};
+      flip[s][3][0] = !sub_c(phase) && odd;
+      flip[s][3][1] = (!sub_c(phase) ^ minus) && odd;
+    end
+
+    // Q1 and Q2, turned by one co-phase copy for each field
+    for (int s = 2; s < SUMS; s++) begin
+      logic [1:0] phase;
+      logic       odd;
+      logic [1:0] turn;
+      logic       minus;
+
+      phase = pair_phase[12 + s];
+      odd = block_odd[14 + s];
+      minus = (s == 3);
+
+      turn = block_co_phase[4 * (s - 2)];
+      if (s == 2) begin
+        operand[s][0][1:0] = {c_first, base_first};
+        flip[s][0][0] = turn[0] ^ turn[1];
+        flip[s][0][1] = (turn[0] ^ turn[1] ^ sub_c(phase)) && use_a(phase) && !odd;
+      end else begin
+        operand[s][0][0] = d_second;
+        flip[s][0][0] = !(turn[0] ^ turn[1]) && !use_a(phase) && !odd;
+      end
+
+      turn = block_co_phase[4 * (s - 2) + 1];
+      if (s == 2) begin
+        operand[s][1][0] = d_first;
+        flip[s][1][0] = !turn[1] && !use_a(phase) && !odd;
+      end else begin
+        operand[s][1][1:0] = {c_second, base_second};
+        flip[s][1][0] = turn[1];
+        flip[s][1][1] = (turn[1] ^ sub_c(phase)) && use_a(phase) && !odd;
+      end
+
+      turn = block_co_phase[4 * (s - 2) + 2];
+      operand[s][2][1:0] = {odd_second, odd_first};
+      flip[s][2][0] = (turn[0] ^ turn[1] ^ !add_c(phase)) && odd;
+      flip[s][2][1] = (!turn[1] ^ sub_c(phase) ^ minus) && odd;
+
+      turn = block_co_phase[4 * (s - 2) + 3];
+      operand[s][3][1:0] = {odd_first, odd_second};
+      flip[s][3][0] = (turn[1] ^ !add_c(phase)) && odd;
+      flip[s][3][1] = (!(turn[0] ^ turn[1]) ^ sub_c(phase) ^ minus) && odd;
+    end
+  end
+
+  logic [SUMS - 1:0][FIELDS - 1:0][29:0] field_sum;
+
+  for (genvar s = 0; s < SUMS; s++) begin : g_sum
+    for (genvar f = 0; f < FIELDS; f++) begin : g_field
+      localparam int COUNT = used(s, f);
+
+      logic [COUNT:0][29:0] terms;
+      logic [2:0]           ones;
+
+      always_comb begin
+        ones = '0;
+        for (int n = 0; n < COUNT; n++) begin
+          terms[n] = operand[s][f][n] ^ {30{flip[s][f][n]}};
+          ones = ones + 3'(flip[s][f][n]);
+        end
+        terms[COUNT] = 30'(ones);
+      end
+
+      carry_save_sum #(.OPERANDS (COUNT + 1), .WIDTH (30)) add_field (
+        .terms (terms),
+        .sum   (field_sum[s][f])
+      );
+    end
   end
 
   // Read only in the stage after each write, so P and Q need no enable
@@ -460,10 +557,10 @@ module lane_gram (
   zeta_t q2;
 
   always_ff @(posedge clk) begin
-    p1 <= zeta_add(x11, x22);
-    p2 <= zeta_sub(x11, x22);
-    q1 <= zeta_add(turned_forward, turned_backward);
-    q2 <= zeta_sub(turned_forward, turned_backward);
+    p1 <= '{field_sum[0][0], field_sum[0][1], field_sum[0][2], field_sum[0][3]};
+    p2 <= '{field_sum[1][0], field_sum[1][1], field_sum[1][2], field_sum[1][3]};
+    q1 <= '{field_sum[2][0], field_sum[2][1], field_sum[2][2], field_sum[2][3]};
+    q2 <= '{field_sum[3][0], field_sum[3][1], field_sum[3][2], field_sum[3][3]};
   end
 
   // ==========================================================================
@@ -544,15 +641,26 @@ module lane_gram (
   // Final entries
   // ==========================================================================
 
+  // The product rounds half to even at bit 16. round_up[i] enters the sum as
+  // the carry into bit 0, so each entry takes one adder.
   logic signed [3:0][30:0] entry;
+  logic [3:0]              round_up;
+  logic [30:0]             negated_entry;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic signed [46:0] product;
-      product = $signed(scaled[i]);
-      entry[i] = 31'($signed(scaled_even[i])) + 31'((product + 47'sd32767 + $signed({46'd0, product[16]})) >>> 16);
+      logic [31:0] rounded;
+      round_up[i] = scaled[i][15] && (scaled[i][16] || |scaled[i][14:0]);
+      rounded = {31'($signed(scaled_even[i])), round_up[i]} + {scaled[i][46:16], 1'b1};
+      entry[i] = rounded[31:1];
     end
   end
+
+  // -entry[3] as its own sum, ~E + ~H + 1 + !round_up
+  carry_save_sum #(.OPERANDS (3), .WIDTH (31)) negate_entry (
+    .terms ({31'({!round_up[3], round_up[3]}), ~scaled[3][46:16], ~31'($signed(scaled_even[3]))}),
+    .sum   (negated_entry)
+  );
 
   // entry_load[i] enables the registers fed by entry i
   always_ff @(posedge clk) begin
@@ -571,7 +679,7 @@ module lane_gram (
     if (entry_load[0][3]) off_re[2] <= entry[0];
     if (entry_load[1][3]) off_im[2] <= entry[1];
     if (entry_load[2][3]) off_re[3] <= entry[2];
-    if (entry_load[3][3]) off_im[3] <= -entry[3];
+    if (entry_load[3][3]) off_im[3] <= negated_entry;
   end
 
 endmodule
