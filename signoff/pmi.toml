@@ -62,6 +62,23 @@ scheme = "static"
 from   = ["test_mode", "scan_enable"]
 reason = "test pins are held by the tester for a whole test"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge", "u_register_file.enable"]
+reason = "four-phase request and acknowledge of the configuration snapshot and of the status transfer, and the enable bit, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_crossing.held"]
+to     = ["u_config_crossing.snapshot"]
+reason = "configuration words held in the ring domain from the synchronized request until the acknowledge falls; the core loads them on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_crossing.held"]
+to     = ["u_status_crossing.status"]
+reason = "status words held in the core domain while its request is up; the ring side loads them on the synchronized request"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
