@@ -54,10 +54,17 @@ setundef -zero
 # ----------------------------------------------------------------------------
 # Technology mapping with a delay target
 # ----------------------------------------------------------------------------
-# ABC's own script for Liberty mapping, with the target in ps
-abc {*}$lib_args {*}$lib_dont_use_args \
-    -constr $::env(OBJECTS_DIR)/abc.constr \
-    -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+# ABC's own script for Liberty mapping, with the target in ps. With
+# ABC_AREA set, the platform's area script maps instead: it maps for delay
+# with buffering and sizing, at more cells.
+if {$::env(ABC_AREA)} {
+    abc -script $abc_script {*}$lib_args {*}$lib_dont_use_args \
+        -constr $::env(OBJECTS_DIR)/abc.constr
+} else {
+    abc {*}$lib_args {*}$lib_dont_use_args \
+        -constr $::env(OBJECTS_DIR)/abc.constr \
+        -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+}
 
 # ----------------------------------------------------------------------------
 # Clean-up, tie cells, reports and netlist
