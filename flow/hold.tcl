@@ -18,6 +18,10 @@ estimate_parasitics -placement
 # them replaces three or four plain buffers on a scan hop.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# The tree builder clones clock gates, whose enable nets the placement's
+# repair never saw (run X2: 0.80 ns of slew on a cloned gate's enable)
+repair_design -verbose
+
 report_worst_slack -min
 if {$::env(REPAIR_HOLD)} {
     # The lane misses setup by a pipeline stage, so hold buffers are allowed

@@ -42,6 +42,8 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 if {$::env(REPAIR_SETUP)} {
+    report_worst_slack -max
+    report_tns
     repair_timing -setup -setup_margin 0 -max_passes 200
 }
 report_cell_usage
