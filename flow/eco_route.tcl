@@ -1,0 +1,41 @@
+# ============================================================================
+# eco_route.tcl          Detailed routing after the hold ECO
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/views.tcl
+
+read_db $::env(STAGE_IN)
+
+# Every signal wire is taken out and routed again from the guides. With the
+# untouched wires kept, the router's first pass on run F1 counted 2,274,412
+# violations at 40% (7,093 in the full route) and grew past 30 GB.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+set_routing_layers -signal M2-$flow_top_routing_layer -clock M4-$flow_top_routing_layer
+detailed_route \
+    -output_drc $::env(STAGE_DIR)/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# ----------------------------------------------------------------------------
+# Filler and supplies
+# ----------------------------------------------------------------------------
+set fillers {}
+foreach flavour {L SL R} {
+    lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+write_db $::env(STAGE_OUT)
