@@ -2,13 +2,13 @@
 .. S6-carry-save-synthesis.rst  Carry-save arithmetic and mapping study
 .. ============================================================================
 
-=========================================
-S6 to S9: Carry-Save Arithmetic and Mapping
-=========================================
+============================================
+S6 to S11: Carry-Save Arithmetic and Mapping
+============================================
 
 Run F1's worst setup paths (func SS, -1,077 ps) ran from the determinant's
 vector slices into its first sums. In the synthesized netlist these sums
-were chains of adders, and the mapped paths held 40 and more cells. Four
+were chains of adders, and the mapped paths held 40 and more cells. Six
 syntheses of the full design, with the same constraints and the 941 ps
 clock, decided the arithmetic style and the mapping script. Timing in the
 first table is on ideal clocks at SS, on the synthesized netlist without
@@ -28,6 +28,8 @@ S6     a59691a   carry-save sums and slice products           191,928   -655    
 S7     a59691a   as S6, slice products kept as modules        218,852   -563       -563
 S8     48373ac   own script, helpers kept as modules          184,034   -694       -694
 S9     48373ac   own script, helpers flattened                179,035   -428       -228
+S10    6a5c945   gram sums and normalizer tree                178,126   -265       -265
+S11    6a5c945   as S10, ABC area script (``ABC_AREA = 1``)   238,211   0          0
 ====== ========= ============================================ ========= ========== ===============
 
 S8 ran an earlier copy of ``flow/synth.tcl`` in which the helpers were still
@@ -76,13 +78,19 @@ Run    From   WNS (ps)   TNS (ps)       Hold (ps)   Cell area (um2)
 P4     S5     -1,057     -1,389,647     10.9        41,164
 P5     S8     -879       -738,521       12.5        39,098
 P6     S9     -620       -631,583       13.6        38,342
+P7     S10    -494       -519,275       14.0        38,297
+P8     S11    -512       -225,269       n/a         n/a
 ====== ====== ========== ============== =========== ==================
 
-P6's worst path runs from ``gram/c12_im`` into ``gram/q1``. S9 became the
-netlist of the next full pass. After S9, the normalizer's comparisons were
+P8's figures are from before setup repair. Its setup repair ran 30 minutes
+on 2,630 failing endpoints without ending its first pass and was stopped,
+so P8 has no database. The area script buys TNS but not WNS, at 60,000
+more cells, so the flow keeps ABC's Liberty script.
+
+P6's worst path runs from ``gram/c12_im`` into ``gram/q1``. After S9, the normalizer's comparisons were
 rebuilt as a tree (commit e7611b3), and each field of the gram's P and Q sums
 became one carry-save sum of picked and conditionally complemented operands
-(commit 6a5c945). The gram unit alone, synthesized with the same script,
+(commit 6a5c945), which is S10. The gram unit alone, synthesized with the same script,
 went from -637 ps and 25,603 cells to -294 ps and 23,799 cells. Random
 comparison of each rewritten module (determinant, minors, normalizer, gram)
 against its previous version, over 200,000 cycles on every output and on the
@@ -91,7 +99,31 @@ the repository; it reported a deliberately wrong constant in the determinant
 and two wrong variants of the gram unit, and was not tried with a wrong
 variant of the minors or the normalizer.
 
-4. Not checked
+4. Where P7 misses
+==================
+
+The following table gives the worst slack of each unit in P7, with
+placement parasitics at SS.
+
+=================== ========== ===========
+Unit                WNS (ps)   Endpoints
+=================== ========== ===========
+selector            -494       180
+determinant         -488       1,238
+normalizer          -451       286
+minors              -307       362
+gram                -296       632
+covariance unit     -224       524
+estimate buffer     -128       118
+report link         -113       69
+=================== ========== ===========
+
+The selector's worst path holds 15 buffers on long wires: its cells spread
+from 32 to 335 um in height between the sum SRAMs at the south and north
+ends, and the accumulator spreads the same way. The lane fills the middle
+of the die, from 119 to 343 um.
+
+5. Not checked
 ==============
 
 The bench and the unit bench were run on each RTL change. The syntheses

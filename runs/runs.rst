@@ -30,7 +30,23 @@ C2     84cc827    clock tree   -1,105     -1,579,958      13.8         n/a      
 G2     84cc827    global route -1,154     -1,749,918      -0.6         0         n/a     42,795            C2 routed globally
 R2     84cc827    detail route n/a        n/a             n/a          0         0       42,795            7 passes, 59 min; stream written
 X1     84cc827    sign-off     -1,077     n/a             -32.8        n/a       pass    42,795            stopped before routing, power, LVS ended
+X2     64537de    sign-off     -1,077     n/a             -32.8        n/a       pass    42,795            F1 layout, whole run; record X2
+X3     a5f34c8    sign-off     n/a        n/a             n/a          n/a       n/a     n/a               crossings only, pass
+S6     a59691a    synthesis    -655       n/a             n/a          n/a       n/a     38,008            191,928 cells; carry-save sums, ideal clocks
+S7     a59691a    synthesis    -563       n/a             n/a          n/a       n/a     n/a               218,852 cells; slice products kept
+S8     48373ac    synthesis    -694       -225,787        n/a          n/a       n/a     36,430            184,034 cells; own script, helpers kept
+S9     48373ac    synthesis    -428       -180,402        n/a          n/a       n/a     35,704            179,035 cells; own script
+P5     48373ac    placement    -879       -738,521        12.5         n/a       n/a     39,098            S8 placed
+P6     48373ac    placement    -620       -631,583        13.6         n/a       n/a     38,342            S9 placed
+S10    6a5c945    synthesis    -265       -102,591        n/a          n/a       n/a     35,658            178,126 cells; gram sums, normalizer tree
+P7     6a5c945    placement    -494       -519,275        14.0         n/a       n/a     38,297            S10 placed
+S11    6a5c945    synthesis    0          0               n/a          n/a       n/a     40,802            238,211 cells; ABC area script
+P8     6a5c945    placement    -512       -225,269        n/a          n/a       n/a     n/a               S11 placed; setup repair stopped
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8
-with the earlier control logic.
+with the earlier control logic. Synthesis rows from S6 on are timed on ideal
+clocks without wires or buffering, so their figures are optimistic for wire
+delay and pessimistic for high-fanout nets. S7 kept the slice products as
+modules by an attribute that was not committed, and S8 used an earlier copy
+of the synthesis script (record S6). S11 is S10's RTL with ``ABC_AREA = 1``.

@@ -17,25 +17,33 @@ south and north edges and the logic in the middle band.
 ## Status
 
 The design is **not signed off**. Run F1 took commit 84cc827 through every
-stage to a routed, streamed layout (detailed routing ended with no
-violation). `signoff run signoff/pmi.toml` was started on it and stopped
-before its routing, power, drop, LVS and crossings checks had ended; run F1's
-record lists what ended and the worst slacks from its timing reports. The RTL
-passes its 12 testbench runs, the mutation check and the coverage check
-(99.77% of lines, 99.78% of branches). The open items, each with its figure
-and cause, stand in `signoff/pending`. The largest are the size of the lane
-(about four times the plan) and setup timing, which misses 941 ps by about
-1.1 ns in the lane's arithmetic stages. Own checks that the sign-off command
-does not make are listed below with their results.
+stage to a routed, streamed layout, and run X2 gave that layout a whole
+`signoff run signoff/pmi.toml` in both modes at SS, TT and FF. X2 passed
+lock, design, coverage, bench, mutants, structure, placement, equiv, grid,
+macros, power, parasitics, corners, IR drop, LVS and DRC, and gate
+simulation once its stale open row was removed. It failed crossings (fixed
+since, run X3 passes) and electrical (a cloned clock-gate enable), and left
+size, rtl and slack open. Its constraints audit had not ended when it was
+stopped. Every open item stands in `signoff/pending` with its figure and
+cause.
+
+After X2, the lane's arithmetic was rebuilt as carry-save trees, the gram
+sums and the normalizer's comparisons were restructured, and synthesis moved
+to an own script (record S6). The same flow then placed the design at
+-494 ps WNS and -519,275 ps TNS (run P7, commit 6a5c945), against -1,057 ps
+and -1,389,647 ps for F1, on 168,878 cells (buffers and ties aside) against
+189,530. These netlists have not been routed, because timing is not yet
+close enough to start detailed routing. The remaining paths are long wires
+across the 400 um height (selector, accumulator) as much as logic depth.
 
 The table below gives each target with the run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | WNS -1,154 ps at global route    | F1 (G2) |
-| Hold                                     | 0 ps                      | -0.6 ps at global route, both corners loaded | F1 (G2) |
-| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench at 92398ad |
-| Cells                                    | about 50,000 (limit 100,000) | 202,297 synthesized, 217,646 placed | F1 (S5, C2) |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | WNS -1,077 ps (sign-off, F1 layout); -494 ps placed at 6a5c945 | X2; P7 |
+| Hold                                     | 0 ps                      | -32.8 ps (scan_in[15]); +10.1 ps estimated after the ECO | X2; E1 |
+| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench at 6a5c945 |
+| Cells (sign-off count, buffers and ties aside) | at most 150,000     | 189,530 (F1); 168,878 (6a5c945)  | X2; S10 |
 | Utilization and outline                  | 53%, 2:1                  | 51.36%, 206.28 x 410.40 um        | F1   |
 | SLVT share                               | at most 25%               | 0.08%                            | F1   |
 | Middle band density                      | below 60%                 | 43.52%                           | F1   |
@@ -43,10 +51,10 @@ The table below gives each target with the run that measured it.
 | Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 276 ps, 22 ps at SS               | F1 (C2) |
 | Scan chains                              | 16, shift by simulation   | 16 chains, 17,479 flops, all pass | F1   |
 | Detailed routing                         | no violation              | 0 after 7 passes                 | F1 (R2) |
-| Floorplan and scan rules                 | see `flow/check_floorplan.tcl` | all pass                    | F1   |
-| DRC (flow's KLayout deck)                | no marker                 | pass                             | F1   |
-| Setup, all corners (sign-off reports)    | 0 ps                      | func SS -1,077, TT -483, FF -181 ps | F1 |
-| IR drop, power, LVS                      | sign-off                  | not ended (run stopped)          | F1   |
+| DRC, LVS                                 | sign-off                  | pass, pass                       | X2   |
+| Static IR drop                           | at most 2% per rail       | 0.78% VDD, 0.83% VSS             | X2   |
+| Power on the workload                    | reported                  | 125 mW at TT                     | X2   |
+| Electrical (slew, capacitance)           | sign-off                  | fail: 0.80 ns on a clock-gate enable | X2 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
 and from `make bench`.
@@ -67,15 +75,17 @@ sign-off command makes none of them.
 
 ### RTL freeze
 
-The RTL is frozen at commit 84cc827, the RTL of run F1. The first full
+The RTL was frozen at commit 84cc827, the RTL of run F1. The first full
 pass has 42,795 um2 of cell area, with the ten SRAMs (14,045 um2), scan,
 the clock trees, 10,095 hold buffers, repair buffers and taps, and 217,646
 standard cells. At 53% utilization and a 2:1 aspect, that gives a core of
 200.93 x 402.03 um and a die of 203.09 x 404.19 um (specification, section
 10.1). After the freeze, an RTL change needs a reason from a report, a
-review or a failing test. The lane's size (`pmi:size`) and setup timing
-(`pmi:slack`) are such reasons, and both need a change of the lane's
-algorithm.
+review or a failing test. The changes since then (commits a59691a, e7611b3
+and 6a5c945) each cite the setup paths of run F1 or of a later synthesis,
+and each keeps every register and its value, so the model, the cases and
+the bench are unchanged. The lane's size (`pmi:size`) still needs a change
+of its algorithm.
 
 ## Layout of the repository
 
@@ -111,6 +121,7 @@ Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 | `make place`            | synthesis, floorplan, power grid, scan and placement            |
 | `make cts`              | clock trees, SRAM clock buffers and hold repair                 |
 | `make grt`, `make route`| global and detailed routing, filler                             |
+| `make eco`              | hold, slew and capacitance ECO on the routed database, then detailed routing again |
 | `make final`, `make gds`| final database, DEF, netlist and SPEF; KLayout stream           |
 | `make early`            | `signoff run --early` on the placed database                    |
 | `make check-floorplan`  | floorplan and scan rules (placed database unless `CHECK_FLOORPLAN_DB` names another) |
@@ -145,9 +156,26 @@ its own database and reruns only when the content of its inputs changes.
   eight levels deep and the register tree is delayed to match it; the
   insertion delay is twice the limit. The gate needs to be split by region.
 - The flow leaves `test_mode` free, so its own timing shows paths from the
-  reset pins through the synchronizers' test bypass that no mode has; the
-  shift mode bounds the same paths by 941 ps, which they miss by 109 ps
-  at SS, although the resets are static during shift.
+  reset pins through the synchronizers' test bypass that no mode has. The
+  shift mode now bounds these paths by 6 ns, since the resets are static
+  while the chains shift; no sign-off run has judged that bound yet.
+- The ECO stage takes every signal wire out and routes the design again
+  from its guides, so it costs as much as the first detailed route. With
+  the untouched wires kept, the router counted every net as a violation and
+  ran out of memory (record E1).
+- Most placed paths that still miss setup cross the 400 um height of the
+  die (selector and accumulator between the sum SRAMs at the south and
+  north ends), because the lane is about three times the planned size.
+  Placement runs without timing-driven mode or setup repair, which took too
+  long at this size.
+- Synthesis with the platform's ABC area script (run S11) meets 941 ps on
+  ideal clocks but costs 60,000 more cells, and placed no better than S10
+  before repair (-512 ps WNS, -225,269 ps TNS), so the flow keeps ABC's
+  Liberty script.
+- The carry-save rewrite was compared with the previous modules by random
+  simulation of every output and rewritten register over 200,000 cycles,
+  with a tool that is not in the repository. The bench and the unit bench
+  pass on it; no formal proof was run.
 - The `func` and `shift` SDCs give the scan ports and the functional ports a
   40% budget in the mode where the locked limits give none
   (`signoff/pending`).
