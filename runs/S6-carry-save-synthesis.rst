@@ -80,7 +80,13 @@ P5     S8     -879       -738,521       12.5        39,098
 P6     S9     -620       -631,583       13.6        38,342
 P7     S10    -494       -519,275       14.0        38,297
 P8     S11    -512       -225,269       n/a         n/a
+P9     S10    -299       -227,631       13.2        39,838
 ====== ====== ========== ============== =========== ==================
+
+P9 is S10 placed with the placer in timing-driven mode
+(``GPL_TIMING_DRIVEN = 1``), which took 1 h 17 min on 4 threads against about 20 min without it. It
+gains 195 ps of WNS on P7, since the long selector and accumulator wires
+are the first ones that it shortens.
 
 P8's figures are from before setup repair. Its setup repair ran 30 minutes
 on 2,630 failing endpoints without ending its first pass and was stopped,

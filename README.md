@@ -24,15 +24,19 @@ macros, power, parasitics, corners, IR drop, LVS and DRC, and gate
 simulation once its stale open row was removed. It failed crossings (fixed
 since, run X3 passes) and electrical (a cloned clock-gate enable), and left
 size, rtl and slack open. Its constraints audit had not ended when it was
-stopped. Every open item stands in `signoff/pending` with its figure and
-cause.
+stopped. The ECO stage then mended the F1 layout's hold and slew misses on
+the routed database (run E1, 12 hold buffers, rerouted with no violation),
+and run X5 took the checks that X2 had not ended (routing, clocks and the
+timing and constraint checks) on that layout. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 After X2, the lane's arithmetic was rebuilt as carry-save trees, the gram
 sums and the normalizer's comparisons were restructured, and synthesis moved
 to an own script (record S6). The same flow then placed the design at
 -494 ps WNS and -519,275 ps TNS (run P7, commit 6a5c945), against -1,057 ps
 and -1,389,647 ps for F1, on 168,878 cells (buffers and ties aside) against
-189,530. These netlists have not been routed, because timing is not yet
+189,530. With the placer in timing-driven mode the same netlist placed at
+-299 ps (run P9). These netlists have not been routed, because timing is not yet
 close enough to start detailed routing. The remaining paths are long wires
 across the 400 um height (selector, accumulator) as much as logic depth.
 
@@ -40,8 +44,8 @@ The table below gives each target with the run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | WNS -1,077 ps (sign-off, F1 layout); -494 ps placed at 6a5c945 | X2; P7 |
-| Hold                                     | 0 ps                      | -32.8 ps (scan_in[15]); +10.1 ps estimated after the ECO | X2; E1 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | WNS -1,077 ps (sign-off, F1 layout); -299 ps placed at 6a5c945, timing-driven | X2; P9 |
+| Hold                                     | 0 ps                      | -32.8 ps (scan_in[15]); +10.1 ps with estimated wires after the ECO, rerouted with no violation | X2; E1 |
 | Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench at 6a5c945 |
 | Cells (sign-off count, buffers and ties aside) | at most 150,000     | 189,530 (F1); 168,878 (6a5c945)  | X2; S10 |
 | Utilization and outline                  | 53%, 2:1                  | 51.36%, 206.28 x 410.40 um        | F1   |
@@ -138,16 +142,19 @@ its own database and reruns only when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Mutants that survive the testbench without a proof (run F1's sign-off):
-  a bit of a Gram register (`lane_gram.sv`, line 558), a bit of a
-  determinant partial sum (`lane_determinant.sv`, line 334), a leading-one
-  condition in `lane_normalize.sv` (line 142), two status-transfer mutants
+- Mutants that survive the testbench without a proof (draw of run X4, on
+  commit 6a5c945): a bit of a Gram output register inverted
+  (`lane_gram.sv`, line 666), a leading-one condition in
+  `lane_normalize.sv` (line 151), two status-transfer mutants
   (`status_crossing.sv`, lines 36 and 46), `wide_compare` stuck at 1
   (`selector.sv`, line 113), and the reset term of the lane and selector
-  clock-gate enables stuck at 0 (`pmi.sv` line 227, `selector.sv` line 51).
-  The last two change behaviour only from a start state that a legal run
-  never reaches (a lane flop valid while the lane is idle), which the RTL
-  simulation, starting from zeros, cannot create; no test catches them.
+  clock-gate enables stuck at 0 (`pmi.sv` line 227, `selector.sv` line 51,
+  two mutants). The reset terms change behaviour only from a start state
+  that a legal run never reaches (a lane flop valid while the lane is idle),
+  which the RTL simulation, starting from zeros, cannot create; no test
+  catches them. The datapath unit bench, which compares every layer's value
+  with the model, is not registered with the sign-off command, so its
+  stronger checks do not count against the Gram mutant.
 - The lane keeps the minors and the determinant at Q.30 precision, which
   sets its size. Rounding the first-level products to 18 bits was modelled and
   gave errors of up to 26 LSB on correlated channels, so a smaller lane needs
@@ -166,8 +173,9 @@ its own database and reruns only when the content of its inputs changes.
 - Most placed paths that still miss setup cross the 400 um height of the
   die (selector and accumulator between the sum SRAMs at the south and
   north ends), because the lane is about three times the planned size.
-  Placement runs without timing-driven mode or setup repair, which took too
-  long at this size.
+  Placement runs without setup repair, which did not end a pass at this
+  size. Timing-driven placement gains 195 ps (run P9) but takes 1 h 17 min,
+  and is not yet the flow's default.
 - Synthesis with the platform's ABC area script (run S11) meets 941 ps on
   ideal clocks but costs 60,000 more cells, and placed no better than S10
   before repair (-512 ps WNS, -225,269 ps TNS), so the flow keeps ABC's
