@@ -48,6 +48,7 @@ peak of 25.6 GB.
 3. Not checked
 ==============
 
-The timing, clock, electrical and constraint checks of the sign-off
-command ran on this layout as run X5. The other checks of run X2 were not
-repeated on it.
+The routing, clock, timing, electrical and constraint checks of the
+sign-off command were started on this layout as run X5, which had printed
+no result after 50 minutes, when this record was written. The other checks
+of run X2 were not repeated on it.

@@ -26,8 +26,9 @@ since, run X3 passes) and electrical (a cloned clock-gate enable), and left
 size, rtl and slack open. Its constraints audit had not ended when it was
 stopped. The ECO stage then mended the F1 layout's hold and slew misses on
 the routed database (run E1, 12 hold buffers, rerouted with no violation),
-and run X5 took the checks that X2 had not ended (routing, clocks and the
-timing and constraint checks) on that layout. Every open item stands in
+and run X5 was started on that layout for the checks that X2 had not ended
+(routing, clocks and the timing and constraint checks); it had not printed
+a result after 50 minutes, when these figures were committed. Every open item stands in
 `signoff/pending` with its figure and cause.
 
 After X2, the lane's arithmetic was rebuilt as carry-save trees, the gram
