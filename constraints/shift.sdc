@@ -87,11 +87,8 @@ set_output_delay {*}$ring_outside -min 0    $ring_outputs
 # ----------------------------------------------------------------------------
 set reset_inputs [get_ports {rst_core_n rst_ring_n}]
 
-# In shift mode test_mode bypasses the reset synchronizers, so a reset pin
-# reaches the synchronous reset of every flop of its domain directly. The
-# resets are held static while the chains shift, so they are bounded like the
-# other inputs of this mode: the 10 ns shift clock less the 40% share outside
-set_max_delay 6000 -ignore_clock_latency -from $reset_inputs
+# Reset pins into their synchronizers, bounded to one core cycle
+set_max_delay 941 -ignore_clock_latency -from $reset_inputs
 # Reset pins are asynchronous, so they have no hold relation to either clock
 set_false_path -hold -from $reset_inputs
 

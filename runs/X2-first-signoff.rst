@@ -72,8 +72,9 @@ flow's SDC timed against ``clk_core`` and so never repaired.
 ======================
 
 - The flow SDC now times ``scan_in[15]`` and ``scan_out[15]`` against
-  ``clk_ring``, and the shift SDC bounds the static resets by the 6 ns share
-  of the shift clock (commit d9b0100).
+  ``clk_ring`` (commit d9b0100). The same commit bounded the static resets
+  in shift mode by 6 ns; the early run X6 failed that against the locked
+  limit of 0.941 ns on max_delay, and the bound was withdrawn.
 - The configuration and status handshakes are listed as crossings (commit
   a5f34c8).
 - The hold stage runs ``repair_design`` after the tree, and the ECO stage

@@ -46,6 +46,7 @@ X4     6a5c945    sign-off     n/a        n/a             n/a          n/a      
 E1     f24129e    ECO          -1,077     -1,476,817      10.1         n/a       0       42,795            F1 routed: 12 hold buffers, rerouted; record E1
 P9     6a5c945    placement    -299       -227,631        13.2         n/a       n/a     39,838            S10 placed, timing-driven
 X5     f24129e    sign-off     see E1     n/a             n/a          n/a       n/a     n/a               E1 layout; no result when recorded
+X6     8b8171a    early        n/a        n/a             n/a          n/a       n/a     n/a               S10 placed: sdc fails the 6 ns shift reset bound
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8

@@ -165,8 +165,9 @@ its own database and reruns only when the content of its inputs changes.
   insertion delay is twice the limit. The gate needs to be split by region.
 - The flow leaves `test_mode` free, so its own timing shows paths from the
   reset pins through the synchronizers' test bypass that no mode has. The
-  shift mode now bounds these paths by 6 ns, since the resets are static
-  while the chains shift; no sign-off run has judged that bound yet.
+  shift mode bounds the same paths by 941 ps, which they miss by 109 ps at
+  SS although the resets are static during shift; a 6 ns bound breaks the
+  locked limit on max_delay (run X6), so the paths need buffering instead.
 - The ECO stage takes every signal wire out and routes the design again
   from its guides, so it costs as much as the first detailed route. With
   the untouched wires kept, the router counted every net as a violation and
