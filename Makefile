@@ -32,7 +32,7 @@ export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP REPAIR_HOLD
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all cases check-model unit scan-sim fourstate equivalence bench early check-floorplan check-clock check-design stack-timing views views-stack signoff picture ci synth floorplan place cts grt route eco final gds clean
+.PHONY: all cases check-model unit scan-sim fourstate equivalence hops bench early check-floorplan check-clock check-design stack-timing views views-stack signoff picture ci synth floorplan place cts grt route eco final gds clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -200,6 +200,13 @@ fourstate:
 
 equivalence:
 	BUILD=$(PROJECT_ROOT)/build/equivalence tests/equivalence/run.sh
+
+# ----------------------------------------------------------------------------
+# Hop and running-sum latency
+# ----------------------------------------------------------------------------
+# Left out of ci because the build of the whole block takes about a minute
+hops:
+	BUILD=$(PROJECT_ROOT)/build/hops tests/hops/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off and own checks
