@@ -45,6 +45,8 @@ The table below gives each target with the run that measured it.
 | Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | K1 final, flow extraction: +6.5 ps, no failing endpoint (after the ECO's threshold swaps, hold buffers and reroute); sign-off not run on K1. F4 layout, sign-off: -49.3 ps on 34 endpoints | K1e; X15 |
 | Hold                                     | 0 ps                      | K1 final, flow extraction: +9.7 ps at FF; shift-mode reset input +9.4 ps in the flow. F4 layout, sign-off: -2.2 ps func FF, -41.5 ps shift SS on `rst_core_n` | K1e; X15 |
 | Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X13 |
+| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops` |
+| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops` |
 | Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,717 of 170,970 synthesized   | size on S16 |
 | Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.86%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | K1 |
 | SLVT share                               | at most 25%               | 0.91% by count, 1.77% by area (clock trees and gates are SLVT) | K1 |
@@ -60,7 +62,7 @@ The table below gives each target with the run that measured it.
 | Electrical (slew, capacitance)           | sign-off                  | F4: 35 pins over 0.32 ns (up to 0.489 ns), capacitance passes; the test-enable tree and the repair on the global routes address both causes, not yet judged by sign-off | X15 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
-and from `make bench`.
+and from `make bench` and `make hops`.
 
 ### Own checks
 
@@ -76,6 +78,7 @@ sign-off command makes none of them.
 | `make stack-timing`    | pass on F4, with the flow's single extraction at SS and FF: report hop setup +264.7 ps at SS and hold +96.2 ps at FF; ring hop +4,241.1 and +176.8 ps; all 16 scan hops +9,476.9 and +98.6 ps (F1: report hop setup -107.6 ps); not run on K1 |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset |
 | `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven |
+| `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
 
 ### RTL freeze
 
@@ -144,6 +147,7 @@ Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 | `make scan-sim`         | flush and pattern through all 16 scan chains of the final netlist |
 | `make fourstate`        | four-state Icarus simulation: no control output unknown after reset |
 | `make equivalence`      | formal equivalence of the RTL with `main` (`GOLD_REV` names another revision) |
+| `make hops`             | chain and ring hop latency, running sums under back-to-back adds (about one minute, not in `make ci`) |
 | `make picture`          | the routed layout picture, `runs/layout.png`                    |
 | `make cases`            | regenerate `tests/cases` from the model                         |
 
