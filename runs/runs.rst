@@ -96,6 +96,7 @@ S17    c364a67    synthesis    n/a        n/a             n/a          n/a      
 P17    c364a67    placement    -4         -14             7.8          n/a       n/a     37,897            S17 on the frozen outline, 51% utilization
 K2a    1883396    clock tree   -159       -44,806         -48.7        n/a       n/a     38,345            P17; trunk repeaters every 150 um; record K1
 K2b    1883396    hold         -91        -92             +14.8        n/a       n/a     38,869            5,023 hold buffers; setup met before them
+K2c    1883396    global route +9.6       0               +10.0        0         n/a     n/a               K2b; repair on the routes: 622 resized (240 Vt), 71 hold buffers
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
