@@ -71,7 +71,7 @@ $(BUILD)/stamps/grt: flow/global_route.tcl flow/views.tcl constraints/func.sdc F
 $(BUILD)/stamps/route: flow/detail_route.tcl flow/views.tcl FORCE
 	$(call stamp,route)
 
-$(BUILD)/stamps/eco: flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/views.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/eco: flow/eco_extract.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call stamp,eco)
 
 $(BUILD)/stamps/final: flow/final.tcl FORCE
@@ -142,14 +142,16 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/route
 	$(STAGE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# The hold ECO on the routed database
+# The hold ECO on the routed database, functional mode and then shift mode
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/eco
 	STAGE_IN=$< STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
 	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/5_3_eco_extract.log; test $${PIPESTATUS[0]} -eq 0
 	STAGE_IN=$< STAGE_OUT=$(BUILD)/5_3_eco_unrouted.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
-	STAGE_IN=$(BUILD)/5_3_eco_unrouted.odb STAGE_OUT=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
+	STAGE_IN=$(BUILD)/5_3_eco_unrouted.odb STAGE_OUT=$(BUILD)/5_3_eco_shift.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
+	    $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(BUILD)/5_3_eco_shift.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE_IN=$(BUILD)/5_3_eco_shift.odb STAGE_OUT=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
 	    $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/5_3_eco_route.log; test $${PIPESTATUS[0]} -eq 0
 
 final: $(BUILD)/6_final.odb
@@ -344,13 +346,14 @@ views-stack:
 # Every check runs, and the target fails if any of them failed.
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/pmi.toml || status=1; \
+	signoff run signoff/pmi.toml -D build=$(BUILD) --record || status=1; \
 	$(MAKE) check-floorplan CHECK_FLOORPLAN_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) check-design || status=1; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) stack-timing || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) fourstate || status=1; \
+	$(MAKE) hops || status=1; \
 	exit $$status
 
 # The continuous-integration set: model, unit benches, testbench and
