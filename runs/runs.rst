@@ -92,6 +92,7 @@ K1b    541a0de    hold         -79        -210            +15.0        n/a      
 K1c    541a0de    global route -50        -56             +10.1        0         n/a     n/a               repair on the routes, 107 hold buffers
 K1d    541a0de    detail route -28        -28             -2.5         0         0       n/a               44 min on 10 threads, 25.5 GB; flow extraction
 K1e    9c7ce54    ECO, final   +6.5       0               +9.7         n/a       0       n/a               swaps, 50 hold buffers, full reroute; utilization 52.86%
+X19    fac245c    sign-off     +6.5       0               -18.7        n/a       n/a     n/a               K1 layout: clocks and electrical pass; hold shift on rst_core_n only
 S17    c364a67    synthesis    n/a        n/a             n/a          n/a       n/a     35,616            170,545 cells; register names kept, Icarus RTL
 P17    c364a67    placement    -4         -14             7.8          n/a       n/a     37,897            S17 on the frozen outline, 51% utilization
 K2a    1883396    clock tree   -159       -44,806         -48.7        n/a       n/a     38,345            P17; trunk repeaters every 150 um; record K1
