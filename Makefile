@@ -343,10 +343,11 @@ views-stack:
 
 # The whole sign-off from a clean checkout: every stage to the stream, then
 # the sign-off command and the project's own checks on the final database.
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. SIGNOFF_OUT
+# names another folder for the sign-off reports.
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/pmi.toml -D build=$(BUILD) --record || status=1; \
+	signoff run signoff/pmi.toml -D build=$(BUILD) --record $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) || status=1; \
 	$(MAKE) check-floorplan CHECK_FLOORPLAN_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) check-design || status=1; \
 	$(MAKE) check-clock || status=1; \

@@ -5,6 +5,11 @@
 include = "signoff/pmi.limits.toml"
 design  = "design.json"
 
+# Gate simulation of the final netlist (176,000 cells with the clock trees)
+# runs the resets test in about 20 minutes, the time-out of one run, and two
+# of its three random starts timed out in run X20. Every time-out is doubled.
+patience = 2
+
 # The build folder can be pointed at another run with -D build=FOLDER.
 [vars]
 build = "build/pmi"
