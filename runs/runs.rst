@@ -98,6 +98,8 @@ P17    c364a67    placement    -4         -14             7.8          n/a      
 K2a    1883396    clock tree   -159       -44,806         -48.7        n/a       n/a     38,345            P17; trunk repeaters every 150 um; record K1
 K2b    1883396    hold         -91        -92             +14.8        n/a       n/a     38,869            5,023 hold buffers; setup met before them
 K2c    1883396    global route +9.6       0               +10.0        0         n/a     n/a               K2b; repair on the routes: 622 resized (240 Vt), 71 hold buffers
+K2d    1883396    detail route +17.5      0               +1.2         0         0       n/a               50 min on 8 threads, 25.3 GB; flow extraction; record K2
+K2e    cb1fce7    ECO, final   +17.5      0               +1.2         n/a       0       n/a               nothing to repair in either mode, no reroute; utilization 52.77%
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
