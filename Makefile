@@ -278,7 +278,9 @@ stack-timing:
 # ----------------------------------------------------------------------------
 # Stream, abstract, netlist, parasitics, SDCs and Liberty of the final
 # database, with the pin, abstract and port-arc checks. Each Liberty view is
-# written in a session of its own, one mode and corner at a time.
+# written in a session of its own, one mode and corner at a time, because
+# with several corners loaded the fast view takes the slow clock-to-output.
+# Only the view SDC's own session reads set_driving_cell.
 VIEWS         ?= $(BUILD)/views
 VIEWS_MODES   ?= func shift
 VIEWS_CORNERS ?= SS TT FF
@@ -301,12 +303,14 @@ views:
 	xargs -P $(VIEWS_JOBS) -L 1 sh -c ' \
 	    log=$(VIEWS)/work/pmi_$$0_$$1; \
 	    VIEWS_MODE=$$0 VIEWS_CORNER=$$1 VIEWS_DB=$(BUILD)/6_final.odb VIEWS_DIR=$(VIEWS) PYTHON=$(PYTHON) \
+	        /usr/bin/time -f "%e s %M kB" -o $$log.sdc.time $(VIEW_SESSION) flow/handoff_sdc.tcl > $$log.sdc.log 2>&1 \
+	    && VIEWS_MODE=$$0 VIEWS_CORNER=$$1 VIEWS_DB=$(BUILD)/6_final.odb VIEWS_DIR=$(VIEWS) PYTHON=$(PYTHON) \
 	        /usr/bin/time -f "%e s %M kB" -o $$log.model.time $(VIEW_SESSION) flow/handoff_model.tcl > $$log.model.log 2>&1 \
 	    && VIEWS_MODE=$$0 VIEWS_CORNER=$$1 VIEWS_DB=$(BUILD)/6_final.odb VIEWS_DIR=$(VIEWS) PYTHON=$(PYTHON) \
 	        /usr/bin/time -f "%e s %M kB" -o $$log.early.time $(VIEW_SESSION) flow/handoff_early.tcl > $$log.early.log 2>&1 \
 	    && VIEWS_NAME=pmi_$$0_$$1 VIEWS_DIR=$(VIEWS) \
 	        sta -no_init -exit flow/handoff_arcs.tcl > $$log.arcs.log 2>&1; \
-	    rc=$$?; grep -h "^HANDOFF" $$log.model.log $$log.early.log $$log.arcs.log; exit $$rc' || status=1; \
+	    rc=$$?; grep -h "^HANDOFF" $$log.sdc.log $$log.model.log $$log.early.log $$log.arcs.log; exit $$rc' || status=1; \
 	{ printf "Mode\tCorner\tClock\tEarly ps\tLate ps\n"; \
 	  for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 	      cat $(VIEWS)/work/pmi_$${mode}_$${corner}.insertion || status=1; done; done; } > $(VIEWS)/pmi_insertion.tsv; \

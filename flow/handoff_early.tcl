@@ -35,13 +35,18 @@ read_spef $work/pmi.early.spef
 # The late view's SDC, whose port slews stand in for the driving cell
 rename set_input_delay  handoff_set_input_delay
 rename set_output_delay handoff_set_output_delay
+rename set_driving_cell handoff_set_driving_cell
 proc set_input_delay  {args} {}
 proc set_output_delay {args} {}
+proc set_driving_cell {args} {
+    puts "HANDOFF FAIL: set_driving_cell in $::views/$::name.sdc"
+    exit 1
+}
 source $views/$name.sdc
-rename set_input_delay  {}
-rename set_output_delay {}
-rename handoff_set_input_delay  set_input_delay
-rename handoff_set_output_delay set_output_delay
+foreach command {set_input_delay set_output_delay set_driving_cell} {
+    rename $command {}
+    rename handoff_$command $command
+}
 
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
