@@ -97,6 +97,7 @@ P17    c364a67    placement    -4         -14             7.8          n/a      
 K2a    1883396    clock tree   -159       -44,806         -48.7        n/a       n/a     38,345            P17; trunk repeaters every 150 um; record K1
 K2b    1883396    hold         -91        -92             +14.8        n/a       n/a     38,869            5,023 hold buffers; setup met before them
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
+V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8
