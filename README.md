@@ -73,9 +73,21 @@ sign-off command makes none of them.
 | `make check-clock`     | fail on K1 with its SPEF: clk_core 305 to 374 ps at SS, over 350 ps below one covariance branch; TT and FF pass; clk_ring passes at every corner. Passes at SS and FF after the tree stage of commit 963c275 (K2a, estimates) |
 | `make check-floorplan` | pass on the K1 final database (16 chains, 19,341 scan flops)   |
 | `make scan-sim`        | pass on F4: 16 chains, 19,341 flops, flush and 2,048-bit pattern, once the ICGx5 clock gates of the F4 tree had models (F1: 17,479 flops); not run on K1 |
-| `make stack-timing`    | pass on F4, with the flow's single extraction at SS and FF: report hop setup +264.7 ps at SS and hold +96.2 ps at FF; ring hop +4,241.1 and +176.8 ps; all 16 scan hops +9,476.9 and +98.6 ps (F1: report hop setup -107.6 ps); not run on K1 |
+| `make stack-timing`    | pass on K1 (run V2), with the flow's single extraction at SS and FF: report hop setup +292.7 ps at SS and hold +96.6 ps at FF; ring hop +4,287.7 and +190.3 ps; all 16 scan hops +9,457.7 and +88.0 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
+| `make views`           | pass on K1 (run V2): abstract, pin rules, and every port arc of the 12 Liberty views within 2.9 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
+| `make views-stack`     | pass on K1 (run V2): report hop setup +237.9 ps at SS and hold +130.1 ps at FF, ring hop +4,285.0 and +192.2 ps, 16 scan hops +9,456.2 and +90.1 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset |
 | `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven |
+
+### Hand-off views
+
+`make views` writes the abstract, netlist, SPEF, pin table and a late and
+early Liberty model for each mode and corner from the final database, each
+model in a session with one corner loaded and from an SDC without its
+driving cell. `make views-stack` times two abutted instances on them. Run V2
+wrote and checked them on the K1 layout (record V2). Oldcastle-PMI
+Integration gives the pins, budgets, insertion delays and hop slacks that
+the top level needs. Sign-off was not run on the views.
 
 ### RTL freeze
 
