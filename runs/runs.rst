@@ -101,6 +101,7 @@ K2c    1883396    global route +9.6       0               +10.0        0        
 K2d    1883396    detail route +17.5      0               +1.2         0         0       n/a               50 min on 8 threads, 25.3 GB; flow extraction; record K2
 K2e    cb1fce7    ECO, final   +17.5      0               +1.2         n/a       0       n/a               nothing to repair in either mode, no reroute; utilization 52.77%
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
+V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8
