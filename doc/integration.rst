@@ -18,7 +18,7 @@ lie on the west edge, facing the top level's clock spine. The block routes
 on M1 to M7 and presents its supplies as M7 straps, and M8 and M9 belong to
 the top level.
 
-The figures in this document come from run V2, the views of the K1 layout,
+The figures in this document come from run V3, the views of the K2 layout,
 unless another run is named.
 
 2. Pins
@@ -141,18 +141,18 @@ clocks are asynchronous to each other.
 
 The views give the early and late insertion delay from each clock pin to
 the block's registers in ``pmi_insertion.tsv``, with the block's derates
-included. The figures of run V2 are given in the following table. The
+included. The figures of run V3 are given in the following table. The
 ``func`` and ``shift`` views give the same figures.
 
 =========== ======= ============= ============
 Clock       Corner  Early (ps)    Late (ps)
 =========== ======= ============= ============
-clk_core    SS      260.6         369.3
-clk_core    TT      210.0         305.9
-clk_core    FF      183.3         273.7
-clk_ring    SS      217.1         259.7
-clk_ring    TT      178.9         214.3
-clk_ring    FF      158.6         190.3
+clk_core    SS      217.7         335.8
+clk_core    TT      173.8         277.3
+clk_core    FF      151.1         247.8
+clk_ring    SS      158.7         202.8
+clk_ring    TT      129.2         165.1
+clk_ring    FF      113.9         145.8
 =========== ======= ============= ============
 
 With ideal clocks at the top, OpenSTA takes each instance's own tree out of
@@ -240,9 +240,9 @@ the frozen outline or for the K1 layout.
 6.3 Threshold voltage mix and leakage
 -------------------------------------
 
-Cells of the K1 layout are 0.91% SLVT by count (1,606 of 177,236) and
-1.77% by area, the clock trees and gates being SLVT (design check of run
-K1). No run has measured the block's leakage. The only power figure is
+Cells of the K2 layout are 0.88% SLVT by count (1,545 of 176,472) and
+1.74% by area, the clock trees and gates being SLVT (design check of run
+K2). No run has measured the block's leakage. The only power figure is
 run X2's total of 125 mW on the workload at TT, on the F1 layout.
 
 7. Scan chains through the stack
@@ -253,14 +253,14 @@ The block carries 16 scan chains from ``scan_in[i]`` on the south edge to
 four instances. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the
 ``clk_ring`` flops. Both clocks shift at 10 ns with ``scan_enable`` and
 ``test_mode`` at 1 on every instance. Every scan flop is an SDFH, whose only
-output is QN, so a chain inverts at each flop. The lengths of the K1 layout
-(floorplan check of run K1) are given in the following table.
+output is QN, so a chain inverts at each flop. The lengths of the K2 layout
+(scan simulation of run K2) are given in the following table.
 
 ============ ================ ================= ==========================
 Chains       Flops, block     Flops, column     Data through one block
 ============ ================ ================= ==========================
-0 to 13      1,251            5,004             inverted
-14           1,240            4,960             as shifted in
+0 to 13      1,247            4,988             inverted
+14           1,241            4,964             inverted
 15           587              2,348             inverted
 ============ ================ ================= ==========================
 
@@ -362,9 +362,10 @@ Port arcs         Each arc of the Liberty pair, read back in OpenSTA at the
 
 The port-arc check compares setup, hold, late and early clock-to-output,
 with the block's own timing run as sign-off runs it, with the SDC's derates
-and propagated clocks. In run V2 the largest difference was 2.9 ps, on the
-setup arc of ``rst_ring_n`` in ``shift`` at TT, and every difference lay on
-the pessimistic side.
+and propagated clocks. In run V3 the largest difference was 2.2 ps, on the
+setup arc of ``rst_core_n`` in ``shift`` at FF. The setup and hold arcs of
+the views were up to 2.2 ps more pessimistic than the block's own timing,
+and the clock-to-output arcs lay within 1.0 ps of it.
 
 ``make views-stack`` times two instances of the views, one above the other,
 at SS and FF in both modes, over the report, ring and scan hops, with one
@@ -377,15 +378,15 @@ worst slack of each hop is given in the following table.
 Hop                       Clock     Setup SS,    Setup SS,    Hold FF,     Hold FF,
                                     views (ps)   flat (ps)    views (ps)   flat (ps)
 ========================= ========= ============ ============ ============ ============
-Report, ``func``          clk_core  237.9        292.7        130.1        96.6
-Ring, ``func``            clk_ring  4,285.0      4,287.7      192.2        190.3
-Scan 0 to 14, ``shift``   clk_core  9,519.5      n/a          90.1         n/a
-Scan 15, ``shift``        clk_ring  9,456.2      n/a          215.4        n/a
-All scan, ``shift``       both      9,456.2      9,457.7      90.1         88.0
+Report, ``func``          clk_core  175.7        177.4        104.3        55.1
+Ring, ``func``            clk_ring  4,507.7      4,504.2      116.1        113.5
+Scan 0 to 14, ``shift``   clk_core  9,546.3      n/a          65.7         n/a
+Scan 15, ``shift``        clk_ring  9,612.4      n/a          146.7        n/a
+All scan, ``shift``       both      9,546.3      9,545.2      65.7         63.4
 ========================= ========= ============ ============ ============ ============
 
 Every hop also passes at the other corner of each check on the views. The
-report hop differs most between the two, because in the flat timing each
+report hop's hold differs most between the two, because in the flat timing each
 joined net carries only the driving instance's parasitics, while the views
 keep the receiving instance's wire inside its arcs. The flat figures are
 therefore optimistic for setup and pessimistic for hold on that hop.

@@ -100,8 +100,10 @@ K2b    1883396    hold         -91        -92             +14.8        n/a      
 K2c    1883396    global route +9.6       0               +10.0        0         n/a     n/a               K2b; repair on the routes: 622 resized (240 Vt), 71 hold buffers
 K2d    1883396    detail route +17.5      0               +1.2         0         0       n/a               50 min on 8 threads, 25.3 GB; flow extraction; record K2
 K2e    cb1fce7    ECO, final   +17.5      0               +1.2         n/a       0       n/a               nothing to repair in either mode, no reroute; utilization 52.77%
+X20    2407858    sign-off     n/a        n/a             n/a          n/a       n/a     n/a               K2, whole run stopped after 77 min: gatesim timed out on 2 of 3 starts
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
+V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8
