@@ -229,21 +229,19 @@ routes signals across the block on M8 and M9 only.
 ------------------
 
 The sign-off configuration adds 3 mW for each of the ten SRAMs to the
-workload's cell power for the drop analysis. The latest run that measured the
-drop is X2, on the F1 layout (commit 84cc827, the outline before the RTL
-freeze), with the block fed at its M7 pins. It gave 0.78% on VDD and 0.83% on
-VSS at 125 mW on the workload at TT, against a limit of 2% on each rail. This
-is the block's own share, and the drop in the top level's M8 and M9 grid comes
-on top of it. No later run has measured the drop, so there is no figure for
-the frozen outline or for the K1 layout.
+workload's cell power for the drop analysis. Sign-off run X21 on the K2
+layout gave 0.78% on VDD and 0.75% on VSS at 121 mW on the workload at TT,
+with ideal supplies at the 54 M7 pin shapes of each rail, against a limit
+of 2% on each rail. This is the block's own share, and the drop in the top
+level's M8 and M9 grid comes on top of it.
 
 6.3 Threshold voltage mix and leakage
 -------------------------------------
 
 Cells of the K2 layout are 0.88% SLVT by count (1,545 of 176,472) and
 1.74% by area, the clock trees and gates being SLVT (design check of run
-K2). No run has measured the block's leakage. The only power figure is
-run X2's total of 125 mW on the workload at TT, on the F1 layout.
+K2). The cells' leakage is 1.6 mW at TT, summed over the instance table of
+sign-off run X21's power analysis, within its 121 mW on the workload.
 
 7. Scan chains through the stack
 ================================

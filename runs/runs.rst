@@ -101,6 +101,7 @@ K2c    1883396    global route +9.6       0               +10.0        0        
 K2d    1883396    detail route +17.5      0               +1.2         0         0       n/a               50 min on 8 threads, 25.3 GB; flow extraction; record K2
 K2e    cb1fce7    ECO, final   +17.5      0               +1.2         n/a       0       n/a               nothing to repair in either mode, no reroute; utilization 52.77%
 X20    2407858    sign-off     n/a        n/a             n/a          n/a       n/a     n/a               K2, whole run stopped after 77 min: gatesim timed out on 2 of 3 starts
+X21    78d074b    sign-off     +17.5      0               -0.7         n/a       n/a     n/a               K2, make signoff: FAIL on hold at FF, one scan input; record K2
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views

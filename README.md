@@ -9,57 +9,58 @@ a 64-bit report on a chain through the four stacked instances of the modem.
 It is hardened in ASAP7 as one flat block with ten 256x128 SRAMs at 1.0625 GHz
 (941 ps at SS, 0.63 V, 100 C).
 
-![routed layout, run K1](runs/layout.png)
+![routed layout, run K2](runs/layout.png)
 
-The picture shows the routed stream of run K1 (layout stages of commit
-541a0de, ECO of commit 9c7ce54), with the SRAM bands at the south and
-north edges and the logic in the middle band.
+The picture shows the routed stream of run K2, the closure layout, with the
+SRAM bands at the south and north edges and the logic in the middle band.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 7fef8c4 and
-the outline set from the routed cell area of run F4 (section RTL freeze
-below). Run K1 is the first layout on that outline: the RTL of commit
-3fb6003 (the estimate word registers off `est_valid`), synthesized as S16
-(170,970 cells), placed as P16 at -6 ps, and taken through the flow's own
-clock trees, hold repair in both modes, repair on the global routes and
-detailed routing with no violation. Its figures are in the table below
-and in the run table, and record K1 tells its story. Sign-off was not
-run on the K1 layout.
+The design is **not signed off**. Sign-off run X21, the whole `make signoff
+BUILD=build/k2` on the closure layout K2 at commit 78d074b, ended in SIGNOFF
+FAIL on two checks. Hold at FF misses by 0.68 ps, in both modes, on one of
+40,694 endpoints (`scan_in[1]` into the scan input of a lane register), and
+clock-pin slew at TT is over 60 ps on 57 of 19,302 pins (worst 68.8 ps),
+on the registers of accumulator sums, whose own gate drives 16 registers. Every other check passes, bench, gate
+simulation, equivalence, rtl, crossings, routing, DRC, LVS, electrical, IR
+drop and sdc among them (25 checks pass, 7 have nothing to judge).
+`runs/signoff.csv` holds X21's figures, written by its `--record`. The ECO stage left K2 at +1.2 ps of hold in the flow's own
+timing, so it inserted nothing. It now repairs hold below 5 ps (commit
+8f69673), which puts 20 hold buffers into K2's routed database (run K4,
+stopped before its reroute). The slew miss is not yet traced: every gate is
+split while its group's box exceeds 40 um, K1 passed the same check (run
+X19), and K2's sum groups still reach 68.8 ps. The own clock check misses the skew limit at SS by 6.7 ps,
+which a clock ECO by threshold swaps meets (run K3, branch t-clock-eco),
+but that layout has the same two sign-off misses and is not merged.
 
-The earlier layouts are summarized here. Run F1 took commit 84cc827
-through every stage, and sign-off runs X2, X7 and X11 on it and its ECO
-(E1) passed every check but size, rtl, slack, clocks, electrical and four
-port-budget rows. The lane's arithmetic was then rebuilt and placed setup
-went from -1,057 ps to -3 ps (P15, record P13). Run F4 copied every clock
-gate down to groups of 32 registers at the leaves of one tree (record F4);
-its routed layout signed off setup at -49.3 ps on 34 endpoints (X15), with
-hold, slew and clock-pin slew misses, and passed routing, LVS and DRC (X16).
-Size and the port budgets of sdc now pass with the locked limits of the
-freeze; rtl, slack, clocks and electrical stand in `signoff/pending`.
-
-The table below gives each target with the run that measured it.
+K2 is the RTL of commit c364a67 (synthesis S17, 170,545 cells, register
+names kept through synthesis) on the frozen outline, through the flow's own
+clock trees, hold repair in both modes, repair on the global routes,
+detailed routing with no violation and the ECO stage, which found nothing
+to repair (record K2). The table below gives each target with the run that
+measured it. Sign-off figures of K2 come from run X21, the whole
+`make signoff BUILD=build/k2` at commit 78d074b.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | K1 final, flow extraction: +6.5 ps, no failing endpoint (after the ECO's threshold swaps, hold buffers and reroute); sign-off not run on K1. F4 layout, sign-off: -49.3 ps on 34 endpoints | K1e; X15 |
-| Hold                                     | 0 ps                      | K1 final, flow extraction: +9.7 ps at FF; shift-mode reset input +9.4 ps in the flow. F4 layout, sign-off: -2.2 ps func FF, -41.5 ps shift SS on `rst_core_n` | K1e; X15 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +17.5 ps, no failing endpoint; shift mode +754.8 ps | X21 |
+| Hold, every mode and corner              | 0 ps                      | -0.68 ps at FF in both modes on 1 of 40,694 endpoints (`scan_in[1]` to a lane register's scan input); +19.0 ps at SS, +12.4 ps at TT | X21 |
 | Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X13 |
 | Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops` |
 | Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops` |
-| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,717 of 170,970 synthesized   | size on S16 |
-| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.86%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | K1 |
-| SLVT share                               | at most 25%               | 0.91% by count, 1.77% by area (clock trees and gates are SLVT) | K1 |
-| Middle band density                      | below 60%                 | 43.70%                           | K1   |
-| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | K1 routed, extracted: 305 to 374 ps, skew 69 ps at SS (fails by 24 ps); 244 to 309 ps at TT and 212 to 276 ps at FF (pass). After the tree of commit 963c275 on P17: 271 to 330 ps, skew 60 ps at SS | K1; K2a |
-| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | K1 routed, extracted: 254 to 265 ps at SS, 208 to 217 ps at TT, 184 to 193 ps at FF | K1 |
-| Clock pin slew                           | 60 ps at TT (sign-off)    | F4: over 60 ps on 141 pins; gates now split by span as well | X15 |
-| Scan chains                              | 16, shift by simulation   | 16 chains, 19,341 flops, all pass (F4) | F4 |
-| Detailed routing                         | no violation              | 0 (router, K1 after its ECO reroute); 0 (sign-off routing check, F4 layout) | K1; X16 |
-| DRC, LVS                                 | sign-off                  | pass, pass (F4 layout)           | X16  |
-| Static IR drop                           | at most 2% per rail       | 0.78% VDD, 0.83% VSS             | X2   |
-| Power on the workload                    | reported                  | 125 mW at TT                     | X2   |
-| Electrical (slew, capacitance)           | sign-off                  | F4: 35 pins over 0.32 ns (up to 0.489 ns), capacitance passes; the test-enable tree and the repair on the global routes address both causes, not yet judged by sign-off | X15 |
+| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,340 of 170,535 synthesized  | X21  |
+| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.77%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | K2 |
+| SLVT share                               | at most 25%               | 0.88% by count, 1.74% by area (clock trees and gates are SLVT) | K2 |
+| Middle band density                      | below 60%                 | 43.96%                           | K2   |
+| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 254 to 341 ps, skew 86.7 ps at SS (fails by 6.7 ps); 202 to 280 ps, skew 78.5 ps at TT; 175 to 250 ps, skew 75.1 ps at FF | K2 |
+| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 188 to 208 ps at SS, 151 to 168 ps at TT, 133 to 148 ps at FF | K2 |
+| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | 57 of 19,302 clock pins over 60 ps at TT, worst 68.8 ps at `u_accumulator/g_sum[20].sum[1]`; port registers near their mean pass | X21 |
+| Scan chains                              | 16, shift by simulation   | 16 chains, 19,286 flops, all shift (`make scan-sim`) | K2 |
+| Detailed routing                         | no violation              | 0 (router); sign-off: 0 opens, shorts or rule violations on 178,029 nets | K2d; X21 |
+| DRC, LVS                                 | sign-off                  | pass, pass (K2)                  | X21  |
+| Static IR drop                           | at most 2% per rail       | 0.78% VDD, 0.75% VSS, fed at the 54 M7 pin shapes of each rail | X21  |
+| Power on the workload                    | reported                  | 121 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.6 mW at TT | X21 |
+| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner | X21 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
 and from `make bench` and `make hops`.
@@ -67,17 +68,18 @@ and from `make bench` and `make hops`.
 ### Own checks
 
 Each of these is a project script, seen to fail once on a bad input. The
-sign-off command makes none of them.
+sign-off command makes none of them. The figures are from the K2 final
+database and its SPEF, at commit 2407858.
 
 | Check                  | Result                                                         |
 |------------------------|----------------------------------------------------------------|
-| `make check-design`    | pass on K1 (utilization 52.86%, SLVT 0.91%, aspect 1.9889, middle band 43.70%); fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
-| `make check-clock`     | fail on K1 with its SPEF: clk_core 305 to 374 ps at SS, over 350 ps below one covariance branch; TT and FF pass; clk_ring passes at every corner. Passes at SS and FF after the tree stage of commit 963c275 (K2a, estimates) |
-| `make check-floorplan` | pass on the K1 final database (16 chains, 19,341 scan flops)   |
-| `make scan-sim`        | pass on F4: 16 chains, 19,341 flops, flush and 2,048-bit pattern, once the ICGx5 clock gates of the F4 tree had models (F1: 17,479 flops); not run on K1 |
-| `make stack-timing`    | pass on K1 (run V2), with the flow's single extraction at SS and FF: report hop setup +292.7 ps at SS and hold +96.6 ps at FF; ring hop +4,287.7 and +190.3 ps; all 16 scan hops +9,457.7 and +88.0 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
-| `make views`           | pass on K1 (run V2): abstract, pin rules, and every port arc of the 12 Liberty views within 2.9 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
-| `make views-stack`     | pass on K1 (run V2): report hop setup +237.9 ps at SS and hold +130.1 ps at FF, ring hop +4,285.0 and +192.2 ps, 16 scan hops +9,456.2 and +90.1 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps |
+| `make check-design`    | pass: utilization 52.77%, SLVT 0.88%, aspect 1.9889, middle band 43.96%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
+| `make check-clock`     | fail at SS: clk_core skew 86.7 ps (253.8 ps at the SRAM clock of estimate bank 7 to 340.5 ps below one lane leaf), insertion 340.5 ps within 350; TT and FF pass; clk_ring passes at every corner. After the tree stage, on placement estimates, SS passed at 59.7 ps (K2a) |
+| `make check-floorplan` | pass on the final database: 16 chains, 19,286 scan flops       |
+| `make scan-sim`        | pass on the final netlist: 16 chains, 19,286 flops, 8,640 shifts of flush and pattern, no wrong or unknown bit |
+| `make stack-timing`    | pass with the final SPEF: report hop setup +177.4 ps at SS and hold +55.1 ps at FF; ring hop +4,504.2 and +113.5 ps; the 16 scan hops +9,545.2 and +63.4 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
+| `make views`           | pass on K2 (run V3): abstract, pin rules, and every port arc of the 12 Liberty views within 2.2 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
+| `make views-stack`     | pass on K2 (run V3): report hop setup +175.7 ps at SS and hold +104.3 ps at FF, ring hop +4,507.7 and +116.1 ps, 16 scan hops +9,546.3 and +65.7 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset |
 | `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
@@ -87,8 +89,9 @@ sign-off command makes none of them.
 `make views` writes the abstract, netlist, SPEF, pin table and a late and
 early Liberty model for each mode and corner from the final database, each
 model in a session with one corner loaded and from an SDC without its
-driving cell. `make views-stack` times two abutted instances on them. Run V2
-wrote and checked them on the K1 layout (record V2). Oldcastle-PMI
+driving cell. `make views-stack` times two abutted instances on them. Run V3
+wrote and checked them on the K2 layout with `make views BUILD=build/k2`
+(record V3). Oldcastle-PMI
 Integration gives the pins, budgets, insertion delays and hop slacks that
 the top level needs. Sign-off was not run on the views.
 
@@ -143,13 +146,13 @@ Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 | Command                 | What it does                                                    |
 |-------------------------|-----------------------------------------------------------------|
 | `make ci`               | the test command: model checks, unit benches, testbench, mutants and coverage, synthesis, floorplan and placement, early sign-off and the floorplan rules |
-| `make signoff`          | every stage to the stream, then `signoff run signoff/pmi.toml` and every own check below |
+| `make signoff`          | every stage to the stream, then `signoff run signoff/pmi.toml --record` on `BUILD`'s files (reports in `SIGNOFF_OUT` where given) and every own check below |
 | `make check-model`      | model checks                                                    |
 | `make bench`            | `signoff run signoff/pmi.toml --only lock,design,bench,mutants,coverage` |
 | `make place`            | synthesis, floorplan, power grid, scan and placement            |
 | `make cts`              | clock trees, SRAM clock buffers and hold repair                 |
 | `make grt`, `make route`| global and detailed routing, filler                             |
-| `make eco`              | ECO on the routed database: extraction, threshold swaps for setup, and where slew, capacitance or hold misses remain, buffers and a reroute |
+| `make eco`              | ECO on the routed database: extraction, threshold swaps for setup, and where slew, capacitance or hold misses remain in the functional mode or hold misses in the shift mode, buffers and a reroute |
 | `make final`, `make gds`| final database, DEF, netlist and SPEF; KLayout stream           |
 | `make early`            | `signoff run --early` on the placed database                    |
 | `make check-floorplan`  | floorplan and scan rules (placed database unless `CHECK_FLOORPLAN_DB` names another) |
@@ -202,29 +205,37 @@ its own database and reruns only when the content of its inputs changes.
   `sequencer.sv` (lines 306 and 328) fires at the first edges, before the
   reset synchronizer has asserted the core reset. The committed seed does
   not show it, and gate simulation and mutants run without assertions.
-- Gate simulation was run on the netlist of the name-keeping synthesis
-  script (outside this repository's runs) with the bench before its
-  power-up monitor changes, and failed from one of its three random starts
-  with `est_ready` rising again during the core reset at edge 3, as the old
-  netlist did. It was not rerun with the current bench.
+- Gate simulation of the final netlist runs the `resets` test in about 20
+  minutes a start, which is the sign-off check's time-out, and two of its
+  three random starts timed out in run X20 while other runs shared the
+  machine. The configuration doubles every time-out (`patience = 2`). The
+  test simulates 421 us, so the testbench's length and not the design sets
+  this cost.
 - The lane keeps the minors and the determinant at Q.30 precision, which
   sets its size. Rounding the first-level products to 18 bits was modelled and
   gave errors of up to 26 LSB on correlated channels, so a smaller lane needs
   another algorithm, such as an LDL factorization in the log domain.
-- The lane's single clock gate drives about 10,000 flops, so its tree is
-  eight levels deep and the register tree is delayed to match it; the
-  insertion delay is twice the limit. The gate needs to be split by region.
 - The flow leaves `test_mode` free, so its own timing shows paths from the
   reset pins through the synchronizers' test bypass that no mode has. In
-  shift mode the resets now take the 40% input share of the shift clock as
-  held inputs (commit b8b0b4b); the layout of run E1 was timed with the
-  earlier 941 ps bound, which it missed by 103 ps (run X7).
-- The ECO stage takes every signal wire out and routes the design again
-  from its guides, so it costs as much as the first detailed route. With
-  the untouched wires kept, the router counted every net as a violation and
-  ran out of memory (record E1). Its `repair_design` found the slew and
-  capacitance misses on the cloned covariance gate's enable but inserted
-  nothing, so they are still open (run X7).
+  shift mode the resets take the 40% input share of the shift clock as held
+  inputs, and the hold from `rst_core_n` into the core reset synchronizer's
+  first stage is repaired twice: on placement estimates in the hold stage
+  and on the extracted routed database in the ECO (`eco_shift.tcl`). K1,
+  built before the second, missed it by 18.7 ps at SS (run X19).
+- Where the ECO inserts cells, it takes every signal wire out and routes
+  the design again from its guides, which costs as much as the first
+  detailed route (49 min and 25 GB on K1). Routing only the touched nets
+  around the standing wires grew the router as a full route does (E2: 24
+  GB in four minutes; K1's ECO, 23 GB at 30% of the first pass on 4
+  threads). Branch t-eco2 holds the standing nets as special wiring with
+  their patches, routes only the touched nets and checks them with the
+  router's checker in boxes around them, releasing any held net that a
+  marker names and routing again (run E4 on K1: 114 to 124 nets, three
+  routes of about 4 minutes each, 7.9 GB, 7, 3 and 0 markers, setup +5.6
+  ps and hold +9.9 ps on the final SPEF). The router does not enforce
+  corner spacing against a held net, which is why the check is needed.
+  Sign-off's routing check has not been run on E4's layout, so `main`
+  keeps the full reroute. K2's ECO needed no cell and no reroute.
 - Placement P13 met setup to within 4 ps only after setup repair and on
   estimated wires. Timing-driven placement takes about two hours at this
   size, so a netlist change costs a morning before its placed timing is
@@ -240,15 +251,6 @@ its own database and reruns only when the content of its inputs changes.
   db3fc7f) raised the testbench's run time from under 40 s to 64 s in all
   (run X14), above the 20 s that the requirements ask for, which also slows
   the mutant and gate-simulation checks.
-- The normalizer, covariance and minors changes (S15) pass the unit bench,
-  the testbench, coverage and mutants (run M3) and are placed (P15), but
-  have not been through the clock tree or routing.
-- The clock tree costs about 250 ps of setup before hold repair, and hold
-  repair then puts up to six hold buffers on the sum SRAM's write data and
-  three on each `est_*` input (run F2). The SRAM clocks hang on the delayed
-  register tree, later than the gated accumulator registers that write
-  them, and the port registers are balanced to their own mean, not to the
-  SDC's reference register.
 - Synthesis with the platform's ABC area script (run S11) meets 941 ps on
   ideal clocks but costs 60,000 more cells, and placed no better than S10
   before repair (-512 ps WNS, -225,269 ps TNS), so the flow keeps ABC's
@@ -257,11 +259,19 @@ its own database and reruns only when the content of its inputs changes.
   simulation of every output and rewritten register over 200,000 cycles,
   with a tool that is not in the repository. The bench and the unit bench
   pass on it; no formal proof was run.
-- The `func` and `shift` SDCs give the scan ports and the functional ports a
-  40% budget in the mode where the locked limits give none
-  (`signoff/pending`).
-- The four-state bench was written for the earlier reset scheme, in which
-  the ready outputs followed the reset input without an edge. It checks from
-  the first edge in reset, two and three edges before the synchronized reset
-  reaches the output flops, so it fails on a design that meets the reset
-  timing of the specification.
+- The own clock check misses the skew limit at SS on K2 by 6.7 ps. Routing
+  spread the sinks from 59.7 ps on placement estimates to 86.7 ps, with the
+  latest sinks under one lane leaf whose buffers are SLVT already and the
+  earliest at an SRAM clock and scattered early groups. A clock ECO that
+  slows the drivers of the early groups by one threshold (branch
+  t-clock-eco, run K3) keeps the wires and takes the skew to 76.9 ps in the
+  flow's timing, but its layout has not been signed off, so `main` keeps
+  the flow that built K2.
+- K2's stages ran partly by hand with the committed stage scripts: through
+  the hold stage on 4 threads and from global routing on 8, and the ECO,
+  final and stream stages by `make THREADS=8`. `make` finds every stage's
+  content stamp equal at the sign-off commit 78d074b, so it rebuilt nothing
+  for run X21. Commit 8f69673 changes the ECO stage, so `make` at later
+  commits redoes K2's ECO and the stages after it. A
+  build from an empty folder runs every stage on one thread count and can
+  differ in detail from K2.
