@@ -102,6 +102,9 @@ K2d    1883396    detail route +17.5      0               +1.2         0        
 K2e    cb1fce7    ECO, final   +17.5      0               +1.2         n/a       0       n/a               nothing to repair in either mode, no reroute; utilization 52.77%
 X20    2407858    sign-off     n/a        n/a             n/a          n/a       n/a     n/a               K2, whole run stopped after 77 min: gatesim timed out on 2 of 3 starts
 X21    78d074b    sign-off     +17.5      0               -0.7         n/a       n/a     n/a               K2, make signoff: FAIL on hold at FF, one scan input; record K2
+K3     47c799b    ECO, final   +17.5      0               +1.2         n/a       0       n/a               K2 with 31 clock threshold swaps, skew 76.9 ps at SS; branch t-clock-eco
+X22    47c799b    sign-off     +17.5      0               -0.6         n/a       n/a     n/a               K3: slack, clocks, electrical only; same misses as X21
+K4     8f69673    ECO          +17.5      0               +10.1        n/a       n/a     n/a               K2 routed: 20 hold buffers on estimated wires; stopped before reroute
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views
