@@ -58,6 +58,68 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_last_gasp -sequence "vt_swap" -verbose
 eco_report "after threshold swaps"
 
+# ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+# The tree stage puts every gate that it splits at the centre of its group,
+# but leaves a gate that it does not split where global placement put it,
+# near its enable logic. On K2 the accumulator's sum gates sat 29 to 33 um
+# west of their 16 registers, and sign-off (run X21) found clock-pin slew
+# over 60 ps at TT on 57 pins, 49 of them on six such gates (worst 68.8 ps);
+# the other eight are on one selector gate of 32 registers (62.7 ps), whose
+# routed wire is slower than that of its like-sized siblings (40.2 ps).
+# A gate more than 10 um from the centre of its registers moves there; a gate
+# of more than 16 registers whose slowest clock pin is over 66 ps at SS
+# (about 55 ps at TT, since X21 measured SS at 1.15 to 1.2 times TT) is
+# copied, each copy driving the half of the registers along the longer side
+# of their box, at its centre. Both are placed with the hold buffers below.
+set gate_offset_limit [ord::microns_to_dbu 10]
+set gate_slew_limit   66e-12
+set gate_moves  {}
+set gate_splits {}
+set gate_nets   [dict create]
+
+proc sink_centre {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [$inst findITerm GCLK]
+    set sinks {}
+    set worst 0
+    foreach iterm [[$gclk getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew * 1e-12 > $worst} {
+            set worst [expr {$slew * 1e-12}]
+        }
+    }
+    if {[llength $sinks] == 0} continue
+    lassign [sink_centre $sinks] cx cy
+    lassign [$gclk getAvgXY] found gx gy
+    set offset [expr {abs($gx - $cx) + abs($gy - $cy)}]
+    if {$offset > $gate_offset_limit} {
+        lappend gate_moves [list $inst $cx $cy]
+        puts [format "ECO gate %s: %d registers, %.1f um from their centre, worst clock slew %.1f ps at SS, moved" \
+            [$inst getName] [llength $sinks] [ord::dbu_to_microns $offset] [expr {$worst * 1e12}]]
+    } elseif {[llength $sinks] > 16 && $worst > $gate_slew_limit} {
+        lappend gate_splits [list $inst $sinks]
+        puts [format "ECO gate %s: %d registers, worst clock slew %.1f ps at SS, copied" \
+            [$inst getName] [llength $sinks] [expr {$worst * 1e12}]]
+    }
+}
+puts "ECO clock gates: [llength $gate_moves] moved, [llength $gate_splits] copied"
+
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 set hold_slack  [sta::worst_slack_cmd min]
@@ -65,7 +127,7 @@ puts "ECO after threshold swaps: $slew_misses slew and $cap_misses capacitance m
 # Hold is repaired below 5 ps, since sign-off's own extraction and port
 # reference differ from the flow's by about a picosecond: K2 left the ECO at
 # +1.2 ps and missed hold by 0.7 ps on a scan input in run X21.
-if {$slew_misses == 0 && $cap_misses == 0 && $hold_slack >= 5e-12} {
+if {$slew_misses == 0 && $cap_misses == 0 && $hold_slack >= 5e-12 && [llength $gate_moves] == 0 && [llength $gate_splits] == 0} {
     puts "ECO nets rerouted: 0"
     write_db $::env(STAGE_OUT)
     exit
@@ -88,6 +150,60 @@ foreach inst [$block getInsts] {
 set nets_before [dict create]
 foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+# The clock gates found above, unlocked at their new places; every net of a
+# moved gate is routed again
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+foreach move $gate_moves {
+    lassign $move inst x y
+    place_at $inst $x $y
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set gate_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set copies 0
+foreach split $gate_splits {
+    lassign $split inst sinks
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half   [expr {[llength $sorted] / 2}]
+    set first  [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    incr copies
+    set name [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]
+    set copy [odb::dbInst_create $block [$inst getMaster] ${name}_eco_$copies]
+    set net  [odb::dbNet_create $block ${name}_eco_net_$copies]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach sink $second {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    place_at $inst {*}[sink_centre $first]
+    place_at $copy {*}[sink_centre $second]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set gate_nets [[$iterm getNet] getName] 1
+        }
+    }
 }
 
 # repair_design only where slew or capacitance misses remain: with the
@@ -114,7 +230,7 @@ foreach pair $existing {
 set touched 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]] || [dict exists $gate_nets $name]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
