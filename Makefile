@@ -71,7 +71,7 @@ $(BUILD)/stamps/grt: flow/global_route.tcl flow/views.tcl constraints/func.sdc F
 $(BUILD)/stamps/route: flow/detail_route.tcl flow/views.tcl FORCE
 	$(call stamp,route)
 
-$(BUILD)/stamps/eco: flow/eco_extract.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/stamps/eco: flow/eco_extract.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call stamp,eco)
 
 $(BUILD)/stamps/final: flow/final.tcl FORCE
@@ -142,7 +142,8 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/route
 	$(STAGE) flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# The hold ECO on the routed database, functional mode and then shift mode
+# The ECO on the routed database: functional and shift-mode hold, then
+# clock skew by threshold swaps on the rerouted and extracted database
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/eco
 	STAGE_IN=$< STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
@@ -151,8 +152,12 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/eco
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 	STAGE_IN=$(BUILD)/5_3_eco_unrouted.odb STAGE_OUT=$(BUILD)/5_3_eco_shift.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
 	    $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(BUILD)/5_3_eco_shift.log; test $${PIPESTATUS[0]} -eq 0
-	STAGE_IN=$(BUILD)/5_3_eco_shift.odb STAGE_OUT=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
+	STAGE_IN=$(BUILD)/5_3_eco_shift.odb STAGE_OUT=$(BUILD)/5_3_eco_routed.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
 	    $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/5_3_eco_route.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE_IN=$(BUILD)/5_3_eco_routed.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) ECO_SPEF=5_3_eco_clock.spef \
+	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/5_3_eco_clock_extract.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE_IN=$(BUILD)/5_3_eco_routed.odb STAGE_OUT=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
+	    $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/5_3_eco_clock.log; test $${PIPESTATUS[0]} -eq 0
 
 final: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/final

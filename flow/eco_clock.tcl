@@ -1,0 +1,111 @@
+# ============================================================================
+# eco_clock.tcl          Clock skew ECO by threshold swaps
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/views.tcl
+
+read_db $::env(STAGE_IN)
+read_libs {SS FF}
+set ::clock_tree_built 1
+set ::flow_test_pins_free 1
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(STAGE_DIR)/5_3_eco_clock.spef
+}
+
+report_worst_slack -max
+report_worst_slack -min
+
+# Latest rising arrival in ps of a clock at a pin, SS being the later corner
+proc clock_arrival {pin clock} {
+    set arrival ""
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} continue
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$arrival eq "" || $time > $arrival} {
+                set arrival $time
+            }
+        }
+        $paths finish
+    }
+    return $arrival
+}
+
+# Register and SRAM clock pins, sorted by arrival
+proc sink_arrivals {clock} {
+    sta::worst_slack_cmd max
+    set result {}
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+        set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+        if {[string match ICG* $master]} continue
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival ne ""} {
+            lappend result [list $arrival $pin]
+        }
+    }
+    return [lsort -real -index 0 $result]
+}
+
+# ----------------------------------------------------------------------------
+# Early groups one threshold slower
+# ----------------------------------------------------------------------------
+# Routing spread clk_core's sinks over 86.7 ps at SS in run K2, against
+# 59.7 ps on placement estimates. The late end sits below one leaf whose
+# buffers are SLVT already, so the early groups are slowed instead: the
+# driver of every sink more than 77 ps ahead of the latest takes the next
+# slower threshold. A swap keeps the footprint and the wires.
+set slower {_75t_SL _75t_L _75t_L _75t_R}
+set swapped 0
+
+for {set round 0} {$round < 2} {incr round} {
+    set arrivals [sink_arrivals clk_core]
+    set earliest [lindex $arrivals 0 0]
+    set latest [lindex $arrivals end 0]
+    puts [format "ECO clock round %d: %d sinks, %.1f to %.1f ps, skew %.1f ps" \
+        $round [llength $arrivals] $earliest $latest [expr {$latest - $earliest}]]
+
+    set target [expr {$latest - 77.0}]
+    set drivers [dict create]
+    foreach entry $arrivals {
+        if {[lindex $entry 0] >= $target} break
+        set net [get_nets -of_objects [lindex $entry 1]]
+        foreach pin [get_pins -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    if {[dict size $drivers] == 0} break
+
+    foreach name [dict keys $drivers] {
+        set cell [get_cells $name]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        set replacement ""
+        foreach {from to} $slower {
+            if {[string match *$from $master]} {
+                set replacement [string range $master 0 end-[string length $from]]$to
+                break
+            }
+        }
+        if {$replacement eq "" || $replacement eq $master} continue
+        puts "ECO clock swap $name $master $replacement"
+        replace_cell $cell [lindex [get_lib_cells */$replacement] 0]
+        incr swapped
+    }
+}
+
+set arrivals [sink_arrivals clk_core]
+set earliest [lindex $arrivals 0 0]
+set latest [lindex $arrivals end 0]
+puts [format "ECO clock after %d swaps: %.1f to %.1f ps, skew %.1f ps" \
+    $swapped $earliest $latest [expr {$latest - $earliest}]]
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_db $::env(STAGE_OUT)
