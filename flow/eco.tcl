@@ -62,7 +62,10 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 set hold_slack  [sta::worst_slack_cmd min]
 puts "ECO after threshold swaps: $slew_misses slew and $cap_misses capacitance misses, hold [format %.1f [expr {$hold_slack * 1e12}]] ps"
-if {$slew_misses == 0 && $cap_misses == 0 && $hold_slack >= 0} {
+# Hold is repaired below 5 ps, since sign-off's own extraction and port
+# reference differ from the flow's by about a picosecond: K2 left the ECO at
+# +1.2 ps and missed hold by 0.7 ps on a scan input in run X21.
+if {$slew_misses == 0 && $cap_misses == 0 && $hold_slack >= 5e-12} {
     puts "ECO nets rerouted: 0"
     write_db $::env(STAGE_OUT)
     exit
