@@ -64,10 +64,10 @@ no verdict). Electrical passed 13 of 13 items. Slack missed hold at FF by
 
    fail hold/func/FF: -0.000635 ns (at least 0), scan_in[1] to g_lane[0].u_lane.backend/q_part[0][15]$_DFF_P_/SI
 
-The port's input delay counts from the register nearest the mean clock
-arrival of all registers, which the swaps moved, so every port hold slack
-moved with it. The ECO therefore needs a hold check on the ports after the
-swaps, or must leave alone the groups that set the reference.
+K2 misses the same hold by 0.7 ps in run X21, so the swaps did not cause
+it. The ECO left K2 at +1.2 ps of hold in the flow's timing, and sign-off's
+extraction and port reference differ by about a picosecond, so the ECO now
+repairs hold below 5 ps.
 
 CLOCKS_X22
 
