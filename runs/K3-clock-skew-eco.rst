@@ -69,7 +69,10 @@ it. The ECO left K2 at +1.2 ps of hold in the flow's timing, and sign-off's
 extraction and port reference differ by about a picosecond, so the ECO now
 repairs hold below 5 ps.
 
-CLOCKS_X22
+Clocks passed 14 of 16 items and missed clock-pin slew at TT in both modes,
+68.8 ps at ``u_accumulator/g_sum[20].sum[1]`` with 57 of 19,302 pins over
+60 ps. K2 misses the same items with the same figures in run X21, so the
+swapped gates do not cause it.
 
 4. Not checked
 ==============
