@@ -156,8 +156,8 @@ foreach net [$block getNets] {
 # moved gate is routed again
 proc place_at {inst x y} {
     set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
 }
 foreach move $gate_moves {
     lassign $move inst x y
