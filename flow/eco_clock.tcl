@@ -103,6 +103,55 @@ set latest [lindex $arrivals end 0]
 puts [format "ECO clock after %d swaps: %.1f to %.1f ps, skew %.1f ps" \
     $swapped $earliest $latest [expr {$latest - $earliest}]]
 
+# ----------------------------------------------------------------------------
+# Hold by threshold swaps of the launching registers
+# ----------------------------------------------------------------------------
+# The hold repair before the reroute times the nets of moved clock gates on
+# their old wires. On K5 the reroute left three scan hops between
+# accumulator sums at -5.2 to -0.1 ps at FF: each a register's output wired
+# straight to the scan input of a register whose gate had moved away from
+# its leaf buffer (38.5 ps from leaf buffer to gate output at FF, against
+# 20.1 ps for the launching register's gate). A hold
+# buffer would need new wires, so the launching register of every hold path
+# under 5 ps takes the next slower threshold instead, and keeps it only
+# while setup stays above 10 ps. A swap keeps the footprint and the wires.
+set hold_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+    set launchers [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 5.0] {
+        set cell [get_cells -of_objects [get_property $path startpoint]]
+        if {[llength $cell] == 1} {
+            dict set launchers [get_full_name $cell] 1
+        }
+    }
+    if {[dict size $launchers] == 0} break
+    set changed 0
+    foreach name [dict keys $launchers] {
+        set cell [get_cells $name]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        set replacement ""
+        foreach {from to} $slower {
+            if {[string match *$from $master]} {
+                set replacement [string range $master 0 end-[string length $from]]$to
+                break
+            }
+        }
+        if {$replacement eq "" || $replacement eq $master} continue
+        replace_cell $cell [lindex [get_lib_cells */$replacement] 0]
+        if {[sta::worst_slack_cmd max] < 10e-12} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            puts "ECO hold swap $name $master $replacement undone: setup under 10 ps"
+            continue
+        }
+        puts "ECO hold swap $name $master $replacement"
+        incr hold_swaps
+        incr changed
+    }
+    if {$changed == 0} break
+}
+puts [format "ECO hold after %d swaps: hold %.1f ps, setup %.1f ps" \
+    $hold_swaps [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
 report_worst_slack -max
 report_tns
 report_worst_slack -min
