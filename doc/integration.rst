@@ -18,7 +18,7 @@ lie on the west edge, facing the top level's clock spine. The block routes
 on M1 to M7 and presents its supplies as M7 straps, and M8 and M9 belong to
 the top level.
 
-The figures in this document come from run V3, the views of the K2 layout,
+The figures in this document come from run V4, the views of the K5 layout,
 unless another run is named.
 
 2. Pins
@@ -141,18 +141,18 @@ clocks are asynchronous to each other.
 
 The views give the early and late insertion delay from each clock pin to
 the block's registers in ``pmi_insertion.tsv``, with the block's derates
-included. The figures of run V3 are given in the following table. The
+included. The figures of run V4 are given in the following table. The
 ``func`` and ``shift`` views give the same figures.
 
 =========== ======= ============= ============
 Clock       Corner  Early (ps)    Late (ps)
 =========== ======= ============= ============
-clk_core    SS      217.7         335.8
-clk_core    TT      173.8         277.3
-clk_core    FF      151.1         247.8
-clk_ring    SS      158.7         202.8
-clk_ring    TT      129.2         165.1
-clk_ring    FF      113.9         145.8
+clk_core    SS      222.7         336.3
+clk_core    TT      178.6         277.9
+clk_core    FF      153.8         248.5
+clk_ring    SS      158.9         202.7
+clk_ring    TT      129.4         165.0
+clk_ring    FF      114.1         145.7
 =========== ======= ============= ============
 
 With ideal clocks at the top, OpenSTA takes each instance's own tree out of
@@ -238,9 +238,9 @@ level's M8 and M9 grid comes on top of it.
 6.3 Threshold voltage mix and leakage
 -------------------------------------
 
-Cells of the K2 layout are 0.88% SLVT by count (1,545 of 176,472) and
-1.74% by area, the clock trees and gates being SLVT (design check of run
-K2). The cells' leakage is 1.6 mW at TT, summed over the instance table of
+Cells of the K5 layout are 0.86% SLVT by count (1,527 of 176,538) and
+1.71% by area, the clock trees and gates being SLVT (design check of run
+K5). The cells' leakage is 1.6 mW at TT, summed over the instance table of
 sign-off run X21's power analysis, within its 121 mW on the workload.
 
 7. Scan chains through the stack
@@ -251,8 +251,8 @@ The block carries 16 scan chains from ``scan_in[i]`` on the south edge to
 four instances. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the
 ``clk_ring`` flops. Both clocks shift at 10 ns with ``scan_enable`` and
 ``test_mode`` at 1 on every instance. Every scan flop is an SDFH, whose only
-output is QN, so a chain inverts at each flop. The lengths of the K2 layout
-(scan simulation of run K2) are given in the following table.
+output is QN, so a chain inverts at each flop. The lengths of the K5 layout
+(scan simulation of run K5) are given in the following table.
 
 ============ ================ ================= ==========================
 Chains       Flops, block     Flops, column     Data through one block
@@ -360,10 +360,10 @@ Port arcs         Each arc of the Liberty pair, read back in OpenSTA at the
 
 The port-arc check compares setup, hold, late and early clock-to-output,
 with the block's own timing run as sign-off runs it, with the SDC's derates
-and propagated clocks. In run V3 the largest difference was 2.2 ps, on the
+and propagated clocks. In run V4 the largest difference was 2.4 ps, on the
 setup arc of ``rst_core_n`` in ``shift`` at FF. The setup and hold arcs of
-the views were up to 2.2 ps more pessimistic than the block's own timing,
-and the clock-to-output arcs lay within 1.0 ps of it.
+the views were up to 2.4 ps more pessimistic than the block's own timing,
+and the clock-to-output arcs lay within 0.9 ps of it.
 
 ``make views-stack`` times two instances of the views, one above the other,
 at SS and FF in both modes, over the report, ring and scan hops, with one
@@ -376,11 +376,11 @@ worst slack of each hop is given in the following table.
 Hop                       Clock     Setup SS,    Setup SS,    Hold FF,     Hold FF,
                                     views (ps)   flat (ps)    views (ps)   flat (ps)
 ========================= ========= ============ ============ ============ ============
-Report, ``func``          clk_core  175.7        177.4        104.3        55.1
-Ring, ``func``            clk_ring  4,507.7      4,504.2      116.1        113.5
-Scan 0 to 14, ``shift``   clk_core  9,546.3      n/a          65.7         n/a
-Scan 15, ``shift``        clk_ring  9,612.4      n/a          146.7        n/a
-All scan, ``shift``       both      9,546.3      9,545.2      65.7         63.4
+Report, ``func``          clk_core  176.3        178.3        102.5        52.2
+Ring, ``func``            clk_ring  4,510.3      4,507.1      117.7        115.3
+Scan 0 to 14, ``shift``   clk_core  9,501.6      n/a          65.3         n/a
+Scan 15, ``shift``        clk_ring  9,616.0      n/a          144.4        n/a
+All scan, ``shift``       both      9,501.6      9,501.8      65.3         63.3
 ========================= ========= ============ ============ ============ ============
 
 Every hop also passes at the other corner of each check on the views. The

@@ -68,30 +68,32 @@ and from `make bench` and `make hops`.
 ### Own checks
 
 Each of these is a project script, seen to fail once on a bad input. The
-sign-off command makes none of them. The figures are from the K2 final
-database and its SPEF, at commit 2407858.
+sign-off command makes none of them. The figures are from the K5 final
+database and its SPEF, with each check run by `make ... BUILD=build/k5` at
+commit 7828393 beside sign-off run X23.
 
 | Check                  | Result                                                         |
 |------------------------|----------------------------------------------------------------|
-| `make check-design`    | pass: utilization 52.77%, SLVT 0.88%, aspect 1.9889, middle band 43.96%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
-| `make check-clock`     | fail at SS: clk_core skew 86.7 ps (253.8 ps at the SRAM clock of estimate bank 7 to 340.5 ps below one lane leaf), insertion 340.5 ps within 350; TT and FF pass; clk_ring passes at every corner. After the tree stage, on placement estimates, SS passed at 59.7 ps (K2a) |
+| `make check-design`    | pass: utilization 52.78%, SLVT 0.86% by count (1.71% by area), aspect 1.9889, middle band 43.97%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
+| `make check-clock`     | pass: clk_core 263.9 to 341.0 ps, skew 77.2 ps at SS; 207.2 to 280.9 ps, skew 73.7 ps at TT; 178.1 to 250.9 ps, skew 72.8 ps at FF; clk_ring 187.7 to 207.8 ps at SS (skew 20.1 ps), 151.6 to 168.2 ps at TT, 133.0 to 148.2 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
 | `make check-floorplan` | pass on the final database: 16 chains, 19,286 scan flops       |
 | `make scan-sim`        | pass on the final netlist: 16 chains, 19,286 flops, 8,640 shifts of flush and pattern, no wrong or unknown bit |
-| `make stack-timing`    | pass with the final SPEF: report hop setup +177.4 ps at SS and hold +55.1 ps at FF; ring hop +4,504.2 and +113.5 ps; the 16 scan hops +9,545.2 and +63.4 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
-| `make views`           | pass on K2 (run V3): abstract, pin rules, and every port arc of the 12 Liberty views within 2.2 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
-| `make views-stack`     | pass on K2 (run V3): report hop setup +175.7 ps at SS and hold +104.3 ps at FF, ring hop +4,507.7 and +116.1 ps, 16 scan hops +9,546.3 and +65.7 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
+| `make stack-timing`    | pass with the final SPEF: report hop setup +178.3 ps at SS and hold +52.2 ps at FF; ring hop +4,507.1 and +115.3 ps; the 16 scan hops +9,501.8 and +63.3 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
+| `make views`           | pass on K5 (run V4): abstract, pin rules, and every port arc of the 12 Liberty views within 2.4 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
+| `make views-stack`     | pass on K5 (run V4): report hop setup +176.3 ps at SS and hold +102.5 ps at FF, ring hop +4,510.3 and +117.7 ps, 16 scan hops +9,501.6 and +65.3 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset |
-| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven |
+| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven (not rerun for K5; the RTL has not changed since) |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
 
 ### Hand-off views
 
-`make views` writes the abstract, netlist, SPEF, pin table and a late and
-early Liberty model for each mode and corner from the final database, each
-model in a session with one corner loaded and from an SDC without its
-driving cell. `make views-stack` times two abutted instances on them. Run V3
-wrote and checked them on the K2 layout with `make views BUILD=build/k2`
-(record V3). Oldcastle-PMI
+`make views` writes the stream, abstract, netlist, SPEF, pin table, the SDC
+of each mode and a late and early Liberty model for each mode and corner
+from the final database, each model in a session with one corner loaded
+and from an SDC without its driving cell. `make views-stack` times two
+abutted instances on them. Run V4 wrote and checked them on the K5 layout
+with `make views BUILD=build/k5 VIEWS_JOBS=3` and `make views-stack
+BUILD=build/k5` (record K5). Oldcastle-PMI
 Integration gives the pins, budgets, insertion delays and hop slacks that
 the top level needs. Sign-off was not run on the views.
 
@@ -152,7 +154,7 @@ Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 | `make place`            | synthesis, floorplan, power grid, scan and placement            |
 | `make cts`              | clock trees, SRAM clock buffers and hold repair                 |
 | `make grt`, `make route`| global and detailed routing, filler                             |
-| `make eco`              | ECO on the routed database: extraction, threshold swaps for setup, and where slew, capacitance or hold misses remain in the functional mode or hold misses in the shift mode, buffers and a reroute |
+| `make eco`              | ECO on the routed database: extraction, threshold swaps for setup, clock gates moved to their registers or copied, and where gates moved or slew, capacitance or hold misses remain, buffers and a reroute; then on a second extraction, threshold swaps for clock skew and for hold |
 | `make final`, `make gds`| final database, DEF, netlist and SPEF; KLayout stream           |
 | `make early`            | `signoff run --early` on the placed database                    |
 | `make check-floorplan`  | floorplan and scan rules (placed database unless `CHECK_FLOORPLAN_DB` names another) |
@@ -235,7 +237,8 @@ its own database and reruns only when the content of its inputs changes.
   ps and hold +9.9 ps on the final SPEF). The router does not enforce
   corner spacing against a held net, which is why the check is needed.
   Sign-off's routing check has not been run on E4's layout, so `main`
-  keeps the full reroute. K2's ECO needed no cell and no reroute.
+  keeps the full reroute, which took 41 minutes and 24.6 GB on 8 threads
+  for K5.
 - Placement P13 met setup to within 4 ps only after setup repair and on
   estimated wires. Timing-driven placement takes about two hours at this
   size, so a netlist change costs a morning before its placed timing is
@@ -259,19 +262,31 @@ its own database and reruns only when the content of its inputs changes.
   simulation of every output and rewritten register over 200,000 cycles,
   with a tool that is not in the repository. The bench and the unit bench
   pass on it; no formal proof was run.
-- The own clock check misses the skew limit at SS on K2 by 6.7 ps. Routing
-  spread the sinks from 59.7 ps on placement estimates to 86.7 ps, with the
-  latest sinks under one lane leaf whose buffers are SLVT already and the
-  earliest at an SRAM clock and scattered early groups. A clock ECO that
-  slows the drivers of the early groups by one threshold (branch
-  t-clock-eco, run K3) keeps the wires and takes the skew to 76.9 ps in the
-  flow's timing, but its layout has not been signed off, so `main` keeps
-  the flow that built K2.
-- K2's stages ran partly by hand with the committed stage scripts: through
-  the hold stage on 4 threads and from global routing on 8, and the ECO,
-  final and stream stages by `make THREADS=8`. `make` finds every stage's
-  content stamp equal at the sign-off commit 78d074b, so it rebuilt nothing
-  for run X21. Commit 8f69673 changes the ECO stage, so `make` at later
-  commits redoes K2's ECO and the stages after it. A
-  build from an empty folder runs every stage on one thread count and can
-  differ in detail from K2.
+- The tree stage places each clock gate that it splits at the centre of
+  its groups, but leaves a gate that it does not split where global
+  placement put it, near its enable logic. On K2 the accumulator's sum
+  gates sat 29 to 33 um from their 16 registers, which gave clock-pin slew
+  up to 68.8 ps at TT (run X21). The ECO stage now moves such gates to
+  their registers and copies a large gate whose clock pins are slow (record
+  K5), so the fix lands on the routed database and costs a full reroute;
+  the same rule in `gate_split.tcl` would need a rebuild from the tree
+  stage, which was not run.
+- The hold repair before the ECO's reroute times the moved gates' nets on
+  their old wires. On K5 the reroute left three scan hops into accumulator
+  sums at -5.2 to -0.1 ps at FF, which the last ECO step mended by giving
+  six launching registers the RVT threshold; the worst hold is +3.8 ps in
+  the flow's timing, below the stage's 5 ps aim, because that path's
+  launching register is RVT already and no buffer can be added without
+  another reroute.
+- The clock skew ECO slows the drivers of early clock groups by one
+  threshold (36 swaps on K5, 19 of them clock gates from SLVT to LVT). It
+  meets the skew limit of 80 ps at SS (77.2 ps), but with 2.8 ps to spare,
+  and the latest sinks still sit below one lane leaf whose buffers are SLVT
+  already.
+- K5's stages ran partly by hand with the committed stage scripts: K2's
+  stages through detailed routing (through the hold stage on 4 threads,
+  routing on 8), then the ECO's steps by hand on 8 threads at commits
+  6efb3fd and 7828393, and the final and stream stages by `make THREADS=8`.
+  `make` finds every stage's content stamp equal at the release commit, so
+  it rebuilt nothing for run X23. A build from an empty folder runs every
+  stage on one thread count and can differ in detail from K5.
