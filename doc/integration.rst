@@ -229,7 +229,7 @@ routes signals across the block on M8 and M9 only.
 ------------------
 
 The sign-off configuration adds 3 mW for each of the ten SRAMs to the
-workload's cell power for the drop analysis. Sign-off run X21 on the K2
+workload's cell power for the drop analysis. Sign-off run X23 on the K5
 layout gave 0.78% on VDD and 0.75% on VSS at 121 mW on the workload at TT,
 with ideal supplies at the 54 M7 pin shapes of each rail, against a limit
 of 2% on each rail. This is the block's own share, and the drop in the top
@@ -241,7 +241,7 @@ level's M8 and M9 grid comes on top of it.
 Cells of the K5 layout are 0.86% SLVT by count (1,527 of 176,538) and
 1.71% by area, the clock trees and gates being SLVT (design check of run
 K5). The cells' leakage is 1.6 mW at TT, summed over the instance table of
-sign-off run X21's power analysis, within its 121 mW on the workload.
+sign-off run X23's power analysis, within its 121 mW on the workload.
 
 7. Scan chains through the stack
 ================================

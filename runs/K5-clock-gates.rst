@@ -146,6 +146,55 @@ scan hops +9,501.6 and +65.3 ps.
 5. Sign-off
 ===========
 
-Sign-off run X23, ``signoff run signoff/pmi.toml -D build=build/k5 --record`` at
-commit 7828393, had not ended when this record was written.
+Run X23 is ``signoff run signoff/pmi.toml -D build=build/k5 --record
+--out /var/cache/oldcastle-build/x23``, the command that ``make signoff``
+calls, in a checkout of commit 7828393 whose content stamps equal K5's
+stages; the own checks of section 4 ran beside it instead of after it. It
+took 9,310 s and ended in SIGNOFF FAIL. Every check that judges the design
+passed; the two failed items are the rows of the pending list, written for
+K2's misses in run X21:
 
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 5989 s
+           fail pending/*: nothing fails under the pending row pmi:slack: remove the row
+   FAIL  clocks       16 of 17 items passed, 8298 s
+           fail pending/*: nothing fails under the pending row pmi:clocks: remove the row
+   SIGNOFF FAIL pmi (not signed off): 25 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The figures of X23 against X21 on K2 are given in the following table.
+
+=================================== ======================== ========================
+Figure                              X21 (K2)                 X23 (K5)
+=================================== ======================== ========================
+Setup, func SS                      +17.5 ps                 +15.5 ps
+Hold, FF, both modes                -0.68 ps (``scan_in[1]``) +3.8 ps (accumulator
+                                                             scan hop)
+Clock-pin slew at TT, worst         68.8 ps, 57 pins over    54.7 ps, none over 60 ps
+                                    60 ps
+Sign-off cell count                 159,340                  159,339
+Routing                             0 opens, shorts, rules   0 opens, shorts, rules
+                                                             on 178,095 nets
+DRC, LVS, gatesim, rtl, electrical  pass                     pass
+IR drop, VDD and VSS                0.78%, 0.75%             0.78%, 0.75%
+Power at TT, cell leakage           121 mW, 1.6 mW           121 mW, 1.6 mW
+=================================== ======================== ========================
+
+The hold path that X23 reports worst is the one that the ECO's hold swaps
+left at +3.8 ps, ``u_accumulator/g_sum[82].sum[12]`` to the scan input of
+``g_sum[88].sum[14]``, with the same slack as the flow's timing. The worst
+clock pin, 54.7 ps at ``u_accumulator/g_sum[38].sum[0]``, is on a gate that
+was 5.3 um from its registers and did not move.
+
+The pending list was removed after X23 (commit cff20af). Run X24, ``--only
+slack,clocks`` on the same layout at that commit, passed slack with 36 of
+36 items; its clocks check had not ended when this record was written.
+
+6. Not checked
+==============
+
+No whole sign-off run has been made without the pending list, so the
+layout has no SIGNOFF PASS yet. The own checks ran beside X23, not in
+``make signoff``'s sequence after it. K5 was not rebuilt from an empty
+folder, and the tree-stage cause of the misplaced gates
+(``gate_split.tcl``) is unchanged.

@@ -9,58 +9,60 @@ a 64-bit report on a chain through the four stacked instances of the modem.
 It is hardened in ASAP7 as one flat block with ten 256x128 SRAMs at 1.0625 GHz
 (941 ps at SS, 0.63 V, 100 C).
 
-![routed layout, run K2](runs/layout.png)
+![routed layout, run K5](runs/layout.png)
 
-The picture shows the routed stream of run K2, the closure layout, with the
+The picture shows the routed stream of run K5, the closure layout, with the
 SRAM bands at the south and north edges and the logic in the middle band.
 
 ## Status
 
-The design is **not signed off**. Sign-off run X21, the whole `make signoff
-BUILD=build/k2` on the closure layout K2 at commit 78d074b, ended in SIGNOFF
-FAIL on two checks. Hold at FF misses by 0.68 ps, in both modes, on one of
-40,694 endpoints (`scan_in[1]` into the scan input of a lane register), and
-clock-pin slew at TT is over 60 ps on 57 of 19,302 pins (worst 68.8 ps),
-on the registers of accumulator sums, whose own gate drives 16 registers. Every other check passes, bench, gate
-simulation, equivalence, rtl, crossings, routing, DRC, LVS, electrical, IR
-drop and sdc among them (25 checks pass, 7 have nothing to judge).
-`runs/signoff.csv` holds X21's figures, written by its `--record`. The ECO stage left K2 at +1.2 ps of hold in the flow's own
-timing, so it inserted nothing. It now repairs hold below 5 ps (commit
-8f69673), which puts 20 hold buffers into K2's routed database (run K4,
-stopped before its reroute). The slew miss is not yet traced: every gate is
-split while its group's box exceeds 40 um, K1 passed the same check (run
-X19), and K2's sum groups still reach 68.8 ps. The own clock check misses the skew limit at SS by 6.7 ps,
-which a clock ECO by threshold swaps meets (run K3, branch t-clock-eco),
-but that layout has the same two sign-off misses and is not merged.
+The design is **not yet signed off**. Sign-off run X23, `signoff run signoff/pmi.toml -D
+build=build/k5 --record` as `make signoff` calls it, on the closure layout
+K5 at commit 7828393, ended in SIGNOFF FAIL, and every check judged the
+design as passing: the only failed items are the two rows of the pending
+list, for the slack and clocks misses of K2 (run X21), which X23 found
+gone (`nothing fails under the pending row`). Setup is +15.5 ps at func SS,
+hold +3.8 ps at FF, no clock pin is over 60 ps at TT (worst 54.7 ps), and
+bench, gate simulation, equivalence, rtl, crossings, routing, DRC, LVS,
+electrical, IR drop and sdc pass (25 checks pass, 7 have nothing to judge).
+The pending list is removed (commit cff20af), and run X24 (`--only
+slack,clocks` without it) passed slack with 36 of 36 items; its clocks check had not ended when this README was written. A whole
+`make signoff` at a commit without the list, which sign-off needs before
+the design counts as signed off and release 1.0 is tagged, has not been
+run. `runs/signoff.csv` holds X23's figures, written by its `--record`.
 
-K2 is the RTL of commit c364a67 (synthesis S17, 170,545 cells, register
-names kept through synthesis) on the frozen outline, through the flow's own
-clock trees, hold repair in both modes, repair on the global routes,
-detailed routing with no violation and the ECO stage, which found nothing
-to repair (record K2). The table below gives each target with the run that
-measured it. Sign-off figures of K2 come from run X21, the whole
-`make signoff BUILD=build/k2` at commit 78d074b.
+K5 is K2's routed database (the RTL of commit c364a67, synthesis S17,
+170,545 cells, on the frozen outline) taken through the ECO stage of commit
+7828393 and the final and stream stages (record K5). The ECO moved the 41
+clock gates that sat more than 10 um from their registers, 40 of them the
+accumulator's sum gates, copied one selector gate of 32 registers, inserted
+20 hold buffers and routed the design again with no violation. On the
+rerouted and extracted database it slowed 36 early clock drivers by one
+threshold, which took clk_core's skew at SS from 87.4 to 77.2 ps, and gave
+six accumulator registers the RVT threshold for three scan hops that the
+reroute had left short of hold. The table below gives each target with the
+run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +17.5 ps, no failing endpoint; shift mode +754.8 ps | X21 |
-| Hold, every mode and corner              | 0 ps                      | -0.68 ps at FF in both modes on 1 of 40,694 endpoints (`scan_in[1]` to a lane register's scan input); +19.0 ps at SS, +12.4 ps at TT | X21 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +15.5 ps, no failing endpoint; shift mode +754.3 ps | X23 |
+| Hold, every mode and corner              | 0 ps                      | +3.8 ps at FF in both modes (`u_accumulator/g_sum[82].sum[12]` to the scan input of `g_sum[88].sum[14]`); +18.6 ps at SS, +13.5 ps at TT | X23 |
 | Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X13 |
 | Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops` |
 | Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops` |
-| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,340 of 170,535 synthesized  | X21  |
-| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.77%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | K2 |
-| SLVT share                               | at most 25%               | 0.88% by count, 1.74% by area (clock trees and gates are SLVT) | K2 |
-| Middle band density                      | below 60%                 | 43.96%                           | K2   |
-| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 254 to 341 ps, skew 86.7 ps at SS (fails by 6.7 ps); 202 to 280 ps, skew 78.5 ps at TT; 175 to 250 ps, skew 75.1 ps at FF | K2 |
-| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 188 to 208 ps at SS, 151 to 168 ps at TT, 133 to 148 ps at FF | K2 |
-| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | 57 of 19,302 clock pins over 60 ps at TT, worst 68.8 ps at `u_accumulator/g_sum[20].sum[1]`; port registers near their mean pass | X21 |
-| Scan chains                              | 16, shift by simulation   | 16 chains, 19,286 flops, all shift (`make scan-sim`) | K2 |
-| Detailed routing                         | no violation              | 0 (router); sign-off: 0 opens, shorts or rule violations on 178,029 nets | K2d; X21 |
-| DRC, LVS                                 | sign-off                  | pass, pass (K2)                  | X21  |
-| Static IR drop                           | at most 2% per rail       | 0.78% VDD, 0.75% VSS, fed at the 54 M7 pin shapes of each rail | X21  |
-| Power on the workload                    | reported                  | 121 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.6 mW at TT | X21 |
-| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner | X21 |
+| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,339 of 170,535 synthesized | X23  |
+| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.78%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | K5 |
+| SLVT share                               | at most 25%               | 0.86% by count, 1.71% by area (clock trees and gates are SLVT) | K5 |
+| Middle band density                      | below 60%                 | 43.97%                           | K5   |
+| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 264 to 341 ps, skew 77.2 ps at SS; 207 to 281 ps, skew 73.7 ps at TT; 178 to 251 ps, skew 72.8 ps at FF | K5 |
+| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 188 to 208 ps at SS, 152 to 168 ps at TT, 133 to 148 ps at FF | K5 |
+| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none over 60 ps at TT in either mode, worst 54.7 ps at `u_accumulator/g_sum[38].sum[0]` (X21 on K2: 57 pins, worst 68.8 ps); port registers near their mean pass | X23 |
+| Scan chains                              | 16, shift by simulation   | 16 chains, 19,286 flops, all shift (`make scan-sim`) | K5 |
+| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 178,095 nets | K5; X23 |
+| DRC, LVS                                 | sign-off                  | pass, pass                       | X23  |
+| Static IR drop                           | at most 2% per rail       | 0.78% VDD, 0.75% VSS, fed at the 54 M7 pin shapes of each rail | X23  |
+| Power on the workload                    | reported                  | 121 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.57 mW at TT | X23 |
+| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner | X23 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
 and from `make bench` and `make hops`.
