@@ -188,7 +188,8 @@ was 5.3 um from its registers and did not move.
 
 The pending list was removed after X23 (commit cff20af). Run X24, ``--only
 slack,clocks`` on the same layout at that commit, passed slack with 36 of
-36 items; its clocks check had not ended when this record was written.
+36 items and clocks with 16 of 16, and ended in SIGNOFF PARTIAL, as a run of
+two checks does.
 
 6. Not checked
 ==============

@@ -26,7 +26,7 @@ hold +3.8 ps at FF, no clock pin is over 60 ps at TT (worst 54.7 ps), and
 bench, gate simulation, equivalence, rtl, crossings, routing, DRC, LVS,
 electrical, IR drop and sdc pass (25 checks pass, 7 have nothing to judge).
 The pending list is removed (commit cff20af), and run X24 (`--only
-slack,clocks` without it) passed slack with 36 of 36 items; its clocks check had not ended when this README was written. A whole
+slack,clocks` without it) passed slack with 36 of 36 items and clocks with 16 of 16 (SIGNOFF PARTIAL, since it ran two checks). A whole
 `make signoff` at a commit without the list, which sign-off needs before
 the design counts as signed off and release 1.0 is tagged, has not been
 run. `runs/signoff.csv` holds X23's figures, written by its `--record`.
