@@ -191,11 +191,48 @@ slack,clocks`` on the same layout at that commit, passed slack with 36 of
 36 items and clocks with 16 of 16, and ended in SIGNOFF PARTIAL, as a run of
 two checks does.
 
+Run X25 is ``make signoff BUILD=build/k5
+SIGNOFF_OUT=/var/cache/oldcastle-build/x25`` in a checkout of commit
+1a18dcf, with no pending list. The content stamps of every stage equalled
+K5's, so make rebuilt nothing. The sign-off command took 8,408 s and ended
+as follows, with the same figures as X23 (setup +15.5 ps, hold +3.8 ps on
+the same scan hop, clock-pin slew 54.7 ps, IR drop 0.78% and 0.75%, power
+121 mW). Its ``--record`` wrote the same 17 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 4331 s
+   PASS  clocks       16 of 16 items passed, 6650 s
+   PASS  routing      6 of 6 items passed, 8408 s
+   SIGNOFF PASS pmi: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of ``make signoff`` then ran in its sequence after the
+sign-off command, and each passed with the figures of section 4
+(check-floorplan, check-design, check-clock at SS, TT and FF, stack-timing,
+scan-sim, fourstate and hops). The whole make run took 3 h 0 min.
+
 6. Not checked
 ==============
 
-No whole sign-off run has been made without the pending list, so the
-layout has no SIGNOFF PASS yet. The own checks ran beside X23, not in
-``make signoff``'s sequence after it. K5 was not rebuilt from an empty
-folder, and the tree-stage cause of the misplaced gates
-(``gate_split.tcl``) is unchanged.
+K5 was not rebuilt from an empty folder. Run K6, ``make BUILD=build/k6
+THREADS=8 build/k6/6_final.gds`` from an empty folder at commit 1a18dcf,
+did not reach the final stage. Its synthesis gave K5's netlist with the
+internal cell and net numbers in another order (the same lines once the
+numbers are masked and sorted), and its placement and routing therefore
+differ in detail. It routed with no violation in 44 min 39 s (25.0 GB
+peak), and the ECO stage read setup -3.6 ps and hold -22.2 ps on its
+extraction, against +17.5 and +1.2 ps for K2. The ECO moved 38 clock gates
+and then stopped in ``repair_design``, which ran because seven slew misses
+remained after the threshold swaps:
+
+.. code-block:: text
+
+   ECO clock gates: 38 moved, 0 copied
+   ECO after threshold swaps: 7 slew and 0 capacitance misses, hold -22.2 ps
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'load_slew2064/Y' and net 'net2064' at grid (107445, 11115): found route to 1 pins, expected 21
+
+On K2 no slew or capacitance miss remained, so the release's ECO never ran
+``repair_design`` after moving gates. The committed ECO stage therefore
+does not yet rebuild a layout from an empty folder, and K5 stands on its
+kept build folder, whose content stamps equal those of the release commit. The tree-stage cause
+of the misplaced gates (``gate_split.tcl``) is unchanged.

@@ -1,0 +1,104 @@
+.. ============================================================================
+.. release_notes.rst      Release notes of pmi
+.. ============================================================================
+
+===========================
+Oldcastle-PMI Release Notes
+===========================
+
+1. Release 1.0
+==============
+
+Release 1.0 of ``pmi`` is the commit tagged ``v1.0``. Its layout is K5, the
+closure layout on the frozen outline of 194.13 x 386.10 um, with ten
+``fakeram_256x128`` SRAMs and 159,339 cells in the sign-off count (170,535
+synthesized). The RTL is that of commit c364a67 (synthesis S17), and K5's
+stages are those of the committed flow scripts, whose content stamps equal
+K5's at the release commit. Commit 1a18dcf, at which the sign-off run
+below was made, differs from the release commit only in records and
+documents.
+
+1.1 Sign-off verdict
+--------------------
+
+Run X25, ``make signoff BUILD=build/k5`` at commit 1a18dcf, ended in
+**SIGNOFF PASS** (27 checks passed, and lock, frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge). The figures that it recorded are in
+``runs/signoff.csv``. The main figures are listed in the following table.
+
+==================================== ================================================
+Figure                               X25 on K5
+==================================== ================================================
+Setup, func SS, 941 ps               +15.5 ps, shift mode +754.3 ps
+Hold, every mode and corner          +3.8 ps at FF, +18.6 ps at SS, +13.5 ps at TT
+Clock-pin slew at TT                 54.7 ps worst, none over 60 ps
+Routing, DRC, LVS                    0 opens, shorts or rules on 178,095 nets; pass
+Static IR drop, VDD and VSS          0.78%, 0.75%
+Power at TT, cell leakage            121 mW, 1.57 mW
+==================================== ================================================
+
+Every own check of ``make signoff`` passed in the same run, after the
+sign-off command: check-floorplan, check-design (utilization 52.78%, SLVT
+0.86%), check-clock (clk_core skew 77.2 ps at
+SS, insertion at most 341.0 ps), stack-timing, scan-sim (16 chains, 19,286
+flops), fourstate and hops.
+
+1.2 Hand-off views
+------------------
+
+``make views BUILD=build/k5 VIEWS_JOBS=3`` writes the stream, the LEF
+abstract, the final netlist, the SPEF of each extraction corner, the pin
+table, the SDC of each mode and a late and early Liberty model of each mode
+at SS, TT and FF from the final database, one model in each OpenROAD session.
+``make views-stack BUILD=build/k5`` times two abutted instances on them. Run
+V4 built and checked the views of K5. Every port arc lies within 2.4 ps of
+the block's own timing (limit 5 ps), and the two-instance stack meets setup
+and hold on the report hop (+176.3 and +102.5 ps), the ring hop (+4,510.3
+and +117.7 ps) and the 16 scan hops (+9,501.6 and +65.3 ps). Oldcastle-PMI
+Integration gives the pins, budgets, insertion delays and supplies that the
+top level needs. The views are not committed, and sign-off does not judge
+them.
+
+1.3 Open items
+--------------
+
+No sign-off item is open. The following weaknesses stand at release 1.0.
+
+- Hold is +3.8 ps at FF, below the ECO's aim of 5 ps, on an accumulator
+  scan hop whose launching register is RVT already. The flow's own STA on
+  the final SPEF reads it at +2.0 ps with FF alone loaded. Flat timing at a
+  top level can read hold inside a block 4 to 6 ps worse than the block
+  alone, so this path has no margin for that, although ``make
+  stack-timing`` and the stack on the views pass on the hops.
+- Skew on ``clk_core`` at SS is 77.2 ps against the 80 ps limit, after 36
+  threshold swaps in the clock skew ECO.
+- The ECO stage reroutes every signal net where it inserts cells (41 min and
+  24.6 GB on 8 threads for K5). The route of the touched nets alone (branch
+  t-eco3, run K7) left 69 markers of the router's checker on K2 and is not
+  merged.
+- The tree stage still leaves an unsplit clock gate where global placement
+  put it. The ECO moves such gates to their registers on the routed
+  database instead.
+- K5 was built stage by stage with the committed scripts, partly by hand,
+  and not from an empty folder. A build from an empty folder (run K6)
+  routed cleanly but stopped in the ECO stage with RSZ-0074, in a repair
+  that runs only where slew misses remain after the threshold swaps and
+  that K2 never needed. The committed flow therefore does not yet rebuild
+  a signed-off layout from an empty folder. Synthesis from the same inputs
+  gave the same netlist with its internal numbers in another order, so such
+  a build differs from K5 in detail.
+- The mutants, reset and gate-simulation weaknesses listed in the README
+  stand unchanged.
+
+2. Changes since the K2 layout
+==============================
+
+- The ECO stage moves each clock gate that lies more than 10 um from the
+  centre of its registers to that centre, and copies in two a gate of more
+  than 16 registers whose slowest clock pin is over 66 ps at SS. On K2 this
+  moved 41 gates, 40 of them the accumulator's sum gates, and copied one
+  selector gate (record K5).
+- The ECO stage repairs hold below 5 ps instead of 0 ps.
+- The ECO stage ends with clock skew and hold repairs by threshold swaps on
+  its own extraction of the rerouted database (records K3 and K5).
+- The pending list of sign-off is removed, since nothing fails under it.

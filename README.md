@@ -16,20 +16,17 @@ SRAM bands at the south and north edges and the logic in the middle band.
 
 ## Status
 
-The design is **not yet signed off**. Sign-off run X23, `signoff run signoff/pmi.toml -D
-build=build/k5 --record` as `make signoff` calls it, on the closure layout
-K5 at commit 7828393, ended in SIGNOFF FAIL, and every check judged the
-design as passing: the only failed items are the two rows of the pending
-list, for the slack and clocks misses of K2 (run X21), which X23 found
-gone (`nothing fails under the pending row`). Setup is +15.5 ps at func SS,
-hold +3.8 ps at FF, no clock pin is over 60 ps at TT (worst 54.7 ps), and
-bench, gate simulation, equivalence, rtl, crossings, routing, DRC, LVS,
-electrical, IR drop and sdc pass (25 checks pass, 7 have nothing to judge).
-The pending list is removed (commit cff20af), and run X24 (`--only
-slack,clocks` without it) passed slack with 36 of 36 items and clocks with 16 of 16 (SIGNOFF PARTIAL, since it ran two checks). A whole
-`make signoff` at a commit without the list, which sign-off needs before
-the design counts as signed off and release 1.0 is tagged, has not been
-run. `runs/signoff.csv` holds X23's figures, written by its `--record`.
+The design is **signed off** as release 1.0 (tag `v1.0`). Run X25, `make
+signoff BUILD=build/k5` at commit 1a18dcf, ended in SIGNOFF PASS on the
+closure layout K5: 27 checks passed and 7 had nothing to judge (lock,
+frozen, antenna, rebuilt, levels, faults, record), with no pending list.
+Every own check that `make signoff` runs after the sign-off command passed
+in the same run. Setup is +15.5 ps at func SS, hold +3.8 ps at FF, no clock
+pin is over 60 ps at TT (worst 54.7 ps), and bench, gate simulation,
+equivalence, rtl, crossings, routing, DRC, LVS, electrical, IR drop and sdc
+pass. `runs/signoff.csv` holds X25's figures, written by its `--record`.
+The release notes give what stays open (Oldcastle-PMI Release Notes,
+section 1.3).
 
 K5 is K2's routed database (the RTL of commit c364a67, synthesis S17,
 170,545 cells, on the frozen outline) taken through the ECO stage of commit
@@ -45,24 +42,24 @@ run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +15.5 ps, no failing endpoint; shift mode +754.3 ps | X23 |
-| Hold, every mode and corner              | 0 ps                      | +3.8 ps at FF in both modes (`u_accumulator/g_sum[82].sum[12]` to the scan input of `g_sum[88].sum[14]`); +18.6 ps at SS, +13.5 ps at TT | X23 |
-| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X13 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +15.5 ps, no failing endpoint; shift mode +754.3 ps | X25 |
+| Hold, every mode and corner              | 0 ps                      | +3.8 ps at FF in both modes (`u_accumulator/g_sum[82].sum[12]` to the scan input of `g_sum[88].sum[14]`); +18.6 ps at SS, +13.5 ps at TT | X25 |
+| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X25 |
 | Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops` |
 | Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops` |
-| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,339 of 170,535 synthesized | X23  |
+| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,339 of 170,535 synthesized | X25  |
 | Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.78%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | K5 |
 | SLVT share                               | at most 25%               | 0.86% by count, 1.71% by area (clock trees and gates are SLVT) | K5 |
 | Middle band density                      | below 60%                 | 43.97%                           | K5   |
 | Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 264 to 341 ps, skew 77.2 ps at SS; 207 to 281 ps, skew 73.7 ps at TT; 178 to 251 ps, skew 72.8 ps at FF | K5 |
 | Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 188 to 208 ps at SS, 152 to 168 ps at TT, 133 to 148 ps at FF | K5 |
-| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none over 60 ps at TT in either mode, worst 54.7 ps at `u_accumulator/g_sum[38].sum[0]` (X21 on K2: 57 pins, worst 68.8 ps); port registers near their mean pass | X23 |
+| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none over 60 ps at TT in either mode, worst 54.7 ps at `u_accumulator/g_sum[38].sum[0]` (X21 on K2: 57 pins, worst 68.8 ps); port registers near their mean pass | X25 |
 | Scan chains                              | 16, shift by simulation   | 16 chains, 19,286 flops, all shift (`make scan-sim`) | K5 |
-| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 178,095 nets | K5; X23 |
-| DRC, LVS                                 | sign-off                  | pass, pass                       | X23  |
-| Static IR drop                           | at most 2% per rail       | 0.78% VDD, 0.75% VSS, fed at the 54 M7 pin shapes of each rail | X23  |
-| Power on the workload                    | reported                  | 121 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.57 mW at TT | X23 |
-| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner | X23 |
+| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 178,095 nets | K5; X25 |
+| DRC, LVS                                 | sign-off                  | pass, pass                       | X25  |
+| Static IR drop                           | at most 2% per rail       | 0.78% VDD, 0.75% VSS, fed at the 54 M7 pin shapes of each rail | X25  |
+| Power on the workload                    | reported                  | 121 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.57 mW at TT | X25 |
+| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner | X25 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
 and from `make bench` and `make hops`.
@@ -71,8 +68,8 @@ and from `make bench` and `make hops`.
 
 Each of these is a project script, seen to fail once on a bad input. The
 sign-off command makes none of them. The figures are from the K5 final
-database and its SPEF, with each check run by `make ... BUILD=build/k5` at
-commit 7828393 beside sign-off run X23.
+database and its SPEF, with each check run by `make signoff BUILD=build/k5`
+after the sign-off command in run X25, at commit 1a18dcf.
 
 | Check                  | Result                                                         |
 |------------------------|----------------------------------------------------------------|
@@ -126,7 +123,7 @@ placements, and keep every output bit and cycle.
 
 | Folder          | Content                                                        |
 |-----------------|----------------------------------------------------------------|
-| `doc/`          | specification, interface, plan review table                     |
+| `doc/`          | specification, interface, integration notes, plan review table, release notes |
 | `rtl/`          | SystemVerilog, one module per file                             |
 | `tb/`           | self-checking testbench, SRAM and clock-gate models            |
 | `model/`        | bit-exact Python model, table and case generators, model checks |
@@ -167,6 +164,8 @@ Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 | `make fourstate`        | four-state Icarus simulation: no control output unknown after reset |
 | `make equivalence`      | formal equivalence of the RTL with `main` (`GOLD_REV` names another revision) |
 | `make hops`             | chain and ring hop latency, running sums under back-to-back adds (about one minute, not in `make ci`) |
+| `make views`            | hand-off views of `BUILD`'s final database and their checks (`VIEWS_JOBS` sessions side by side) |
+| `make views-stack`      | two abutted instances timed on the Liberty views at SS and FF in both modes |
 | `make picture`          | the routed layout picture, `runs/layout.png`                    |
 | `make cases`            | regenerate `tests/cases` from the model                         |
 
@@ -240,7 +239,11 @@ its own database and reruns only when the content of its inputs changes.
   corner spacing against a held net, which is why the check is needed.
   Sign-off's routing check has not been run on E4's layout, so `main`
   keeps the full reroute, which took 41 minutes and 24.6 GB on 8 threads
-  for K5.
+  for K5. The same route on K2's routed database with main's ECO (run K7,
+  branch t-eco3) routed 241 to 326 nets in 5 to 13 minutes a try at under
+  10 GB, but the router's checker still found 69 markers around the routed
+  nets after the third try (K5's full reroute: 1 in the same tiles), and
+  hold missed by 1.8 ps at FF, so the branch is not merged.
 - Placement P13 met setup to within 4 ps only after setup repair and on
   estimated wires. Timing-driven placement takes about two hours at this
   size, so a netlist change costs a morning before its placed timing is
@@ -279,7 +282,10 @@ its own database and reruns only when the content of its inputs changes.
   six launching registers the RVT threshold; the worst hold is +3.8 ps in
   the flow's timing, below the stage's 5 ps aim, because that path's
   launching register is RVT already and no buffer can be added without
-  another reroute.
+  another reroute. The flow's own STA on K5's final SPEF reads that hop at
+  +2.0 ps with FF alone loaded (run K7's comparison), and a top that times
+  the block flat can find hold inside it 4 to 6 ps worse than the block
+  alone, so this path has no margin for that.
 - The clock skew ECO slows the drivers of early clock groups by one
   threshold (36 swaps on K5, 19 of them clock gates from SLVT to LVT). It
   meets the skew limit of 80 ps at SS (77.2 ps), but with 2.8 ps to spare,
@@ -290,5 +296,11 @@ its own database and reruns only when the content of its inputs changes.
   routing on 8), then the ECO's steps by hand on 8 threads at commits
   6efb3fd and 7828393, and the final and stream stages by `make THREADS=8`.
   `make` finds every stage's content stamp equal at the release commit, so
-  it rebuilt nothing for run X23. A build from an empty folder runs every
-  stage on one thread count and can differ in detail from K5.
+  it rebuilt nothing for runs X23 and X25. A build from an empty folder (run
+  K6, record K5) did not reach the final stage: synthesis gave the same
+  netlist with its internal numbers in another order, the layout routed
+  cleanly but with setup -3.6 ps and hold -22.2 ps on the ECO's extraction,
+  and the ECO stopped in `repair_design` (RSZ-0074), which runs only where
+  slew misses remain after the threshold swaps and which K2 never needed.
+  Until that is fixed, the committed flow does not rebuild a signed-off
+  layout from an empty folder.
