@@ -206,11 +206,17 @@ foreach split $gate_splits {
     }
 }
 
-# repair_design only where slew or capacitance misses remain: with the
-# swaps' nets open in the incremental global route it stopped on a net
-# whose route it could not rebuild (RSZ-0074, run K1)
+# repair_design only where slew or capacitance misses remain. It estimates
+# by placement, since on the routed source it builds every net that it
+# visits from the global routes read back from the database, and these do
+# not reach every pin. Runs K1 and K6 stopped there with RSZ-0074, K6 on a
+# scan enable net that no swap or move had touched. The next repair_timing
+# takes the routed source again.
 if {$slew_misses > 0 || $cap_misses > 0} {
+    est::set_parasitics_src placement
     repair_design -verbose
+    est::set_parasitics_src detailed_routing
+    puts "ECO after slew repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
 
