@@ -164,21 +164,21 @@ K2's misses in run X21:
 
 The figures of X23 against X21 on K2 are given in the following table.
 
-=================================== ======================== ========================
-Figure                              X21 (K2)                 X23 (K5)
-=================================== ======================== ========================
-Setup, func SS                      +17.5 ps                 +15.5 ps
-Hold, FF, both modes                -0.68 ps (``scan_in[1]``) +3.8 ps (accumulator
-                                                             scan hop)
-Clock-pin slew at TT, worst         68.8 ps, 57 pins over    54.7 ps, none over 60 ps
+=================================== =========================== ========================
+Figure                              X21 (K2)                    X23 (K5)
+=================================== =========================== ========================
+Setup, func SS                      +17.5 ps                    +15.5 ps
+Hold, FF, both modes                -0.68 ps (``scan_in[1]``)   +3.8 ps (accumulator
+                                                                scan hop)
+Clock-pin slew at TT, worst         68.8 ps, 57 pins over       54.7 ps, none over 60 ps
                                     60 ps
-Sign-off cell count                 159,340                  159,339
-Routing                             0 opens, shorts, rules   0 opens, shorts, rules
-                                                             on 178,095 nets
-DRC, LVS, gatesim, rtl, electrical  pass                     pass
-IR drop, VDD and VSS                0.78%, 0.75%             0.78%, 0.75%
-Power at TT, cell leakage           121 mW, 1.6 mW           121 mW, 1.6 mW
-=================================== ======================== ========================
+Sign-off cell count                 159,340                     159,339
+Routing                             0 opens, shorts, rules      0 opens, shorts, rules
+                                                                on 178,095 nets
+DRC, LVS, gatesim, rtl, electrical  pass                        pass
+IR drop, VDD and VSS                0.78%, 0.75%                0.78%, 0.75%
+Power at TT, cell leakage           121 mW, 1.6 mW              121 mW, 1.6 mW
+=================================== =========================== ========================
 
 The hold path that X23 reports worst is the one that the ECO's hold swaps
 left at +3.8 ps, ``u_accumulator/g_sum[82].sum[12]`` to the scan input of
@@ -214,7 +214,7 @@ scan-sim, fourstate and hops). The whole make run took 3 h 0 min.
 6. Not checked
 ==============
 
-K5 was not rebuilt from an empty folder. Run K6, ``make BUILD=build/k6
+K5 was not rebuilt from an empty folder. Run K6 (record K6), ``make BUILD=build/k6
 THREADS=8 build/k6/6_final.gds`` from an empty folder at commit 1a18dcf,
 did not reach the final stage. Its synthesis gave K5's netlist with the
 internal cell and net numbers in another order (the same lines once the

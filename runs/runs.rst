@@ -109,7 +109,8 @@ K5     7828393    ECO, final   +15.5      0               +3.8         n/a      
 X23    7828393    sign-off     +15.5      0               +3.8         n/a       n/a     n/a               K5, whole run: FAIL only on the two stale pending rows; every other item passes; record K5
 X24    cff20af    sign-off     +15.5      0               +3.8         n/a       n/a     n/a               K5, --only slack,clocks without the pending list: slack 36 of 36, clocks 16 of 16: PARTIAL
 X25    1a18dcf    sign-off     +15.5      0               +3.8         n/a       n/a     n/a               K5, make signoff, no pending list: SIGNOFF PASS, own checks pass; release 1.0
-K6     1a18dcf    detail route -3.6       -6              -22.2        0         0       38,877            make THREADS=8 from an empty folder; ECO stopped (RSZ-0074); record K5
+K6     1a18dcf    detail route -3.6       -6              -22.2        0         0       38,877            make THREADS=8 from an empty folder; ECO stopped (RSZ-0074); record K6
+K6b    8ff6ffe    ECO, final   +6.1       0               +1.3         n/a       0       n/a               K6 with the slew repair fix: 350 nets rerouted; skew 86.7 ps, latest 378.8 ps; record K6
 K7     9160adb    ECO, final   +17.5      0               -1.8         n/a       69      n/a               K2 routed as K5, touched nets only; ECO check fails; branch t-eco3
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass

@@ -274,8 +274,10 @@ its own database and reruns only when the content of its inputs changes.
   up to 68.8 ps at TT (run X21). The ECO stage now moves such gates to
   their registers and copies a large gate whose clock pins are slow (record
   K5), so the fix lands on the routed database and costs a full reroute;
-  the same rule in `gate_split.tcl` would need a rebuild from the tree
-  stage, which was not run.
+  the same rule in the tree stage (branch t-gate-place, run C6) left 2 of
+  833 gates over 10 um on K6's placement and cut the worst clock-pin slew
+  on estimated wires at TT from 61.6 to 45.0 ps, but it has been run only
+  through the hold stage and is not merged.
 - The hold repair before the ECO's reroute times the moved gates' nets on
   their old wires. On K5 the reroute left three scan hops into accumulator
   sums at -5.2 to -0.1 ps at FF, which the last ECO step mended by giving
@@ -297,10 +299,16 @@ its own database and reruns only when the content of its inputs changes.
   6efb3fd and 7828393, and the final and stream stages by `make THREADS=8`.
   `make` finds every stage's content stamp equal at the release commit, so
   it rebuilt nothing for runs X23 and X25. A build from an empty folder (run
-  K6, record K5) did not reach the final stage: synthesis gave the same
+  K6) first stopped in the ECO: synthesis gave the same
   netlist with its internal numbers in another order, the layout routed
   cleanly but with setup -3.6 ps and hold -22.2 ps on the ECO's extraction,
   and the ECO stopped in `repair_design` (RSZ-0074), which runs only where
   slew misses remain after the threshold swaps and which K2 never needed.
-  Until that is fixed, the committed flow does not rebuild a signed-off
-  layout from an empty folder.
+  After release 1.0 the slew repair estimates by placement (commit
+  6bcb16d), since the global routes that it read back from the routed
+  database reached 1 of the 21 loads of a scan enable net. K6's ECO then
+  ran to its end (one slew buffer, 226 hold buffers, 350 rerouted nets),
+  but the final layout is not closed: its latest clk_core sinks arrive at
+  378.8 ps at SS against the 350 ps limit, and the skew ECO left 86.7 ps
+  against 80 ps (record K6). No layout built from an empty folder is signed
+  off yet.
