@@ -345,7 +345,24 @@ accumulator sums into the sum SRAM's write data (``g_sum[86].sum[8]`` to
 ``wd_in[104]``, +4.2 ps; ``g_sum[6].sum[6]`` to ``wd_in[102]``, +4.7 ps),
 the launching registers of two of the three undone swaps. The hold swaps
 now are undone only where they take setup below 10 ps or, where setup is
-below 10 ps already, lower than it was; this rule has not been run yet.
+below 10 ps already, lower than it was.
+
+K8c2 ran the clock ECO (``eco_clock.tcl``) again with this rule, on K8c's
+rerouted database and its second extraction (3 threads), and wrote its
+database beside K8c's. It swapped four accumulator registers to RVT
+(``g_sum[55].sum[0]``, ``g_sum[6].sum[6]``, ``g_sum[86].sum[8]`` and
+``g_sum[70].sum[6]``) and undid none:
+
+.. code-block:: text
+
+   ECO clock after 0 swaps: 279.6 to 325.0 ps, skew 45.4 ps
+   ECO hold after 4 swaps (0 undone): hold 8.0 ps, setup 6.4 ps
+
+``check_timing.tcl`` on that database and the same extraction read func
+FF setup +168.8 ps and hold +8.0 ps, and shift FF hold +8.7 ps, with no
+hold endpoint under 5 ps; both checks passed. Its func SS session did not
+finish, and K8c2 was neither extracted again nor taken to a final
+database.
 
 12. What was not run
 ====================

@@ -124,6 +124,7 @@ K8a    25b3b2e*   ECO, final   +10.8      0               +8.5         n/a      
 K8b    25b3b2e*   detail route n/a        n/a             n/a          n/a       n/a     n/a               C9 routed; stopped in detailed routing, as two routes exceed the memory
 K8c    25b3b2e*   detail route n/a        n/a             n/a          0         0       n/a               balanced level-2 inputs, clocks on M6 and M7: 325.7 ps, skew 46.3 at SS before the ECO
 K8c    25b3b2e*   ECO, final   +7.0       0               +4.2         n/a       0       n/a               14 hold buffers, full reroute, no skew swap: 325.0 ps, skew 45.4 at SS; hold swaps undone
+K8c2   92cd7ef*   clock ECO    +6.4       n/a             +8.0         n/a       n/a     n/a               K8c's clock ECO again, new hold-swap rule: 4 swaps kept; hold from the FF session
 C12    7af49d2    clock tree   n/a        n/a             n/a          n/a       n/a     n/a               K8c's tree, clocks estimated on M6 and M7: 321.7 ps, skew 38.9 at SS (estimates)
 C12b   7af49d2    clock tree   n/a        n/a             n/a          n/a       n/a     n/a               C12 again: the same database checksum
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
