@@ -127,6 +127,11 @@ K8c    25b3b2e*   ECO, final   +7.0       0               +4.2         n/a      
 K8c2   92cd7ef*   clock ECO    +6.4       n/a             +8.0         n/a       n/a     n/a               K8c's clock ECO again, new hold-swap rule: 4 swaps kept; hold from the FF session
 C12    7af49d2    clock tree   n/a        n/a             n/a          n/a       n/a     n/a               K8c's tree, clocks estimated on M6 and M7: 321.7 ps, skew 38.9 at SS (estimates)
 C12b   7af49d2    clock tree   n/a        n/a             n/a          n/a       n/a     n/a               C12 again: the same database checksum
+K9     77aa69c    placement    -3.1       n/a             +9.0         n/a       n/a     n/a               release build, ``make gds`` from an empty folder, 8 threads; record K9
+K9     77aa69c    global route +9.9       n/a             +10.2        0         n/a     n/a               1,297 hold buffers; clk_core 318.2 ps, skew 38.9 at SS on tree estimates
+K9     77aa69c    detail route n/a        n/a             n/a          0         0       n/a               routed extraction: clk_core 315.2 ps, skew 43.8 at SS before the ECO
+K9     77aa69c    ECO, final   +19.3      0               +9.3         n/a       0       n/a               8 gates moved, 4 hold buffers, full reroute, no swap: 314.8 ps, skew 43.3 at SS
+V5     77aa69c    views        n/a        n/a             n/a          n/a       n/a     n/a               K9 views: arcs within 3.0 ps, stack passes on the views
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views

@@ -1,0 +1,167 @@
+.. ============================================================================
+.. K9-release-build.rst  Release 1.0.1 build from an empty folder
+.. ============================================================================
+
+=====================================================
+K9: Release 1.0.1 Build from an Empty Folder
+=====================================================
+
+1. Run
+======
+
+K9 is the release build of release 1.0.1. It ran ``make gds`` in a fresh
+clone of commit 77aa69c, with ``build/`` a link to an empty folder, as one
+command and with no step by hand. The Makefile ran every stage at 8
+threads. ``make signoff`` is to follow on the same folder in a later
+session, which the specification allows where one session cannot hold
+both; it rebuilds nothing if every content stamp is equal. The stamps that
+K9 wrote are listed in section 5.
+
+The stages took the times in the following table. Setup and hold are the
+flow's own figures at the end of each stage (func mode, SS for setup and
+FF for hold where the stage reads both corners).
+
+============================ ============ ==============================================================
+Stage                        Wall time    Result
+============================ ============ ==============================================================
+Synthesis, floorplan         6 min        ``1_synth.v`` checksum ``a8f34f72930f24742d943e5627c1fb1c`` (as S18)
+Placement                    1 h 38 min   setup -3.1 ps, hold +9.0 ps (K6: -1.6 ps, +8.3 ps)
+Clock trees                  13 min       8 of 829 gates more than 10 um from their loads' centre
+Setup and hold repair        10 min       setup -142.3 to +0.2 ps; hold -40.4 ps, 1,289 hold buffers (K6: 4,922)
+Shift-mode hold              3 min        1 hold buffer
+Global route                 17 min       no overflow; setup +9.9 ps, hold +10.2 ps; 7 hold buffers
+Detailed route, filler       53 min       0 violations, 25.2 GB peak
+ECO                          1 h 14 min   see section 3
+Final, stream                3 min        ``6_final.odb``, ``6_final.gds``
+============================ ============ ==============================================================
+
+The whole ``make gds`` took 4 h 38 min (11:38 to 16:16 by the machine's
+clock).
+
+2. Clock tree
+=============
+
+The tree stage balanced the 16 level-2 inputs from 136.7 - 161.7 ps to
+156.2 - 172.2 ps at SS with 10 delay buffers. ``flow/check_clock.tcl``
+with the aims of 330 ps and 70 ps read clk_core as follows, on the tree
+stage's database with estimated wires and on the routed database with its
+extraction before the ECO (``5_2_route.odb``, ``5_3_eco_before.spef``).
+These sessions ran the check's script directly, in the same sessions that
+``make check-clock-aim`` runs; ``make signoff`` runs the target itself.
+
+======== ================================ ================================
+Corner   Tree stage, estimates (ps)       Routed, before the ECO (ps)
+======== ================================ ================================
+SS       279.3 - 318.2, skew 38.9         271.4 - 315.2, skew 43.8
+TT       221.9 - 258.3, skew 36.4         221.7 - 258.9, skew 37.2
+FF       192.4 - 228.4, skew 35.9         193.5 - 230.9, skew 37.5
+======== ================================ ================================
+
+Both meet the aims at every corner, with 11.8 ps and 26.2 ps to spare at
+SS before the ECO. Each tree level adds the following spread (stage delay
+from a driver's input to its loads' clock inputs, routed extraction at
+SS). The largest terms are the clock gates and the delay cells of the
+early leaves (32.8 and 38.3 ps of stage spread), then the leaf buffers
+(22.7 ps) and the level-4 stage (19.3 ps).
+
+.. code-block:: text
+
+   CLOCK Level      Stages  Input min  Input max  Stage min  Stage max     Spread
+   CLOCK root            4        5.5        5.5       45.8       45.9        0.1
+   CLOCK level 4        11       51.3       51.4       44.5       63.8       19.3
+   CLOCK level 3        16       95.8      115.1       34.9       46.0       11.1
+   CLOCK level 2        57      149.3      163.8       25.3       38.8       13.5
+   CLOCK level 1       279      177.9      197.3       26.4       39.1       12.6
+   CLOCK balance        10      133.3      144.7       18.8       21.0        2.2
+   CLOCK leaf         1072      205.4      233.1       18.0       40.7       22.7
+   CLOCK gate        13285      225.0      264.9       17.9       50.7       32.8
+   CLOCK delay        5889      223.8      284.9       16.7       54.9       38.3
+   CLOCK sram           10      235.0      262.7       41.9       49.5        7.6
+
+3. ECO
+======
+
+The ECO read setup +18.2 ps and hold +3.4 ps on the routed extraction. It
+moved the 8 clock gates that the tree stage had left 10.2 to 23.0 um from
+their registers (7 of them accumulator gates), inserted 4 hold buffers
+and routed the design again (61 nets without wires, all nets routed again
+in 49 min, 0 violations, 24.8 GB peak). The shift session found 10.2 ps
+and changed nothing. On the second extraction:
+
+.. code-block:: text
+
+   ECO shift hold 9.6 ps: 0 cells to slow for paths under 8.0 ps
+   ECO clock round 0: 18718 sinks, 271.4 to 314.8 ps, skew 43.3 ps
+   ECO clock after 0 swaps: 271.4 to 314.8 ps, skew 43.3 ps
+   ECO hold after 0 swaps (0 undone): hold 9.3 ps, setup 19.3 ps
+
+The skew ECO swapped nothing and the hold swaps found nothing under their
+aim of 8 ps, so the ECO changed only the 8 gate positions and the 4 hold
+buffers.
+
+4. Own checks on the final layout
+=================================
+
+The following ran in the same session as the build, on ``6_final.odb``
+and ``6_final.spef``, each by its script with the environment that its
+Makefile target gives. ``make signoff`` runs the targets again.
+
+======= ========== ============ ============ ======================================
+Mode    Corner     Setup (ps)   Hold (ps)    clk_core (``check_clock.tcl``)
+======= ========== ============ ============ ======================================
+func    SS         +19.3        +28.7        271.4 - 314.8 ps, skew 43.3 ps
+func    TT         +132.2       +18.4        221.7 - 258.2 ps, skew 36.5 ps
+func    FF         +166.3       +9.3         193.6 - 230.8 ps, skew 37.2 ps
+shift   SS         +786.6       +27.6
+shift   TT         +835.6       +18.4
+shift   FF         +861.4       +9.6
+======= ========== ============ ============ ======================================
+
+Every hold path in both modes at every corner has at least +9.3 ps, above
+the aim of 5 ps, and no hold endpoint is under 5 ps. clk_ring reads 155.5
+- 167.2 ps (skew 11.7 ps) at SS. ``check_design.tcl`` passed: 173,142
+standard cells and 10 macros, utilization 52.32%, SLVT 0.87% by count,
+middle band 43.41%, die 194.13 x 386.10 um.
+
+``make views VIEWS_JOBS=6`` (run V5, 23 min) and ``make views-stack`` then
+ran on the same folder. Every port arc of the 12 Liberty views lies within
+3.0 ps of the block's own timing (limit 5 ps; worst +3.0 ps, setup of
+``rst_core_n`` in shift mode at TT), and the abstract and pin rules pass.
+The two-instance stack meets setup and hold on the views in both modes at
+SS and FF: report hop setup +46.9 ps at SS and hold +140.3 ps at FF, ring
+hop +4,515.2 and +125.5 ps, the 16 scan hops +9,471.1 ps and +87.9 ps at
+worst.
+
+.. code-block:: text
+
+   ARCS PASS: every port arc within 5.0 ps of the block's own timing
+   STACK VIEWS PASS: every hop has positive setup and hold slack on the views
+
+``make picture`` wrote ``runs/layout.png`` from K9's stream.
+
+5. Content stamps
+=================
+
+K9's stamps, which ``make signoff`` must find equal:
+
+.. code-block:: text
+
+   synth      8f4dbcf257...
+   floorplan  1c27ccc535...
+   place      5fef150b7f...
+   cts        637e59c16b...
+   hold       3c5ce82d91...
+   grt        254fa30ea9...
+   route      fce4fe19b7...
+   eco        4d592e67f6...
+   final      08dcd42e94...
+
+6. What was not run
+===================
+
+- The sign-off command (``make signoff``) on K9, and with it
+  ``check-floorplan``, ``stack-timing``, ``scan-sim``, ``fourstate`` and
+  ``hops`` on K9. They are to run on the same folder in the next session.
+- The ``make`` targets ``check-timing``, ``check-clock``,
+  ``check-clock-aim`` and ``check-design`` themselves; section 4 ran their
+  scripts.

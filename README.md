@@ -9,10 +9,11 @@ a 64-bit report on a chain through the four stacked instances of the modem.
 It is hardened in ASAP7 as one flat block with ten 256x128 SRAMs at 1.0625 GHz
 (941 ps at SS, 0.63 V, 100 C).
 
-![routed layout, run K5](runs/layout.png)
+![routed layout, run K9](runs/layout.png)
 
-The picture shows the routed stream of run K5, the closure layout, with the
-SRAM bands at the south and north edges and the logic in the middle band.
+The picture shows the routed stream of run K9, the release 1.0.1 build
+from an empty folder at commit 77aa69c (`make picture`), with the SRAM
+bands at the south and north edges and the logic in the middle band.
 
 ## Status
 
@@ -35,24 +36,23 @@ placement (commit 6bcb16d). K2 had no slew miss for it to repair, so K5's
 ECO took the same path, but the stage's content stamp has changed, and
 `make` at a later commit runs K5's ECO stage again.
 
-Release 1.0.1 is in progress and its release run, `make signoff` from an
-empty folder, has not been made. The flow changes for it have landed and
-were tried on K6's placed database (record K8): synthesis gives one
-netlist from the same inputs (run S18), every stage runs at 8 threads, the
-tree stage places clock gates at their registers, drives each long top
-wire from a driver of its own, balances the level-2 inputs and restitches
-the scan chains clock net by clock net, clocks are routed on M6 and M7,
-and the ECO reads the SPEF ahead of the constraints and slows the first
-cell of every hold path under 8 ps in both modes. On trial K8a, hold on the
-final extraction is at least +8.5 ps in both modes at every corner
-(`make check-timing`), but clk_core misses its limits at SS after the ECO
-(357.8 ps, skew 86.1 ps). Trial K8c, with the level-2 balance and the
-clocks on M6 and M7, reads 279.4 to 325.7 ps with a skew of 46.3 ps at SS
-on its routed extraction before the ECO, within the aims of 330 ps and
-70 ps at SS, TT and FF; after its ECO, which swapped no clock driver, the
-final layout reads 325.0 ps and 45.4 ps at SS, setup +7.0 ps, and hold
-+4.2 ps at func FF, 0.8 ps short of the aim because the ECO's hold swaps
-were all undone by a setup rule that has since been changed (record K8).
+Release 1.0.1 is **not signed off yet**. Its release build, run K9, ran
+`make gds` in a fresh clone of commit 77aa69c with `build/` a link to an
+empty folder, in 4 h 38 min with no step by hand (record K9); `make
+signoff` on the same folder is still to run, and until it ends in SIGNOFF
+PASS with every own check passing, no layout built by `make` from an
+empty folder is signed off. On K9's own figures: synthesis gave the
+netlist of run S18 (one checksum from the same inputs), clk_core reads
+279.3 to 318.2 ps with a skew of 38.9 ps at SS on the tree stage's
+estimates and 271.4 to 315.2 ps with a skew of 43.8 ps on the routed
+extraction before the ECO, within the aims of 330 ps and 70 ps at SS, TT
+and FF; the ECO moved 8 clock gates, added 4 hold buffers and swapped no
+clock driver; on the final extraction setup is +19.3 ps at func SS and
+hold at least +9.3 ps in both modes at every corner (the scripts of `make
+check-timing` and `make check-clock`, run in the build's session). `make
+views` and `make views-stack` passed on K9 (run V5: every port arc within
+3.0 ps; the stack meets setup and hold at SS and FF in both modes). The
+flow changes were first tried on K6's placed database (record K8).
 
 K5 is K2's routed database (the RTL of commit c364a67, synthesis S17,
 170,545 cells, on the frozen outline) taken through the ECO stage of commit
@@ -101,13 +101,13 @@ after the sign-off command in run X25, at commit 1a18dcf.
 |------------------------|----------------------------------------------------------------|
 | `make check-design`    | pass: utilization 52.78%, SLVT 0.86% by count (1.71% by area), aspect 1.9889, middle band 43.97%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
 | `make check-clock`     | pass: clk_core 263.9 to 341.0 ps, skew 77.2 ps at SS; 207.2 to 280.9 ps, skew 73.7 ps at TT; 178.1 to 250.9 ps, skew 72.8 ps at FF; clk_ring 187.7 to 207.8 ps at SS (skew 20.1 ps), 151.6 to 168.2 ps at TT, 133.0 to 148.2 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
-| `make check-clock-aim` | not yet run on a release build. On K8c's routed extraction before the ECO (record K8): clk_core 279.4 to 325.7 ps, skew 46.3 ps at SS, and 228.3 to 264.4 ps, skew 36.1 ps at TT, within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS) and on K6 (379.5 ps, 95.3 ps) |
-| `make check-timing`    | not yet run on a release build. On K8a's final extraction: hold at least +8.5 ps in both modes at every corner, setup +10.8 ps at func SS; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
+| `make check-clock-aim` | the target not yet run on a release build; its script on release build K9 (record K9): 279.3 to 318.2 ps, skew 38.9 ps at SS on the tree stage's estimates and 271.4 to 315.2 ps, skew 43.8 ps routed before the ECO, within the aims at SS, TT and FF. On K8c's routed extraction before the ECO (record K8): clk_core 279.4 to 325.7 ps, skew 46.3 ps at SS, and 228.3 to 264.4 ps, skew 36.1 ps at TT, within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS) and on K6 (379.5 ps, 95.3 ps) |
+| `make check-timing`    | the target not yet run on a release build; its script on release build K9's final extraction (record K9): setup +19.3 ps at func SS, hold at least +9.3 ps in both modes at every corner. On K8a's final extraction: hold at least +8.5 ps in both modes at every corner, setup +10.8 ps at func SS; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
 | `make check-floorplan` | pass on the final database: 16 chains, 19,286 scan flops       |
 | `make scan-sim`        | pass on the final netlist: 16 chains, 19,286 flops, 8,640 shifts of flush and pattern, no wrong or unknown bit |
 | `make stack-timing`    | pass with the final SPEF: report hop setup +178.3 ps at SS and hold +52.2 ps at FF; ring hop +4,507.1 and +115.3 ps; the 16 scan hops +9,501.8 and +63.3 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
-| `make views`           | pass on K5 (run V4): abstract, pin rules, and every port arc of the 12 Liberty views within 2.4 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
-| `make views-stack`     | pass on K5 (run V4): report hop setup +176.3 ps at SS and hold +102.5 ps at FF, ring hop +4,510.3 and +117.7 ps, 16 scan hops +9,501.6 and +65.3 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
+| `make views`           | pass on release build K9 (run V5): abstract, pin rules, and every port arc of the 12 Liberty views within 3.0 ps of the block's own timing (limit 5 ps). Pass on K5 (run V4): abstract, pin rules, and every port arc of the 12 Liberty views within 2.4 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
+| `make views-stack`     | pass on release build K9 (run V5): report hop setup +46.9 ps at SS and hold +140.3 ps at FF, ring hop +4,515.2 and +125.5 ps, 16 scan hops +9,471.1 and +87.9 ps. Pass on K5 (run V4): report hop setup +176.3 ps at SS and hold +102.5 ps at FF, ring hop +4,510.3 and +117.7 ps, 16 scan hops +9,501.6 and +65.3 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset |
 | `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven (not rerun for K5; the RTL has not changed since) |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
