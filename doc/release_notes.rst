@@ -6,7 +6,30 @@
 Oldcastle-PMI Release Notes
 ===========================
 
-1. Release 1.0
+1. Release 1.0.1 (in progress)
+==============================
+
+Release 1.0.1 is not released and not signed off. It rebuilds the block
+with one ``make`` from an empty folder, with margin in the clock tree and
+hold; it changes no RTL, target or locked limit. Its release build, run
+K9, ran ``make gds`` in a fresh clone of commit 77aa69c with an empty
+build folder in 4 h 38 min (record K9): clk_core 271.4 to 315.2 ps with a
+skew of 43.8 ps at SS on the routed extraction before the ECO, no skew
+swap, setup +19.3 ps at func SS and hold at least +9.3 ps in both modes at
+every corner on the final extraction, and ``make views`` and ``make
+views-stack`` pass (run V5). ``make signoff`` on the same folder has not
+run yet; the sign-off verdict, the tag ``v1.0.1`` and the figures of this
+section follow from it.
+
+The flow changes since release 1.0 are listed in record K8: synthesis
+gives one netlist from the same inputs (run S18); every stage runs at 8
+threads; the tree stage drives each long top wire from a driver of its
+own, balances the level-2 inputs, places clock gates at their registers
+and restitches the scan chains clock net by clock net; clocks are routed
+on M6 and M7; the ECO reads the extraction ahead of the constraints and
+slows the first cell of every hold path under 8 ps in both modes.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is not a full sign-off by the specification's definition,
@@ -23,7 +46,7 @@ K5's at the release commit. Commit 1a18dcf, at which the sign-off run
 below was made, differs from the release commit only in records and
 documents.
 
-1.1 Sign-off verdict
+2.1 Sign-off verdict
 --------------------
 
 Run X25, ``make signoff BUILD=build/k5`` at commit 1a18dcf, ended in
@@ -48,7 +71,7 @@ sign-off command: check-floorplan, check-design (utilization 52.78%, SLVT
 SS, insertion at most 341.0 ps), stack-timing, scan-sim (16 chains, 19,286
 flops), fourstate and hops.
 
-1.2 Hand-off views
+2.2 Hand-off views
 ------------------
 
 ``make views BUILD=build/k5 VIEWS_JOBS=3`` writes the stream, the LEF
@@ -64,7 +87,7 @@ Integration gives the pins, budgets, insertion delays and supplies that the
 top level needs. The views are not committed, and sign-off does not judge
 them.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 No sign-off item is open. The following weaknesses stand at release 1.0.
@@ -95,7 +118,7 @@ No sign-off item is open. The following weaknesses stand at release 1.0.
 - The mutants, reset and gate-simulation weaknesses listed in the README
   stand unchanged.
 
-2. Changes since the K2 layout
+3. Changes since the K2 layout
 ==============================
 
 - The ECO stage moves each clock gate that lies more than 10 um from the

@@ -31,7 +31,7 @@ pin is over 60 ps at TT (worst 54.7 ps), and bench, gate simulation,
 equivalence, rtl, crossings, routing, DRC, LVS, electrical, IR drop and sdc
 pass. `runs/signoff.csv` holds X25's figures, written by its `--record`.
 The release notes give what stays open (Oldcastle-PMI Release Notes,
-section 1.3). Since the tag, the ECO stage's slew repair estimates by
+section 2.3). Since the tag, the ECO stage's slew repair estimates by
 placement (commit 6bcb16d). K2 had no slew miss for it to repair, so K5's
 ECO took the same path, but the stage's content stamp has changed, and
 `make` at a later commit runs K5's ECO stage again.
