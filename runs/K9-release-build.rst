@@ -139,6 +139,17 @@ worst.
 
 ``make picture`` wrote ``runs/layout.png`` from K9's stream.
 
+In the same session, ahead of ``make signoff``, the following own checks
+of ``make signoff`` ran as ``make`` targets on the same folder (make
+rebuilt nothing, the stamps being equal): ``make check-floorplan
+CHECK_FLOORPLAN_DB=build/pmi/6_final.odb`` passed (16 chains cover 19,286
+scan flops, 164 s); ``make scan-sim`` passed (16 chains, 19,286 flops,
+8,640 shifts, 0 failures, 289 s); ``make stack-timing`` passed (report hop
+setup +49.5 ps at SS and hold +118.4 ps at FF, ring hop +4,514.5 and
++119.0 ps, scan hops +9,470.2 and +85.6 ps, 1,454 s); ``make hops``
+passed (66 s). ``make fourstate`` was stopped unfinished at the end of the
+session.
+
 5. Content stamps
 =================
 
@@ -159,9 +170,9 @@ K9's stamps, which ``make signoff`` must find equal:
 6. What was not run
 ===================
 
-- The sign-off command (``make signoff``) on K9, and with it
-  ``check-floorplan``, ``stack-timing``, ``scan-sim``, ``fourstate`` and
-  ``hops`` on K9. They are to run on the same folder in the next session.
+- The sign-off command (``make signoff``) on K9, which runs every own
+  check again, and ``make fourstate`` to its end. They are to run on the
+  same folder in the next session.
 - The ``make`` targets ``check-timing``, ``check-clock``,
   ``check-clock-aim`` and ``check-design`` themselves; section 4 ran their
   scripts.
