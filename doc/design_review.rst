@@ -82,36 +82,36 @@ S5    A synchronous reset misses the flops       medium   No change. Every gate 
 Release 1.0 was reviewed against the specification's definition of
 sign-off, one ``make signoff`` that builds the block from a clean checkout.
 The following table gives each finding, its severity, the change made, and
-the run that covers it. The release build of release 1.0.1, run K9, has
-run ``make gds`` from an empty folder (record K9); its ``make signoff`` has
-not run yet, so where the table names it, the coverage is still open.
+the run that covers it. The release build of release 1.0.1, run K9, ran
+``make gds`` from an empty folder, and run X26 ran ``make signoff`` on the
+same folder with every content stamp equal (record K9).
 
 ===== ========================================== ======== ================================================ ==================================================
 Item  Finding                                    Severity Fix                                              Covered by
 ===== ========================================== ======== ================================================ ==================================================
-H1    K5 was built partly by hand, from K2's     high     ``make signoff`` from an empty folder at the     Run K9, ``make gds`` from an empty folder at
-      routed database through stages run one by           release commit, in a fresh clone                 commit 77aa69c in 4 h 38 min; its ``make
-      one, and no layout built from an empty                                                               signoff`` (not yet run)
-      folder is signed off (K6 misses the clock
+H1    K5 was built partly by hand, from K2's     high     ``make signoff`` from an empty folder at the     Run X26: ``make signoff`` on K9's folder at commit
+      routed database through stages run one by           release commit, in a fresh clone                 03731dd, after K9's ``make gds`` from an empty
+      one, and no layout built from an empty                                                               folder at commit 77aa69c (4 h 38 min); SIGNOFF
+      folder is signed off (K6 misses the clock                                                            PASS, every own check passes, no stage rebuilt
       limits at SS)
-H2    The tree meets 350 ps and 80 ps only after high     The top of the tree drives each long wire from a Runs K8a and K8c on K6's placement (record K8):
-      36 threshold swaps of the skew ECO (77.2            driver of its own, the level-2 inputs are        K8c's routed extraction before the ECO reads 325.7
-      ps), and K6 misses both: its top-level              balanced, and clocks are routed on M6 and M7;    ps and 46.3 ps at SS; release build K9: 318.2 ps
-      clock net, one buffer driving four wires            design aims of 330 ps and 70 ps, judged on the   and 38.9 ps on estimates, 315.2 ps and 43.8 ps
-      of 68 to 163 um, took 63 to 102 ps routed           tree stage's estimates and on the routed         routed before the ECO, no skew swap
-      against 57 to 71 ps estimated                       extraction before the ECO                        (``make check-clock-aim``'s script; the target
-                                                                                                           itself not yet run)
+H2    The tree meets 350 ps and 80 ps only after high     The top of the tree drives each long wire from a Runs K8a and K8c on K6's placement (record K8);
+      36 threshold swaps of the skew ECO (77.2            driver of its own, the level-2 inputs are        run X26's ``make check-clock-aim`` on release
+      ps), and K6 misses both: its top-level              balanced, and clocks are routed on M6 and M7;    build K9: 318.2 ps and 38.9 ps at SS on the tree
+      clock net, one buffer driving four wires            design aims of 330 ps and 70 ps, judged on the   stage's estimates, 315.2 ps and 43.8 ps routed
+      of 68 to 163 um, took 63 to 102 ps routed           tree stage's estimates and on the routed         before the ECO, within the aims at SS, TT and FF;
+      against 57 to 71 ps estimated                       extraction before the ECO                        no skew swap, 314.8 ps and 43.3 ps at SS in
+                                                                                                           sign-off
 H3    The tree stage leaves unsplit gates where  medium   The tree stage moves an unsplit gate more than   The tree stage's count of gates more than 10 um
       global placement put them, and only the             10 um from its registers' centre there, and      from their loads' centre (6 of 833 on K6's
       ECO moves them, at the cost of a full               logs the count of gates left over 10 um          placement, all by 10.2 to 12.6 um); on K9, 8 of
       reroute                                                                                              829, which the ECO moved (10.2 to 23.0 um), with
                                                                                                            a full reroute; open until the ECO routes the
                                                                                                            touched nets alone (K7)
-H4    Hold is +3.8 ps on scan hops across        high     Chains restitched in the tree stage group by     ``make check-timing`` (each mode and corner in a
-      clock-gate groups, below the 5 ps that a            group (10,153 hops between clock nets before,    session of its own, on the final extraction, aim 5
-      flat top needs; the ECO's sessions chose            1,885 after, on K6's placement); the ECO reads   ps): K9's scripts read at least +9.3 ps in both
-      the port reference register on unloaded             the extracted wires ahead of the constraints     modes at every corner; the target in ``make
-      wires, and read the ports' hold at FF 22            and slows the first cell of every hold path      signoff`` (not yet run)
+H4    Hold is +3.8 ps on scan hops across        high     Chains restitched in the tree stage group by     Run X26's ``make check-timing`` (each mode and
+      clock-gate groups, below the 5 ps that a            group (10,153 hops between clock nets before,    corner in a session of its own, on the final
+      flat top needs; the ECO's sessions chose            1,885 after, on K6's placement); the ECO reads   extraction, aim 5 ps): hold at least +9.3 ps in
+      the port reference register on unloaded             the extracted wires ahead of the constraints     func and +9.6 ps in shift at every corner;
+      wires, and read the ports' hold at FF 22            and slows the first cell of every hold path      sign-off: +9.3 ps at FF
       ps better than a session of FF alone                under 8 ps, port buffers included
 H5    Synthesis is not byte-repeatable: the same medium   ``flow/netlist_order.py`` orders the insbuf      Run S18: two syntheses from empty folders at
       netlist came out with its buffers under             buffers by their output nets                     commit 25b3b2e give netlists of one checksum

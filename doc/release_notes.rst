@@ -6,28 +6,108 @@
 Oldcastle-PMI Release Notes
 ===========================
 
-1. Release 1.0.1 (in progress)
-==============================
+1. Release 1.0.1
+================
 
-Release 1.0.1 is not released and not signed off. It rebuilds the block
-with one ``make`` from an empty folder, with margin in the clock tree and
-hold; it changes no RTL, target or locked limit. Its release build, run
-K9, ran ``make gds`` in a fresh clone of commit 77aa69c with an empty
-build folder in 4 h 38 min (record K9): clk_core 271.4 to 315.2 ps with a
-skew of 43.8 ps at SS on the routed extraction before the ECO, no skew
-swap, setup +19.3 ps at func SS and hold at least +9.3 ps in both modes at
-every corner on the final extraction, and ``make views`` and ``make
-views-stack`` pass (run V5). ``make signoff`` on the same folder has not
-run yet; the sign-off verdict, the tag ``v1.0.1`` and the figures of this
-section follow from it.
+Release 1.0.1 of ``pmi`` is the commit tagged ``v1.0.1``. It rebuilds the
+block with one ``make`` from an empty folder, with margin in the clock tree
+and hold; it changes no RTL, target or locked limit. Its layout is K9,
+built by ``make gds`` in a fresh clone of commit 77aa69c with an empty
+build folder, in 4 h 38 min with no step by hand (record K9). ``make
+signoff`` ran on the same folder in the next session (run X26, commit
+03731dd), which the specification allows where one session cannot hold
+both; every content stamp was equal, and it rebuilt no stage. Commit
+03731dd and the tag differ from 77aa69c only in records, documents and the
+picture, so their stage stamps are K9's. The RTL is that of commit c364a67
+(synthesis S18, the netlist of one checksum from the same inputs), on the
+frozen outline of 194.13 x 386.10 um with ten ``fakeram_256x128`` SRAMs and
+159,339 cells in the sign-off count (170,535 synthesized, 173,142 placed).
 
-The flow changes since release 1.0 are listed in record K8: synthesis
-gives one netlist from the same inputs (run S18); every stage runs at 8
-threads; the tree stage drives each long top wire from a driver of its
-own, balances the level-2 inputs, places clock gates at their registers
-and restitches the scan chains clock net by clock net; clocks are routed
-on M6 and M7; the ECO reads the extraction ahead of the constraints and
-slows the first cell of every hold path under 8 ps in both modes.
+1.1 Sign-off verdict
+--------------------
+
+Run X26, ``make signoff`` at commit 03731dd on K9's folder, ended in
+**SIGNOFF PASS** (28 checks passed, and frozen, antenna, rebuilt, levels,
+faults and record had nothing to judge) and exited with status 0 after
+every own check. The figures that it recorded are in ``runs/signoff.csv``.
+The main figures are listed in the following table, beside release 1.0's.
+
+==================================== ========================================= ================================
+Figure                               X26 on K9 (1.0.1)                         X25 on K5 (1.0)
+==================================== ========================================= ================================
+Setup, func SS, 941 ps               +19.3 ps, shift mode +786.6 ps            +15.5 ps, shift mode +754.3 ps
+Hold, every mode and corner          +9.3 ps at FF, +27.6 ps at SS, +18.4 ps   +3.8 ps at FF, +18.6 ps at SS,
+                                     at TT                                     +13.5 ps at TT
+clk_core at SS, latest and skew      314.8 ps, 43.3 ps, no skew swap           341.0 ps, 77.2 ps, 36 swaps
+Clock-pin slew at TT                 58.8 ps worst, none over 60 ps            54.7 ps worst, none over 60 ps
+Routing, DRC, LVS                    0 opens, shorts or rules on 174,699       0 opens, shorts or rules on
+                                     nets; pass                                178,095 nets; pass
+Static IR drop, VDD and VSS          0.90%, 0.80%                              0.78%, 0.75%
+Power at TT, cell leakage            122.3 mW, 1.58 mW                         121 mW, 1.57 mW
+==================================== ========================================= ================================
+
+Every own check of ``make signoff`` passed in the same run, after the
+sign-off command: check-floorplan, check-design (utilization 52.32%, SLVT
+0.87%), check-clock (clk_core skew 43.3 ps at SS, insertion at most 314.8
+ps), check-clock-aim (318.2 ps and 38.9 ps on the tree stage's estimates,
+315.2 ps and 43.8 ps routed before the ECO, at SS), check-timing (hold at
+least +9.3 ps in both modes at every corner, no endpoint under 5 ps),
+stack-timing, scan-sim (16 chains, 19,286 flops), fourstate and hops.
+
+1.2 Hand-off views
+------------------
+
+``make views VIEWS_JOBS=6`` and ``make views-stack`` ran on K9's folder as
+run V5. Every port arc lies within 3.0 ps of the block's own timing (limit
+5 ps), and the two-instance stack meets setup and hold on the report hop
+(+46.9 and +140.3 ps), the ring hop (+4,515.2 and +125.5 ps) and the 16
+scan hops (+9,471.1 and +87.9 ps). Oldcastle-PMI Integration gives the
+figures of V5 and X26. The views are not committed, and sign-off does not
+judge them.
+
+1.3 Changes since release 1.0
+-----------------------------
+
+The flow changes are listed in record K8:
+
+- Synthesis gives one netlist from the same inputs (run S18: two
+  syntheses from empty folders, one checksum), and every stage runs at 8
+  threads, which the Makefile sets whatever the caller passes.
+- The tree stage drives each long top wire from a driver of its own,
+  balances the level-2 inputs, places clock gates at their registers and
+  logs the count left more than 10 um away, and restitches the scan chains
+  clock net by clock net; clocks are routed on M6 and M7.
+- ``make check-clock-aim`` judges clk_core against design aims of 330 ps
+  and 70 ps on the tree stage's estimates and on the routed extraction
+  before the ECO; ``make check-timing`` judges the flow's hold against 5 ps
+  in each mode and corner in a session of its own. ``make signoff`` runs
+  both.
+- The ECO reads the extraction ahead of the constraints and slows the
+  first cell of every hold path under 8 ps in both modes.
+
+1.4 Open items
+--------------
+
+No sign-off item is open. The following weaknesses stand at release 1.0.1.
+
+- The ECO stage reroutes every signal net where it changes any net (49 min
+  and 24.8 GB on K9, for 8 gate moves and 4 hold buffers). The route of
+  the touched nets alone (run K7) is not merged.
+- The tree stage leaves a few clock gates just over the ECO's 10 um rule
+  after legalization (8 of 829 on K9). The ECO moves them, and the moves
+  and its 4 hold buffers made it reroute K9.
+- The hold and global-route stages choose the register that the port
+  delays count from before wires are loaded; only the ECO reads the ports
+  on the extraction.
+- The worst clock-pin slew at TT is 58.8 ps against 60 ps.
+- The report hop's setup on the views fell from +176.3 ps (K5) to +46.9 ps
+  (K9): the clock-to-output arc of ``rpt_in_ready`` grew by 145 ps, with
+  its register placed 271 um from the pin (196 um on K5).
+- ``make fourstate``'s run of the front-end elaboration prints 17
+  assertion failures at the first two clock edges, which the check does
+  not judge.
+- The mutants, reset and gate-simulation weaknesses listed in the README
+  stand unchanged.
 
 2. Release 1.0
 ==============

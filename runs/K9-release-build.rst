@@ -12,10 +12,12 @@ K9: Release 1.0.1 Build from an Empty Folder
 K9 is the release build of release 1.0.1. It ran ``make gds`` in a fresh
 clone of commit 77aa69c, with ``build/`` a link to an empty folder, as one
 command and with no step by hand. The Makefile ran every stage at 8
-threads. ``make signoff`` is to follow on the same folder in a later
-session, which the specification allows where one session cannot hold
-both; it rebuilds nothing if every content stamp is equal. The stamps that
-K9 wrote are listed in section 5.
+threads. ``make signoff`` followed on the same folder in the next
+session, as run X26 at commit 03731dd (section 5), which the specification
+allows where one session cannot hold both. Commit 03731dd differs from
+77aa69c only in records, documents and the picture, every content stamp
+was equal, and ``make signoff`` rebuilt no stage. The stamps are listed in
+section 6.
 
 The stages took the times in the following table. Setup and hold are the
 flow's own figures at the end of each stage (func mode, SS for setup and
@@ -150,10 +152,137 @@ setup +49.5 ps at SS and hold +118.4 ps at FF, ring hop +4,514.5 and
 passed (66 s). ``make fourstate`` was stopped unfinished at the end of the
 session.
 
-5. Content stamps
+5. Sign-off, run X26
+====================
+
+Run X26 ran ``make signoff`` in the release clone, pulled to commit
+03731dd, on K9's folder, from 18:07 to 21:38 by the machine's clock
+(3 h 31 min). The specification's locked limits were present beside the
+clone, so the lock check compared them (2 of 2 items). Make rebuilt no stage:
+the stamps after the run equal those of section 6, and ``6_final.*`` kept
+their dates of 16:13 to 16:16 on the day of the build.
+
+The sign-off command ran for 2 h 28 min and ended in **SIGNOFF PASS**: 28
+checks passed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge. Its ``--record`` wrote 17 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 71 s
+   PASS  design       14 of 14 items passed, 117 s
+   PASS  structure    6 of 6 items passed, 131 s
+   PASS  bench        16 of 16 items passed, 148 s
+   PASS  coverage     5 of 5 items passed, 306 s
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  mutants      2 of 2 items passed, 755 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          7 of 7 items passed, 1685 s
+   PASS  placement    4 of 4 items passed, 1902 s
+   PASS  crossings    8 of 8 items passed, 2517 s
+   PASS  drc          3 of 3 items passed, 2518 s
+   PASS  lvs          7 of 7 items passed, 2666 s
+   PASS  gatesim      24 of 24 items passed, 3011 s
+   PASS  grid         7 of 7 items passed, 4048 s
+   PASS  power        4 of 4 items passed, 4445 s
+   PASS  electrical   13 of 13 items passed, 4831 s
+   PASS  parasitics   3 of 3 items passed, 4837 s
+   PASS  slack        36 of 36 items passed, 4843 s
+   PASS  corners      11 of 11 items passed, 4843 s
+   PASS  macros       7 of 7 items passed, 5167 s
+   PASS  ir           2 of 2 items passed, 6558 s
+   PASS  exceptions   3 of 3 items passed, 7567 s
+   PASS  constrained  19 of 19 items passed, 7568 s
+   PASS  clocks       16 of 16 items passed, 7569 s
+   PASS  sdc          23 of 23 items passed, 7569 s
+   PASS  routing      6 of 6 items passed, 8881 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pmi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures of its report are given in the following table.
+
+==================================== ================================================
+Figure                               X26 on K9
+==================================== ================================================
+Setup, func SS, 941 ps               +19.3 ps (``u_accumulator/half_q[0]`` to
+                                     ``u_wide_sram`` ``wd_in[20]``); shift mode
+                                     +786.6 ps
+Hold, func                           +28.7 ps at SS, +18.4 ps at TT, +9.3 ps at FF
+                                     (``u_accumulator/g_sum[49].sum[3]`` to
+                                     ``u_sum_sram`` ``wd_in[19]``)
+Hold, shift                          +27.6 ps at SS, +18.4 ps at TT, +9.3 ps at FF
+Clock-pin slew at TT                 58.8 ps worst (``u_selector/candidate_q[0]``),
+                                     none of 19,302 over 60 ps
+Port register skew, clk_core, SS     18.9 ps (limit 47.1 ps)
+Routing                              0 of 174,699 signal nets open, 0 shorts, 0
+                                     violations, nothing above M7
+DRC, LVS                             pass, pass
+Static IR drop, VDD and VSS          0.90%, 0.80%
+Power at TT, cell leakage            122.3 mW, 1.58 mW
+Cells, sign-off count                159,339 of 170,535 synthesized; 173,142 placed
+Mutants                              28 of 30 (all) and 15 of 20 (control) caught
+==================================== ================================================
+
+The sign-off command's hold at shift FF (+9.3 ps) is on the same path as
+func FF; ``check_timing.tcl`` reads +9.6 ps there in a session of shift FF
+alone.
+
+After the sign-off command, ``make signoff`` ran every own check on
+``6_final.odb`` and ``6_final.spef``, each as its ``make`` target:
+
+==================== ======================================================
+Check                Result in X26
+==================== ======================================================
+``check-floorplan``  pass: 16 chains cover 19,286 scan flops, middle band
+                     43.0%
+``check-design``     pass: utilization 52.32%, SLVT 0.87% by count (1,501 of
+                     173,142) and 1.87% by area, aspect 1.9889, middle band
+                     43.41%
+``check-clock``      pass: clk_core 271.4 - 314.8 ps, skew 43.3 ps at SS;
+                     221.7 - 258.2 ps, 36.5 ps at TT; 193.6 - 230.8 ps, 37.2
+                     ps at FF; clk_ring 155.5 - 167.2 ps at SS
+``check-clock-aim``  pass: tree stage 318.2 ps, skew 38.9 ps at SS (TT 258.3,
+                     36.4; FF 228.4, 35.9); routed before the ECO 315.2 ps,
+                     43.8 ps at SS (TT 258.9, 37.2; FF 230.9, 37.5)
+``check-timing``     pass: func setup +19.3 ps at SS, hold +28.7, +18.4 and
+                     +9.3 ps at SS, TT and FF; shift hold +27.6, +18.4 and
+                     +9.6 ps; no hold endpoint under 5 ps
+``stack-timing``     pass: report hop setup +49.5 ps at SS and hold +118.4
+                     ps at FF, ring hop +4,514.5 and +119.0 ps, the 16 scan
+                     hops +9,470.2 and +85.6 ps
+``scan-sim``         pass: 16 chains, 19,286 flops, 8,640 shifts, 0 wrong
+                     or unknown bits
+``fourstate``        pass on the RTL and on the front-end elaboration: 2,003
+                     core and 379 ring samples, none unknown
+``hops``             pass: chain hop 2 cycles (300 reports), ring hop 3
+                     cycles (317 frames), 2,456 back-to-back adds of 4,520
+                     in the flushed sums
+==================== ======================================================
+
+``make signoff`` exited with status 0 at 21:38: the sign-off command and
+every own check passed. The sign-off command took 2 h 28 min and the own
+checks 63 min (``stack-timing`` 18 min, ``check-timing`` 15 min,
+``check-clock-aim`` 14 min, ``check-clock`` 9 min).
+
+The four-state run of the front-end elaboration also prints 17 assertion
+failures, from 10 of the RTL's assertions (sequencer, estimate buffer,
+accumulator, selector and top), at the first two clock edges (3.3 and 4.2
+ns), before the reset synchronizers assert; the elaboration turns each
+process into multiplexers, so an unknown select gives an unknown assertion
+condition. ``make fourstate`` judges the control outputs and not these
+messages, and the RTL run prints none. The build folder of ``main`` holds
+the same 17 messages from an earlier run of the target, so they are not
+new to this release.
+
+6. Content stamps
 =================
 
-K9's stamps, which ``make signoff`` must find equal:
+K9's stamps, which ``make signoff`` found equal in run X26:
 
 .. code-block:: text
 
@@ -167,12 +296,9 @@ K9's stamps, which ``make signoff`` must find equal:
    eco        4d592e67f6...
    final      08dcd42e94...
 
-6. What was not run
+7. What was not run
 ===================
 
-- The sign-off command (``make signoff``) on K9, which runs every own
-  check again, and ``make fourstate`` to its end. They are to run on the
-  same folder in the next session.
-- The ``make`` targets ``check-timing``, ``check-clock``,
-  ``check-clock-aim`` and ``check-design`` themselves; section 4 ran their
-  scripts.
+- ``make equivalence`` (not in ``make signoff``); the RTL has not changed
+  since it last passed.
+- Sign-off on the hand-off views of run V5.

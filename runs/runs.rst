@@ -132,6 +132,7 @@ K9     77aa69c    global route +9.9       n/a             +10.2        0        
 K9     77aa69c    detail route n/a        n/a             n/a          0         0       n/a               routed extraction: clk_core 315.2 ps, skew 43.8 at SS before the ECO
 K9     77aa69c    ECO, final   +19.3      0               +9.3         n/a       0       n/a               8 gates moved, 4 hold buffers, full reroute, no swap: 314.8 ps, skew 43.3 at SS
 V5     77aa69c    views        n/a        n/a             n/a          n/a       n/a     n/a               K9 views: arcs within 3.0 ps, stack passes on the views
+X26    03731dd    sign-off     +19.3      0               +9.3         n/a       n/a     n/a               K9, make signoff, no stage rebuilt: SIGNOFF PASS, own checks pass; release 1.0.1
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views

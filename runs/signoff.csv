@@ -1,18 +1,18 @@
 name,figure,value
 pmi,bench_lanes,1
 pmi,bench_report_interval_cycles,54265
-pmi,cell_area_um2,24587.9
+pmi,cell_area_um2,24252.4
 pmi,core_area_um2,73705
 pmi,die_area_um2,74953.6
 pmi,die_aspect,1.98887
 pmi,excepted_endpoints,738
 pmi,exceptions,14
-pmi,hold_slack_ns,0.00377
+pmi,hold_slack_ns,0.009279
 pmi,max_delays_ns,0.941
 pmi,period_ns,0.941
-pmi,power_mw,121.044
+pmi,power_mw,122.283
 pmi,report_interval_lane_cycles,54265
-pmi,setup_slack_ns,0.015462
+pmi,setup_slack_ns,0.019349
 pmi,synth_cells,170535
-pmi,timed_endpoints,81671
-pmi,wire_length_um,1.18874e+06
+pmi,timed_endpoints,81759
+pmi,wire_length_um,1.16263e+06

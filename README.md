@@ -17,75 +17,60 @@ bands at the south and north edges and the logic in the middle band.
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is **not a full sign-off** by the specification's
-definition. Its layout K5 was built partly by hand, from K2's routed
-database through stages run one by one, and no layout built by `make` from
-an empty folder is signed off yet: the one such build, K6, misses the clock
-limits at SS (record K6). Release 1.0.1 is to close this. Run X25, `make
-signoff BUILD=build/k5` at commit 1a18dcf, ended in SIGNOFF PASS on the
-closure layout K5: 27 checks passed and 7 had nothing to judge (lock,
-frozen, antenna, rebuilt, levels, faults, record), with no pending list.
-Every own check that `make signoff` runs after the sign-off command passed
-in the same run. Setup is +15.5 ps at func SS, hold +3.8 ps at FF, no clock
-pin is over 60 ps at TT (worst 54.7 ps), and bench, gate simulation,
-equivalence, rtl, crossings, routing, DRC, LVS, electrical, IR drop and sdc
-pass. `runs/signoff.csv` holds X25's figures, written by its `--record`.
-The release notes give what stays open (Oldcastle-PMI Release Notes,
-section 2.3). Since the tag, the ECO stage's slew repair estimates by
-placement (commit 6bcb16d). K2 had no slew miss for it to repair, so K5's
-ECO took the same path, but the stage's content stamp has changed, and
-`make` at a later commit runs K5's ECO stage again.
+Release 1.0.1 (tag `v1.0.1`) is signed off on a layout that `make` built
+from an empty folder. Its release build, run K9, ran `make gds` in a fresh
+clone of commit 77aa69c with `build/` a link to an empty folder, in 4 h 38
+min with no step by hand (record K9). Run X26, `make signoff` on the same
+folder in the next session at commit 03731dd, found every content stamp
+equal, rebuilt no stage, and ended in SIGNOFF PASS: 28 checks passed and 6
+had nothing to judge (frozen, antenna, rebuilt, levels, faults, record),
+with no pending list. Every own check that `make signoff` runs after the
+sign-off command passed in the same run. Commits 03731dd and `v1.0.1`
+differ from 77aa69c only in records, documents and the picture, so their
+stage stamps are K9's. `runs/signoff.csv` holds X26's figures, written by
+its `--record`. The release notes give what changed and what stays open
+(Oldcastle-PMI Release Notes, section 1).
 
-Release 1.0.1 is **not signed off yet**. Its release build, run K9, ran
-`make gds` in a fresh clone of commit 77aa69c with `build/` a link to an
-empty folder, in 4 h 38 min with no step by hand (record K9); `make
-signoff` on the same folder is still to run, and until it ends in SIGNOFF
-PASS with every own check passing, no layout built by `make` from an
-empty folder is signed off. On K9's own figures: synthesis gave the
-netlist of run S18 (one checksum from the same inputs), clk_core reads
-279.3 to 318.2 ps with a skew of 38.9 ps at SS on the tree stage's
-estimates and 271.4 to 315.2 ps with a skew of 43.8 ps on the routed
-extraction before the ECO, within the aims of 330 ps and 70 ps at SS, TT
-and FF; the ECO moved 8 clock gates, added 4 hold buffers and swapped no
-clock driver; on the final extraction setup is +19.3 ps at func SS and
-hold at least +9.3 ps in both modes at every corner (the scripts of `make
-check-timing` and `make check-clock`, run in the build's session). `make
-views` and `make views-stack` passed on K9 (run V5: every port arc within
-3.0 ps; the stack meets setup and hold at SS and FF in both modes). The
-flow changes were first tried on K6's placed database (record K8).
+On X26: setup is +19.3 ps at func SS and hold +9.3 ps at FF in both modes,
+above the 5 ps that a flat top needs. clk_core reads 271.4 to 314.8 ps with
+a skew of 43.3 ps at SS, within 350 ps and 80 ps with no skew swap, and
+within the design aims of 330 ps and 70 ps on the tree stage's estimates
+(318.2 ps, 38.9 ps) and on the routed extraction before the ECO (315.2 ps,
+43.8 ps) at SS, TT and FF. The ECO moved 8 clock gates and added 4 hold
+buffers. No clock pin is over 60 ps at TT (worst 58.8 ps), and bench, gate
+simulation, equivalence, rtl, crossings, routing, DRC, LVS, electrical, IR
+drop and sdc pass. `make views` and `make views-stack` passed on K9 (run
+V5: every port arc within 3.0 ps; the stack meets setup and hold at SS and
+FF in both modes).
 
-K5 is K2's routed database (the RTL of commit c364a67, synthesis S17,
-170,545 cells, on the frozen outline) taken through the ECO stage of commit
-7828393 and the final and stream stages (record K5). The ECO moved the 41
-clock gates that sat more than 10 um from their registers, 40 of them the
-accumulator's sum gates, copied one selector gate of 32 registers, inserted
-20 hold buffers and routed the design again with no violation. On the
-rerouted and extracted database it slowed 36 early clock drivers by one
-threshold, which took clk_core's skew at SS from 87.4 to 77.2 ps, and gave
-six accumulator registers the RVT threshold for three scan hops that the
-reroute had left short of hold. The table below gives each target with the
-run that measured it.
+Release 1.0 (tag `v1.0`) is not a full sign-off by the specification's
+definition: its layout K5 was built partly by hand, from K2's routed
+database through stages run one by one, and signed off by run X25 (record
+K5; Oldcastle-PMI Release Notes, section 2). The one build of that flow
+from an empty folder, K6, missed the clock limits at SS (record K6).
+
+The table below gives each target with the run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +15.5 ps, no failing endpoint; shift mode +754.3 ps | X25 |
-| Hold, every mode and corner              | 0 ps                      | +3.8 ps at FF in both modes (`u_accumulator/g_sum[82].sum[12]` to the scan input of `g_sum[88].sum[14]`); +18.6 ps at SS, +13.5 ps at TT | X25 |
-| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X25 |
-| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops` |
-| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops` |
-| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,339 of 170,535 synthesized | X25  |
-| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.78%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | K5 |
-| SLVT share                               | at most 25%               | 0.86% by count, 1.71% by area (clock trees and gates are SLVT) | K5 |
-| Middle band density                      | below 60%                 | 43.97%                           | K5   |
-| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 264 to 341 ps, skew 77.2 ps at SS; 207 to 281 ps, skew 73.7 ps at TT; 178 to 251 ps, skew 72.8 ps at FF | K5 |
-| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 188 to 208 ps at SS, 152 to 168 ps at TT, 133 to 148 ps at FF | K5 |
-| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none over 60 ps at TT in either mode, worst 54.7 ps at `u_accumulator/g_sum[38].sum[0]` (X21 on K2: 57 pins, worst 68.8 ps); port registers near their mean pass | X25 |
-| Scan chains                              | 16, shift by simulation   | 16 chains, 19,286 flops, all shift (`make scan-sim`) | K5 |
-| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 178,095 nets | K5; X25 |
-| DRC, LVS                                 | sign-off                  | pass, pass                       | X25  |
-| Static IR drop                           | at most 2% per rail       | 0.78% VDD, 0.75% VSS, fed at the 54 M7 pin shapes of each rail | X25  |
-| Power on the workload                    | reported                  | 121 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.57 mW at TT | X25 |
-| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner | X25 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +19.3 ps, no failing endpoint; shift mode +786.6 ps | X26 |
+| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.3 ps at FF in both modes (`u_accumulator/g_sum[49].sum[3]` to the write data of `u_sum_sram`); +28.7 ps (func) and +27.6 ps (shift) at SS, +18.4 ps at TT | X26 |
+| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X26 |
+| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X26 |
+| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X26 |
+| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,339 of 170,535 synthesized | X26  |
+| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.32%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | X26 |
+| SLVT share                               | at most 25%               | 0.87% by count, 1.87% by area (clock trees and gates are SLVT) | X26 |
+| Middle band density                      | below 60%                 | 43.41%                           | X26  |
+| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 271.4 to 314.8 ps, skew 43.3 ps at SS; 221.7 to 258.2 ps, skew 36.5 ps at TT; 193.6 to 230.8 ps, skew 37.2 ps at FF; no skew swap | X26 |
+| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 155.5 to 167.2 ps at SS, 124.1 to 134.4 ps at TT, 108.2 to 118.0 ps at FF | X26 |
+| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none of 19,302 clock pins over 60 ps at TT in either mode, worst 58.8 ps at `u_selector/candidate_q[0]`; port register skew 18.9 ps at SS against 47.1 ps | X26 |
+| Scan chains                              | 16, shift by simulation   | 16 chains, 19,286 flops, all shift (`make scan-sim`) | X26 |
+| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 174,699 nets | K9; X26 |
+| DRC, LVS                                 | sign-off                  | pass, pass                       | X26  |
+| Static IR drop                           | at most 2% per rail       | 0.90% VDD, 0.80% VSS, fed at the 54 M7 pin shapes of each rail | X26  |
+| Power on the workload                    | reported                  | 122.3 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.58 mW at TT | X26 |
+| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner | X26 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
 and from `make bench` and `make hops`.
@@ -93,23 +78,24 @@ and from `make bench` and `make hops`.
 ### Own checks
 
 Each of these is a project script, seen to fail once on a bad input. The
-sign-off command makes none of them. The figures are from the K5 final
-database and its SPEF, with each check run by `make signoff BUILD=build/k5`
-after the sign-off command in run X25, at commit 1a18dcf.
+sign-off command makes none of them. The figures are from release build
+K9's final database and its SPEF, with each check run by `make signoff`
+after the sign-off command in run X26, at commit 03731dd, unless another
+run is named.
 
 | Check                  | Result                                                         |
 |------------------------|----------------------------------------------------------------|
-| `make check-design`    | pass: utilization 52.78%, SLVT 0.86% by count (1.71% by area), aspect 1.9889, middle band 43.97%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
-| `make check-clock`     | pass: clk_core 263.9 to 341.0 ps, skew 77.2 ps at SS; 207.2 to 280.9 ps, skew 73.7 ps at TT; 178.1 to 250.9 ps, skew 72.8 ps at FF; clk_ring 187.7 to 207.8 ps at SS (skew 20.1 ps), 151.6 to 168.2 ps at TT, 133.0 to 148.2 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
-| `make check-clock-aim` | the target not yet run on a release build; its script on release build K9 (record K9): 279.3 to 318.2 ps, skew 38.9 ps at SS on the tree stage's estimates and 271.4 to 315.2 ps, skew 43.8 ps routed before the ECO, within the aims at SS, TT and FF. On K8c's routed extraction before the ECO (record K8): clk_core 279.4 to 325.7 ps, skew 46.3 ps at SS, and 228.3 to 264.4 ps, skew 36.1 ps at TT, within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS) and on K6 (379.5 ps, 95.3 ps) |
-| `make check-timing`    | the target not yet run on a release build; its script on release build K9's final extraction (record K9): setup +19.3 ps at func SS, hold at least +9.3 ps in both modes at every corner. On K8a's final extraction: hold at least +8.5 ps in both modes at every corner, setup +10.8 ps at func SS; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
-| `make check-floorplan` | pass on the final database: 16 chains, 19,286 scan flops       |
+| `make check-design`    | pass: utilization 52.32%, SLVT 0.87% by count (1,501 of 173,142; 1.87% by area), aspect 1.9889, middle band 43.41%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
+| `make check-clock`     | pass: clk_core 271.4 to 314.8 ps, skew 43.3 ps at SS; 221.7 to 258.2 ps, skew 36.5 ps at TT; 193.6 to 230.8 ps, skew 37.2 ps at FF; clk_ring 155.5 to 167.2 ps at SS (skew 11.7 ps), 124.1 to 134.4 ps at TT, 108.2 to 118.0 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
+| `make check-clock-aim` | pass: 279.3 to 318.2 ps, skew 38.9 ps at SS on the tree stage's estimates (TT 258.3 ps, 36.4 ps; FF 228.4 ps, 35.9 ps) and 271.4 to 315.2 ps, skew 43.8 ps routed before the ECO (TT 258.9 ps, 37.2 ps; FF 230.9 ps, 37.5 ps), within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS) and on K6 (379.5 ps, 95.3 ps) |
+| `make check-timing`    | pass: setup +19.3 ps at func SS; hold +28.7, +18.4 and +9.3 ps in func and +27.6, +18.4 and +9.6 ps in shift at SS, TT and FF, no hold endpoint under 5 ps; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
+| `make check-floorplan` | pass on the final database: 16 chains, 19,286 scan flops, middle band 43.0% |
 | `make scan-sim`        | pass on the final netlist: 16 chains, 19,286 flops, 8,640 shifts of flush and pattern, no wrong or unknown bit |
-| `make stack-timing`    | pass with the final SPEF: report hop setup +178.3 ps at SS and hold +52.2 ps at FF; ring hop +4,507.1 and +115.3 ps; the 16 scan hops +9,501.8 and +63.3 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
-| `make views`           | pass on release build K9 (run V5): abstract, pin rules, and every port arc of the 12 Liberty views within 3.0 ps of the block's own timing (limit 5 ps). Pass on K5 (run V4): abstract, pin rules, and every port arc of the 12 Liberty views within 2.4 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
-| `make views-stack`     | pass on release build K9 (run V5): report hop setup +46.9 ps at SS and hold +140.3 ps at FF, ring hop +4,515.2 and +125.5 ps, 16 scan hops +9,471.1 and +87.9 ps. Pass on K5 (run V4): report hop setup +176.3 ps at SS and hold +102.5 ps at FF, ring hop +4,510.3 and +117.7 ps, 16 scan hops +9,501.6 and +65.3 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
-| `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset |
-| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven (not rerun for K5; the RTL has not changed since) |
+| `make stack-timing`    | pass with the final SPEF: report hop setup +49.5 ps at SS and hold +118.4 ps at FF; ring hop +4,514.5 and +119.0 ps; the 16 scan hops +9,470.2 and +85.6 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
+| `make views`           | pass on release build K9 (run V5): abstract, pin rules, and every port arc of the 12 Liberty views within 3.0 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
+| `make views-stack`     | pass on release build K9 (run V5): report hop setup +46.9 ps at SS and hold +140.3 ps at FF, ring hop +4,515.2 and +125.5 ps, 16 scan hops +9,471.1 and +87.9 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
+| `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset. The elaboration's run also prints 17 assertion failures at the first two edges, which the check does not judge (see the known weaknesses) |
+| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven (not rerun for K5 or K9; the RTL has not changed since) |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
 
 ### Hand-off views
@@ -118,9 +104,9 @@ after the sign-off command in run X25, at commit 1a18dcf.
 of each mode and a late and early Liberty model for each mode and corner
 from the final database, each model in a session with one corner loaded
 and from an SDC without its driving cell. `make views-stack` times two
-abutted instances on them. Run V4 wrote and checked them on the K5 layout
-with `make views BUILD=build/k5 VIEWS_JOBS=3` and `make views-stack
-BUILD=build/k5` (record K5). Oldcastle-PMI
+abutted instances on them. Run V5 wrote and checked them on release build
+K9 with `make views VIEWS_JOBS=6` and `make views-stack` (record K9), and
+run V4 on the K5 layout of release 1.0 (record K5). Oldcastle-PMI
 Integration gives the pins, budgets, insertion delays and hop slacks that
 the top level needs. Sign-off was not run on the views.
 
@@ -204,14 +190,16 @@ its own database and reruns only when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Mutants that survive the testbench without a proof (draw of run M3, on
-  commit b47d971, 28 of 30 and 15 of 20 caught): a bit of a Gram output
-  register inverted (`lane_gram.sv`, line 814), a select copy of the Gram
-  loading inverted (`lane_gram.sv`, line 238), the settle count of the
-  status transfer skipped (`status_crossing.sv`, line 36), the selector's
-  wide compare stuck at 1 (`selector.sv`, line 119), and the reset term of
-  the lane and selector clock-gate enables stuck at 0 (`pmi.sv` line 227,
-  `selector.sv` line 53). The inverted Gram register flips its bit on every
+- Mutants that survive the testbench without a proof (sign-off run X26 at
+  commit 03731dd, 28 of 30 and 15 of 20 caught; run M3's draw at commit
+  b47d971 left the same kinds, at the line numbers of the RTL before the
+  rewrite for Icarus): a bit of a Gram output register inverted
+  (`lane_gram.sv`, line 816), a select copy of the Gram loading inverted
+  (`lane_gram.sv`, line 238), the settle count of the status transfer
+  skipped (`status_crossing.sv`, line 36), the selector's wide compare
+  stuck at 1 (`selector.sv`, line 122), and the reset term of the lane and
+  selector clock-gate enables stuck at 0 (`pmi.sv` line 227, and twice
+  `selector.sv` line 54). The inverted Gram register flips its bit on every
   cycle that it is not loaded, and it is read an even number of cycles
   after each load, so it reads correctly. The mutated load select still
   loads its register in the one cycle that is read. The extra wide
@@ -299,8 +287,8 @@ its own database and reruns only when the content of its inputs changes.
   pass on it; no formal proof was run.
 - The tree stage now moves an unsplit clock gate to the centre of its
   registers, but legalization leaves a few just over the ECO's 10 um rule
-  (6 of 833 at 10.2 to 12.6 um on trial K8a, 2 of 833 on K8c), and the ECO
-  moves them again. Where the ECO changes any net it routes the whole
+  (6 of 833 at 10.2 to 12.6 um on trial K8a, 2 of 833 on K8c, 8 of 829 at
+  10.2 to 23.0 um on release build K9), and the ECO moves them again. Where the ECO changes any net it routes the whole
   design again (51 min and 24.6 GB on K8a); the route of the touched nets
   alone (run K7) is not merged.
 - Release 1.0's flow chose the register that the port delays count from
@@ -313,12 +301,33 @@ its own database and reruns only when the content of its inputs changes.
   so their port hold repair counts from a register chosen on unloaded
   wires, and only the ECO corrects it.
 - The clock skew ECO slows the drivers of early clock groups by one
-  threshold (36 swaps on K5, 19 of them clock gates from SLVT to LVT). It
-  meets the skew limit of 80 ps at SS on K5 (77.2 ps), but with 2.8 ps to
-  spare, and it cannot lower the latest sink. The routed top of the tree
-  is the largest term of clk_core's skew and latency: on K6 and K8a the
-  level-4 stage alone spreads the routed sinks by 36 to 38 ps at SS, and
-  neither trial meets 350 ps and 80 ps at SS after the ECO (record K8).
+  threshold, and it cannot lower the latest sink. Release 1.0's tree met
+  the skew limit at SS only after 36 swaps on K5 (77.2 ps). The tree of
+  release 1.0.1 needs none on K9 (43.3 ps), but the margin comes from the
+  tree stage alone: its largest remaining terms at SS are the clock gates
+  and the delay cells of the early leaves (32.8 and 38.3 ps of stage
+  spread) and the level-4 stage (19.3 ps), and a build whose routed top
+  is as slow as K6's or K8a's (36 to 38 ps of level-4 spread) would need
+  the ECO again (record K8, record K9).
+- `make fourstate`'s run of the front-end elaboration prints 17 failures
+  of 10 RTL assertions (sequencer, estimate buffer, accumulator, selector
+  and top) at the first two clock edges, 3.3 and 4.2 ns, before the reset
+  synchronizers assert (run X26, and an earlier run on `main`): the
+  elaboration turns processes into multiplexers, so an unknown select gives
+  an unknown assertion condition. The check judges only the control
+  outputs, so these messages neither fail it nor are counted.
+- The report hop's setup on the views is +46.9 ps at SS on K9 (run V5)
+  against +176.3 ps on K5 (V4). Its worst path is the ready wire, from
+  `rpt_in_ready` of the upper instance to `rpt_out_ready` of the lower
+  one. On both layouts it is the worst path, but the clock-to-output arc of
+  `rpt_in_ready` grew from 190.8 ps to 335.5 ps at SS: the report link's
+  `in_ready` register sits 271 um north of its south-edge pin on K9 (196 um
+  on K5), and the output reaches the pin through a placement buffer and a
+  long-wire buffer. Placement keeps no bound on the distance from a port
+  register to its pin.
+- The worst clock pin slew at TT on K9 is 58.8 ps against the sign-off
+  limit of 60 ps (`u_selector/candidate_q[0]`, run X26; K5: 54.7 ps). The
+  tree stage has no aim below the limit for it.
 - K5's stages ran partly by hand with the committed stage scripts: K2's
   stages through detailed routing (through the hold stage on 4 threads,
   routing on 8), then the ECO's steps by hand on 8 threads at commits
@@ -336,5 +345,5 @@ its own database and reruns only when the content of its inputs changes.
   ran to its end (one slew buffer, 226 hold buffers, 350 rerouted nets),
   but the final layout is not closed: its latest clk_core sinks arrive at
   378.8 ps at SS against the 350 ps limit, and the skew ECO left 86.7 ps
-  against 80 ps (record K6). No layout built from an empty folder is signed
-  off yet.
+  against 80 ps (record K6). Release 1.0.1's build K9 ran from an empty
+  folder at commit 77aa69c and is signed off by run X26.
