@@ -78,7 +78,7 @@
       "+test=reset_core +stall=20 +gap=10 +bypass",
       "+test=reset_ring +gap=10 +ring_ps=5100 +watch=8",
       "+test=resets",
-      "+test=short +stall=60 +gap=40 +ring_ps=4900 +more=sparse +hold=5000",
+      "+test=short +stall=60 +gap=40 +ring_ps=4900 +more=high_snr,sparse +hold=5000",
       "+test=power_up +more=sums +stall=20 +gap=10 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },

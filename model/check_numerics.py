@@ -16,7 +16,10 @@ import tables  # noqa: E402
 
 MI_TOLERANCE = 1.0
 MIN_LN = 512
+MIN_GRAM_DIAGONAL = 1024
 MAX_CONDITION = 100.0
+HIGH_SNR_EXCESS = 24
+HIGH_RANK_COST = 0.25
 RECIPROCAL_TOLERANCE = 5.0
 
 results = []
@@ -229,19 +232,27 @@ def correlated_rows(rng):
     return rows
 
 
-def check_sinr():
+def sinr_errors(minimum_diagonal):
+    """Worst MI error against floating point MMSE from the unquantized Gram
+    matrix, over layers with cond(A) < 100, n(L) >= 512 and every Gram
+    diagonal at least minimum_diagonal"""
     rng = random.Random(11)
     worst = 0.0
     compared = 0
-    for trial in range(300):
-        if trial % 2:
+    for trial in range(400):
+        if trial % 4 == 3:
+            cov = nm.covariance(random_rows(rng, rng.choice([20, 60, 200])))
+            noise = rng.randint(1, 9)
+        elif trial % 2:
             cov = nm.covariance(correlated_rows(rng))
-            noise = int(10 ** rng.uniform(1, 6))
+            noise = int(10 ** rng.uniform(0, 6))
         else:
             cov = nm.covariance(random_rows(rng, rng.choice([2000, 8000, 20000])))
-            noise = rng.choice([300, 3000, 30000, 300000])
+            noise = rng.choice([3, 30, 300, 3000, 30000, 300000])
         for h in range(trial % 5, 96, 5):
             trace = nm.lane_trace(cov, h, noise)
+            if min(trace["G"][(c, c)][0] for c in range(trace["rank"])) < minimum_diagonal:
+                continue
             sinr, condition = float_sinr_plus_one(cov, h, noise)
             if condition > MAX_CONDITION or nm.normalize_value(trace["L"], trace["e"]) < MIN_LN:
                 continue
@@ -250,10 +261,97 @@ def check_sinr():
                 if 1 <= reference <= 254:
                     worst = max(worst, abs(trace["MI"][k] - reference))
                     compared += 1
-    report("MI within %.1f LSB of 32 log2(SINR + 1), cond(A) < %d, Ln >= %d"
-           % (MI_TOLERANCE, MAX_CONDITION, MIN_LN),
+    return worst, compared
+
+
+def check_sinr():
+    worst, compared = sinr_errors(MIN_GRAM_DIAGONAL)
+    report("MI within %.1f LSB of 32 log2(SINR + 1), cond(A) < %d, Ln >= %d, Gram diagonal >= %d"
+           % (MI_TOLERANCE, MAX_CONDITION, MIN_LN, MIN_GRAM_DIAGONAL),
            compared > 4000 and worst <= MI_TOLERANCE,
            "%d layers, worst %.3f LSB" % (compared, worst))
+
+    # Without the diagonal bound, the covariance rounding alone exceeds it
+    worst, compared = sinr_errors(0)
+    report("small Gram diagonals exceed %.1f LSB without the bound" % MI_TOLERANCE,
+           worst > MI_TOLERANCE, "%d layers, worst %.3f LSB" % (compared, worst))
+
+
+# ----------------------------------------------------------------------------
+# Rank-one and near-rank-one channels at high SNR
+# ----------------------------------------------------------------------------
+
+def float_layer_mi(cov, h, noise):
+    sinr, _ = float_sinr_plus_one(cov, h, noise)
+    return [32 * np.log2(value) for value in sinr]
+
+
+def rician_rows(rng, snr_db, noise, k_db):
+    """H = g u^T, plus a scattered part k_db below it where given, at a
+    per-element SNR of snr_db over NOISE"""
+    amplitude = np.sqrt(noise * 10 ** (snr_db / 10.0) * 1024)
+    g = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) / np.sqrt(2) for _ in range(4)]
+    u = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) / np.sqrt(2) for _ in range(4)]
+    rows = []
+    for r in range(4):
+        row = []
+        for p in range(4):
+            value = g[r] * u[p]
+            if k_db is not None:
+                k = 10 ** (k_db / 10.0)
+                scatter = complex(rng.gauss(0, 1), rng.gauss(0, 1)) / np.sqrt(2)
+                value = np.sqrt(k / (k + 1)) * value + np.sqrt(1 / (k + 1)) * scatter
+            value *= amplitude
+            row.append((nm.sat(int(round(value.real)), 16), nm.sat(int(round(value.imag)), 16)))
+        rows.append(row)
+    return rows
+
+
+def choose(cov, noise):
+    """Hypothesis with the largest summed MI, the lower index on ties"""
+    sums = [sum(nm.lane_mi(cov, h, noise)) for h in range(96)]
+    return max(range(96), key=lambda h: (sums[h], -h))
+
+
+def check_high_snr():
+    # H[r][p] = 16000 with NOISE 64: rank 1, h = 0
+    cov = nm.covariance([[(16000, 0)] * 4 for _ in range(4)])
+    chosen = choose(cov, 64)
+    report("flat rank-one channel at 36 dB chooses h 0 with MI 255",
+           chosen == 0 and nm.lane_mi(cov, 0, 64) == [255], "h %d" % chosen)
+
+    # Every layer against floating point, and the choice against the best
+    # clamped floating point sum, where a higher rank than that best may
+    # cost at most a quarter bit
+    rng = random.Random(23)
+    excess = 0.0
+    higher = 0
+    costliest = 0.0
+    channels = 0
+    for k_db in (None, 20.0):
+        for snr_db in (25, 30, 35, 40):
+            for _ in range(20):
+                noise = rng.choice([16, 64, 256, 1024, 4096])
+                cov = nm.covariance(rician_rows(rng, snr_db, noise, k_db))
+                capacity = []
+                for h in range(96):
+                    reference = float_layer_mi(cov, h, noise)
+                    for value, exact in zip(nm.lane_mi(cov, h, noise), reference):
+                        excess = max(excess, value - min(exact, 255.0))
+                    capacity.append(sum(min(exact, 255.0) for exact in reference) / 32)
+                chosen = choose(cov, noise)
+                best = max(range(96), key=lambda h: capacity[h])
+                if nm.codebook(chosen)["rank"] > nm.codebook(best)["rank"]:
+                    cost = capacity[best] - capacity[chosen]
+                    costliest = max(costliest, cost)
+                    higher += cost > HIGH_RANK_COST
+                channels += 1
+    report("rank-one and K = 20 dB channels at 25 to 40 dB: no layer over %d LSB above MMSE"
+           % HIGH_SNR_EXCESS, excess <= HIGH_SNR_EXCESS,
+           "%d channels, worst %.1f LSB" % (channels, excess))
+    report("rank-one and K = 20 dB channels at 25 to 40 dB: no higher rank costing over %.2f bits"
+           % HIGH_RANK_COST, higher == 0,
+           "%d of %d channels, worst %.2f bits" % (higher, channels, costliest))
 
 
 def best_per_rank(cov, noise, fixed, rank3_factor=12):
@@ -345,6 +443,7 @@ def main():
     check_codebook()
     check_gram()
     check_sinr()
+    check_high_snr()
     check_rank_three_loading()
     check_reciprocal()
     check_tables()

@@ -177,7 +177,12 @@ def determinant_array(cov, hypothesis, noise):
         right = rne_array(x, np.maximum(e - 14, 0))
         return np.clip(np.where(e <= 14, left, right), -32768, 32767)
 
-    a = [normalize(value) for value in diagonal]
+    loading = np.full_like(e, 16 * noise)
+    scaled_loading = np.where(e <= 14, np.left_shift(loading, np.maximum(14 - e, 0)),
+                              np.right_shift(loading, np.maximum(e - 14, 0)))
+    floor = 1 << numerics.LOADING_FLOOR_BITS
+    extra = np.where(scaled_loading < floor, floor - scaled_loading, 0)
+    a = [np.minimum(normalize(value) + extra, 32767) for value in diagonal]
     b = {pair: (normalize(g[pair][0]), normalize(g[pair][1])) for pair in numerics.PAIRS}
 
     # Minors, adjugate and D, as numerics.determinant
@@ -1012,14 +1017,14 @@ def other_rounding(trace, row, total):
     x = [b[(0, 3)], b[(1, 3)], b[(2, 3)]]
     q = sum(x[i][0] * v[i][0] + x[i][1] * v[i][1] for i in range(3))
     d = numerics.clamp(numerics.rne(a[3] * trace['C'][3] - q, 15), 0, numerics.CLAMP31)
-    return sum(numerics.layer(d, trace['L'], trace['e'], trace['C'][k])['MI'] for k in range(4))
+    return sum(numerics.layer(d, trace['L'], trace['e'], trace['C'][k], trace['floored'])['MI'] for k in range(4))
 
 
 def rounding_decides(estimate, fronts, n, hypothesis, noise):
     cov = None
     for member, (d, sums) in enumerate(fronts):
         rows = [i for i in range(3) if abs((int(sums[i][n]) & 0x7FFF) - 0x4000) <= 32]
-        if not 1 <= d[n] <= 16 or not rows:
+        if not numerics.DETERMINANT_FLOOR <= d[n] <= 4 * numerics.DETERMINANT_FLOOR or not rows:
             continue
         if cov is None:
             cov = numerics.covariance([[(int(x.real), int(x.imag)) for x in row] for row in estimate])
@@ -1035,7 +1040,8 @@ def rounding_decides(estimate, fronts, n, hypothesis, noise):
 
 def tie_estimates(rng, hypothesis, noise, count):
     """Flat rank-one estimates for hypothesis and hypothesis + 1, where
-    for one member Re v lies within 2^-10 of a rounding tie, D is at most 16,
+    for one member Re v lies within 2^-10 of a rounding tie, D is at most four
+    times the smallest nonzero D,
     and rounding it the other way changes which member wins the subband."""
     found = []
     while len(found) < count:
@@ -1068,6 +1074,63 @@ def case_rounding(directory):
     return case.finish(directory)
 
 
+def rician_rank_one(rng, snr_db, noise, k_db=None):
+    """One estimate H = g u^T, with a scattered part k_db below it where
+    given, at a per-element SNR of snr_db over NOISE"""
+    g = (rng.standard_normal(4) + 1j * rng.standard_normal(4)) / np.sqrt(2)
+    u = (rng.standard_normal(4) + 1j * rng.standard_normal(4)) / np.sqrt(2)
+    h = np.outer(g, u)
+    if k_db is not None:
+        k = 10.0 ** (k_db / 10.0)
+        scatter = (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4))) / np.sqrt(2)
+        h = np.sqrt(k / (k + 1)) * h + np.sqrt(1 / (k + 1)) * scatter
+    h *= np.sqrt(noise * 10.0 ** (snr_db / 10.0) * 1024.0)
+    re = np.clip(np.rint(h.real), -32768, 32767)
+    im = np.clip(np.rint(h.imag), -32768, 32767)
+    return (re + 1j * im)[None, :, :]
+
+
+def case_high_snr(directory):
+    rng = np.random.default_rng(18)
+    case = Case('high_snr')
+
+    # H[r][p] = 16000 on every row and port with NOISE 64, about 36 dB per
+    # element: rank 1, h = 0, MI 255
+    case.configure(noise=64)
+    case.words(np.full((1, 4, 4), 16000.0 + 0j))
+    case.drain()
+    require(case.model.reports == [0x8400], 'high_snr: flat channel gives %s'
+            % ['%016x' % report for report in case.model.reports])
+
+    # Rank-one and Rician channels of K = 20 dB at 25 to 40 dB per element,
+    # one estimate a report. A rank above the best in floating point may
+    # cost at most a quarter bit.
+    noises = (16, 64, 256, 1024)
+    channels = []
+    index = 0
+    for k_db in (None, 20.0):
+        for snr_db in (25.0, 30.0, 35.0, 40.0):
+            for _ in range(3):
+                noise = noises[index % 4]
+                h = rician_rank_one(rng, snr_db, noise, k_db)
+
+                def setup(noise=noise, carrier=index % 4):
+                    case.configure(carrier=carrier, size=0, first=0, noise=noise)
+
+                case.report(h, setup)
+                channels.append((h, noise))
+                index += 1
+    case.drain()
+
+    for record, (h, noise) in zip(case.model.records[1:], channels):
+        capacity = float_capacity(h, noise)
+        best = max(capacity, key=capacity.get)
+        cost = capacity[best] - capacity[record['best']]
+        require(record['rank'] <= numerics.codebook(best)['rank'] or cost <= 0.25,
+                'high_snr: rank %d chosen at a cost of %.2f bits' % (record['rank'], cost))
+    return case.finish(directory)
+
+
 CASES = [
     case_workload,
     case_config,
@@ -1086,6 +1149,7 @@ CASES = [
     case_corners,
     case_weak,
     case_rounding,
+    case_high_snr,
 ]
 
 

@@ -124,6 +124,7 @@ module hypothesis_lane (
     .diagonal  (gram_diagonal),
     .off_re    (gram_re),
     .off_im    (gram_im),
+    .loading   (loading),
     .a         (a),
     .b_re      (b_re),
     .b_im      (b_im),

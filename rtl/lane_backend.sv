@@ -101,7 +101,7 @@ module lane_backend (
   logic              loading_zero;
   logic [15:0]       loading_mantissa [3];
   logic signed [7:0] loading_offset [2];
-  logic              loading_saturate [2];
+  logic              loading_floored;
 
   always_ff @(posedge clk) begin
     if (capture_load[0]) begin
@@ -128,18 +128,25 @@ module lane_backend (
 
   // offset = e - eL. Hypothesis values are copied forward every four stages
   // because the next issue overwrites the earlier register.
+  // A loading under 2 LSB after scaling is taken as exactly 2 LSB, which
+  // the normalizer has put on the diagonals: mantissa 32768, offset 13.
+  assign loading_floored = loading_zero || (6'(loading_top[0]) + 6'd14 <= 6'(loading_exponent));
+
   always_ff @(posedge clk) begin
     if (offset_load) begin
       logic [16:0] rounded;
       rounded = mantissa(31'(loading_value), loading_top[0], loading_top[1]);
-      loading_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
-      loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top[0]) - 8'(rounded[16]);
-      loading_saturate[0] <= loading_zero;
+      if (loading_floored) begin
+        loading_mantissa[0] <= 16'h8000;
+        loading_offset[0] <= 8'sd13;
+      end else begin
+        loading_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
+        loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top[0]) - 8'(rounded[16]);
+      end
     end
     if (held_load) begin
       loading_mantissa[1] <= loading_mantissa[0];
       loading_offset[1] <= loading_offset[0];
-      loading_saturate[1] <= loading_saturate[0];
     end
     if (stage[17]) begin
       loading_mantissa[2] <= loading_mantissa[1];
@@ -152,7 +159,7 @@ module lane_backend (
 
   logic [30:0]       determinant_value;
   logic [4:0]        determinant_top [2];
-  logic              determinant_zero;
+  logic              determinant_small;
   logic [15:0]       determinant_mantissa [2];
   logic [5:0]        determinant_exponent [2];
   logic              determinant_clear [2];
@@ -161,15 +168,17 @@ module lane_backend (
     if (determinant_load[0]) begin
       determinant_value <= determinant;
     end
+    // Under 64, D is mostly the rounding of its own terms, so the layers
+    // of such a hypothesis get MI 0 rather than a ratio of rounding errors
     if (determinant_load[1]) begin
-      determinant_zero <= (determinant == 31'd0);
+      determinant_small <= (determinant[30:6] == '0);
     end
     if (stage[26]) begin
       logic [16:0] rounded;
       rounded = mantissa(determinant_value, determinant_top[0], determinant_top[1]);
       determinant_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
       determinant_exponent[0] <= 6'(determinant_top[0]) + 6'(rounded[16]);
-      determinant_clear[0] <= determinant_zero;
+      determinant_clear[0] <= determinant_small;
     end
     if (stage[27]) begin
       determinant_mantissa[1] <= determinant_mantissa[0];
@@ -401,7 +410,7 @@ module lane_backend (
 
   always_ff @(posedge clk) begin
     layer_exponent[1] <= loading_offset[1];
-    layer_saturate[1] <= loading_saturate[1] || (minor == 31'd0);
+    layer_saturate[1] <= (minor == 31'd0);
     layer_hypothesis[1] <= held_hypothesis;
     for (int i = 2; i <= DEPTH; i++) begin
       layer_exponent[i] <= layer_exponent[i - 1] + exponent_step[i];

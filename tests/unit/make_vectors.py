@@ -150,6 +150,8 @@ def main():
         (nm.covariance(near_singular_channel(rng, 32767, 1)), 3),
         (nm.covariance(random_channel(rng, 8000)), 0xFFFFFF),
         (random_hermitian(rng), 1000),
+        (nm.covariance([[(16000, 0)] * 4 for _ in range(4)]), 64),
+        (nm.covariance(near_singular_channel(rng, 20000, 1)), 16),
     ]
     for cov, noise in specials:
         for h in range(96):
@@ -166,8 +168,15 @@ def main():
 
     inputs = []
     expected = []
+    reached = {"floor 1": 0, "floor 2": 0, "small D": 0}
     for cov, h, noise in cases:
-        values = nm.lane_mi(cov, h, noise)
+        trace = nm.lane_trace(cov, h, noise)
+        values = trace["MI"]
+        if trace["floored"]:
+            reached["floor %d" % (trace["a"][0] - nm.normalize_value(trace["A"][(0, 0)][0], trace["e"]))
+                    if trace["a"][0] < 32767 else "floor 2"] += 1
+        if 0 < trace["D"] < nm.DETERMINANT_FLOOR:
+            reached["small D"] += 1
         packed = len(values) - 1
         for k, value in enumerate(values):
             packed |= value << (8 + 8 * k)
@@ -177,6 +186,12 @@ def main():
         expected[len(expected) // 2] ^= 1 << 8
     write_lines(os.path.join(options.directory, "lane_input.hex"), 416, inputs)
     write_lines(os.path.join(options.directory, "lane_expected.hex"), 40, expected)
+
+    # The loading floor and the small-D rule must both be reached
+    print("reached: %s" % ", ".join("%s %d" % item for item in sorted(reached.items())))
+    if not all(reached.values()):
+        print("FAIL vectors miss a rule of the lane")
+        return 1
 
     with open(os.path.join(options.directory, "counts.txt"), "w") as handle:
         handle.write("+covariances=%d +hypotheses=%d\n" % (len(rows_list), len(cases)))
