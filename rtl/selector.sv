@@ -166,7 +166,11 @@ module selector
   assign wide_ce  = (select_state_q == SELECT_WIDE) && (position_q[1:0] == 2'd0)
                  && (position_q < 7'(HYPOTHESES));
   assign wide_addr = 8'(position_q[6:2]);
-  assign sum_ce   = (select_state_q == SELECT_SUB) && (position_q[1:0] == 2'd0) && subband_searched;
+  // best_index_q has no reset and holds its power-up value when the mask
+  // allows nothing, so SRAM 8 is read and its members compared only once a
+  // candidate was taken
+  assign sum_ce   = (select_state_q == SELECT_SUB) && (position_q[1:0] == 2'd0) && subband_searched
+                 && best_valid_q;
   assign sum_addr = sum_address_q;
 
   always_ff @(posedge select_clk) begin
@@ -229,7 +233,7 @@ module selector
 
   assign member_value   = sum_rdata[16 * member_index[2:0] +: 16];
   assign member_compare = (select_state_q == SELECT_SUB) && (position_q >= 7'd2)
-                       && (candidate[6:2] < record_q.subbands);
+                       && (candidate[6:2] < record_q.subbands) && best_valid_q;
   assign member_allowed = record_mask[member_index] && (rank_one || !candidate[1]);
   assign subband_end    = (select_state_q == SELECT_SUB) && (position_q >= 7'd2)
                        && (candidate[1:0] == 2'd3);

@@ -68,14 +68,23 @@ module status_crossing (
     .q   (request_ring)
   );
 
+  // The first request after a ring reset may carry counts held from before
+  // or during the reset, so it is acknowledged without a copy and the core
+  // launches a fresh transfer.
+  logic primed;
+
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       acknowledge <= 1'b0;
+      primed      <= 1'b0;
       status      <= '0;
     end else begin
       acknowledge <= request_ring;
-      if (request_ring && !acknowledge)
-        status <= held;
+      if (request_ring && !acknowledge) begin
+        primed <= 1'b1;
+        if (primed)
+          status <= held;
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================================
-# run.sh                 Build and run the datapath unit bench
+# run.sh                 Build and run the datapath and selector benches
 # ============================================================================
 set -eu
 
@@ -27,4 +27,8 @@ verilator --binary --timing -j 3 -O2 -Wno-fatal -Wno-lint -Wno-style \
   "$ROOT/tests/unit/datapath_bench.sv" > "$BUILD/build.log"
 
 "$BUILD/obj/datapath_bench" +vectors="$BUILD" $(cat "$BUILD/counts.txt") | tee "$BUILD/run.log"
-grep -q '^PASS' "$BUILD/run.log"
+status=0
+grep -q '^PASS' "$BUILD/run.log" || status=1
+
+BUILD="$BUILD/selector" "$ROOT/tests/unit/selector.sh" || status=1
+exit $status

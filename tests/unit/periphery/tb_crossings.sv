@@ -171,10 +171,14 @@ module tb_crossings (
   longint  counters_end[status_t];
   longint  staleness_max;
   int      staleness_checks;
+  bit      counters_directed;
+  status_t directed_counters;
 
   always @(posedge clk_core) begin
     if (!rst_core_n)
       counters <= '0;
+    else if (counters_directed)
+      counters <= directed_counters;
     else if ($urandom_range(1) == 1)
       counters <= status_t'({$urandom, $urandom});
   end
@@ -197,6 +201,71 @@ module tb_crossings (
       staleness_checks++;
     end
   end
+
+  // ==========================================================================
+  // Status after a long ring reset
+  // ==========================================================================
+
+  // The counters change while the ring domain is held in reset, so a copy
+  // made before the reset must not reach STATUS after the release. Whether
+  // the last copy before the change is still in flight depends on the
+  // handshake phase at the fall, so the fall is swept over one period.
+  int ring_reset_falls;
+
+  task automatic status_after_ring_reset(input int settle_cycles);
+    status_t earlier;
+    status_t later;
+    longint  release_time;
+    longint  age;
+    bit      stale;
+    bit      arrived;
+
+    earlier = '{dropped: 16'd5, default: '0};
+    later   = '{dropped: 16'd25, default: '0};
+
+    // Counters settle
+    directed_counters = earlier;
+    counters_directed = 1'b1;
+    repeat (settle_cycles) @(posedge clk_core);
+
+    // Ring reset, counters change inside it
+    @(negedge clk_ring);
+    quiet_since    = $time;
+    rst_ring_raw_n = 1'b0;
+    fork
+      begin
+        repeat (50) @(posedge clk_core);
+        directed_counters = later;
+      end
+      begin
+        repeat (100) @(negedge clk_ring);
+        rst_ring_raw_n = 1'b1;
+      end
+    join
+    release_time = $time;
+    quiet_since  = $time;
+    ring_reset_falls++;
+
+    // Reads allowed from the fourth edge
+    repeat (3) @(posedge clk_ring);
+    for (int count = 4; count < 64; count++) begin
+      @(posedge clk_ring);
+      if (status != '0)
+        arrived = 1'b1;
+      if (status != '0 && status != later && !stale) begin
+        stale = 1'b1;
+        age   = counters_end.exists(status) ? $time - counters_end[status] : 0;
+        fail($sformatf("status reads dropped %0d at ring edge %0d after the ring release, %0d core cycles old, expected 0 or dropped %0d (reset %0d core cycles after dropped %0d)",
+                       status.dropped, count, age / (2 * core_half), later.dropped, settle_cycles,
+                       earlier.dropped));
+      end
+    end
+    if (!arrived)
+      fail($sformatf("status still 0 %0d core cycles after the ring release",
+                     ($time - release_time) / (2 * core_half)));
+
+    counters_directed = 1'b0;
+  endtask
 
   // ==========================================================================
   // Resets in every phase
@@ -263,6 +332,9 @@ module tb_crossings (
     rst_ring_raw_n = 1'b1;
 
     // Clocks of the specification
+    wait (rst_core_n && rst_ring_n);
+    for (int offset = 0; offset < 64; offset += 8)
+      status_after_ring_reset(300 + offset);
     episode(941, 5000, 40);
     spec_staleness = staleness_max;
     if (staleness_max > 128 * 941)
@@ -289,6 +361,7 @@ module tb_crossings (
 
     $display("crossings    %0d snapshots, %0d status checks, status at most %0d core cycles old at 941/5000 ps",
              snapshots, staleness_checks, spec_staleness / 941);
+    $display("crossings    %0d long ring resets with the counters changed inside", ring_reset_falls);
     for (int domain = 0; domain < 2; domain++)
       $display("crossings    %s resets at req,ack 00/01/10/11: snapshot %0d/%0d/%0d/%0d, status %0d/%0d/%0d/%0d",
                domain == 0 ? "core" : "ring",
