@@ -21,6 +21,11 @@ set_timing_derate -late  1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
+# Setup and hold checks at the SRAM pins take the same 10%, which
+# -cell_delay leaves out.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x128]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -33,8 +33,10 @@ os.makedirs(arguments.output, exist_ok=True)
 # the SDC's derates into the libraries instead. A process factor on cell
 # delays only, with one condition a step below and one a step above the
 # nominal process, gives exactly the early and late derates of the SDC under
-# on-chip variation. Slews and timing checks keep their values, as they do
-# under set_timing_derate.
+# on-chip variation. Slews and timing checks keep their values, so the
+# SDC's check derate on the SRAMs is not carried over. A port arc that ends
+# at an SRAM pin would read up to 10% of that check optimistic, and the arc
+# check against the block's own timing would show it.
 def conditions(text, derate):
     def nominal(key):
         match = re.search(r"^\s*%s\s*:\s*([-0-9.eE+]+)\s*;" % key, text, re.M)
