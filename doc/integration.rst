@@ -173,9 +173,12 @@ The four instances must be clocked together. The hops between two
 instances are timed with every clock pin of the column at the same time
 (section 8.3). Reports cross northwards and the ready southwards, so either
 instance of a pair can receive, and the skew between the clock pins of two
-neighbouring instances, of either sign, must stay below the least hold slack
-at FF of the hops on that clock. These are the report and scan chain 0 to 14
-hops for ``clk_core``, and the ring and scan chain 15 hops for ``clk_ring``.
+neighbouring instances, of either sign, must stay below both the least setup
+slack at SS and the least hold slack at FF of the hops on that clock. These
+are the report and scan chain 0 to 14 hops for ``clk_core``, and the ring and
+scan chain 15 hops for ``clk_ring``. For ``clk_core`` the figures of section
+8.3 give 46.9 ps, set by the report hop's setup at SS on the views, whose
+worst path is the ready wire.
 
 5. Resets
 =========
@@ -394,7 +397,9 @@ The report hop's setup is set by the ready wire, from ``rpt_in_ready`` of
 the upper instance to ``rpt_out_ready`` of the lower one. On K9 the
 clock-to-output arc of ``rpt_in_ready`` is 335.5 ps at SS (K5: 190.8 ps),
 because its register lies 271 um from the pin, so a top level that adds
-wire or delay between two instances on this net has about 47 ps at SS.
+wire or delay between two instances on this net has about 47 ps at SS. The
+clock skew between the two instances (section 4.3) takes from the same
+slack.
 
 9. What the views leave out
 ===========================

@@ -71,8 +71,9 @@ last flop of each chain and is not checked in functional simulation.
 
 ``clk_core`` has a period of 941 ps and ``clk_ring`` of 5.0 ns. They are
 asynchronous, so a testbench should let their relative phase drift. The core
-cycle counts in section 9 hold for these periods. With a slower ``clk_ring``
-the snapshot window and the status lag grow in proportion.
+cycle counts in section 9 hold for these periods. ``clk_ring`` may be slower,
+down to 100 MHz (10 ns), and the snapshot window and the status figures of
+section 9 then grow with its period. A slower ``clk_ring`` is not supported.
 
 ``rst_core_n`` and ``rst_ring_n`` may be asserted and released at any time,
 asynchronously to both clocks, and in either order. Both the assertion and
@@ -102,7 +103,8 @@ separate two words.
 free or filling. It falls when a bank closes while the other bank still holds
 a report whose search has not released it. At most one word is taken after
 the closing word before ``est_ready`` falls. That word is held in the input
-register, is not dropped, and is framed once a bank is released.
+register, is not dropped, and is framed when ``est_ready`` rises again
+(section 4.3).
 ``est_ready`` rises again when the bank under search is released, at the latest
 when its search ends. ``CONTROL.enable`` has no effect on ``est_ready``.
 
@@ -142,9 +144,10 @@ chain and the ring keep forwarding, and the status transfer goes on. After
 ``CONTROL.enable`` returns to 1, the next report must begin at tone 0 row 0.
 
 The bit reaches the core through a two-flop synchronizer. Words taken in the
-enable window of section 9 may be handled with either value. A word held in
-the input register by back-pressure is handled with the value the core sees
-when it is framed.
+enable window of section 9 may be handled with either value. A held word is
+framed in the first cycle in which ``est_ready`` is high again, and is handled
+with the value the core sees in that cycle. If the core sees the bit at 0
+while the word is held, the word is discarded at once.
 
 5. Report chain
 ===============
@@ -166,21 +169,28 @@ Precoder Search Engine, section 4.6.
 ---------
 
 Forwarded reports leave in the order they were taken at ``rpt_in``, and own
-reports in the order their banks closed. When a forwarded and an own report
-are both waiting, the link alternates between them. No report is lost or
-duplicated by back-pressure.
+reports in the order their banks closed. The choice between the two is made
+at each load of ``rpt_out``. An own report goes unless a forwarded report
+waits in the link and the last report loaded was own, so the link alternates
+while both are waiting. No report is lost or duplicated by back-pressure.
 
 5.3 Back-pressure
 -----------------
 
-The link holds at most three reports, the one on ``rpt_out`` included,
-whatever their source. ``rpt_in_ready`` is high when it holds fewer than
+The link holds at most three reports, the one on ``rpt_out`` included. Own
+reports enter the link only at ``rpt_out``, so the other two places hold
+forwarded reports. ``rpt_in_ready`` is high when the link holds fewer than
 three, so with ``rpt_out_ready`` low it takes reports until it holds three and
 then stays low until ``rpt_out`` moves one.
 
 Own reports wait in a queue of two entries ahead of the link. When the queue
-is full, the next finished report waits in the selector and the search behind
-it stops. The banks then fill, and ``est_ready`` falls as in section 4.1.
+is full, the next finished report waits in the selector, and the search
+behind it stops at its first subband and keeps its bank. The other bank then
+fills, and ``est_ready`` falls as in section 4.1. With ``rpt_out_ready`` low
+and an own report on ``rpt_out``, two more own reports wait in the queue, one
+in the selector and one in the stopped search, so ``est_ready`` falls after
+the sixth close at the latest and rises again only after ``rpt_out`` has
+moved.
 
 6. Register ring
 ================
@@ -299,6 +309,12 @@ are copied into ``STATUS`` and ``STATUS1`` by a repeating transfer. Both fields
 of ``STATUS`` come from the same transfer. ``STATUS`` and ``STATUS1`` are read
 by separate frames and can come from different transfers.
 
+``STATUS.dropped`` counts a word at the edge after the one that takes it,
+and a held word at the edge after ``est_ready`` rises again.
+``STATUS.reports`` counts an own report at the edge after it moves on
+``rpt_out``. ``STATUS1.truncated`` counts a report when its search starts,
+before the report leaves on ``rpt_out``.
+
 A read returns the exact counts when every own report has been taken on
 ``rpt_out`` and no word has been taken on ``est_*`` during the status lag of
 section 9 before the read reaches the ring stop.
@@ -329,9 +345,9 @@ setup window and gives the counts exactly.
 | ``est_ready`` and ``rpt_in_ready`` | Low from the third ``clk_core`` edge. A word or    |
 | after ``rst_core_n`` falls         | report can still be taken at the first three edges |
 +------------------------------------+----------------------------------------------------+
-| ``rpt_out_valid`` after            | Low from the fourth ``clk_core`` edge. The report  |
-| ``rst_core_n`` falls               | on ``rpt_out`` moves at any of the first four      |
-|                                    | edges where ``rpt_out_ready`` is high              |
+| ``rpt_out_valid`` after            | Low from the fourth ``clk_core`` edge. Reports on  |
+| ``rst_core_n`` falls               | ``rpt_out`` still leave at edges 1 to 4 as given   |
+|                                    | in section 11.1                                    |
 +------------------------------------+----------------------------------------------------+
 | ``ring_out_valid`` after           | Low from the fourth ``clk_ring`` edge. A frame     |
 | ``rst_ring_n`` falls               | sampled on the first edge or earlier still leaves  |
@@ -349,7 +365,12 @@ setup window and gives the counts exactly.
 | closing word                       | after it may or may not apply. One executed later  |
 |                                    | never applies                                      |
 +------------------------------------+----------------------------------------------------+
-| Status lag                         | A read shows counts at most 128 ``clk_core``       |
+| First status copy after            | Within 160 ``clk_core`` cycles of the release, or  |
+| ``rst_ring_n`` rises               | of the release of ``rst_core_n`` if that comes     |
+|                                    | later                                              |
++------------------------------------+----------------------------------------------------+
+| Status lag                         | Once the first copy after a ring reset has landed, |
+|                                    | a read shows counts at most 128 ``clk_core``       |
 |                                    | cycles old                                         |
 +------------------------------------+----------------------------------------------------+
 | Enable window, from the update of  | A word taken within 3 ``clk_core`` cycles after    |
@@ -392,8 +413,9 @@ following table.
 | next report while the selector     | previous report. The search stalls meanwhile, and  |
 | still reads the previous report    | both reports are unchanged and leave in order      |
 +------------------------------------+----------------------------------------------------+
-| Own and forwarded report waiting   | The link alternates between them. The order within |
-| at the link                        | each source is kept                                |
+| Own and forwarded report waiting   | Loaded on ``rpt_out`` by the rule of section 5.2,  |
+| at the link                        | so they alternate while both wait. The order       |
+|                                    | within each source is kept                         |
 +------------------------------------+----------------------------------------------------+
 | Back-pressure on ``rpt_out``       | Forwarded reports are held as in section 5.3, then |
 |                                    | ``rpt_in_ready`` is low. Own reports fill the      |
@@ -433,21 +455,16 @@ is given in the following table. A word or report taken up to the third
 | Words taken, partial     | Lost. No report is sent for    | No effect                      |
 | fill, closed banks       | them                           |                                |
 +--------------------------+--------------------------------+--------------------------------+
-| Reports in the search,   | Lost                           | No effect                      |
-| the selector and the own |                                |                                |
-| queue                    |                                |                                |
-+--------------------------+--------------------------------+--------------------------------+
 | Report offered on        | Taken up to the third edge,    | No effect                      |
 | ``rpt_in``               | then not until the release.    |                                |
 |                          | Taken after the release        |                                |
 +--------------------------+--------------------------------+--------------------------------+
-| Forwarded reports held   | Lost                           | No effect                      |
-| in the link              |                                |                                |
-+--------------------------+--------------------------------+--------------------------------+
-| Report valid on          | Delivered if ``rpt_out_ready`` | No effect                      |
-| ``rpt_out``              | is high at one of the first    |                                |
-|                          | four ``clk_core`` edges,       |                                |
-|                          | otherwise lost.                |                                |
+| Reports in the search,   | Until the fourth edge the link | No effect                      |
+| the selector, the own    | runs on. Reports that reach    |                                |
+| queue and the link, and  | ``rpt_out`` by the third edge  |                                |
+| on ``rpt_out``           | may still leave at edges 1 to  |                                |
+|                          | 4 where ``rpt_out_ready`` is   |                                |
+|                          | high, and the rest are lost.   |                                |
 |                          | ``rpt_out_valid`` is low from  |                                |
 |                          | the fourth edge                |                                |
 +--------------------------+--------------------------------+--------------------------------+
@@ -463,8 +480,8 @@ is given in the following table. A word or report taken up to the third
 +--------------------------+--------------------------------+--------------------------------+
 | ``STATUS`` and           | Keep the last copy, or a newer | 0 until the first status       |
 | ``STATUS1``              | copy from a transfer in        | transfer after the release     |
-|                          | flight, until the first        | brings the core counts         |
-|                          | transfer after the release     |                                |
+|                          | flight, until the first        | that brings the core counts    |
+|                          | transfer after the release     | (section 9)                    |
 |                          | brings the cleared counts      |                                |
 +--------------------------+--------------------------------+--------------------------------+
 | Core counters            | Cleared                        | Kept                           |
@@ -477,8 +494,10 @@ is given in the following table. A word or report taken up to the third
 |                          |                                | the reset or the reset values, |
 |                          |                                | never a mix                    |
 +--------------------------+--------------------------------+--------------------------------+
-| Status handshake, any    | Finished by the ring side      | Restarted after the release    |
-| phase                    | alone                          |                                |
+| Status handshake, any    | Finished by the ring side      | Restarted after the release.   |
+| phase                    | alone                          | The first request after the    |
+|                          |                                | release is acknowledged        |
+|                          |                                | without a copy                 |
 +--------------------------+--------------------------------+--------------------------------+
 
 A core reset is a recovery action and blocks the report chain for its length.
@@ -492,9 +511,10 @@ When both resets overlap, each domain is cleared as in section 11.1, and the
 releases may come in either order. If the core is released first and a bank
 closes while the ring domain is still in reset, the snapshot request waits and
 is answered after the ring release with the reset values. The search of that
-report waits for the snapshot. ``STATUS`` and
-``STATUS1`` read 0 until the first status transfer after both releases, which
-also brings zero counts unless words were dropped or reports sent in between.
+report waits for the snapshot. ``STATUS`` and ``STATUS1`` read 0 until the
+first status transfer after both releases that brings the core counts
+(section 9). Those counts are 0 unless words were dropped or reports were
+truncated or sent in between.
 
 11.3 First access after a reset
 -------------------------------
@@ -509,4 +529,5 @@ from zero.
 A frame sampled on the first, second or third ``clk_ring`` edge after
 ``rst_ring_n`` rises is lost, with no response. From the fourth edge on, frames
 are executed normally. A read then returns the reset values, and ``STATUS`` and
-``STATUS1`` return 0 until the first status transfer after the release.
+``STATUS1`` return 0 until the first status transfer after the release that
+brings the core counts (section 11.1).

@@ -203,6 +203,18 @@ exponent and applies e there (section 3.8). For r < 4 the matrix is padded to
 both the determinant and the principal minors of the used layers by the same
 power of two, so the SINR is unchanged.
 
+A loading below 2 LSB of the normalized scale would be lost in the rounding of
+the other entries, so it is raised to exactly 2 LSB. With nL = floor(L 2^(14 -
+e)), the loading is floored when nL < 2 (L = 0 included):
+
+.. code-block:: text
+
+   a[c] = min(a[c] + 2 - nL, 32767)        c < r, when nL < 2
+
+and the back end then uses L' = 2^(e - 13) in place of L (section 3.8). The
+floor limits each layer's SINR to about a[k] / 2, which is over 39 dB for the
+largest diagonal.
+
 3.7 Diagonal of the inverse
 ---------------------------
 
@@ -223,7 +235,7 @@ The three-by-three principal minor of indices i < j < k is
    det3 = rne( a[i]*P[j][k] - a[j]*|b[i][k]|^2 - a[k]*|b[i][j]|^2 + 2u , 15)
    C    = clamp(det3, 0, 2^31 - 1)                     (Q.30)
 
-C_k is det3 of the three indices other than k (C_0 from 1, 2, 3; C_1 from
+C_k is C of the three indices other than k (C_0 from 1, 2, 3; C_1 from
 0, 2, 3; C_2 from 0, 1, 3; C_3 from 0, 1, 2).
 
 The determinant uses the adjugate of the upper three-by-three block B
@@ -244,9 +256,10 @@ The determinant uses the adjugate of the upper three-by-three block B
 -------------------------------------------
 
 The back end forms SINR_k + 1 = D 2^(e + 1) / (L C_k), which is
-D 2^15 / (n(L) C_k) with n(L) = L 2^(14 - e) taken without rounding. D, L and
-C_k are first reduced to 16-bit mantissas. For a positive integer X with
-eX = msb(X), the mantissa mX is
+D 2^15 / (n(L) C_k) with n(L) = L 2^(14 - e) taken without rounding. Where the
+loading is floored (section 3.6), L' = 2^(e - 13) takes the place of L, with
+mL = 32768 and eL = e - 13. D, L and C_k are first reduced to 16-bit
+mantissas. For a positive integer X with eX = msb(X), the mantissa mX is
 
 .. code-block:: text
 
@@ -258,8 +271,8 @@ For each layer k < r it computes, in one cycle of throughput:
 
 .. code-block:: text
 
-   if D == 0:              MI = 0
-   if L == 0 or C_k == 0:  MI = 255
+   if D < 64:              MI = 0
+   else if C_k == 0:       MI = 255
    q  = mL * mC                                     (exact, 2^30 .. 2^32 - 1)
    eq, mq                                           (mantissa of q as above)
    r0 = SEED[ (mq >> 9) & 63 ]                      (Q0.16)
@@ -279,9 +292,25 @@ For every mq, r1 is within 5 LSB of 2^31 / mq. P is then
 mutual information of layer k in bits. A hypothesis of rank r gives r values,
 one per cycle, in layer order.
 
-For cond(A) < 100 and n(L) >= 512, MI is within 1 LSB of 32 log2(1 + SINR_k)
-computed in floating point from the unquantized Gram matrix
-(``model/check_numerics.py``).
+The rounding of D and of the vector v leaves D uncertain by about 3 LSB. Below
+64, D is mostly that rounding, and the ratio would give large SINRs to layers
+whose MMSE SINR is near 0. Such a D arises where a hypothesis has more layers
+than the channel carries at high SNR, so every layer of it gets MI 0. The rule
+C_k == 0 is reached only where the normalized matrix is not positive
+definite.
+
+The model checks of ``model/check_numerics.py`` give the following accuracy.
+
+* For cond(A) < 100, n(L) >= 512 and every used Gram diagonal G[c][c] of at
+  least 1,024 LSB, MI is within 1 LSB of 32 log2(1 + SINR_k) computed in
+  floating point from the unquantized Gram matrix (5,552 layers, worst 0.57
+  LSB). Below 1,024 LSB the rounding of the covariance to its LSB dominates
+  (worst 3.6 LSB in the same draw).
+* For rank-one channels and Rician channels of K = 20 dB at 25 to 40 dB SNR
+  per element, no layer's MI lies more than 24 LSB above the floating point
+  MMSE value clamped at 255 (160 channels, worst 19.0 LSB). No choice of a
+  higher rank than the floating point best costs more than a quarter bit
+  (worst 0.19 bit).
 
 4. Report search
 ================
@@ -380,7 +409,9 @@ After the last subband of a report, the selector works on the report's own
 mask:
 
 * If the mask allows no hypothesis, the report is flagged empty and every other
-  field except ``carrier`` and ``subbands`` is 0.
+  field except ``carrier`` and ``subbands`` is 0. The truncated bit is 0 too,
+  and ``STATUS1.truncated`` still counts the report. The selector then reads
+  no sum from SRAM 8.
 * The best hypothesis h* is the allowed h with the largest WB[h]; ties go to
   the lowest index. It gives rank, i1,1 and i1,3.
 * For each subband j, i2 is taken from the allowed member of h*'s group with
@@ -493,7 +524,9 @@ Address Name        Type Fields                                             Rese
 Unused bits read as 0. ``STATUS.reports`` counts own reports that have left on
 ``rpt_out``. The status counters live in the core domain and are copied to the
 register file by the status transfer (section 7.2), so a read shows values at
-most 128 core cycles old. A core reset clears them.
+most 128 core cycles old. After a ring reset that holds from the first copy
+after the release, and the registers read 0 until then. A core reset clears
+the counters.
 
 7. Clocks, resets and crossings
 ===============================
@@ -529,7 +562,9 @@ acknowledge handshakes, each signal through a two-flop ``synchronizer``.
 * Status (core requests, ring responds). The core holds its counters in a
   register, raises the request, and the ring side copies them into ``STATUS``
   and ``STATUS1`` and acknowledges. The core starts a new transfer whenever the
-  previous one has ended.
+  previous one has ended. After its own reset the ring side acknowledges the
+  first request without a copy, because its held counts may date from before
+  or during that reset.
 * ``CONTROL.enable`` reaches the core through a two-flop synchronizer. A word
   taken within 3 core cycles after the ``CONTROL`` write may see either value.
 
@@ -539,10 +574,11 @@ acknowledge handshakes, each signal through a two-flop ``synchronizer``.
 ``rst_core_n`` and ``rst_ring_n`` are sampled by a reset synchronizer in their
 own domain, a chain of three plain flops without an asynchronous clear, so
 assertion is synchronized as well as release. The second flop gives the early
-reset and the third the domain reset. Every flop of the domain has a
+reset and the third the domain reset. Every control flop of the domain has a
 synchronous reset from the domain reset, except the two ready flops behind
 ``est_ready`` and ``rpt_in_ready``, which are cleared while the early or the
-domain reset is asserted. A ready output therefore falls one edge before the
+domain reset is asserted. Data registers that are always written before they
+are read have no reset. A ready output therefore falls one edge before the
 logic behind it is reset, and rises only after that logic has been released.
 Both ready outputs are plain register outputs with no combinational path from
 any input, so a reset of one instance never moves a ready inside the setup
@@ -569,9 +605,9 @@ Logic of the domain             Reset at edge 4         Runs from edge 4
 =============================== ======================= ========================
 
 A word or report may still be taken up to edge 3 after the fall and is then
-lost with the rest of the domain. A report valid on ``rpt_out`` still moves at
-any of edges 1 to 4 where ``rpt_out_ready`` is high, and is lost if it has not
-moved by edge 4. A ring frame sampled at
+lost with the rest of the domain. Until the fourth edge the report link runs
+on. Reports that reach ``rpt_out`` by the third edge may still leave at edges 1
+to 4 where ``rpt_out_ready`` is high, and the rest are lost. A ring frame sampled at
 edge 1 or earlier still leaves on ``ring_out``, and one sampled later is lost.
 After the release, a word or report offered at once is taken at edge 5, and a
 ring frame is executed if it is sampled at edge 4 or later. In time, the ready
@@ -584,14 +620,15 @@ The following table gives what each reset does.
 Reset           Effect
 =============== ================================================================
 ``rst_core_n``  Empties both banks, the lanes, the sums, the selector, the
-                report queue and the report link. Every report not yet sent on
-                ``rpt_out``, forwarded or own, is lost. Clears the status
-                counters. A snapshot or status transfer in progress is finished
+                report queue and the report link. Reports that have not left
+                on ``rpt_out`` by edge 4, forwarded or own, are lost. Clears
+                the status counters. A snapshot or status transfer in progress is finished
                 by the ring side alone.
 ``rst_ring_n``  Sets the staged and the active registers to their reset values
                 and empties the ring stop. Frames are lost while it lasts. A
                 pending snapshot request is answered after the reset with the
-                reset values.
+                reset values. ``STATUS`` and ``STATUS1`` read 0 until the first
+                status transfer after the release that brings the core counts.
 =============== ================================================================
 
 Each reset must be held low for at least 3 cycles of its own clock, with that
