@@ -117,3 +117,28 @@ H5    Synthesis is not byte-repeatable: the same medium   ``flow/netlist_order.p
       netlist came out with its buffers under             buffers by their output nets                     commit 25b3b2e give netlists of one checksum
       other names                                                                                          (a8f34f72...)
 ===== ========================================== ======== ================================================ ==================================================
+
+Release 1.0.1 was checked against the requirements and documents on legal
+input, with the rank choice compared to floating point MMSE. The following
+table gives each finding, its severity, the change made, and the test that
+covers it. Each test fails on release 1.0.1.
+
+===== ========================================== ======== ================================================ ==================================================
+Item  Finding                                    Severity Fix                                              Covered by
+===== ========================================== ======== ================================================ ==================================================
+J1    Rank-one channels at high SNR choose rank  high     The normalized loading is floored at 2 LSB, and  Model checks "flat rank-one channel at 36 dB",
+      3 or 4: H = 16000 on every element with             a D under 64 gives MI 0 (Oldcastle-PMI           "no layer over 24 LSB above MMSE" and "no higher
+      NOISE 64 gives rank 4 (h = 87), MI 255 on           Precoder Search Engine, sections 3.6 and 3.8)    rank costing over 0.25 bits"; case ``high_snr``
+      each layer, where MMSE gives 58 in all                                                               after ``+test=short``; the datapath unit bench's
+                                                                                                           floored and small-D vectors
+J2    After a long ring reset ``STATUS`` shows   medium   The ring side acknowledges the first request     Periphery unit bench, status check after
+      counts held from before it (5 where the             after its own reset without a copy               100-cycle ring resets at eight points of the
+      core count is 25, 450 core cycles old)                                                               handshake (fails at five on release 1.0.1)
+J3    ``sum_read_in_range`` fires on an empty    medium   SRAM 8 reads and member compares need a taken    Selector unit bench, ``best_index_q`` from 0, 95,
+      mask where ``best_index_q`` powers up at            candidate (``best_valid_q``); no other register  96, 100 and 127 (fails at 96 and above on release
+      96 or above                                         without reset reaches an address, enable or      1.0.1); a seed comparison of every bench run
+                                                          compare before it is written
+J4    The SDC derates the SRAM's delays only,    medium   ``set_timing_derate -cell_check`` 1.10 early     Layout K10's timing with the derate (record K10)
+      so its setup and hold checks carry none             and late on ``fakeram_256x128`` in both modes
+      of the 10% that its typical view needs
+===== ========================================== ======== ================================================ ==================================================

@@ -6,7 +6,45 @@
 Oldcastle-PMI Release Notes
 ===========================
 
-1. Release 1.0.1
+1. Repairs after release 1.0.1
+==============================
+
+The RTL and constraints after release 1.0.1 mend three faults of that
+release and give the SRAM's checks their margin. No layout of them is
+signed off yet; their layout is K10 (record K10). Release 1.0.1 stays the
+signed-off release.
+
+1.1 Changes
+-----------
+
+- Lane arithmetic (Oldcastle-PMI Precoder Search Engine, sections 3.6 to
+  3.8). A loading under 2 LSB after normalization is raised to exactly 2
+  LSB, and a determinant D under 64 gives MI 0. Rank-one channels at high
+  SNR chose rank 3 or 4 (H = 16000 on every element with NOISE 64 gave rank
+  4, h = 87, MI 255 on each layer), because the loading vanished in the
+  rounding of the 16-bit matrix and D and C_k fell to a few LSB of
+  rounding. The model checks, the unit bench and the testbench's
+  ``high_snr`` case cover the rules.
+- Status crossing. After its own reset the ring side acknowledges the
+  first status request without a copy, so ``STATUS`` never shows counts
+  held from before or during a ring reset. ``STATUS`` and ``STATUS1`` read
+  0 for up to 160 core cycles after a ring reset.
+- Selector. SRAM 8 is read, and group members compared, only once a
+  candidate was taken, so a report whose mask allows nothing no longer
+  reads SRAM 8 from the power-up value of ``best_index_q`` and no longer
+  fires ``sum_read_in_range``.
+- Constraints. Both mode SDCs derate the setup and hold checks of
+  ``fakeram_256x128`` by 10%, as the specification budgets for its
+  typical-only view, in addition to its delays.
+
+1.2 Open items
+--------------
+
+- Sign-off has not run on K10.
+- The weaknesses of section 2.4 stand, and the README lists the limits
+  of the lane arithmetic at 35 to 40 dB SNR per element.
+
+2. Release 1.0.1
 ================
 
 Release 1.0.1 of ``pmi`` is the commit tagged ``v1.0.1``. It rebuilds the
@@ -23,7 +61,7 @@ picture, so their stage stamps are K9's. The RTL is that of commit c364a67
 frozen outline of 194.13 x 386.10 um with ten ``fakeram_256x128`` SRAMs and
 159,339 cells in the sign-off count (170,535 synthesized, 173,142 placed).
 
-1.1 Sign-off verdict
+2.1 Sign-off verdict
 --------------------
 
 Run X26, ``make signoff`` at commit 03731dd on K9's folder, ended in
@@ -35,9 +73,11 @@ The main figures are listed in the following table, beside release 1.0's.
 ==================================== ========================================= ================================
 Figure                               X26 on K9 (1.0.1)                         X25 on K5 (1.0)
 ==================================== ========================================= ================================
-Setup, func SS, 941 ps               +19.3 ps, shift mode +786.6 ps            +15.5 ps, shift mode +754.3 ps
-Hold, every mode and corner          +9.3 ps at FF, +27.6 ps at SS, +18.4 ps   +3.8 ps at FF, +18.6 ps at SS,
-                                     at TT                                     +13.5 ps at TT
+Setup, func SS, 941 ps               +19.3 ps (estimate, at ``u_wide_sram``),  +15.5 ps, shift mode +754.3 ps
+                                     shift mode +786.6 ps
+Hold, every mode and corner          +9.3 ps at FF (estimate, at               +3.8 ps at FF, +18.6 ps at SS,
+                                     ``u_sum_sram``), +27.6 ps at SS, +18.4    +13.5 ps at TT
+                                     ps at TT
 clk_core at SS, latest and skew      314.8 ps, 43.3 ps, no skew swap           341.0 ps, 77.2 ps, 36 swaps
 Clock-pin slew at TT                 58.8 ps worst, none over 60 ps            54.7 ps worst, none over 60 ps
 Routing, DRC, LVS                    0 opens, shorts or rules on 174,699       0 opens, shorts or rules on
@@ -45,6 +85,12 @@ Routing, DRC, LVS                    0 opens, shorts or rules on 174,699       0
 Static IR drop, VDD and VSS          0.90%, 0.80%                              0.78%, 0.75%
 Power at TT, cell leakage            122.3 mW, 1.58 mW                         121 mW, 1.57 mW
 ==================================== ========================================= ================================
+
+Timing figures of paths into or out of an SRAM are estimates, because the
+kit has a typical view only of ``fakeram_256x128``. Both worst paths of X26
+end at an SRAM's write data, and X26 took the SRAM's setup and hold times
+without the 10% that the specification budgets, which takes about 5 ps
+from each (hold about +4.3 ps).
 
 Every own check of ``make signoff`` passed in the same run, after the
 sign-off command: check-floorplan, check-design (utilization 52.32%, SLVT
@@ -54,7 +100,7 @@ ps), check-clock-aim (318.2 ps and 38.9 ps on the tree stage's estimates,
 least +9.3 ps in both modes at every corner, no endpoint under 5 ps),
 stack-timing, scan-sim (16 chains, 19,286 flops), fourstate and hops.
 
-1.2 Hand-off views
+2.2 Hand-off views
 ------------------
 
 ``make views VIEWS_JOBS=6`` and ``make views-stack`` ran on K9's folder as
@@ -65,7 +111,7 @@ scan hops (+9,471.1 and +87.9 ps). Oldcastle-PMI Integration gives the
 figures of V5 and X26. The views are not committed, and sign-off does not
 judge them.
 
-1.3 Changes since release 1.0
+2.3 Changes since release 1.0
 -----------------------------
 
 The flow changes are listed in record K8:
@@ -85,7 +131,7 @@ The flow changes are listed in record K8:
 - The ECO reads the extraction ahead of the constraints and slows the
   first cell of every hold path under 8 ps in both modes.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 No sign-off item is open. The following weaknesses stand at release 1.0.1.
@@ -109,7 +155,7 @@ No sign-off item is open. The following weaknesses stand at release 1.0.1.
 - The mutants, reset and gate-simulation weaknesses listed in the README
   stand unchanged.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is not a full sign-off by the specification's definition,
@@ -126,7 +172,7 @@ K5's at the release commit. Commit 1a18dcf, at which the sign-off run
 below was made, differs from the release commit only in records and
 documents.
 
-2.1 Sign-off verdict
+3.1 Sign-off verdict
 --------------------
 
 Run X25, ``make signoff BUILD=build/k5`` at commit 1a18dcf, ended in
@@ -151,7 +197,7 @@ sign-off command: check-floorplan, check-design (utilization 52.78%, SLVT
 SS, insertion at most 341.0 ps), stack-timing, scan-sim (16 chains, 19,286
 flops), fourstate and hops.
 
-2.2 Hand-off views
+3.2 Hand-off views
 ------------------
 
 ``make views BUILD=build/k5 VIEWS_JOBS=3`` writes the stream, the LEF
@@ -167,7 +213,7 @@ Integration gives the pins, budgets, insertion delays and supplies that the
 top level needs. The views are not committed, and sign-off does not judge
 them.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 No sign-off item is open. The following weaknesses stand at release 1.0.
@@ -198,7 +244,7 @@ No sign-off item is open. The following weaknesses stand at release 1.0.
 - The mutants, reset and gate-simulation weaknesses listed in the README
   stand unchanged.
 
-3. Changes since the K2 layout
+4. Changes since the K2 layout
 ==============================
 
 - The ECO stage moves each clock gate that lies more than 10 um from the

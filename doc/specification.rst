@@ -307,7 +307,8 @@ The model checks of ``model/check_numerics.py`` give the following accuracy.
   LSB). Below 1,024 LSB the rounding of the covariance to its LSB dominates
   (worst 3.6 LSB in the same draw).
 * For rank-one channels and Rician channels of K = 20 dB at 25 to 40 dB SNR
-  per element, no layer's MI lies more than 24 LSB above the floating point
+  per element (the mean of |H[r][p]|^2 2^-10 over ``NOISE``), no layer's MI
+  lies more than 24 LSB above the floating point
   MMSE value clamped at 255 (160 channels, worst 19.0 LSB). No choice of a
   higher rank than the floating point best costs more than a quarter bit
   (worst 0.19 bit).

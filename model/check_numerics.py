@@ -327,6 +327,7 @@ def check_high_snr():
     excess = 0.0
     higher = 0
     costliest = 0.0
+    losses = []
     channels = 0
     for k_db in (None, 20.0):
         for snr_db in (25, 30, 35, 40):
@@ -341,6 +342,7 @@ def check_high_snr():
                     capacity.append(sum(min(exact, 255.0) for exact in reference) / 32)
                 chosen = choose(cov, noise)
                 best = max(range(96), key=lambda h: capacity[h])
+                losses.append(capacity[best] - capacity[chosen])
                 if nm.codebook(chosen)["rank"] > nm.codebook(best)["rank"]:
                     cost = capacity[best] - capacity[chosen]
                     costliest = max(costliest, cost)
@@ -351,7 +353,8 @@ def check_high_snr():
            "%d channels, worst %.1f LSB" % (channels, excess))
     report("rank-one and K = 20 dB channels at 25 to 40 dB: no higher rank costing over %.2f bits"
            % HIGH_RANK_COST, higher == 0,
-           "%d of %d channels, worst %.2f bits" % (higher, channels, costliest))
+           "%d of %d channels, worst %.2f bits; any choice lost at most %.2f bits, %.3f on average"
+           % (higher, channels, costliest, max(losses), sum(losses) / len(losses)))
 
 
 def best_per_rank(cov, noise, fixed, rank3_factor=12):

@@ -17,6 +17,24 @@ bands at the south and north edges and the logic in the middle band.
 
 ## Status
 
+The RTL and constraints at this commit mend three faults of release 1.0.1
+and add the SRAM's margin to its setup and hold checks (Oldcastle-PMI
+Release Notes, section 1). Rank-one channels at high SNR chose rank 3 or 4,
+`STATUS` could show counts from before a ring reset, and an RTL assertion
+fired on a report whose mask allowed no hypothesis. Their layout, run K10,
+is built by `make gds` from an empty folder (record K10). Sign-off has not
+run on it, so no layout of this RTL is signed off yet, and release 1.0.1
+stays the signed-off release. Every figure in this section and in the
+target table below is of release 1.0.1, its layout K9 and its sign-off
+X26, on the RTL and constraints of that release.
+
+Figures of timing paths that start or end at an SRAM pin are estimates,
+because the kit has a typical view only of `fakeram_256x128`. Both worst
+paths of X26 end there: setup at `u_wide_sram` and hold at `u_sum_sram`.
+X26 also took the SRAM's library setup and hold times without the 10% of
+margin that the specification budgets (section 12), which the constraints
+now add, and that takes about 5 ps from each of them.
+
 Release 1.0.1 (tag `v1.0.1`) is signed off on a layout that `make` built
 from an empty folder. Its release build, run K9, ran `make gds` in a fresh
 clone of commit 77aa69c with `build/` a link to an empty folder, in 4 h 38
@@ -29,10 +47,10 @@ sign-off command passed in the same run. Commits 03731dd and `v1.0.1`
 differ from 77aa69c only in records, documents and the picture, so their
 stage stamps are K9's. `runs/signoff.csv` holds X26's figures, written by
 its `--record`. The release notes give what changed and what stays open
-(Oldcastle-PMI Release Notes, section 1).
+(Oldcastle-PMI Release Notes, section 2).
 
 On X26: setup is +19.3 ps at func SS and hold +9.3 ps at FF in both modes,
-above the 5 ps that a flat top needs. clk_core reads 271.4 to 314.8 ps with
+above the 5 ps that a flat top needs (both estimates, at SRAM pins). clk_core reads 271.4 to 314.8 ps with
 a skew of 43.3 ps at SS, within 350 ps and 80 ps with no skew swap, and
 within the design aims of 330 ps and 70 ps on the tree stage's estimates
 (318.2 ps, 38.9 ps) and on the routed extraction before the ECO (315.2 ps,
@@ -46,15 +64,15 @@ FF in both modes).
 Release 1.0 (tag `v1.0`) is not a full sign-off by the specification's
 definition: its layout K5 was built partly by hand, from K2's routed
 database through stages run one by one, and signed off by run X25 (record
-K5; Oldcastle-PMI Release Notes, section 2). The one build of that flow
+K5; Oldcastle-PMI Release Notes, section 3). The one build of that flow
 from an empty folder, K6, missed the clock limits at SS (record K6).
 
 The table below gives each target with the run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +19.3 ps, no failing endpoint; shift mode +786.6 ps | X26 |
-| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.3 ps at FF in both modes (`u_accumulator/g_sum[49].sum[3]` to the write data of `u_sum_sram`); +28.7 ps (func) and +27.6 ps (shift) at SS, +18.4 ps at TT | X26 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +19.3 ps, no failing endpoint (estimate: `u_accumulator/half_q[0]` to the write data of `u_wide_sram`, an SRAM pin, without the check margin); shift mode +786.6 ps | X26 |
+| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.3 ps at FF in both modes (estimate: `u_accumulator/g_sum[49].sum[3]` to the write data of `u_sum_sram`, an SRAM pin, without the check margin, about +4.3 ps with it); +28.7 ps (func) and +27.6 ps (shift) at SS, +18.4 ps at TT | X26 |
 | Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X26 |
 | Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X26 |
 | Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X26 |
@@ -95,8 +113,10 @@ run is named.
 | `make views`           | pass on release build K9 (run V5): abstract, pin rules, and every port arc of the 12 Liberty views within 3.0 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
 | `make views-stack`     | pass on release build K9 (run V5): report hop setup +46.9 ps at SS and hold +140.3 ps at FF, ring hop +4,515.2 and +125.5 ps, 16 scan hops +9,471.1 and +87.9 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset. The elaboration's run also prints 17 assertion failures at the first two edges, which the check does not judge (see the known weaknesses) |
-| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven (not rerun for K5 or K9; the RTL has not changed since) |
+| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven, on the RTL of releases 1.0 and 1.0.1. The repairs of commits 37b1924 and acd6fea change outputs on purpose, so the check does not apply across them, and it has not been run on a later pair |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
+| `make check-model`     | pass on the RTL and model of commit acd6fea: the flat rank-one channel at 36 dB chooses h 0 with MI 255; 160 rank-one and K = 20 dB channels at 25 to 40 dB SNR per element give no layer more than 24 LSB above floating point MMSE (worst 19.0 LSB) and no higher rank costing over a quarter bit (worst 0.19 bit); MI within 1 LSB for Gram diagonals of at least 1,024 LSB (worst 0.57 LSB, 3.58 LSB without the bound). On the numerics of release 1.0.1 the first three fail (h 87; 254.4 LSB; 19 channels, up to 11.83 bits) |
+| `make unit`            | pass on the RTL of commit acd6fea: the datapath bench bit-exact on 3,000 hypotheses, of which 828 take the loading floor and 95 have 0 < D < 64 (the vectors fail to build unless both are reached); the periphery bench's status check after 100-cycle ring resets at eight points of the handshake (fails at five on release 1.0.1, with counts 506 core cycles old); the selector bench on an empty mask from power-up values 0, 95, 96, 100 and 127 of `best_index_q` (fails at 96, 100 and 127 on release 1.0.1, SRAM 8 read at 228 to 231) |
 
 ### Hand-off views
 
@@ -126,6 +146,8 @@ test that calls for it:
 | Commit  | Change                                                   | Reason                                  |
 |---------|----------------------------------------------------------|-----------------------------------------|
 | 3fb6003 | estimate word registers load whenever the port is ready  | X15: `est_valid` to `word_data_q`, -49.3 ps at func SS |
+| 37b1924 | lane: loading floored at 2 LSB after scaling, MI 0 for D under 64 | flat rank-one channel at 36 dB reported as rank 4 (`make check-model`, case `high_snr`) |
+| acd6fea | status crossing: first request after a ring reset not copied; selector: SRAM 8 reads and member compares need a taken candidate | STATUS 450 core cycles old after a ring reset; `sum_read_in_range` fired on an empty mask (`make unit`) |
 
 The earlier freeze at commit 84cc827 (run F1) set an outline of 200.93 x
 402.03 um that was never built. The changes after it (commits a59691a,
@@ -190,16 +212,15 @@ its own database and reruns only when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Mutants that survive the testbench without a proof (sign-off run X26 at
-  commit 03731dd, 28 of 30 and 15 of 20 caught; run M3's draw at commit
-  b47d971 left the same kinds, at the line numbers of the RTL before the
-  rewrite for Icarus): a bit of a Gram output register inverted
-  (`lane_gram.sv`, line 816), a select copy of the Gram loading inverted
-  (`lane_gram.sv`, line 238), the settle count of the status transfer
-  skipped (`status_crossing.sv`, line 36), the selector's wide compare
-  stuck at 1 (`selector.sv`, line 122), and the reset term of the lane and
-  selector clock-gate enables stuck at 0 (`pmi.sv` line 227, and twice
-  `selector.sv` line 54). The inverted Gram register flips its bit on every
+- Mutants that survive the testbench without a proof (the mutants check at
+  commit adac4ab, run with `--only` on the repaired RTL: 28 of 30 and 16 of
+  20 caught; sign-off run X26 at commit 03731dd left the same kinds and the
+  selector's wide compare stuck at 1): a bit of a Gram output register
+  inverted (`lane_gram.sv`, line 816), a select copy of the Gram loading
+  inverted (`lane_gram.sv`, line 238), the settle count of the status
+  transfer skipped (`status_crossing.sv`, line 36), and the reset term of
+  the lane and selector clock-gate enables stuck at 0 (`pmi.sv` line 227,
+  and twice `selector.sv` line 54). The inverted Gram register flips its bit on every
   cycle that it is not loaded, and it is read an even number of cycles
   after each load, so it reads correctly. The mutated load select still
   loads its register in the one cycle that is read. The extra wide
@@ -347,3 +368,27 @@ its own database and reruns only when the content of its inputs changes.
   378.8 ps at SS against the 350 ps limit, and the skew ECO left 86.7 ps
   against 80 ps (record K6). Release 1.0.1's build K9 ran from an empty
   folder at commit 77aa69c and is signed off by run X26.
+- The lane keeps 16 bits after normalization by the largest loaded
+  diagonal. The loading floor of 2 LSB caps each layer's SINR at about
+  a[k] / 2 (over 39 dB for the largest diagonal), and at 35 to 40 dB SNR
+  per element the rounding of the other entries still moves small
+  eigenvalues by a few LSB. Over the 160 rank-one and K = 20 dB channels
+  of `make check-model`, a choice lost up to 0.97 bit against the best
+  clamped floating point sum, 0.033 bit on average, the largest losses on
+  the Rician channels at 35 and 40 dB. Two choices were rank 2 on rank-one
+  channels at 35 dB, at a cost of 0.19 bit, where layers of 9 and 255 beat
+  the rank-1 clamp of 255. Floors of 4 and 8 LSB were tried on the same
+  draw and lost more at 35 to 40 dB (up to 3.3 and 4.9 bits).
+- The periphery bench's `--planted` mode, which `make ci` does not run,
+  no longer passes on an untouched checkout: two of its planted bugs
+  ('est_ready gated by the reset', 'wrong SUBBAND reset value') no longer
+  apply to the RTL, and 'est_ready ignores full banks' is not caught.
+- The periphery bench's random status check skips about 173 ns after each
+  reset and its ring resets last 3 to 8 cycles, so only the directed check
+  sees counts held through a long ring reset, and only at five of its
+  eight reset times. Its first ring reset lasts two `clk_ring` edges, one
+  below the specified minimum.
+- The Liberty views keep the SRAM's timing checks at their library values,
+  since `write_timing_model` drops the SDC's check derate. No port arc is
+  known to end at an SRAM pin, and the views' arc check would show one
+  that read more than 5 ps off.
