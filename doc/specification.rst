@@ -448,12 +448,15 @@ hold until then. ``rpt_in_ready`` is a register output with no combinational
 path from any input.
 
 * Reports from the south leave in the order they arrived, and so do own
-  reports. When both are waiting, the link alternates between them.
+  reports. The choice is made at each load of ``rpt_out``: an own report
+  goes unless a forwarded report waits in the link and the last report
+  loaded was own, so the link alternates while both are waiting.
 * With ``rpt_out_ready`` high and no own report waiting, a report accepted at
   ``rpt_in`` on edge k is valid on ``rpt_out`` after edge k + 2 at the latest,
   so a hop takes at most 3 cycles.
 * The link holds at most three reports, the one on ``rpt_out`` included.
-  ``rpt_in_ready`` is high while it holds fewer.
+  Own reports enter it only at ``rpt_out``, so the other two places hold
+  forwarded reports. ``rpt_in_ready`` is high while it holds fewer.
 * The selector's own 2-entry queue holds finished reports. When it is full the
   next report waits in the selector, and the search behind it waits in turn.
 
