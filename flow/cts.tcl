@@ -335,8 +335,10 @@ report_worst_slack -min
 # the level-4 stage alone spread the routed sinks by 36 ps at SS. Every
 # level-2 buffer whose input arrives more than balance_window ps before the
 # latest one gets delay buffers in front of it, one for each balance_step
-# ps, rounded, so that each level-2 subtree starts together. The target is
-# the latest input of the first round: with a new target in each round,
+# ps, rounded down, so that each level-2 subtree starts together. Rounding
+# to the nearest left inputs up to 9 ps past the target, which set the
+# latest sinks (run K10: 334.8 ps against 330.2 ps rounded down). The target
+# is the latest input of the first round: with a new target in each round,
 # every overshoot raised the next one, and the inputs ended 20 ps later.
 # Two rounds, each measured afresh on placement estimates.
 set balance_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
@@ -361,7 +363,8 @@ if {$balance_window > 0} {
             lassign $item inst arrival
             set gap [expr {$balance_target - $arrival}]
             if {$gap <= $balance_window} continue
-            set count [expr {max(1, min(4, round($gap / $balance_step)))}]
+            set count [expr {min(4, int($gap / $balance_step))}]
+            if {$count == 0} continue
             set input [$inst findITerm A]
             set source [$input getNet]
             lassign [$input getAvgXY] found x y

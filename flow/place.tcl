@@ -17,6 +17,26 @@ set_dont_use $flow_dont_use
 source $::env(PROJECT_ROOT)/flow/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
+# Report link region
+# ----------------------------------------------------------------------------
+# The report link is held in the middle band just below the north SRAM band,
+# near its rpt_out pins, as run K9 placed it. Left free in run K10, it went to
+# the south edge, and rpt_out_ready crossed the die into the load enables of
+# out_data (-44 ps at global route). The global placer keeps other cells out
+# of a region, so the box is about six times the link's cell area: one of
+# 4,550 um2 raised the density of the rest from 0.55 to 0.59.
+set link_region [odb::dbRegion_create $block report_link]
+odb::dbBox_create $link_region [ord::microns_to_dbu 75] [ord::microns_to_dbu 265] \
+    [ord::microns_to_dbu 115] [ord::microns_to_dbu 285]
+set link_group [odb::dbGroup_create $link_region report_link]
+foreach inst [$block getInsts] {
+    if {[string match "u_report_link.*" [$inst getName]]} {
+        $link_group addInst $inst
+    }
+}
+puts "Report link region: [llength [$link_group getInsts]] cells"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # The middle band is held below 60% density. Channels keep room for the bank
