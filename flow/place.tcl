@@ -47,6 +47,12 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 global_placement {*}$placement_options
 
+# The region serves global placement only. The detailed placer crashes on a
+# group whose member the repair below has removed, so the group and region
+# go before any repair, and legalization keeps the link where it was placed.
+odb::dbGroup_destroy $link_group
+odb::dbRegion_destroy $link_region
+
 source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
