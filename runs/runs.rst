@@ -133,6 +133,11 @@ K9     77aa69c    detail route n/a        n/a             n/a          0        
 K9     77aa69c    ECO, final   +19.3      0               +9.3         n/a       0       n/a               8 gates moved, 4 hold buffers, full reroute, no swap: 314.8 ps, skew 43.3 at SS
 V5     77aa69c    views        n/a        n/a             n/a          n/a       n/a     n/a               K9 views: arcs within 3.0 ps, stack passes on the views
 X26    03731dd    sign-off     +19.3      0               +9.3         n/a       n/a     n/a               K9, make signoff, no stage rebuilt: SIGNOFF PASS, own checks pass; release 1.0.1
+K10    adac4ab    placement    -47.0      n/a             +8.2         n/a       n/a     n/a               repaired RTL, ``make gds`` from an empty folder; report link at the south edge; record K10
+K10    adac4ab    clock tree   n/a        n/a             n/a          n/a       n/a     n/a               clk_core 305.9 - 334.8 ps, skew 28.9 at SS on estimates: aim of 330 ps missed
+K10    adac4ab    global route -44.0      n/a             +8.9         0         n/a     n/a               1,525 hold buffers; only ``rpt_out_ready`` to ``out_data`` fails
+K10    adac4ab    detail route -12.95     n/a             -1.64        0         0       n/a               routed extraction before the ECO: clk_core 338.2 ps, skew 45.4 at SS
+K10    adac4ab    ECO, final   -14.2      -341.2          +8.0         n/a       0       n/a               2 gates moved, 8 hold buffers, full reroute, 1 hold swap: 339.5 ps, skew 45.2 at SS
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views

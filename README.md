@@ -21,10 +21,16 @@ The RTL and constraints at this commit mend three faults of release 1.0.1
 and add the SRAM's margin to its setup and hold checks (Oldcastle-PMI
 Release Notes, section 1). Rank-one channels at high SNR chose rank 3 or 4,
 `STATUS` could show counts from before a ring reset, and an RTL assertion
-fired on a report whose mask allowed no hypothesis. Their layout, run K10,
-is built by `make gds` from an empty folder (record K10). Sign-off has not
-run on it, so no layout of this RTL is signed off yet, and release 1.0.1
-stays the signed-off release. Every figure in this section and in the
+fired on a report whose mask allowed no hypothesis. No layout of this RTL
+is signed off yet, and release 1.0.1 stays the signed-off release. The
+first build from an empty folder, run K10, routed with no violation and
+met the clock limits, but placed the report link at the south edge, so
+that `rpt_out_ready` crossed the die (setup -44.0 ps at global route,
+-13.0 ps routed before the ECO), and its clock tree missed the design aim
+of 330 ps (334.8 ps on the tree stage's estimates, 338.2 ps routed, against
+the limit of 350 ps; record K10). The flow now holds the report link near
+its north pins and rounds the level-2 clock balance down (commit aa78af2),
+and run K11 builds that from K10's synthesis. Every figure in this section and in the
 target table below is of release 1.0.1, its layout K9 and its sign-off
 X26, on the RTL and constraints of that release.
 
