@@ -1,0 +1,72 @@
+.. ============================================================================
+.. K11-link-region-build.rst  Build with the report link near its pins
+.. ============================================================================
+
+=====================================================
+K11: Build with the Report Link Near Its North Pins
+=====================================================
+
+1. Run
+======
+
+K11 ran ``make gds`` in a clone at commit 7658779, with ``build/`` a link
+to a folder of its own, at 8 threads. Commit 7658779 holds the repaired RTL
+of K10 and two flow changes after K10 (record K10): placement keeps the
+report link's cells in a region of the middle band just below the north
+SRAM band until global placement ends, and the level-2 clock balance
+rounds its buffer counts down. Synthesis and floorplan were K10's, whose
+content stamps are equal at this commit, copied with their stamps into the
+new folder, so ``make`` began at placement.
+
+The stages took the times in the following table. Setup and hold are the
+flow's own figures at the end of each stage (func mode, SS for setup and
+FF for hold where the stage reads both corners).
+
+============================ ============ ==============================================================
+Stage                        Wall time    Result
+============================ ============ ==============================================================
+Placement                    46 min       setup -1.3 ps, hold +7.5 ps (K10: -47.0 ps, +8.2 ps)
+Clock trees                  5 min        clk_core 274.2 - 305.9 ps, skew 31.8 ps at SS on estimates
+Setup and hold repair        5 min        setup -12.5 ps; 1,345 hold buffers (K10: 1,487)
+Shift-mode hold              1 min        1 hold buffer
+Global route                 10 min       no overflow; setup +10.0 ps, hold +10.0 ps; 6 hold buffers
+============================ ============ ==============================================================
+
+2. Report link and clock tree
+=============================
+
+Global placement put the link's 201 cells at y = 277 to 285 um, centred at
+x = 84 um, below the north SRAM band and near the ``rpt_out`` pins. After
+the repair at global route no endpoint fails, and the worst paths are in
+the lane's Gram unit, as on K9.
+
+``flow/check_clock.tcl`` read the tree stage's database at SS with the
+design aims of 330 ps and 70 ps:
+
+.. code-block:: text
+
+   CLOCK clk_core    18723    274.2    305.9    31.8       350      80    pass
+   CLOCK clk_ring      595    206.1    234.2    28.1       350      80    pass
+   CLOCK level 4         9       47.4       47.4       42.0       67.6       25.6
+   CLOCK level 2        57      148.4      159.6       28.3       41.5       13.2
+
+The level-2 balance delayed 4 of 16 inputs with 4 buffers (128.9 - 159.6
+ps before, 148.4 - 159.6 ps after, no overshoot). The tree stage left 3 of
+936 clock gates more than 10 um from their loads' centre.
+
+3. Routed layout
+================
+
+Detailed routing ended with 0 violations in 25 min (25.0 GB peak). On the
+routed extraction before the ECO, setup was +4.70 ps and hold +4.73 ps,
+and ``flow/check_clock.tcl`` read at SS:
+
+.. code-block:: text
+
+   CLOCK clk_core    18723    262.1    305.9    43.8       350      80    pass
+   CLOCK clk_ring      595    202.2    226.6    24.5       350      80    pass
+
+Both clocks lie within the design aims of 330 ps and 70 ps on the tree
+stage's estimates and on this extraction. A session of SS alone on the
+same extraction found 2 slew misses at SS (``place17098/A`` 325.8 ps and
+``place17256/A`` 324.8 ps against 320 ps) and no capacitance miss.

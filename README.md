@@ -350,8 +350,13 @@ its own database and reruns only when the content of its inputs changes.
   `rpt_in_ready` grew from 190.8 ps to 335.5 ps at SS: the report link's
   `in_ready` register sits 271 um north of its south-edge pin on K9 (196 um
   on K5), and the output reaches the pin through a placement buffer and a
-  long-wire buffer. Placement keeps no bound on the distance from a port
-  register to its pin.
+  long-wire buffer. The link's control takes both `rpt_in_valid` from the
+  south edge and `rpt_out_ready` from the north, so one of them crosses the
+  die. Left free, placement put the link at the south edge on K10, and
+  `rpt_out_ready` into `out_data` missed setup by 14.2 ps (record K10). The
+  flow now holds the link below the north SRAM band during global
+  placement (K11), which keeps K9's arrangement with the crossing on the
+  `rpt_in` side. Other port registers have no such bound.
 - The worst clock pin slew at TT on K9 is 58.8 ps against the sign-off
   limit of 60 ps (`u_selector/candidate_q[0]`, run X26; K5: 54.7 ps). The
   tree stage has no aim below the limit for it.
