@@ -11,8 +11,12 @@ Oldcastle-PMI Release Notes
 
 The RTL and constraints after release 1.0.1 mend three faults of that
 release and give the SRAM's checks their margin. No layout of them is
-signed off yet; their layout is K10 (record K10). Release 1.0.1 stays the
-signed-off release.
+signed off yet, and release 1.0.1 stays the signed-off release. The first
+build, K10, misses setup by 14.2 ps on ``rpt_out_ready`` because placement
+put the report link at the south edge (record K10). K11, with the link
+held near its north pins during global placement, routed clean with setup
++7.0 ps, hold +8.8 ps and clk_core at 306.6 ps, skew 44.6 ps at SS in its
+ECO (record K11).
 
 1.1 Changes
 -----------
@@ -36,11 +40,14 @@ signed-off release.
 - Constraints. Both mode SDCs derate the setup and hold checks of
   ``fakeram_256x128`` by 10%, as the specification budgets for its
   typical-only view, in addition to its delays.
+- Flow. Placement holds the report link's cells in a region below the
+  north SRAM band during global placement, and the tree stage's level-2
+  balance rounds its buffer counts down.
 
 1.2 Open items
 --------------
 
-- Sign-off has not run on K10.
+- Sign-off, the own checks, the views and the stack have not run on K11.
 - The weaknesses of section 2.4 stand, and the README lists the limits
   of the lane arithmetic at 35 to 40 dB SNR per element.
 

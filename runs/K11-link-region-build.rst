@@ -30,7 +30,14 @@ Clock trees                  5 min        clk_core 274.2 - 305.9 ps, skew 31.8 p
 Setup and hold repair        5 min        setup -12.5 ps; 1,345 hold buffers (K10: 1,487)
 Shift-mode hold              1 min        1 hold buffer
 Global route                 10 min       no overflow; setup +10.0 ps, hold +10.0 ps; 6 hold buffers
+Detailed route, filler       27 min       0 violations, 25.0 GB peak
+ECO                          38 min       see section 4
+Final, stream                2 min        ``6_final.odb``, ``6_final.gds``
 ============================ ============ ==============================================================
+
+The whole ``make gds`` took 2 h 14 min from placement (15:13 to 17:27 by
+the machine's clock). ``runs/K11-layout.png`` is K11's stream, drawn by
+``flow/gds_image.py``.
 
 2. Report link and clock tree
 =============================
@@ -70,3 +77,23 @@ Both clocks lie within the design aims of 330 ps and 70 ps on the tree
 stage's estimates and on this extraction. A session of SS alone on the
 same extraction found 2 slew misses at SS (``place17098/A`` 325.8 ps and
 ``place17256/A`` 324.8 ps against 320 ps) and no capacitance miss.
+
+4. ECO and final layout
+=======================
+
+The ECO moved 3 accumulator clock gates that the tree stage had left 11.5
+to 12.8 um from their registers, copied one selector gate (32 registers,
+66.0 ps of clock slew at SS), inserted 3 slew buffers and 16 hold buffers,
+and routed the design again (0 violations, 23 min, 24.6 GB peak). On its
+second extraction:
+
+.. code-block:: text
+
+   ECO shift hold 13.7 ps: 0 cells to slow for paths under 8.0 ps
+   ECO clock round 0: 18723 sinks, 262.0 to 306.6 ps, skew 44.6 ps
+   ECO hold after 1 swaps (0 undone): hold 8.8 ps, setup 7.0 ps
+
+clk_core is 262.0 to 306.6 ps with a skew of 44.6 ps at SS and no skew
+swap. Setup is +7.0 ps and hold +8.8 ps in the ECO's session. Sign-off,
+the own checks, the views and the stack have not been run on K11. They
+are the next step, on this folder.

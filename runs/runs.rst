@@ -138,6 +138,11 @@ K10    adac4ab    clock tree   n/a        n/a             n/a          n/a      
 K10    adac4ab    global route -44.0      n/a             +8.9         0         n/a     n/a               1,525 hold buffers; only ``rpt_out_ready`` to ``out_data`` fails
 K10    adac4ab    detail route -12.95     n/a             -1.64        0         0       n/a               routed extraction before the ECO: clk_core 338.2 ps, skew 45.4 at SS
 K10    adac4ab    ECO, final   -14.2      -341.2          +8.0         n/a       0       n/a               2 gates moved, 8 hold buffers, full reroute, 1 hold swap: 339.5 ps, skew 45.2 at SS
+K11    7658779    placement    -1.3       n/a             +7.5         n/a       n/a     n/a               K10's synthesis; report link region during global placement; record K11
+K11    7658779    clock tree   n/a        n/a             n/a          n/a       n/a     n/a               balance rounded down: clk_core 274.2 - 305.9 ps, skew 31.8 at SS on estimates
+K11    7658779    global route +10.0      n/a             +10.0        0         n/a     n/a               1,352 hold buffers
+K11    7658779    detail route +4.70      n/a             +4.73        0         0       n/a               routed extraction before the ECO: clk_core 305.9 ps, skew 43.8 at SS
+K11    7658779    ECO, final   +7.0       0               +8.8         n/a       0       n/a               3 gates moved, 1 copied, 16 hold buffers, full reroute, no skew swap: 306.6 ps, skew 44.6 at SS
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views

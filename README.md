@@ -29,8 +29,13 @@ that `rpt_out_ready` crossed the die (setup -44.0 ps at global route,
 -13.0 ps routed before the ECO), and its clock tree missed the design aim
 of 330 ps (334.8 ps on the tree stage's estimates, 338.2 ps routed, against
 the limit of 350 ps; record K10). The flow now holds the report link near
-its north pins and rounds the level-2 clock balance down (commit aa78af2),
-and run K11 builds that from K10's synthesis. Every figure in this section and in the
+its north pins during global placement and rounds the level-2 clock
+balance down (commits aa78af2 and 7658779). Run K11 built that layout from
+K10's synthesis in 2 h 14 min: 0 routing violations, setup +7.0 ps and hold
++8.8 ps in the ECO's session, clk_core 262.0 to 306.6 ps with a skew of 44.6
+ps at SS, within the design aims on the tree stage's estimates (305.9 ps,
+31.8 ps) and routed before the ECO (305.9 ps, 43.8 ps; record K11). Sign-off,
+the own checks, the views and the stack have not been run on K11. Every figure in this section and in the
 target table below is of release 1.0.1, its layout K9 and its sign-off
 X26, on the RTL and constraints of that release.
 
