@@ -94,6 +94,9 @@ second extraction:
    ECO hold after 1 swaps (0 undone): hold 8.8 ps, setup 7.0 ps
 
 clk_core is 262.0 to 306.6 ps with a skew of 44.6 ps at SS and no skew
-swap. Setup is +7.0 ps and hold +8.8 ps in the ECO's session. Sign-off,
-the own checks, the views and the stack have not been run on K11. They
-are the next step, on this folder.
+swap. Setup is +7.0 ps and hold +8.8 ps in the ECO's session. A session
+of SS alone on ``6_final.odb`` and ``6_final.spef`` found 2 slew misses,
+``place17103/A`` at 325.8 ps and ``place6052/A`` at 322.8 ps against 320
+ps, and no capacitance miss, so the electrical check is expected to fail
+until an ECO repairs these two nets. Sign-off, the own checks, the views
+and the stack have not been run on K11.

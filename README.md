@@ -34,8 +34,10 @@ balance down (commits aa78af2 and 7658779). Run K11 built that layout from
 K10's synthesis in 2 h 14 min: 0 routing violations, setup +7.0 ps and hold
 +8.8 ps in the ECO's session, clk_core 262.0 to 306.6 ps with a skew of 44.6
 ps at SS, within the design aims on the tree stage's estimates (305.9 ps,
-31.8 ps) and routed before the ECO (305.9 ps, 43.8 ps; record K11). Sign-off,
-the own checks, the views and the stack have not been run on K11. Every figure in this section and in the
+31.8 ps) and routed before the ECO (305.9 ps, 43.8 ps; record K11). Two
+input pins of placement buffers still exceed the 320 ps slew limit at SS
+(325.8 and 322.8 ps), which the ECO left. Sign-off, the own checks, the
+views and the stack have not been run on K11. Every figure in this section and in the
 target table below is of release 1.0.1, its layout K9 and its sign-off
 X26, on the RTL and constraints of that release.
 
