@@ -36,7 +36,7 @@ export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP REPAIR_HOLD
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all cases check-model unit scan-sim fourstate equivalence hops bench early check-floorplan check-clock check-clock-aim check-timing check-design stack-timing views views-stack signoff picture ci synth floorplan place cts grt route eco final gds clean
+.PHONY: all cases check-model unit scan-sim fourstate equivalence hops bench early check-floorplan check-clock check-clock-aim check-timing check-design stack-timing views views-stack signoff picture ci synth floorplan place cts grt route eco slew final gds clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -77,6 +77,9 @@ $(BUILD)/stamps/route: flow/detail_route.tcl flow/views.tcl FORCE
 
 $(BUILD)/stamps/eco: flow/eco_extract.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_hold_swaps.tcl flow/eco_hold_shift.tcl flow/eco_clock.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call stamp,eco threads $(THREADS))
+
+$(BUILD)/stamps/slew: flow/eco_slew.tcl flow/eco_slew_hold.tcl flow/views.tcl constraints/func.sdc FORCE
+	$(call stamp,slew threads $(THREADS))
 
 $(BUILD)/stamps/final: flow/final.tcl FORCE
 	$(call stamp,final threads $(THREADS))
@@ -165,8 +168,18 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/eco
 	STAGE_IN=$(BUILD)/5_3_eco_routed.odb STAGE_OUT=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
 	    $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/5_3_eco_clock.log; test $${PIPESTATUS[0]} -eq 0
 
+# Slew misses that the reroute left, by threshold swaps at SS alone, and
+# hold at FF alone through the swapped cells
+slew: $(BUILD)/5_4_slew.odb
+$(BUILD)/5_4_slew.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/slew
+	STAGE_IN=$< STAGE_OUT=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
+	    $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(BUILD)/5_4_slew.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE_IN=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
+	    $(OPENROAD) flow/eco_slew_hold.tcl 2>&1 | tee $(BUILD)/5_4_slew_hold.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+
 final: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/final
+$(BUILD)/6_final.odb: $(BUILD)/5_4_slew.odb $(BUILD)/stamps/final
 	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # The SRAM views have no layout, so their cells stay empty in the stream.
