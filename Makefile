@@ -168,15 +168,18 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/eco
 	STAGE_IN=$(BUILD)/5_3_eco_routed.odb STAGE_OUT=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
 	    $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/5_3_eco_clock.log; test $${PIPESTATUS[0]} -eq 0
 
-# Slew misses that the reroute left, by threshold swaps at SS alone, and
-# hold at FF alone through the swapped cells
+# Slew misses that the reroute left, by threshold swaps at SS alone and then
+# at FF alone, and hold at FF alone through the swapped cells
 slew: $(BUILD)/5_4_slew.odb
 $(BUILD)/5_4_slew.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/slew
-	STAGE_IN=$< STAGE_OUT=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
-	    $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(BUILD)/5_4_slew.log; test $${PIPESTATUS[0]} -eq 0
-	STAGE_IN=$@ STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
-	    $(OPENROAD) flow/eco_slew_hold.tcl 2>&1 | tee $(BUILD)/5_4_slew_hold.log; \
-	    test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+	STAGE_IN=$< STAGE_OUT=$(BUILD)/5_4_slew_ss.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) ECO_SLEW_CORNER=SS \
+	    $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(BUILD)/5_4_slew_ss.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE_IN=$(BUILD)/5_4_slew_ss.odb STAGE_OUT=$(BUILD)/5_4_slew_ff.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) ECO_SLEW_CORNER=FF \
+	    $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(BUILD)/5_4_slew_ff.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE_IN=$(BUILD)/5_4_slew_ff.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
+	    ECO_SLEW_SWAPS="$(BUILD)/5_4_slew_ss_swaps.txt $(BUILD)/5_4_slew_ff_swaps.txt" \
+	    $(OPENROAD) flow/eco_slew_hold.tcl 2>&1 | tee $(BUILD)/5_4_slew_hold.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(BUILD)/5_4_slew_ff.odb $@
 
 final: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(BUILD)/5_4_slew.odb $(BUILD)/stamps/final

@@ -133,6 +133,59 @@ foreach inst [$block getInsts] {
 }
 puts "ECO clock gates: [llength $gate_moves] moved, [llength $gate_splits] copied"
 
+# ----------------------------------------------------------------------------
+# Tie cells near their loads
+# ----------------------------------------------------------------------------
+# A tie cell has no timing arc, so the slew at its loads is that of its
+# wire alone. On K11 one tie-low cell of the lane's Gram unit, at (63, 103)
+# um, fed 40 of its 42 loads from 150 um away at the die's south-west
+# corner, and sign-off read 331.8 ps of slew at FF there against the
+# library's 320 ps (39 pins; 301.6 ps at SS), which the flow's slew repair
+# did not mend. Loads more than 30 um from their tie cell are gathered in
+# groups of loads within 30 um of the group's first, and each group gets a
+# copy of the tie cell at its centre. These are placed and routed with the
+# hold buffers below.
+set tie_distance_limit [ord::microns_to_dbu 30]
+set tie_splits {}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found tx ty
+        set groups {}
+        set far 0
+        set longest 0
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [$load getAvgXY] found x y
+            set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+            if {$distance > $longest} {
+                set longest $distance
+            }
+            if {$distance <= $tie_distance_limit} continue
+            incr far
+            set joined 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] ax ay members
+                if {abs($x - $ax) + abs($y - $ay) <= $tie_distance_limit} {
+                    lappend members [list $load $x $y]
+                    lset groups $i [list $ax $ay $members]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list $x $y [list [list $load $x $y]]]
+            }
+        }
+        if {$far == 0} continue
+        lappend tie_splits [list $inst $iterm $groups]
+        puts [format "ECO tie %s: %d of %d loads more than 30 um away (up to %.1f um), %d copies" \
+            [$inst getName] $far [llength [[$iterm getNet] getITerms]] [ord::dbu_to_microns $longest] [llength $groups]]
+    }
+}
+puts "ECO tie cells: [llength $tie_splits] with distant loads"
+
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 set hold_slack  [sta::worst_slack_cmd min]
@@ -140,7 +193,7 @@ puts "ECO after threshold swaps: $slew_misses slew and $cap_misses capacitance m
 # Hold is repaired below 5 ps, since sign-off's own extraction and port
 # reference differ from the flow's by about a picosecond: K2 left the ECO at
 # +1.2 ps and missed hold by 0.7 ps on a scan input in run X21.
-if {$slew_misses == 0 && $cap_misses == 0 && $hold_slack >= 5e-12 && [llength $gate_moves] == 0 && [llength $gate_splits] == 0} {
+if {$slew_misses == 0 && $cap_misses == 0 && $hold_slack >= 5e-12 && [llength $gate_moves] == 0 && [llength $gate_splits] == 0 && [llength $tie_splits] == 0} {
     puts "ECO nets rerouted: 0"
     write_db $::env(STAGE_OUT)
     exit
@@ -218,6 +271,27 @@ foreach split $gate_splits {
         }
     }
 }
+
+# The tie copies found above, each at the centre of its group of loads
+set tie_copies 0
+foreach split $tie_splits {
+    lassign $split inst iterm groups
+    set name [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]
+    foreach group $groups {
+        incr tie_copies
+        set members [lindex $group 2]
+        set copy [odb::dbInst_create $block [$inst getMaster] ${name}_eco_tie_$tie_copies]
+        set net  [odb::dbNet_create $block ${name}_eco_tie_net_$tie_copies]
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        foreach member $members {
+            set load [lindex $member 0]
+            $load disconnect
+            $load connect $net
+        }
+        place_at $copy {*}[sink_centre $members]
+    }
+}
+puts "ECO tie copies: $tie_copies"
 
 # repair_design only where slew or capacitance misses remain. It estimates
 # by placement, since on the routed source it builds every net that it

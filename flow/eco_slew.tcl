@@ -5,17 +5,19 @@
 # estimates that its slew repair saw. On K11 two nets left the ECO with
 # slews of 325.8 and 322.8 ps at SS against the library's 320 ps, a long
 # net from an INVx4 (38.6 fF of wire) and one from an INVx1 (22.7 fF). The
-# driver of every net whose slew at SS lies above the aim takes the next
-# faster threshold. A swap keeps the footprint and the wires, so nothing is
-# routed again. The session reads SS alone, as sign-off does: with SS and
-# FF loaded together, K11's tie-low nets read slews of up to 331.8 ps at
-# pins that read 301.6 ps with SS alone. eco_slew_hold.tcl then checks
-# hold at FF through each swapped cell.
+# driver of every net whose slew lies above the aim takes the next faster
+# threshold. A swap keeps the footprint and the wires, so nothing is routed
+# again. The session reads one corner (ECO_SLEW_CORNER, SS or FF), as
+# sign-off does, and the stage runs it at SS and then at FF: a wire's slew
+# can be worse at FF, where the pins load it more (K11's distant tie-low
+# loads read 331.8 ps at FF and 301.6 ps at SS). eco_slew_hold.tcl then
+# checks hold at FF through each swapped cell.
 
 source $::env(PROJECT_ROOT)/flow/views.tcl
 
 read_db $::env(STAGE_IN)
-read_libs SS
+set corner $::env(ECO_SLEW_CORNER)
+read_libs $corner
 set ::clock_tree_built 1
 set ::flow_test_pins_free 1
 # The wires are those of the extraction after the reroute: the clock swaps
@@ -63,14 +65,14 @@ proc slew_misses {bound} {
     return $misses
 }
 
-puts [format "ECO slew before: setup %.1f ps at SS" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts [format "ECO slew at %s before: setup %.1f ps" $corner [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
 set swaps 0
 set swapped {}
 set done [dict create]
 for {set round 0} {$round < 3} {incr round} {
     set misses [slew_misses $slew_aim]
-    puts "ECO slew round $round: [llength $misses] pins above $slew_aim ps"
+    puts "ECO slew at $corner round $round: [llength $misses] pins above $slew_aim ps"
     set changed 0
     foreach miss $misses {
         lassign $miss name slew
@@ -109,14 +111,14 @@ foreach miss $above_aim {
         lappend above_limit $miss
     }
 }
-puts [format "ECO slew after %d swaps: %d pins above %.0f ps, %d above the limit of %.0f ps; setup %.1f ps at SS" \
-    $swaps [llength $above_aim] $slew_aim [llength $above_limit] $slew_limit \
+puts [format "ECO slew at %s after %d swaps: %d pins above %.0f ps, %d above the limit of %.0f ps; setup %.1f ps" \
+    $corner $swaps [llength $above_aim] $slew_aim [llength $above_limit] $slew_limit \
     [expr {[sta::worst_slack_cmd max] * 1e12}]]
 foreach miss $above_aim {
     puts "ECO slew left: [lindex $miss 0] [lindex $miss 1] ps"
 }
 if {[llength $above_limit] > 0} {
-    error "ECO slew: [llength $above_limit] pins remain above the limit of $slew_limit ps"
+    error "ECO slew: [llength $above_limit] pins remain above the limit of $slew_limit ps at $corner"
 }
 
 report_worst_slack -max

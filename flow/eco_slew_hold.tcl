@@ -17,18 +17,20 @@ read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 set hold_floor 5.0
-set list [file rootname $::env(STAGE_IN)]_swaps.txt
-if {![file exists $list]} {
-    error "ECO slew hold: $list is missing; eco_slew.tcl must run first"
-}
-set handle [open $list]
+# The swap lists of the SS and FF sessions (ECO_SLEW_SWAPS)
 set cells {}
-foreach line [split [read $handle] "\n"] {
-    if {[string trim $line] ne ""} {
-        lappend cells [lindex $line 0]
+foreach list $::env(ECO_SLEW_SWAPS) {
+    if {![file exists $list]} {
+        error "ECO slew hold: $list is missing; eco_slew.tcl must run first"
     }
+    set handle [open $list]
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend cells [lindex $line 0]
+        }
+    }
+    close $handle
 }
-close $handle
 
 set low 0
 foreach name [lsort -unique $cells] {

@@ -100,3 +100,36 @@ of SS alone on ``6_final.odb`` and ``6_final.spef`` found 2 slew misses,
 ps, and no capacitance miss, so the electrical check is expected to fail
 until an ECO repairs these two nets. Sign-off, the own checks, the views
 and the stack have not been run on K11.
+
+5. Slew stage
+=============
+
+Commit 68f3743 adds a stage between the ECO and the final database
+(``flow/eco_slew.tcl`` and ``flow/eco_slew_hold.tcl``, ``make slew``). In a
+session of SS alone on the ECO's database and the extraction after its
+reroute, the driver of each net whose slew lies above 310 ps takes the
+next faster threshold, which keeps the footprint and the wires. A session
+of FF alone then reads hold through each swapped cell and fails the stage
+under 5 ps. With SS and FF loaded together, the same check read slews of
+up to 331.8 ps at tie-low loads in the lane's Gram unit that read 301.6 ps
+with SS alone, so the stage reads one corner a session, as sign-off does.
+
+``make gds`` in the K11 clone at commit 68f3743 found every earlier stamp
+equal and ran only the slew stage, the final database and the stream (3
+min):
+
+.. code-block:: text
+
+   ECO slew round 0: 2 pins above 310.0 ps
+   ECO slew swap _09776_ INVx4_ASAP7_75t_L INVx4_ASAP7_75t_SL for place17103/A at 325.76 ps
+   ECO slew swap _07338_ INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL for place6052/A at 322.84 ps
+   ECO slew after 2 swaps: 1 pins above 310 ps, 0 above the limit of 320 ps; setup 7.0 ps at SS
+   ECO slew hold _07338_: 84.4 ps at FF
+   ECO slew hold _09776_: 18.9 ps at FF
+   ECO slew hold: 2 cells, 0 under 5.0 ps; hold 8.8 ps at FF
+
+``place17103/A`` stays at 314.9 ps, 5.1 ps under the limit: its driver is
+SLVT now, and more drive needs a larger cell and new wires. The stage was
+seen to fail on bad input: with the threshold list emptied, it stopped with
+"2 pins remain above the limit of 320.0 ps"; with the hold floor at 50 ps,
+the hold session stopped with "1 swapped cells hold under 50.0 ps at FF".

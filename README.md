@@ -203,6 +203,7 @@ Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 | `make cts`              | clock gates at their registers, clock trees, SRAM clock buffers, scan chains by clock group, and hold repair |
 | `make grt`, `make route`| global and detailed routing, filler                             |
 | `make eco`              | ECO on the routed database: extraction, threshold swaps for setup, clock gates moved to their registers or copied, and where gates moved or slew, capacitance or hold misses remain, buffers and a reroute; then on a second extraction, threshold swaps for clock skew and for hold in both modes |
+| `make slew`             | slew misses on the routed ECO database at SS alone, by driver threshold swaps above 310 ps, then hold at FF alone through each swapped cell (at least 5 ps) |
 | `make final`, `make gds`| final database, DEF, netlist and SPEF; KLayout stream           |
 | `make early`            | `signoff run --early` on the placed database                    |
 | `make check-floorplan`  | floorplan and scan rules (placed database unless `CHECK_FLOORPLAN_DB` names another) |
