@@ -10,13 +10,48 @@ Oldcastle-PMI Release Notes
 ==============================
 
 The RTL and constraints after release 1.0.1 mend three faults of that
-release and give the SRAM's checks their margin. No layout of them is
-signed off yet, and release 1.0.1 stays the signed-off release. The first
-build, K10, misses setup by 14.2 ps on ``rpt_out_ready`` because placement
-put the report link at the south edge (record K10). K11, with the link
-held near its north pins during global placement, routed clean with setup
-+7.0 ps, hold +8.8 ps and clk_core at 306.6 ps, skew 44.6 ps at SS in its
-ECO (record K11).
+release and give the SRAM's checks their margin. They are signed off on
+layout K11b: ``make signoff`` on its folder (run X28, commit 73e6484)
+ended in **SIGNOFF PASS** (28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge), and every own check
+passed in the same run (record K11, section 7). They are not yet a
+release. K11b's folder was built by ``make`` in three runs with no step by
+hand, whose content stamps all hold at commit 73e6484: synthesis and
+floorplan by K10 from an empty folder at adac4ab, placement to detailed
+route by K11 at 7658779, and the ECO, slew stage, final database and
+stream by K11b at 73e6484. No single build of this flow from an empty
+folder has run, which the requirements ask of a signed-off release, so
+release 1.0.1 stays the last release.
+
+The first build, K10, missed setup by 14.2 ps on ``rpt_out_ready``
+because placement put the report link at the south edge (record K10). K11,
+with the link held near its north pins during global placement, routed
+clean, but its sign-off (run X27) failed the electrical check at FF: one
+tie-low cell fed 40 loads from 150 um away at 331.8 ps of slew (record K11,
+section 5). K11b ran the ECO again on K11's routed database with tie
+copies and a slew stage.
+
+The main figures of X28 on K11b, beside X26 on K9 (release 1.0.1), are
+listed in the following table.
+
+==================================== ========================================= =========================================
+Figure                               X28 on K11b                               X26 on K9 (1.0.1)
+==================================== ========================================= =========================================
+Setup, func SS, 941 ps               +8.7 ps (estimate, at ``u_wide_sram``,    +19.3 ps (estimate, at ``u_wide_sram``,
+                                     with the check margin), shift mode        without the check margin), shift mode
+                                     +747.9 ps                                 +786.6 ps
+Hold, every mode and corner          +9.5 ps at FF (estimate, at               +9.3 ps at FF (estimate, at
+                                     ``u_sum_sram``, with the margin), +24.5   ``u_sum_sram``, without the margin)
+                                     ps at SS, +16.1 ps at TT
+clk_core at SS, latest and skew      306.1 ps, 44.8 ps, no skew swap           314.8 ps, 43.3 ps, no skew swap
+Clock-pin slew at TT                 54.8 ps worst, none over 60 ps            58.8 ps worst, none over 60 ps
+Signal slew, worst                   314.1 ps at SS, 303.4 ps at FF            within 320 ps
+Routing, DRC, LVS                    0 opens, shorts or rules on 177,590       0 opens, shorts or rules on 174,699
+                                     nets; pass                                nets; pass
+Static IR drop, VDD and VSS          0.83%, 0.87%                              0.90%, 0.80%
+Power at TT, cell leakage            123.3 mW, 1.59 mW                         122.3 mW, 1.58 mW
+Views (port arcs), report hop        within 2.8 ps; +91.3 ps at SS (V7)        within 3.0 ps; +46.9 ps at SS (V5)
+==================================== ========================================= =========================================
 
 1.1 Changes
 -----------
@@ -43,11 +78,19 @@ ECO (record K11).
 - Flow. Placement holds the report link's cells in a region below the
   north SRAM band during global placement, and the tree stage's level-2
   balance rounds its buffer counts down.
+- Flow, after the ECO. The ECO gives the loads of a tie cell that lie more
+  than 30 um from it a copy of the cell at their centre, and a new slew
+  stage swaps the drivers of nets above 310 ps to a faster threshold, at
+  SS and then at FF, each corner alone, and checks hold at FF through each
+  swapped cell.
 
 1.2 Open items
 --------------
 
-- Sign-off, the own checks, the views and the stack have not run on K11.
+- A build of the whole flow from an empty folder at commit 73e6484 or
+  later, and its ``make signoff``, before a release is tagged.
+- The equivalence check does not apply across the repairs, and has not
+  been run on a later pair of RTL revisions.
 - The weaknesses of section 2.4 stand, and the README lists the limits
   of the lane arithmetic at 35 to 40 dB SNR per element.
 

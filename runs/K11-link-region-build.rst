@@ -101,22 +101,18 @@ ps, and no capacitance miss, so the electrical check is expected to fail
 until an ECO repairs these two nets. Sign-off, the own checks, the views
 and the stack have not been run on K11.
 
-5. Slew stage
-=============
+5. Slew stage and run X27
+=========================
 
-Commit 68f3743 adds a stage between the ECO and the final database
+Commit 68f3743 added a stage between the ECO and the final database
 (``flow/eco_slew.tcl`` and ``flow/eco_slew_hold.tcl``, ``make slew``). In a
 session of SS alone on the ECO's database and the extraction after its
 reroute, the driver of each net whose slew lies above 310 ps takes the
 next faster threshold, which keeps the footprint and the wires. A session
 of FF alone then reads hold through each swapped cell and fails the stage
-under 5 ps. With SS and FF loaded together, the same check read slews of
-up to 331.8 ps at tie-low loads in the lane's Gram unit that read 301.6 ps
-with SS alone, so the stage reads one corner a session, as sign-off does.
-
-``make gds`` in the K11 clone at commit 68f3743 found every earlier stamp
-equal and ran only the slew stage, the final database and the stream (3
-min):
+under 5 ps. ``make gds`` in the K11 clone at that commit found every
+earlier stamp equal and ran only the slew stage, the final database and
+the stream (3 min):
 
 .. code-block:: text
 
@@ -126,10 +122,126 @@ min):
    ECO slew after 2 swaps: 1 pins above 310 ps, 0 above the limit of 320 ps; setup 7.0 ps at SS
    ECO slew hold _07338_: 84.4 ps at FF
    ECO slew hold _09776_: 18.9 ps at FF
-   ECO slew hold: 2 cells, 0 under 5.0 ps; hold 8.8 ps at FF
 
-``place17103/A`` stays at 314.9 ps, 5.1 ps under the limit: its driver is
-SLVT now, and more drive needs a larger cell and new wires. The stage was
-seen to fail on bad input: with the threshold list emptied, it stopped with
-"2 pins remain above the limit of 320.0 ps"; with the hold floor at 50 ps,
-the hold session stopped with "1 swapped cells hold under 50.0 ps at FF".
+The stage was seen to fail on bad input: with its threshold list emptied
+it stopped with "2 pins remain above the limit of 320.0 ps"; with the hold
+floor at 50 ps, the hold session stopped with "1 swapped cells hold under
+50.0 ps at FF".
+
+Run X27, ``make signoff`` on that folder at commit 68f3743, was stopped
+after 52 minutes, once the sign-off command had printed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 2718 s
+           fail slew/func/FF: 39 pins over; worst g_lane[0].u_lane.gram/_24024_/A 0.3318 ns (at most 0.32)
+           fail slew/shift/FF: 39 pins over; worst g_lane[0].u_lane.gram/_24024_/A 0.3318 ns (at most 0.32)
+
+lock, size, structure, bench, design, equiv, coverage, crossings,
+mutants, drc, gatesim, lvs, rtl, placement, grid, macros, power,
+parasitics, slack, corners and ir had passed by then. The 39 pins are
+inputs of constant buffers at the die's south-west corner (x 3 to 7 um, y
+10 to 13 um), 40 of the 42 loads of one tie-low cell of the lane's Gram
+unit at (63, 103) um, about 150 um away. A tie cell has no timing arc, so
+the slew at its loads is that of the wire alone: 331.8 ps at FF, where the
+pins load the wire more, and 301.6 ps at SS. The slew stage read SS only
+and could not see it; a threshold swap does not change a tie net's slew.
+The flow's own repair at every stage had left the net alone. ``make views
+VIEWS_JOBS=2`` and ``make views-stack`` passed on this layout (run V6),
+which the next section replaces.
+
+6. Tie copies and the ECO again (run K11b)
+==========================================
+
+Commit 73e6484 adds two changes:
+
+- The ECO (``flow/eco.tcl``) gives the loads of a tie cell that lie more
+  than 30 um from it a copy of the cell, one for each group of loads
+  within 30 um of the group's first, placed at the group's centre and
+  routed with the hold buffers.
+- The slew stage runs at SS alone and then at FF alone.
+
+``make gds`` in the K11 clone at commit 73e6484 reran the ECO from K11's
+routed database, since its stamp changed, then the slew stage, the final
+database and the stream, in 43 min (19:01 to 19:44 by the machine's
+clock). The ECO found two tie cells with distant loads:
+
+.. code-block:: text
+
+   ECO tie g_lane\[0\].u_lane.gram/_45523_: 40 of 43 loads more than 30 um away (up to 152.8 um), 1 copies
+   ECO tie g_lane\[0\].u_lane.minors/_52289_: 2 of 46 loads more than 30 um away (up to 52.6 um), 1 copies
+   ECO after threshold swaps: 57 slew and 0 capacitance misses, hold 4.7 ps
+
+The second figure of each ``ECO tie`` line counts the net's pins with the
+tie cell's own output (42 and 45 loads). As on K11, the ECO moved 3 clock
+gates and copied 1, inserted 3 slew buffers and 16 hold buffers, and its
+shift session 69 more, then routed the design again: 0 violations after 22
+min, 24.7 GB peak. On the second extraction:
+
+.. code-block:: text
+
+   ECO shift hold 13.7 ps: 0 cells to slow for paths under 8.0 ps
+   ECO clock round 0: 18723 sinks, 261.3 to 306.1 ps, skew 44.8 ps
+   ECO hold after 1 swaps (0 undone): hold 9.5 ps, setup 8.7 ps
+
+The slew stage then swapped the same two drivers at SS and found nothing
+above 310 ps at FF:
+
+.. code-block:: text
+
+   ECO slew at SS after 2 swaps: 1 pins above 310 ps, 0 above the limit of 320 ps; setup 8.7 ps
+   ECO slew left: place17103/A 314.13 ps
+   ECO slew at FF after 0 swaps: 0 pins above 310 ps, 0 above the limit of 320 ps; setup 148.8 ps
+   ECO slew hold: 2 cells, 0 under 5.0 ps; hold 9.5 ps at FF
+
+``place17103/A`` stays at 314.1 ps at SS, 5.9 ps under the limit: its
+driver is SLVT now, and more drive needs a larger cell and new wires.
+
+``runs/K11b-layout.png`` is K11b's stream, drawn by ``flow/gds_image.py``.
+
+7. Sign-off run X28 and views V7
+================================
+
+Run X28 ran ``make signoff`` in the K11 clone at commit 73e6484 on K11b's
+folder (19:45 to 21:38 by the machine's clock). It found every content
+stamp equal and rebuilt no stage. The sign-off command ran for 1 h 15 min
+and ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2261 s
+   PASS  slack        36 of 36 items passed, 2264 s
+   PASS  routing      6 of 6 items passed, 4517 s
+   SIGNOFF PASS pmi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its main figures:
+
+- Setup +8.7 ps at func SS, from ``u_accumulator/half_q[0]`` to the write
+  data of ``u_wide_sram``; hold +9.5 ps at FF in both modes, from
+  ``u_accumulator/g_sum[52].sum[2]`` to the write data of ``u_sum_sram``.
+  Both end at an SRAM pin and are estimates; both take the SRAM's check
+  margin.
+- Worst slew 314.1 ps at SS (``place17103/A``) and 303.4 ps at FF (a scan
+  enable pin in the lane's normalizer); worst clock pin slew 54.8 ps at TT.
+- Port register skew 12.5 ps on clk_core at SS, against 47.1 ps.
+- 0 opens, shorts or rule violations on 177,590 signal nets; DRC and LVS
+  pass.
+- Static IR drop 0.83% on VDD and 0.87% on VSS; 123.3 mW on the workload
+  at TT, 1.59 mW of it cell leakage.
+- 159,542 cells in the sign-off count, 170,703 synthesized, 176,033
+  placed; utilization 52.73%.
+
+Every own check that ``make signoff`` runs after the command passed:
+check-floorplan, check-design (SLVT 1.00% by count), check-clock (clk_core
+261.3 to 306.1 ps, skew 44.8 ps at SS), check-clock-aim (305.9 ps and 31.8
+ps on the tree stage's estimates, 305.9 ps and 43.8 ps routed before the
+ECO, at SS), check-timing (hold at least +9.5 ps in both modes at every
+corner, no endpoint under 5 ps), stack-timing, scan-sim (16 chains, 19,292
+flops), fourstate and hops. ``runs/signoff.csv`` holds the figures that
+the command's ``--record`` wrote.
+
+Run V7 ran ``make views VIEWS_JOBS=3`` and ``make views-stack`` on the same
+folder beside X28. Every port arc of the 12 Liberty views lies within 2.8
+ps of the block's own timing. The stack meets setup and hold on every hop:
+the report hop +91.3 ps at SS and +161.4 ps at FF, the ring hop +4,447.8
+and +98.0 ps, the 16 scan hops +9,495.5 and +71.5 ps.

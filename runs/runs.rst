@@ -143,6 +143,13 @@ K11    7658779    clock tree   n/a        n/a             n/a          n/a      
 K11    7658779    global route +10.0      n/a             +10.0        0         n/a     n/a               1,352 hold buffers
 K11    7658779    detail route +4.70      n/a             +4.73        0         0       n/a               routed extraction before the ECO: clk_core 305.9 ps, skew 43.8 at SS
 K11    7658779    ECO, final   +7.0       0               +8.8         n/a       0       n/a               3 gates moved, 1 copied, 16 hold buffers, full reroute, no skew swap: 306.6 ps, skew 44.6 at SS
+K11    68f3743    slew, final  +7.0       n/a             +8.8         n/a       n/a     n/a               slew stage at SS: 2 driver swaps, 325.8 and 322.8 ps to 314.9 and 281.8 ps; record K11
+X27    68f3743    sign-off     n/a        n/a             n/a          n/a       pass    n/a               K11, ``make signoff`` stopped after 52 min: electrical fails, 39 tie-low loads at 331.8 ps at FF
+V6     68f3743    views        n/a        n/a             n/a          n/a       n/a     n/a               K11 views before the tie copies: arcs within 5 ps, stack passes on the views
+K11b   73e6484    ECO, final   +8.7       0               +9.5         n/a       0       n/a               K11's route, ECO again: 2 tie copies, 16 + 69 hold buffers, full reroute; 306.1 ps, skew 44.8 at SS
+K11b   73e6484    slew         +8.7       n/a             +9.5         n/a       n/a     n/a               2 driver swaps at SS (worst left 314.1 ps), none above 310 ps at FF
+V7     73e6484    views        n/a        n/a             n/a          n/a       n/a     n/a               K11b views: arcs within 2.8 ps, stack passes on the views; report hop +91.3 ps at SS
+X28    73e6484    sign-off     +8.7       0               +9.5         n/a       pass    n/a               K11b, ``make signoff``, no stage rebuilt: SIGNOFF PASS, own checks pass; record K11, section 7
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views

@@ -9,99 +9,108 @@ a 64-bit report on a chain through the four stacked instances of the modem.
 It is hardened in ASAP7 as one flat block with ten 256x128 SRAMs at 1.0625 GHz
 (941 ps at SS, 0.63 V, 100 C).
 
-![routed layout, run K9](runs/layout.png)
+![routed layout, run K11b](runs/layout.png)
 
-The picture shows the routed stream of run K9, the release 1.0.1 build
-from an empty folder at commit 77aa69c (`make picture`), with the SRAM
-bands at the south and north edges and the logic in the middle band.
+The picture shows the routed stream of layout K11b, signed off by run X28
+(`make picture`), with the SRAM bands at the south and north edges and the
+logic in the middle band.
 
 ## Status
 
-The RTL and constraints at this commit mend three faults of release 1.0.1
-and add the SRAM's margin to its setup and hold checks (Oldcastle-PMI
-Release Notes, section 1). Rank-one channels at high SNR chose rank 3 or 4,
-`STATUS` could show counts from before a ring reset, and an RTL assertion
-fired on a report whose mask allowed no hypothesis. No layout of this RTL
-is signed off yet, and release 1.0.1 stays the signed-off release. The
-first build from an empty folder, run K10, routed with no violation and
-met the clock limits, but placed the report link at the south edge, so
-that `rpt_out_ready` crossed the die (setup -44.0 ps at global route,
--13.0 ps routed before the ECO), and its clock tree missed the design aim
-of 330 ps (334.8 ps on the tree stage's estimates, 338.2 ps routed, against
-the limit of 350 ps; record K10). The flow now holds the report link near
-its north pins during global placement and rounds the level-2 clock
-balance down (commits aa78af2 and 7658779). Run K11 built that layout from
-K10's synthesis in 2 h 14 min: 0 routing violations, setup +7.0 ps and hold
-+8.8 ps in the ECO's session, clk_core 262.0 to 306.6 ps with a skew of 44.6
-ps at SS, within the design aims on the tree stage's estimates (305.9 ps,
-31.8 ps) and routed before the ECO (305.9 ps, 43.8 ps; record K11). Two
-input pins of placement buffers still exceed the 320 ps slew limit at SS
-(325.8 and 322.8 ps), which the ECO left. Sign-off, the own checks, the
-views and the stack have not been run on K11. Every figure in this section and in the
-target table below is of release 1.0.1, its layout K9 and its sign-off
-X26, on the RTL and constraints of that release.
+The RTL and constraints at this commit are signed off on layout K11b:
+`make signoff` on its folder (run X28, at commit 73e6484) ended in
+SIGNOFF PASS, with 28 checks passed and 6 that had nothing to judge
+(frozen, antenna, rebuilt, levels, faults, record) and no pending list, and
+every own check that it runs after the sign-off command passed. Later
+commits change only records and documents, so the stage stamps are
+K11b's. `runs/signoff.csv` holds X28's figures, written by its `--record`.
+
+This RTL mends three faults of release 1.0.1 and adds the SRAM's margin to
+its setup and hold checks (Oldcastle-PMI Release Notes, section 1).
+Rank-one channels at high SNR chose rank 3 or 4, `STATUS` could show
+counts from before a ring reset, and an RTL assertion fired on a report
+whose mask allowed no hypothesis.
+
+K11b's folder was built by `make` in three runs, with no step by hand,
+and every content stamp holds at this commit:
+
+- K10, `make gds` from an empty folder at commit adac4ab, gave synthesis
+  and the floorplan. Its own layout placed the report link at the south
+  edge and missed setup by 14.2 ps (record K10).
+- K11, `make gds` at commit 7658779, placed with the report link held near
+  its north pins, built the clock trees and routed (record K11).
+- K11b, `make gds` at commit 73e6484, ran the ECO again on K11's routed
+  database, then the slew stage, the final database and the stream
+  (record K11, section 6).
+
+No single build of this flow from an empty folder has run. The
+requirements count a design as signed off when one `make signoff` from a
+clean checkout passes, so no release is tagged from this commit yet, and
+release 1.0.1 (tag `v1.0.1`) stays the last release.
+
+Run X27, the sign-off of K11 before the ECO ran again, failed the
+electrical check at FF. One tie-low cell of the lane's Gram unit fed 40
+loads from 150 um away, and their slew was 331.8 ps against the 320 ps
+limit (record K11, section 5). The ECO now gives tie loads more than 30 um
+from their cell a copy of it. A new slew stage after the ECO swaps drivers
+to a faster threshold, at SS and then at FF, each corner alone (commits
+68f3743 and 73e6484).
+
+On X28:
+
+- Setup is +8.7 ps at func SS and hold +9.5 ps at FF in both modes. Both
+  are estimates at SRAM pins, now with the check margin.
+- clk_core reads 261.3 to 306.1 ps with a skew of 44.8 ps at SS, with no
+  skew swap. It is within the design aims of 330 ps and 70 ps on the tree
+  stage's estimates (305.9 ps, 31.8 ps) and on the routed extraction
+  before the ECO (305.9 ps, 43.8 ps), at SS, TT and FF.
+- No clock pin is over 60 ps at TT (worst 54.8 ps).
+- The worst signal slew is 314.1 ps at SS and 303.4 ps at FF, against 320
+  ps.
+- Bench, gate simulation, equivalence, rtl, crossings, routing, DRC, LVS,
+  IR drop and sdc pass.
+- `make views` and `make views-stack` passed on K11b (run V7). Every port
+  arc is within 2.8 ps. The stack meets setup and hold at SS and FF in
+  both modes, with the report hop at +91.3 ps of setup at SS (K9: +46.9
+  ps).
 
 Figures of timing paths that start or end at an SRAM pin are estimates,
 because the kit has a typical view only of `fakeram_256x128`. Both worst
-paths of X26 end there: setup at `u_wide_sram` and hold at `u_sum_sram`.
-X26 also took the SRAM's library setup and hold times without the 10% of
-margin that the specification budgets (section 12), which the constraints
-now add, and that takes about 5 ps from each of them.
+paths of X28 end there: setup at `u_wide_sram` and hold at `u_sum_sram`.
+X28 takes the SRAM's setup and hold times with the 10% of margin that the
+specification budgets (section 12). X26 took them without it.
 
-Release 1.0.1 (tag `v1.0.1`) is signed off on a layout that `make` built
-from an empty folder. Its release build, run K9, ran `make gds` in a fresh
-clone of commit 77aa69c with `build/` a link to an empty folder, in 4 h 38
-min with no step by hand (record K9). Run X26, `make signoff` on the same
-folder in the next session at commit 03731dd, found every content stamp
-equal, rebuilt no stage, and ended in SIGNOFF PASS: 28 checks passed and 6
-had nothing to judge (frozen, antenna, rebuilt, levels, faults, record),
-with no pending list. Every own check that `make signoff` runs after the
-sign-off command passed in the same run. Commits 03731dd and `v1.0.1`
-differ from 77aa69c only in records, documents and the picture, so their
-stage stamps are K9's. `runs/signoff.csv` holds X26's figures, written by
-its `--record`. The release notes give what changed and what stays open
-(Oldcastle-PMI Release Notes, section 2).
-
-On X26: setup is +19.3 ps at func SS and hold +9.3 ps at FF in both modes,
-above the 5 ps that a flat top needs (both estimates, at SRAM pins). clk_core reads 271.4 to 314.8 ps with
-a skew of 43.3 ps at SS, within 350 ps and 80 ps with no skew swap, and
-within the design aims of 330 ps and 70 ps on the tree stage's estimates
-(318.2 ps, 38.9 ps) and on the routed extraction before the ECO (315.2 ps,
-43.8 ps) at SS, TT and FF. The ECO moved 8 clock gates and added 4 hold
-buffers. No clock pin is over 60 ps at TT (worst 58.8 ps), and bench, gate
-simulation, equivalence, rtl, crossings, routing, DRC, LVS, electrical, IR
-drop and sdc pass. `make views` and `make views-stack` passed on K9 (run
-V5: every port arc within 3.0 ps; the stack meets setup and hold at SS and
-FF in both modes).
-
-Release 1.0 (tag `v1.0`) is not a full sign-off by the specification's
-definition: its layout K5 was built partly by hand, from K2's routed
-database through stages run one by one, and signed off by run X25 (record
-K5; Oldcastle-PMI Release Notes, section 3). The one build of that flow
-from an empty folder, K6, missed the clock limits at SS (record K6).
+Release 1.0.1 (tag `v1.0.1`) is signed off on layout K9, which `make gds`
+built from an empty folder at commit 77aa69c in 4 h 38 min (record K9).
+`make signoff` on the same folder in the next session (run X26, commit
+03731dd) rebuilt no stage and ended in SIGNOFF PASS. Its setup was +19.3
+ps and its hold +9.3 ps, both at SRAM pins without the check margin (Oldcastle-PMI
+Release Notes, section 2). Release 1.0 (tag `v1.0`) is not a full
+sign-off by the specification's definition: its layout K5 was built
+partly by hand (record K5; Oldcastle-PMI Release Notes, section 3).
 
 The table below gives each target with the run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +19.3 ps, no failing endpoint (estimate: `u_accumulator/half_q[0]` to the write data of `u_wide_sram`, an SRAM pin, without the check margin); shift mode +786.6 ps | X26 |
-| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.3 ps at FF in both modes (estimate: `u_accumulator/g_sum[49].sum[3]` to the write data of `u_sum_sram`, an SRAM pin, without the check margin, about +4.3 ps with it); +28.7 ps (func) and +27.6 ps (shift) at SS, +18.4 ps at TT | X26 |
-| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X26 |
-| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X26 |
-| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X26 |
-| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,339 of 170,535 synthesized | X26  |
-| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.32%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | X26 |
-| SLVT share                               | at most 25%               | 0.87% by count, 1.87% by area (clock trees and gates are SLVT) | X26 |
-| Middle band density                      | below 60%                 | 43.41%                           | X26  |
-| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 271.4 to 314.8 ps, skew 43.3 ps at SS; 221.7 to 258.2 ps, skew 36.5 ps at TT; 193.6 to 230.8 ps, skew 37.2 ps at FF; no skew swap | X26 |
-| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 155.5 to 167.2 ps at SS, 124.1 to 134.4 ps at TT, 108.2 to 118.0 ps at FF | X26 |
-| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none of 19,302 clock pins over 60 ps at TT in either mode, worst 58.8 ps at `u_selector/candidate_q[0]`; port register skew 18.9 ps at SS against 47.1 ps | X26 |
-| Scan chains                              | 16, shift by simulation   | 16 chains, 19,286 flops, all shift (`make scan-sim`) | X26 |
-| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 174,699 nets | K9; X26 |
-| DRC, LVS                                 | sign-off                  | pass, pass                       | X26  |
-| Static IR drop                           | at most 2% per rail       | 0.90% VDD, 0.80% VSS, fed at the 54 M7 pin shapes of each rail | X26  |
-| Power on the workload                    | reported                  | 122.3 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.58 mW at TT | X26 |
-| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner | X26 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +8.7 ps, no failing endpoint (estimate: `u_accumulator/half_q[0]` to the write data of `u_wide_sram`, an SRAM pin, with the check margin); shift mode +747.9 ps | X28 |
+| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.5 ps at FF in both modes (estimate: `u_accumulator/g_sum[52].sum[2]` to the write data of `u_sum_sram`, an SRAM pin, with the check margin); +24.5 ps at SS, +16.1 ps at TT | X28 |
+| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X28 |
+| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X28 |
+| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X28 |
+| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,542 of 170,703 synthesized | X28  |
+| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.73%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | X28 |
+| SLVT share                               | at most 25%               | 1.00% by count, 2.13% by area (clock trees, gates and the ECO's swaps are SLVT) | X28 |
+| Middle band density                      | below 60%                 | 42.82%                           | X28  |
+| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 261.3 to 306.1 ps, skew 44.8 ps at SS; 211.0 to 246.0 ps, skew 35.0 ps at TT; 185.6 to 219.1 ps, skew 33.5 ps at FF; no skew swap | X28 |
+| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 202.4 to 226.7 ps at SS, 164.3 to 185.8 ps at TT, 144.7 to 165.0 ps at FF | X28 |
+| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none of 19,308 clock pins over 60 ps at TT in either mode, worst 54.8 ps at `u_selector/record_mask[19]`; port register skew 12.5 ps at SS against 47.1 ps | X28 |
+| Scan chains                              | 16, shift by simulation   | 16 chains, 19,292 flops, all shift (`make scan-sim`) | X28 |
+| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 177,590 nets | K11b; X28 |
+| DRC, LVS                                 | sign-off                  | pass, pass                       | X28  |
+| Static IR drop                           | at most 2% per rail       | 0.83% VDD, 0.87% VSS, fed at the 54 M7 pin shapes of each rail | X28 |
+| Power on the workload                    | reported                  | 123.3 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.59 mW at TT | X28 |
+| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner; worst slew 314.1 ps at SS (`place17103/A`) and 303.4 ps at FF | X28 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
 and from `make bench` and `make hops`.
@@ -109,25 +118,26 @@ and from `make bench` and `make hops`.
 ### Own checks
 
 Each of these is a project script, seen to fail once on a bad input. The
-sign-off command makes none of them. The figures are from release build
-K9's final database and its SPEF, with each check run by `make signoff`
-after the sign-off command in run X26, at commit 03731dd, unless another
-run is named.
+sign-off command makes none of them. The figures are from layout K11b's
+final database and its SPEF, with each check run by `make signoff` after
+the sign-off command in run X28, at commit 73e6484, unless another run is
+named.
 
 | Check                  | Result                                                         |
 |------------------------|----------------------------------------------------------------|
-| `make check-design`    | pass: utilization 52.32%, SLVT 0.87% by count (1,501 of 173,142; 1.87% by area), aspect 1.9889, middle band 43.41%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
-| `make check-clock`     | pass: clk_core 271.4 to 314.8 ps, skew 43.3 ps at SS; 221.7 to 258.2 ps, skew 36.5 ps at TT; 193.6 to 230.8 ps, skew 37.2 ps at FF; clk_ring 155.5 to 167.2 ps at SS (skew 11.7 ps), 124.1 to 134.4 ps at TT, 108.2 to 118.0 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
-| `make check-clock-aim` | pass: 279.3 to 318.2 ps, skew 38.9 ps at SS on the tree stage's estimates (TT 258.3 ps, 36.4 ps; FF 228.4 ps, 35.9 ps) and 271.4 to 315.2 ps, skew 43.8 ps routed before the ECO (TT 258.9 ps, 37.2 ps; FF 230.9 ps, 37.5 ps), within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS) and on K6 (379.5 ps, 95.3 ps) |
-| `make check-timing`    | pass: setup +19.3 ps at func SS; hold +28.7, +18.4 and +9.3 ps in func and +27.6, +18.4 and +9.6 ps in shift at SS, TT and FF, no hold endpoint under 5 ps; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
-| `make check-floorplan` | pass on the final database: 16 chains, 19,286 scan flops, middle band 43.0% |
-| `make scan-sim`        | pass on the final netlist: 16 chains, 19,286 flops, 8,640 shifts of flush and pattern, no wrong or unknown bit |
-| `make stack-timing`    | pass with the final SPEF: report hop setup +49.5 ps at SS and hold +118.4 ps at FF; ring hop +4,514.5 and +119.0 ps; the 16 scan hops +9,470.2 and +85.6 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
-| `make views`           | pass on release build K9 (run V5): abstract, pin rules, and every port arc of the 12 Liberty views within 3.0 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
-| `make views-stack`     | pass on release build K9 (run V5): report hop setup +46.9 ps at SS and hold +140.3 ps at FF, ring hop +4,515.2 and +125.5 ps, 16 scan hops +9,471.1 and +87.9 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
+| `make check-design`    | pass: utilization 52.73%, SLVT 1.00% by count (1,761 of 176,033; 2.13% by area), aspect 1.9889, middle band 42.82%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
+| `make check-clock`     | pass: clk_core 261.3 to 306.1 ps, skew 44.8 ps at SS; 211.0 to 246.0 ps, skew 35.0 ps at TT; 185.6 to 219.1 ps, skew 33.5 ps at FF; clk_ring 202.4 to 226.7 ps at SS (skew 24.3 ps), 164.3 to 185.8 ps at TT, 144.7 to 165.0 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
+| `make check-clock-aim` | pass: 274.2 to 305.9 ps, skew 31.8 ps at SS on the tree stage's estimates (TT 243.8 ps, 25.3 ps; FF 214.2 ps, 26.2 ps) and 262.1 to 305.9 ps, skew 43.8 ps routed before the ECO (TT 246.3 ps, 34.6 ps; FF 217.9 ps, 31.7 ps), within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS), on K6 (379.5 ps, 95.3 ps) and on K10's tree (334.8 ps at SS) |
+| `make check-timing`    | pass: setup +8.7 ps at func SS; hold +24.5, +16.1 and +9.5 ps in func and +34.5, +23.1 and +13.7 ps in shift at SS, TT and FF, no hold endpoint under 5 ps; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
+| `make check-floorplan` | pass on the final database: 16 chains, 19,292 scan flops, middle band 42.4% |
+| `make scan-sim`        | pass on the final netlist: 16 chains, 19,292 flops, 8,640 shifts of flush and pattern, no wrong or unknown bit |
+| `make stack-timing`    | pass with the final SPEF: report hop setup +94.2 ps at SS and hold +159.8 ps at FF; ring hop +4,449.5 and +95.6 ps; the 16 scan hops +9,493.5 and +69.5 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
+| `make views`           | pass on K11b (run V7): abstract, pin rules, and every port arc of the 12 Liberty views within 2.8 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
+| `make views-stack`     | pass on K11b (run V7): report hop setup +91.3 ps at SS and hold +161.4 ps at FF, ring hop +4,447.8 and +98.0 ps, 16 scan hops +9,495.5 and +71.5 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset. The elaboration's run also prints 17 assertion failures at the first two edges, which the check does not judge (see the known weaknesses) |
 | `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven, on the RTL of releases 1.0 and 1.0.1. The repairs of commits 37b1924 and acd6fea change outputs on purpose, so the check does not apply across them, and it has not been run on a later pair |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
+| `make slew` (flow stage) | on K11b: 2 driver swaps at SS, worst slew left 314.1 ps at SS, none above 310 ps at FF, hold through the swapped cells 84.2 and 18.2 ps at FF; fails with its threshold list emptied (2 pins above 320 ps on K11) and with its hold floor at 50 ps |
 | `make check-model`     | pass on the RTL and model of commit acd6fea: the flat rank-one channel at 36 dB chooses h 0 with MI 255; 160 rank-one and K = 20 dB channels at 25 to 40 dB SNR per element give no layer more than 24 LSB above floating point MMSE (worst 19.0 LSB) and no higher rank costing over a quarter bit (worst 0.19 bit); MI within 1 LSB for Gram diagonals of at least 1,024 LSB (worst 0.57 LSB, 3.58 LSB without the bound). On the numerics of release 1.0.1 the first three fail (h 87; 254.4 LSB; 19 channels, up to 11.83 bits) |
 | `make unit`            | pass on the RTL of commit acd6fea: the datapath bench bit-exact on 3,000 hypotheses, of which 828 take the loading floor and 95 have 0 < D < 64 (the vectors fail to build unless both are reached); the periphery bench's status check after 100-cycle ring resets at eight points of the handshake (fails at five on release 1.0.1, with counts 506 core cycles old); the selector bench on an empty mask from power-up values 0, 95, 96, 100 and 127 of `best_index_q` (fails at 96, 100 and 127 on release 1.0.1, SRAM 8 read at 228 to 231) |
 
@@ -137,9 +147,10 @@ run is named.
 of each mode and a late and early Liberty model for each mode and corner
 from the final database, each model in a session with one corner loaded
 and from an SDC without its driving cell. `make views-stack` times two
-abutted instances on them. Run V5 wrote and checked them on release build
-K9 with `make views VIEWS_JOBS=6` and `make views-stack` (record K9), and
-run V4 on the K5 layout of release 1.0 (record K5). Oldcastle-PMI
+abutted instances on them. Run V7 wrote and checked them on layout K11b
+with `make views VIEWS_JOBS=3` and `make views-stack`, beside sign-off run
+X28 (record K11, section 7). Run V5 did so on release build K9 (record K9),
+and run V4 on the K5 layout of release 1.0 (record K5). Oldcastle-PMI
 Integration gives the pins, budgets, insertion delays and hop slacks that
 the top level needs. Sign-off was not run on the views.
 
@@ -229,7 +240,8 @@ its own database and reruns only when the content of its inputs changes.
 - Mutants that survive the testbench without a proof (the mutants check at
   commit adac4ab, run with `--only` on the repaired RTL: 28 of 30 and 16 of
   20 caught; sign-off run X26 at commit 03731dd left the same kinds and the
-  selector's wide compare stuck at 1): a bit of a Gram output register
+  selector's wide compare stuck at 1, and run X28 at commit 73e6484 the
+  same kinds without it): a bit of a Gram output register
   inverted (`lane_gram.sv`, line 816), a select copy of the Gram loading
   inverted (`lane_gram.sv`, line 238), the settle count of the status
   transfer skipped (`status_crossing.sv`, line 36), and the reset term of
@@ -347,7 +359,7 @@ its own database and reruns only when the content of its inputs changes.
 - `make fourstate`'s run of the front-end elaboration prints 17 failures
   of 10 RTL assertions (sequencer, estimate buffer, accumulator, selector
   and top) at the first two clock edges, 3.3 and 4.2 ns, before the reset
-  synchronizers assert (run X26, and an earlier run on `main`): the
+  synchronizers assert (runs X26 and X28, and an earlier run on `main`): the
   elaboration turns processes into multiplexers, so an unknown select gives
   an unknown assertion condition. The check judges only the control
   outputs, so these messages neither fail it nor are counted.
@@ -364,9 +376,13 @@ its own database and reruns only when the content of its inputs changes.
   `rpt_out_ready` into `out_data` missed setup by 14.2 ps (record K10). The
   flow now holds the link below the north SRAM band during global
   placement (K11), which keeps K9's arrangement with the crossing on the
-  `rpt_in` side. Other port registers have no such bound.
-- The worst clock pin slew at TT on K9 is 58.8 ps against the sign-off
-  limit of 60 ps (`u_selector/candidate_q[0]`, run X26; K5: 54.7 ps). The
+  `rpt_in` side. On K11b the hop reads +91.3 ps at SS on the views (run
+  V7) and +94.2 ps in flat timing (run X28), with the worst path of the
+  views still ending at the lower instance's `rpt_out_ready`. Other port
+  registers have no such bound.
+- The worst clock pin slew at TT on K11b is 54.8 ps against the sign-off
+  limit of 60 ps (`u_selector/record_mask[19]`, run X28; K9: 58.8 ps, K5:
+  54.7 ps). The
   tree stage has no aim below the limit for it.
 - K5's stages ran partly by hand with the committed stage scripts: K2's
   stages through detailed routing (through the hold stage on 4 threads,
@@ -398,6 +414,15 @@ its own database and reruns only when the content of its inputs changes.
   channels at 35 dB, at a cost of 0.19 bit, where layers of 9 and 255 beat
   the rank-1 clamp of 255. Floors of 4 and 8 LSB were tried on the same
   draw and lost more at 35 to 40 dB (up to 3.3 and 4.9 bits).
+- The flow's slew repair did not see a tie cell's wire: a tie cell has no
+  timing arc, and on K11 one tie-low cell fed 40 loads from 150 um away,
+  which sign-off read at 331.8 ps of slew at FF (run X27). The ECO now
+  gives loads more than 30 um from their tie cell a copy of it, but only
+  after routing, so such a net costs the ECO a reroute. The slew stage
+  after the ECO mends misses by threshold swaps only, which keep the
+  wires: `place17103/A` stays at 314.1 ps at SS on K11b, 5.9 ps under
+  the limit, behind an SLVT driver. The ECO's `ECO tie` log line counts
+  the tie cell's own output among the net's loads.
 - The periphery bench's `--planted` mode, which `make ci` does not run,
   no longer passes on an untouched checkout: two of its planted bugs
   ('est_ready gated by the reset', 'wrong SUBBAND reset value') no longer
