@@ -20,8 +20,8 @@ the top level.
 
 The figures in this document come from run V7, the views of layout K11b,
 and from its sign-off run X28, unless another run is named. Layout K11b
-carries the repairs after release 1.0.1 and is signed off, but is not yet
-a release (Oldcastle-PMI Release Notes, section 1).
+carries the repairs after release 1.0.1 and passed sign-off, but is not
+yet a release (Oldcastle-PMI Release Notes, section 1).
 
 2. Pins
 =======

@@ -10,7 +10,7 @@ Oldcastle-PMI Release Notes
 ==============================
 
 The RTL and constraints after release 1.0.1 mend three faults of that
-release and give the SRAM's checks their margin. They are signed off on
+release and give the SRAM's checks their margin. They reach sign-off on
 layout K11b: ``make signoff`` on its folder (run X28, commit 73e6484)
 ended in **SIGNOFF PASS** (28 checks passed, and frozen, antenna, rebuilt,
 levels, faults and record had nothing to judge), and every own check

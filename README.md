@@ -11,13 +11,13 @@ It is hardened in ASAP7 as one flat block with ten 256x128 SRAMs at 1.0625 GHz
 
 ![routed layout, run K11b](runs/layout.png)
 
-The picture shows the routed stream of layout K11b, signed off by run X28
-(`make picture`), with the SRAM bands at the south and north edges and the
-logic in the middle band.
+The picture shows the routed stream of layout K11b, which passed sign-off
+in run X28 (`make picture`), with the SRAM bands at the south and north
+edges and the logic in the middle band.
 
 ## Status
 
-The RTL and constraints at this commit are signed off on layout K11b:
+The RTL and constraints at this commit reach SIGNOFF PASS on layout K11b:
 `make signoff` on its folder (run X28, at commit 73e6484) ended in
 SIGNOFF PASS, with 28 checks passed and 6 that had nothing to judge
 (frozen, antenna, rebuilt, levels, faults, record) and no pending list, and
