@@ -19,9 +19,10 @@ release. K11b's folder was built by ``make`` in three runs with no step by
 hand, whose content stamps all hold at commit 73e6484: synthesis and
 floorplan by K10 from an empty folder at adac4ab, placement to detailed
 route by K11 at 7658779, and the ECO, slew stage, final database and
-stream by K11b at 73e6484. No single build of this flow from an empty
-folder has run, which the requirements ask of a signed-off release, so
-release 1.0.1 stays the last release.
+stream by K11b at 73e6484. Run K12, ``make gds`` from an empty folder at
+a51316b, gave a final DEF, netlist and SPEF equal to K11b's (record K12),
+but ``make signoff`` has not run on its folder, which the requirements ask
+of a signed-off release, so release 1.0.1 stays the last release.
 
 The first build, K10, missed setup by 14.2 ps on ``rpt_out_ready``
 because placement put the report link at the south edge (record K10). K11,
@@ -87,8 +88,8 @@ Views (port arcs), report hop        within 2.8 ps; +91.3 ps at SS (V7)        w
 1.2 Open items
 --------------
 
-- A build of the whole flow from an empty folder at commit 73e6484 or
-  later, and its ``make signoff``, before a release is tagged.
+- ``make signoff`` on K12's folder, the build from an empty folder, before
+  release 1.0.2 is tagged.
 - The equivalence check does not apply across the repairs, and has not
   been run on a later pair of RTL revisions.
 - The weaknesses of section 2.4 stand, and the README lists the limits

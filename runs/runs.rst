@@ -150,6 +150,7 @@ K11b   73e6484    ECO, final   +8.7       0               +9.5         n/a      
 K11b   73e6484    slew         +8.7       n/a             +9.5         n/a       n/a     n/a               2 driver swaps at SS (worst left 314.1 ps), none above 310 ps at FF
 V7     73e6484    views        n/a        n/a             n/a          n/a       n/a     n/a               K11b views: arcs within 2.8 ps, stack passes on the views; report hop +91.3 ps at SS
 X28    73e6484    sign-off     +8.7       0               +9.5         n/a       pass    n/a               K11b, ``make signoff``, no stage rebuilt: SIGNOFF PASS, own checks pass; record K11, section 7
+K12    a51316b    ECO, final   +8.7       0               +9.5         n/a       0       n/a               ``make gds`` from an empty folder, 2 h 10 min: DEF, netlists and SPEF equal to K11b's; record K12
 V1     660637a    views        n/a        n/a             n/a          n/a       n/a     n/a               F4 views: arcs within 3.3 ps, hops pass
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views

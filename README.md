@@ -43,10 +43,12 @@ and every content stamp holds at this commit:
   database, then the slew stage, the final database and the stream
   (record K11, section 6).
 
-No single build of this flow from an empty folder has run. The
+Run K12, `make gds` from an empty folder at commit a51316b in 2 h 10
+min, gave a final DEF, netlist and SPEF equal to K11b's (record K12). The
 requirements count a design as signed off when one `make signoff` from a
-clean checkout passes, so no release is tagged from this commit yet, and
-release 1.0.1 (tag `v1.0.1`) stays the last release.
+clean checkout passes, and `make signoff` has not yet run on K12's folder,
+so no release is tagged from this commit yet, and release 1.0.1 (tag
+`v1.0.1`) stays the last release.
 
 Run X27, the sign-off of K11 before the ECO ran again, failed the
 electrical check at FF. One tie-low cell of the lane's Gram unit fed 40
