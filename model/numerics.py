@@ -12,10 +12,8 @@ from tables import LOG2, LOG2_BITS, LOG2_ENTRIES, LOG2_FRACTION, SEED, SEED_BITS
 K = 46341
 CLAMP31 = (1 << 31) - 1
 
-# Normalized loading floor n(L) >= 2^LOADING_FLOOR_BITS, and the smallest D
-# that the back end takes as nonzero
-LOADING_FLOOR_BITS = 1
-DETERMINANT_FLOOR = 64
+# Rounding estimate of D (section 3.8): W = S + DETERMINANT_ENTRY_WEIGHT * sum C_k
+DETERMINANT_ENTRY_WEIGHT = 2
 PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 
 # Rank 2 second beam: l' = l when i1,3 equals this value, else l + 4
@@ -261,21 +259,34 @@ def reciprocal(m):
     return r0, s, r1
 
 
-def layer(d, loading, e, c_k, floored=False):
+def determinant_estimate(a, b, c, rank):
+    """W of section 3.8: S = a[3] + sum of |Re| and |Im| of b[i][3], plus
+    twice the sum of the used minors C_k"""
+    s = a[3] + sum(abs(b[(i, 3)][0]) + abs(b[(i, 3)][1]) for i in range(3))
+    return s + DETERMINANT_ENTRY_WEIGHT * sum(c[:rank])
+
+
+def determinant_used(d, w):
+    """D as the back end uses it, in quarter LSB (4 D' of section 3.8), and
+    whether the rounding estimate replaced it"""
+    if w > ((d - 1) << 15):
+        return 4 * d - 2 - ((w + (1 << 14) - 1) >> 14), True
+    return 4 * d, False
+
+
+def layer(d4, loading, e, c_k):
     trace = {"eD": None, "mD": None, "eL": None, "mL": None, "eC": None, "mC": None,
              "q": None, "eq": None, "mq": None, "r0": None, "s": None, "r1": None,
              "P": None, "eP": None, "f": None, "T": None, "MI": None}
-    if d < DETERMINANT_FLOOR:
+    if d4 <= 0:
         trace["MI"] = 0
         return trace
-    if c_k == 0:
+    if loading == 0 or c_k == 0:
         trace["MI"] = 255
         return trace
-    e_d, m_d = mantissa(d)
-    if floored:
-        e_l, m_l = e + LOADING_FLOOR_BITS - 14, 1 << 15
-    else:
-        e_l, m_l = mantissa(loading)
+    e_d, m_d = mantissa(d4)
+    e_d -= 2
+    e_l, m_l = mantissa(loading)
     e_c, m_c = mantissa(c_k)
     q = m_l * m_c
     e_q, m_q = mantissa(q)
@@ -291,14 +302,6 @@ def layer(d, loading, e, c_k, floored=False):
     return trace
 
 
-def loading_floor(loading, e):
-    """Extra normalized loading, and whether the floor applies"""
-    normalized = loading << (14 - e) if e <= 14 else loading >> (e - 14)
-    if normalized >= 1 << LOADING_FLOOR_BITS:
-        return 0, False
-    return (1 << LOADING_FLOOR_BITS) - normalized, True
-
-
 def lane_trace(cov, h, noise, load_factor=None):
     book = codebook(h)
     rank = book["rank"]
@@ -310,9 +313,8 @@ def lane_trace(cov, h, noise, load_factor=None):
     e = msb(largest) if largest > 0 else 0
     a = [16384] * 4
     b = {pair: (0, 0) for pair in PAIRS}
-    extra, floored = loading_floor(loading, e)
     for c in range(rank):
-        a[c] = min(32767, normalize_value(diagonal[c], e) + extra)
+        a[c] = normalize_value(diagonal[c], e)
     for i, j in PAIRS:
         if j < rank:
             b[(i, j)] = (normalize_value(g[(i, j)][0], e), normalize_value(g[(i, j)][1], e))
@@ -320,13 +322,15 @@ def lane_trace(cov, h, noise, load_factor=None):
     c = [minor3(a, b, 1, 2, 3), minor3(a, b, 0, 2, 3), minor3(a, b, 0, 1, 3),
          minor3(a, b, 0, 1, 2)]
     det = determinant(a, b, c[3])
-    layers = [layer(det["D"], loading, e, c[k], floored) for k in range(rank)]
+    w = determinant_estimate(a, b, c, rank)
+    d4, replaced = determinant_used(det["D"], w)
+    layers = [layer(d4, loading, e, c[k]) for k in range(rank)]
     loaded = dict(g)
     for column_index in range(rank):
         loaded[(column_index, column_index)] = (diagonal[column_index], 0)
     return {
         "rank": rank, "codebook": book, "G": g, "L": loading, "A": loaded, "e": e,
-        "floored": floored,
+        "W": w, "D4": d4, "replaced": replaced,
         "a": a, "b": b, "P": minors, "C": c, "adj": det["adj"], "v": det["v"],
         "q": det["q"], "D": det["D"], "layers": layers,
         "MI": [entry["MI"] for entry in layers],

@@ -12,6 +12,9 @@ module lane_backend (
   input  logic [4:0]            exponent,
   input  logic [30:0]           minor,
   input  logic [30:0]           determinant,
+  input  logic [15:0]           corner,
+  input  logic [2:0][15:0]      column_re,
+  input  logic [2:0][15:0]      column_im,
   output logic                  busy,
   output logic                  mi_valid,
   output logic [6:0]            mi_hyp,
@@ -101,7 +104,7 @@ module lane_backend (
   logic              loading_zero;
   logic [15:0]       loading_mantissa [3];
   logic signed [7:0] loading_offset [2];
-  logic              loading_floored;
+  logic              loading_saturate [2];
 
   always_ff @(posedge clk) begin
     if (capture_load[0]) begin
@@ -128,62 +131,21 @@ module lane_backend (
 
   // offset = e - eL. Hypothesis values are copied forward every four stages
   // because the next issue overwrites the earlier register.
-  // A loading under 2 LSB after scaling is taken as exactly 2 LSB, which
-  // the normalizer has put on the diagonals: mantissa 32768, offset 13.
-  assign loading_floored = loading_zero || (6'(loading_top[0]) + 6'd14 <= 6'(loading_exponent));
-
   always_ff @(posedge clk) begin
     if (offset_load) begin
       logic [16:0] rounded;
       rounded = mantissa(31'(loading_value), loading_top[0], loading_top[1]);
-      if (loading_floored) begin
-        loading_mantissa[0] <= 16'h8000;
-        loading_offset[0] <= 8'sd13;
-      end else begin
-        loading_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
-        loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top[0]) - 8'(rounded[16]);
-      end
+      loading_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
+      loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top[0]) - 8'(rounded[16]);
+      loading_saturate[0] <= loading_zero;
     end
     if (held_load) begin
       loading_mantissa[1] <= loading_mantissa[0];
       loading_offset[1] <= loading_offset[0];
+      loading_saturate[1] <= loading_saturate[0];
     end
     if (stage[17]) begin
       loading_mantissa[2] <= loading_mantissa[1];
-    end
-  end
-
-  // ==========================================================================
-  // Mantissa and exponent of D
-  // ==========================================================================
-
-  logic [30:0]       determinant_value;
-  logic [4:0]        determinant_top [2];
-  logic              determinant_small;
-  logic [15:0]       determinant_mantissa [2];
-  logic [5:0]        determinant_exponent [2];
-  logic              determinant_clear [2];
-
-  always_ff @(posedge clk) begin
-    if (determinant_load[0]) begin
-      determinant_value <= determinant;
-    end
-    // Under 64, D is mostly the rounding of its own terms, so the layers
-    // of such a hypothesis get MI 0 rather than a ratio of rounding errors
-    if (determinant_load[1]) begin
-      determinant_small <= (determinant[30:6] == '0);
-    end
-    if (stage[26]) begin
-      logic [16:0] rounded;
-      rounded = mantissa(determinant_value, determinant_top[0], determinant_top[1]);
-      determinant_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
-      determinant_exponent[0] <= 6'(determinant_top[0]) + 6'(rounded[16]);
-      determinant_clear[0] <= determinant_small;
-    end
-    if (stage[27]) begin
-      determinant_mantissa[1] <= determinant_mantissa[0];
-      determinant_exponent[1] <= determinant_exponent[0];
-      determinant_clear[1] <= determinant_clear[0];
     end
   end
 
@@ -257,23 +219,122 @@ module lane_backend (
     assign minor_top[n] = copy;
   end
 
-  for (genvar n = 0; n < 2; n++) begin : g_determinant_top
-    logic [4:0] copy;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (determinant_load[1]) begin
-        copy <= leading_one(determinant);
-      end
-    end
-
-    assign determinant_top[n] = copy;
-  end
 
   assign minor_rounded = mantissa(minor_value, minor_top[0], minor_top[1]);
 
   always_ff @(posedge clk) begin
     minor_mantissa <= minor_rounded[16] ? 16'h8000 : minor_rounded[15:0];
+  end
+
+  // ==========================================================================
+  // Rounding estimate W of D
+  // ==========================================================================
+
+  // W = S + 2 (sum of C_k over the used layers), where S = a[3] plus the
+  // magnitudes of the parts of b[0][3], b[1][3] and b[2][3] (section 3.8).
+  // The normalized matrix holds from stage 10 to 13; S is copied forward at
+  // stage 15 for the sum over the minors in stages 17 to 20.
+  function automatic logic [15:0] magnitude(input logic [15:0] value);
+    return value[15] ? 16'(-$signed(value)) : value;
+  endfunction
+
+  logic [17:0] corner_part [3];
+  logic [18:0] corner_sum [2];
+  logic [35:0] estimate_total;
+  logic [35:0] estimate;
+
+  always_ff @(posedge clk) begin
+    if (stage[10]) begin
+      corner_part[0] <= 18'(corner) + 18'(magnitude(column_re[0])) + 18'(magnitude(column_im[0]));
+      corner_part[1] <= 18'(magnitude(column_re[1])) + 18'(magnitude(column_im[1]));
+      corner_part[2] <= 18'(magnitude(column_re[2])) + 18'(magnitude(column_im[2]));
+    end
+    if (stage[11]) begin
+      corner_sum[0] <= 19'(corner_part[0]) + 19'(corner_part[1]) + 19'(corner_part[2]);
+    end
+    if (stage[15]) begin
+      corner_sum[1] <= corner_sum[0];
+    end
+  end
+
+  // Layer k's minor is in minor_value at stage 17 + k; emit[1] marks the used
+  // layers. The total holds at stage 21 only, and is copied there.
+  always_ff @(posedge clk) begin
+    if (stage[17]) begin
+      estimate_total <= 36'(corner_sum[1]) + (emit[1] ? {4'd0, minor_value, 1'b0} : 36'd0);
+    end else if (|stage[20:18]) begin
+      estimate_total <= estimate_total + (emit[1] ? {4'd0, minor_value, 1'b0} : 36'd0);
+    end
+    if (stage[21]) begin
+      estimate <= estimate_total;
+    end
+  end
+
+  // ==========================================================================
+  // D as used, its mantissa and exponent
+  // ==========================================================================
+
+  // Where W > (D - 1) 2^15, D is replaced by D' = D - 1/2 - ceil(W / 2^14) / 4,
+  // taken in quarter LSB: 4 D' = 4 D - 2 - ceil(W / 2^14). Otherwise 4 D is
+  // used. A D' of 0 or less gives MI 0 on every layer of the hypothesis.
+  // D is on its input in stage 25, which forms both; stage 26 selects and
+  // finds the leading one, and stage 27 rounds the mantissa, held for the
+  // layers at stages 28 to 31.
+  logic [30:0]        determinant_value;
+  logic               determinant_replace;
+  logic signed [25:0] determinant_reduced;
+  logic [32:0]        determinant_used;
+  logic [5:0]         determinant_top [2];
+  logic               determinant_zero;
+  logic [15:0]        determinant_mantissa;
+  logic [5:0]         determinant_exponent;
+  logic               determinant_clear;
+
+  // The leading one of a 33-bit value
+  function automatic logic [5:0] leading_one_wide(input logic [32:0] value);
+    logic [5:0] top;
+    top = '0;
+    for (int i = 0; i < 33; i++) begin
+      if (value[i]) begin
+        top = 6'(i);
+      end
+    end
+    return top;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (determinant_load[0]) begin
+      determinant_value <= determinant;
+    end
+    // D arrives in the stage after stage 24, when the load copies are high
+    if (determinant_load[1]) begin
+      logic [21:0] high_part;
+      logic [21:0] quarter_part;
+      high_part = 22'(estimate[35:15]) + 22'(|estimate[14:0]);
+      quarter_part = 22'(estimate[35:14]) + 22'(|estimate[13:0]);
+      // W > (D - 1) 2^15 exactly when floor(W / 2^15) + (W mod 2^15 != 0) >= D
+      determinant_replace <= (determinant[30:22] == '0) && (22'(determinant[21:0]) <= high_part);
+      determinant_reduced <= $signed({2'b00, determinant[21:0], 2'b00}) - 26'sd2 - $signed({4'b0000, quarter_part});
+    end
+    if (stage[26]) begin
+      logic [32:0] used;
+      used = determinant_replace ? 33'(unsigned'(determinant_reduced)) : {determinant_value, 2'b00};
+      determinant_zero <= determinant_replace && (determinant_reduced <= 26'sd0);
+      determinant_used <= used;
+      determinant_top[0] <= leading_one_wide(used);
+      determinant_top[1] <= leading_one_wide(used);
+    end
+    if (stage[27]) begin
+      logic [32:0] aligned_high;
+      logic [32:0] aligned_low;
+      logic [16:0] rounded;
+      aligned_high = determinant_used << (6'd32 - determinant_top[0]);
+      aligned_low = determinant_used << (6'd32 - determinant_top[1]);
+      rounded = 17'(aligned_high[32:17]) + 17'(aligned_low[16] && ((|aligned_low[15:0]) || aligned_high[17]));
+      determinant_mantissa <= rounded[16] ? 16'h8000 : rounded[15:0];
+      determinant_exponent <= determinant_top[0] + 6'(rounded[16]);
+      determinant_clear <= determinant_zero;
+    end
   end
 
   // ==========================================================================
@@ -366,7 +427,7 @@ module lane_backend (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      p_part[i] <= r1 * determinant_mantissa[1][4 * i +: 4];
+      p_part[i] <= r1 * determinant_mantissa[4 * i +: 4];
     end
     p <= 34'(p_part[0]) + (34'(p_part[1]) << 4) + (34'(p_part[2]) << 8) + (34'(p_part[3]) << 12);
   end
@@ -404,20 +465,21 @@ module lane_backend (
     end
     exponent_step[2] = -8'(minor_top[0]) - 8'(minor_rounded[16]);
     exponent_step[5] = -8'sd30 - 8'(q[31]) - 8'(q_rounded[16]);
-    exponent_step[13] = 8'(determinant_exponent[1]);
-    exponent_step[15] = 8'sd29 + 8'(p_top);
+    exponent_step[13] = 8'(determinant_exponent);
+    // 4 D' carries two fraction bits, so 29 - 2
+    exponent_step[15] = 8'sd27 + 8'(p_top);
   end
 
   always_ff @(posedge clk) begin
     layer_exponent[1] <= loading_offset[1];
-    layer_saturate[1] <= (minor == 31'd0);
+    layer_saturate[1] <= loading_saturate[1] || (minor == 31'd0);
     layer_hypothesis[1] <= held_hypothesis;
     for (int i = 2; i <= DEPTH; i++) begin
       layer_exponent[i] <= layer_exponent[i - 1] + exponent_step[i];
       layer_saturate[i] <= layer_saturate[i - 1];
       layer_hypothesis[i] <= layer_hypothesis[i - 1];
     end
-    layer_clear[13] <= determinant_clear[1];
+    layer_clear[13] <= determinant_clear;
     for (int i = 14; i <= DEPTH; i++) begin
       layer_clear[i] <= layer_clear[i - 1];
     end

@@ -10,7 +10,6 @@ module lane_normalize (
   input  logic [3:0][30:0]      diagonal,
   input  logic [5:0][30:0]      off_re,
   input  logic [5:0][30:0]      off_im,
-  input  logic [27:0]           loading,
   output logic [3:0][15:0]      a,
   output logic [5:0][15:0]      b_re,
   output logic [5:0][15:0]      b_im,
@@ -174,36 +173,6 @@ module lane_normalize (
     end
   end
 
-  // Loading floor
-  // Below 2 LSB after scaling, the loading is lost in the rounding of the
-  // other entries, so the diagonals are raised to a loading of exactly 2 LSB
-  // and the back end takes the same floor. Small is L < 2^(e - 13), and
-  // within it the scaled loading is 1 where bit e - 14 of L is set, else 0.
-  logic loading_small;
-  logic loading_one;
-  logic [1:0] floor_extra [4];
-
-  always_comb begin
-    loading_small = 1'b1;
-    for (int i = 0; i < 28; i++) begin
-      if (loading[i] && (i + 13 >= int'(top))) begin
-        loading_small = 1'b0;
-      end
-    end
-    loading_one = (top >= 5'd14) && loading[5'(top - 5'd14)];
-  end
-
-  for (genvar n = 0; n < 4; n++) begin : g_floor
-    logic [1:0] copy;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      copy <= !loading_small ? 2'd0 : (loading_one ? 2'd1 : 2'd2);
-    end
-
-    assign floor_extra[n] = copy;
-  end
-
   // One shift copy for each scaled value, its two top bits held one-hot
   for (genvar n = 0; n < SHIFT_COPIES; n++) begin : g_shift
     logic [6:0] copy;
@@ -223,14 +192,13 @@ module lane_normalize (
   // sat_16(rne(x * 2^14, e)) covers both the exact left shift (e <= 14) and
   // the rounded right shift (e > 14)
   function automatic logic [15:0] scale(input logic signed [30:0] value,
-                                        input logic [6:0] shift,
-                                        input logic [1:0] extra);
+                                        input logic [6:0] shift);
     logic [46:0] widened;
     logic [22:0] stage_8;
     logic [18:0] stage_4;
     logic [16:0] stage_2;
     logic [15:0] quotient;
-    logic [16:0] total;
+    logic [15:0] incremented;
     logic        fits;
     logic        guard;
     logic        sticky;
@@ -261,31 +229,30 @@ module lane_normalize (
     sticky = |(value[15:0] & sticky_mask);
     round_up = guard && (sticky || quotient[0]);
 
-    // Rounding, floor and saturation
-    // The sum passes 32767 only from the top of the positive range, and a
-    // negative quotient never wraps.
-    total = 17'($signed(quotient)) + 17'(round_up) + 17'(extra);
+    // Increment and saturation
+    // Rounding up can reach 32768 only from 32767, and never passes -32768.
+    incremented = quotient + 16'd1;
     if (!fits) begin
-      return value[30] ? 16'h8000 + 16'(extra) : 16'h7FFF;
+      return value[30] ? 16'h8000 : 16'h7FFF;
     end
-    if (!quotient[15] && total[15]) begin
-      return 16'h7FFF;
+    if (!round_up) begin
+      return quotient;
     end
-    return total[15:0];
+    return (quotient == 16'h7FFF) ? 16'h7FFF : incremented;
   endfunction
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (group_load[c]) begin
-        a[c] <= group_active[c] ? scale(column_diagonal[c], shift_copy[c], floor_extra[c]) : 16'd16384;
+        a[c] <= group_active[c] ? scale(column_diagonal[c], shift_copy[c]) : 16'd16384;
       end
     end
     for (int i = 0; i < 6; i++) begin
       if (group_load[4 + i]) begin
-        b_re[i] <= group_active[4 + i] ? scale(column_re[i], shift_copy[4 + i], 2'd0) : 16'd0;
+        b_re[i] <= group_active[4 + i] ? scale(column_re[i], shift_copy[4 + i]) : 16'd0;
       end
       if (group_load[10 + i]) begin
-        b_im[i] <= group_active[10 + i] ? scale(column_im[i], shift_copy[10 + i], 2'd0) : 16'd0;
+        b_im[i] <= group_active[10 + i] ? scale(column_im[i], shift_copy[10 + i]) : 16'd0;
       end
     end
   end

@@ -168,15 +168,14 @@ def main():
 
     inputs = []
     expected = []
-    reached = {"floor 1": 0, "floor 2": 0, "small D": 0}
+    reached = {"D replaced": 0, "D replaced, MI 0": 0, "D kept": 0}
     for cov, h, noise in cases:
         trace = nm.lane_trace(cov, h, noise)
         values = trace["MI"]
-        if trace["floored"]:
-            reached["floor %d" % (trace["a"][0] - nm.normalize_value(trace["A"][(0, 0)][0], trace["e"]))
-                    if trace["a"][0] < 32767 else "floor 2"] += 1
-        if 0 < trace["D"] < nm.DETERMINANT_FLOOR:
-            reached["small D"] += 1
+        if trace["replaced"]:
+            reached["D replaced, MI 0" if trace["D4"] <= 0 else "D replaced"] += 1
+        else:
+            reached["D kept"] += 1
         packed = len(values) - 1
         for k, value in enumerate(values):
             packed |= value << (8 + 8 * k)
@@ -187,7 +186,7 @@ def main():
     write_lines(os.path.join(options.directory, "lane_input.hex"), 416, inputs)
     write_lines(os.path.join(options.directory, "lane_expected.hex"), 40, expected)
 
-    # The loading floor and the small-D rule must both be reached
+    # D must be kept, replaced by D', and replaced by a D' of 0 or less
     print("reached: %s" % ", ".join("%s %d" % item for item in sorted(reached.items())))
     if not all(reached.values()):
         print("FAIL vectors miss a rule of the lane")
