@@ -177,12 +177,7 @@ def determinant_array(cov, hypothesis, noise):
         right = rne_array(x, np.maximum(e - 14, 0))
         return np.clip(np.where(e <= 14, left, right), -32768, 32767)
 
-    loading = np.full_like(e, 16 * noise)
-    scaled_loading = np.where(e <= 14, np.left_shift(loading, np.maximum(14 - e, 0)),
-                              np.right_shift(loading, np.maximum(e - 14, 0)))
-    floor = 1 << numerics.LOADING_FLOOR_BITS
-    extra = np.where(scaled_loading < floor, floor - scaled_loading, 0)
-    a = [np.minimum(normalize(value) + extra, 32767) for value in diagonal]
+    a = [normalize(value) for value in diagonal]
     b = {pair: (normalize(g[pair][0]), normalize(g[pair][1])) for pair in numerics.PAIRS}
 
     # Minors, adjugate and D, as numerics.determinant
@@ -1017,14 +1012,15 @@ def other_rounding(trace, row, total):
     x = [b[(0, 3)], b[(1, 3)], b[(2, 3)]]
     q = sum(x[i][0] * v[i][0] + x[i][1] * v[i][1] for i in range(3))
     d = numerics.clamp(numerics.rne(a[3] * trace['C'][3] - q, 15), 0, numerics.CLAMP31)
-    return sum(numerics.layer(d, trace['L'], trace['e'], trace['C'][k], trace['floored'])['MI'] for k in range(4))
+    d4 = numerics.determinant_used(d, trace['W'])[0]
+    return sum(numerics.layer(d4, trace['L'], trace['e'], trace['C'][k])['MI'] for k in range(4))
 
 
 def rounding_decides(estimate, fronts, n, hypothesis, noise):
     cov = None
     for member, (d, sums) in enumerate(fronts):
         rows = [i for i in range(3) if abs((int(sums[i][n]) & 0x7FFF) - 0x4000) <= 32]
-        if not numerics.DETERMINANT_FLOOR <= d[n] <= 4 * numerics.DETERMINANT_FLOOR or not rows:
+        if not 1 <= d[n] <= 16 or not rows:
             continue
         if cov is None:
             cov = numerics.covariance([[(int(x.real), int(x.imag)) for x in row] for row in estimate])
@@ -1040,8 +1036,7 @@ def rounding_decides(estimate, fronts, n, hypothesis, noise):
 
 def tie_estimates(rng, hypothesis, noise, count):
     """Flat rank-one estimates for hypothesis and hypothesis + 1, where
-    for one member Re v lies within 2^-10 of a rounding tie, D is at most four
-    times the smallest nonzero D,
+    for one member Re v lies within 2^-10 of a rounding tie, D is at most 16,
     and rounding it the other way changes which member wins the subband."""
     found = []
     while len(found) < count:
@@ -1102,6 +1097,36 @@ def case_high_snr(directory):
     require(case.model.reports == [0x8400], 'high_snr: flat channel gives %s'
             % ['%016x' % report for report in case.model.reports])
 
+    # Four channels of one estimate at 18.5 to 40.1 dB, as est_data words of
+    # rows 0 to 3: the best hypothesis of each (h 83, 80, 82 and 0) has a
+    # small D, a normalized loading of 1 LSB, or a weak layer at the scale
+    # of the rounding of the normalized entries
+    lane_channels = [
+        (0x1F, [0x071efe1f03b9f981027f071d064f035f, 0xfa2f00dafd2303f10052facdfb93fd1c,
+                0x0044031f029903e7fc2cfe7efd0f0229, 0xfacefdd7fa0d01570292fa21fe68f992],
+         0x0000000004010407),
+        (0x04, [0xfa380459fc1603a5fb52032bfa080558, 0xfce804edfd2e0195fc1f01fcfc0504b0,
+                0xfa5e06b1f96d03a2fc3306c3fc580880, 0xfab00320face00d2fba901acfc4504fa],
+         0x0000000000020403),
+        (0x10, [0x324416f71eaa0af826eef6b11ea1edab, 0x272c16180e8b1c593b2a1fd43bc9f055,
+                0xfa4fe581f678ec97365710153de3e3e6, 0xfefbe256eac9c3503079e0f331c3cf30],
+         0x0000000000030407),
+        (0x10, [0xf9c40899fff70526075bfb8405a4fb40, 0xfebe1a5a06ef0abf092eecab0542ee74,
+                0xd75ea842d73fe8db02fb4e620cb341ed, 0xd07ed317e09cfbaf1585307918802637],
+         0x0000000000008400),
+    ]
+    for noise, words, _ in lane_channels:
+        h = np.array([[[complex(*value) for value in numerics.unpack_word(word)] for word in words]])
+
+        def setup(noise=noise):
+            case.configure(noise=noise)
+
+        case.report(h, setup)
+    case.drain()
+    for index, (_, _, expected) in enumerate(lane_channels):
+        require(case.model.reports[1 + index] == expected, 'high_snr: lane channel %d gives %016x'
+                % (index + 1, case.model.reports[1 + index]))
+
     # Rank-one and Rician channels of K = 20 dB at 25 to 40 dB per element,
     # one estimate a report. A rank above the best in floating point may
     # cost at most a quarter bit.
@@ -1122,7 +1147,7 @@ def case_high_snr(directory):
                 index += 1
     case.drain()
 
-    for record, (h, noise) in zip(case.model.records[1:], channels):
+    for record, (h, noise) in zip(case.model.records[1 + len(lane_channels):], channels):
         capacity = float_capacity(h, noise)
         best = max(capacity, key=capacity.get)
         cost = capacity[best] - capacity[record['best']]

@@ -13,7 +13,7 @@ K = 46341
 CLAMP31 = (1 << 31) - 1
 
 # Rounding estimate of D (section 3.8): W = S + DETERMINANT_ENTRY_WEIGHT * sum C_k
-DETERMINANT_ENTRY_WEIGHT = 2
+DETERMINANT_ENTRY_WEIGHT = 3
 PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 
 # Rank 2 second beam: l' = l when i1,3 equals this value, else l + 4
@@ -261,7 +261,7 @@ def reciprocal(m):
 
 def determinant_estimate(a, b, c, rank):
     """W of section 3.8: S = a[3] + sum of |Re| and |Im| of b[i][3], plus
-    twice the sum of the used minors C_k"""
+    three times the sum of the used minors C_k"""
     s = a[3] + sum(abs(b[(i, 3)][0]) + abs(b[(i, 3)][1]) for i in range(3))
     return s + DETERMINANT_ENTRY_WEIGHT * sum(c[:rank])
 
@@ -274,14 +274,14 @@ def determinant_used(d, w):
     return 4 * d, False
 
 
-def layer(d4, loading, e, c_k):
+def layer(d4, loading, e, c_k, release_1_0_1=False):
     trace = {"eD": None, "mD": None, "eL": None, "mL": None, "eC": None, "mC": None,
              "q": None, "eq": None, "mq": None, "r0": None, "s": None, "r1": None,
              "P": None, "eP": None, "f": None, "T": None, "MI": None}
     if d4 <= 0:
         trace["MI"] = 0
         return trace
-    if loading == 0 or c_k == 0:
+    if loading == 0 or (release_1_0_1 and c_k == 0):
         trace["MI"] = 255
         return trace
     e_d, m_d = mantissa(d4)
@@ -302,7 +302,9 @@ def layer(d4, loading, e, c_k):
     return trace
 
 
-def lane_trace(cov, h, noise, load_factor=None):
+def lane_trace(cov, h, noise, load_factor=None, release_1_0_1=False):
+    """Every value of the lane for hypothesis h; release_1_0_1 uses D as it
+    is, as release 1.0.1 did, for comparisons in the model checks"""
     book = codebook(h)
     rank = book["rank"]
     g = gram(cov, book["phases"])
@@ -323,8 +325,15 @@ def lane_trace(cov, h, noise, load_factor=None):
          minor3(a, b, 0, 1, 2)]
     det = determinant(a, b, c[3])
     w = determinant_estimate(a, b, c, rank)
-    d4, replaced = determinant_used(det["D"], w)
-    layers = [layer(d4, loading, e, c[k]) for k in range(rank)]
+    if release_1_0_1:
+        d4, replaced = 4 * det["D"], False
+    elif 0 in c[:rank]:
+        # A used minor of 0 is one clamped from a negative value: the
+        # rounded matrix is not positive definite, and D is not determined
+        d4, replaced = 0, True
+    else:
+        d4, replaced = determinant_used(det["D"], w)
+    layers = [layer(d4, loading, e, c[k], release_1_0_1) for k in range(rank)]
     loaded = dict(g)
     for column_index in range(rank):
         loaded[(column_index, column_index)] = (diagonal[column_index], 0)
@@ -337,5 +346,5 @@ def lane_trace(cov, h, noise, load_factor=None):
     }
 
 
-def lane_mi(cov, h, noise):
-    return lane_trace(cov, h, noise)["MI"]
+def lane_mi(cov, h, noise, release_1_0_1=False):
+    return lane_trace(cov, h, noise, release_1_0_1=release_1_0_1)["MI"]

@@ -230,7 +230,7 @@ module lane_backend (
   // Rounding estimate W of D
   // ==========================================================================
 
-  // W = S + 2 (sum of C_k over the used layers), where S = a[3] plus the
+  // W = S + 3 (sum of C_k over the used layers), where S = a[3] plus the
   // magnitudes of the parts of b[0][3], b[1][3] and b[2][3] (section 3.8).
   // The normalized matrix holds from stage 10 to 13; S is copied forward at
   // stage 15 for the sum over the minors in stages 17 to 20.
@@ -242,6 +242,11 @@ module lane_backend (
   logic [18:0] corner_sum [2];
   logic [35:0] estimate_total;
   logic [35:0] estimate;
+  logic        minor_zero_total;
+  logic        minor_zero;
+  logic [35:0] minor_triple;
+
+  assign minor_triple = {4'd0, minor_value, 1'b0} + 36'(minor_value);
 
   always_ff @(posedge clk) begin
     if (stage[10]) begin
@@ -258,15 +263,20 @@ module lane_backend (
   end
 
   // Layer k's minor is in minor_value at stage 17 + k; emit[1] marks the used
-  // layers. The total holds at stage 21 only, and is copied there.
+  // layers. A used minor of 0 was clamped from a negative value, so the
+  // rounded matrix is not positive definite and the hypothesis gets MI 0.
+  // The totals hold at stage 21 only, and are copied there.
   always_ff @(posedge clk) begin
     if (stage[17]) begin
-      estimate_total <= 36'(corner_sum[1]) + (emit[1] ? {4'd0, minor_value, 1'b0} : 36'd0);
+      estimate_total <= 36'(corner_sum[1]) + (emit[1] ? minor_triple : 36'd0);
+      minor_zero_total <= emit[1] && (minor_value == 31'd0);
     end else if (|stage[20:18]) begin
-      estimate_total <= estimate_total + (emit[1] ? {4'd0, minor_value, 1'b0} : 36'd0);
+      estimate_total <= estimate_total + (emit[1] ? minor_triple : 36'd0);
+      minor_zero_total <= minor_zero_total || (emit[1] && (minor_value == 31'd0));
     end
     if (stage[21]) begin
       estimate <= estimate_total;
+      minor_zero <= minor_zero_total;
     end
   end
 
@@ -276,12 +286,14 @@ module lane_backend (
 
   // Where W > (D - 1) 2^15, D is replaced by D' = D - 1/2 - ceil(W / 2^14) / 4,
   // taken in quarter LSB: 4 D' = 4 D - 2 - ceil(W / 2^14). Otherwise 4 D is
-  // used. A D' of 0 or less gives MI 0 on every layer of the hypothesis.
+  // used. A D' of 0 or less, or a used minor of 0, gives MI 0 on every layer
+  // of the hypothesis.
   // D is on its input in stage 25, which forms both; stage 26 selects and
   // finds the leading one, and stage 27 rounds the mantissa, held for the
   // layers at stages 28 to 31.
   logic [30:0]        determinant_value;
   logic               determinant_replace;
+  logic               determinant_void;
   logic signed [25:0] determinant_reduced;
   logic [32:0]        determinant_used;
   logic [5:0]         determinant_top [2];
@@ -314,12 +326,13 @@ module lane_backend (
       quarter_part = 22'(estimate[35:14]) + 22'(|estimate[13:0]);
       // W > (D - 1) 2^15 exactly when floor(W / 2^15) + (W mod 2^15 != 0) >= D
       determinant_replace <= (determinant[30:22] == '0) && (22'(determinant[21:0]) <= high_part);
+      determinant_void <= minor_zero;
       determinant_reduced <= $signed({2'b00, determinant[21:0], 2'b00}) - 26'sd2 - $signed({4'b0000, quarter_part});
     end
     if (stage[26]) begin
       logic [32:0] used;
       used = determinant_replace ? 33'(unsigned'(determinant_reduced)) : {determinant_value, 2'b00};
-      determinant_zero <= determinant_replace && (determinant_reduced <= 26'sd0);
+      determinant_zero <= determinant_void || (determinant_replace && (determinant_reduced <= 26'sd0));
       determinant_used <= used;
       determinant_top[0] <= leading_one_wide(used);
       determinant_top[1] <= leading_one_wide(used);
@@ -472,7 +485,7 @@ module lane_backend (
 
   always_ff @(posedge clk) begin
     layer_exponent[1] <= loading_offset[1];
-    layer_saturate[1] <= loading_saturate[1] || (minor == 31'd0);
+    layer_saturate[1] <= loading_saturate[1];
     layer_hypothesis[1] <= held_hypothesis;
     for (int i = 2; i <= DEPTH; i++) begin
       layer_exponent[i] <= layer_exponent[i - 1] + exponent_step[i];

@@ -168,10 +168,12 @@ def main():
 
     inputs = []
     expected = []
-    reached = {"D replaced": 0, "D replaced, MI 0": 0, "D kept": 0}
+    reached = {"D replaced": 0, "D replaced, MI 0": 0, "D kept": 0, "used minor 0": 0}
     for cov, h, noise in cases:
         trace = nm.lane_trace(cov, h, noise)
         values = trace["MI"]
+        if 0 in trace["C"][:trace["rank"]]:
+            reached["used minor 0"] += 1
         if trace["replaced"]:
             reached["D replaced, MI 0" if trace["D4"] <= 0 else "D replaced"] += 1
         else:
@@ -186,7 +188,8 @@ def main():
     write_lines(os.path.join(options.directory, "lane_input.hex"), 416, inputs)
     write_lines(os.path.join(options.directory, "lane_expected.hex"), 40, expected)
 
-    # D must be kept, replaced by D', and replaced by a D' of 0 or less
+    # D must be kept, replaced by D', replaced by a D' of 0 or less, and
+    # voided by a used minor of 0
     print("reached: %s" % ", ".join("%s %d" % item for item in sorted(reached.items())))
     if not all(reached.values()):
         print("FAIL vectors miss a rule of the lane")
