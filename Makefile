@@ -36,7 +36,7 @@ export CORE_WIDTH PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_SETUP REPAIR_HOLD
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all cases check-model unit scan-sim fourstate equivalence hops bench early check-floorplan check-clock check-clock-aim check-timing check-design stack-timing views views-stack signoff picture ci synth floorplan place cts grt route eco slew final gds clean
+.PHONY: all cases model-draws check-model unit scan-sim fourstate equivalence hops bench early check-floorplan check-clock check-clock-aim check-timing check-design stack-timing views views-stack signoff picture ci synth floorplan place cts grt route eco slew final gds clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -93,6 +93,11 @@ check-model:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# The channel-class draws of the model checks at full size: 1,000 channels
+# of each class at each SNR (about 20 minutes on one core)
+model-draws:
+	$(PYTHON) model/check_numerics.py --only-classes --channels 1000
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS front end)

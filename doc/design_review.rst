@@ -121,16 +121,17 @@ H5    Synthesis is not byte-repeatable: the same medium   ``flow/netlist_order.p
 Release 1.0.1 was checked against the requirements and documents on legal
 input, with the rank choice compared to floating point MMSE. The following
 table gives each finding, its severity, the change made, and the test that
-covers it. Each test fails on release 1.0.1.
+covers it. The tests of J1 to J4 fail on release 1.0.1. J5 is a fault of
+J1's first fix, and its tests fail on the lane of commit 37b1924.
 
 ===== ========================================== ======== ================================================ ==================================================
 Item  Finding                                    Severity Fix                                              Covered by
 ===== ========================================== ======== ================================================ ==================================================
-J1    Rank-one channels at high SNR choose rank  high     The normalized loading is floored at 2 LSB, and  Model checks "flat rank-one channel at 36 dB",
-      3 or 4: H = 16000 on every element with             a D under 64 gives MI 0 (Oldcastle-PMI           "no layer over 24 LSB above MMSE" and "no higher
-      NOISE 64 gives rank 4 (h = 87), MI 255 on           Precoder Search Engine, sections 3.6 and 3.8)    rank costing over 0.25 bits"; case ``high_snr``
-      each layer, where MMSE gives 58 in all                                                               after ``+test=short``; the datapath unit bench's
-                                                                                                           floored and small-D vectors
+J1    Rank-one channels at high SNR choose rank  high     Where the estimate W of D's rounding error       Model checks "flat H = 16000 at 36 dB", "rank
+      3 or 4: H = 16000 on every element with             exceeds D / 2, D is replaced by D less that      one at 39.3 dB", "no layer over 24 LSB above
+      NOISE 64 gives rank 4 (h = 87), MI 255 on           estimate, and a D' of 0 or less, or a used       MMSE" and "no higher rank than the floating
+      each layer, where MMSE gives 58 in all              minor of 0, gives MI 0 (Oldcastle-PMI            point best"; case ``high_snr`` after
+                                                          Precoder Search Engine, section 3.8)             ``+test=short``; the datapath unit bench
 J2    After a long ring reset ``STATUS`` shows   medium   The ring side acknowledges the first request     Periphery unit bench, status check after
       counts held from before it (5 where the             after its own reset without a copy               100-cycle ring resets at eight points of the
       core count is 25, 450 core cycles old)                                                               handshake (fails at five on release 1.0.1)
@@ -141,4 +142,11 @@ J3    ``sum_read_in_range`` fires on an empty    medium   SRAM 8 reads and membe
 J4    The SDC derates the SRAM's delays only,    medium   ``set_timing_derate -cell_check`` 1.10 early     Layout K10's timing with the derate (record K10)
       so its setup and hold checks carry none             and late on ``fakeram_256x128`` in both modes
       of the 10% that its typical view needs
+J5    The first fix of J1 (commit 37b1924)       high     The floor and the D-under-64 rule are removed;   Model checks "one strong beam at 18.5 dB",
+      floored the normalized loading at 2 LSB             the rule of J1 acts only where the estimate of   "correlated at 28.3 dB", "correlated at 40.1 dB"
+      and gave MI 0 for D under 64, which drop            D's error exceeds D / 2 (section 3.8)            and the draws of six channel classes at 10 to 40
+      determined layers of ill-conditioned                                                                 dB; case ``high_snr``; the datapath unit bench's
+      channels (h = 83 at 18.5 dB, D = 26,                                                                 kept, replaced and voided vectors
+      lost 0.48 bit), and rank-one channels at
+      35 to 40 dB still chose rank 2 (0.92 bit)
 ===== ========================================== ======== ================================================ ==================================================

@@ -177,9 +177,9 @@ instance of a pair can receive, and the skew between the clock pins of two
 neighbouring instances, of either sign, must stay below both the least setup
 slack at SS and the least hold slack at FF of the hops on that clock. These
 are the report and scan chain 0 to 14 hops for ``clk_core``, and the ring and
-scan chain 15 hops for ``clk_ring``. For ``clk_core`` the figures of section
-8.3 give 46.9 ps, set by the report hop's setup at SS on the views, whose
-worst path is the ready wire.
+scan chain 15 hops for ``clk_ring``. The table of section 8.3 gives these
+slacks for the layout that these notes describe, and the least of them on
+each clock is its skew bound.
 
 5. Resets
 =========

@@ -57,14 +57,20 @@ Views (port arcs), report hop        within 2.8 ps; +91.3 ps at SS (V7)        w
 1.1 Changes
 -----------
 
-- Lane arithmetic (Oldcastle-PMI Precoder Search Engine, sections 3.6 to
-  3.8). A loading under 2 LSB after normalization is raised to exactly 2
-  LSB, and a determinant D under 64 gives MI 0. Rank-one channels at high
-  SNR chose rank 3 or 4 (H = 16000 on every element with NOISE 64 gave rank
-  4, h = 87, MI 255 on each layer), because the loading vanished in the
-  rounding of the 16-bit matrix and D and C_k fell to a few LSB of
-  rounding. The model checks, the unit bench and the testbench's
-  ``high_snr`` case cover the rules.
+- Lane arithmetic (Oldcastle-PMI Precoder Search Engine, section 3.8).
+  The back end estimates the error of D from the roundings that form it
+  and from the rounding of the 16-bit normalized entries. Where that
+  estimate exceeds D / 2, D is replaced by D less the estimate, and a
+  result of 0 or less, or a used minor of 0, gives MI 0 on every layer of
+  the hypothesis. Elsewhere the arithmetic is that of release 1.0.1.
+  Rank-one channels at high SNR chose rank 3 or 4 (H = 16000 on every
+  element with NOISE 64 gave rank 4, h = 87, MI 255 on each layer), because
+  D and C_k fell to a few LSB of rounding. A first repair floored the
+  normalized loading at 2 LSB and gave MI 0 for D under 64; it dropped the
+  best hypothesis of ill-conditioned channels and is removed. The model
+  checks, the unit bench and the testbench's ``high_snr`` case cover the
+  rules, and run N1 gives their accuracy on 42,000 drawn channels, with two
+  misses that the README lists.
 - Status crossing. After its own reset the ring side acknowledges the
   first status request without a copy, so ``STATUS`` never shows counts
   held from before or during a ring reset. ``STATUS`` and ``STATUS1`` read

@@ -3,6 +3,8 @@
 # check_numerics.py      Model checks against floating point and TS 38.214
 # ============================================================================
 
+import argparse
+import multiprocessing
 import os
 import random
 import sys
@@ -20,6 +22,8 @@ MIN_GRAM_DIAGONAL = 1024
 MAX_CONDITION = 100.0
 HIGH_SNR_EXCESS = 24
 HIGH_RANK_COST = 0.25
+REPLACED_EXCESS = 1.0
+CLASS_CHANNELS = 10
 RECIPROCAL_TOLERANCE = 5.0
 
 results = []
@@ -286,75 +290,162 @@ def float_layer_mi(cov, h, noise):
     return [32 * np.log2(value) for value in sinr]
 
 
-def rician_rows(rng, snr_db, noise, k_db):
-    """H = g u^T, plus a scattered part k_db below it where given, at a
-    per-element SNR of snr_db over NOISE"""
-    amplitude = np.sqrt(noise * 10 ** (snr_db / 10.0) * 1024)
-    g = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) / np.sqrt(2) for _ in range(4)]
-    u = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) / np.sqrt(2) for _ in range(4)]
-    rows = []
-    for r in range(4):
-        row = []
-        for p in range(4):
-            value = g[r] * u[p]
-            if k_db is not None:
-                k = 10 ** (k_db / 10.0)
-                scatter = complex(rng.gauss(0, 1), rng.gauss(0, 1)) / np.sqrt(2)
-                value = np.sqrt(k / (k + 1)) * value + np.sqrt(1 / (k + 1)) * scatter
-            value *= amplitude
-            row.append((nm.sat(int(round(value.real)), 16), nm.sat(int(round(value.imag)), 16)))
-        rows.append(row)
-    return rows
-
-
-def choose(cov, noise):
+def choose(cov, noise, release_1_0_1=False):
     """Hypothesis with the largest summed MI, the lower index on ties"""
-    sums = [sum(nm.lane_mi(cov, h, noise)) for h in range(96)]
+    sums = [sum(nm.lane_mi(cov, h, noise, release_1_0_1)) for h in range(96)]
     return max(range(96), key=lambda h: (sums[h], -h))
 
 
-def check_high_snr():
-    # H[r][p] = 16000 with NOISE 64: rank 1, h = 0
-    cov = nm.covariance([[(16000, 0)] * 4 for _ in range(4)])
-    chosen = choose(cov, 64)
-    report("flat rank-one channel at 36 dB chooses h 0 with MI 255",
-           chosen == 0 and nm.lane_mi(cov, 0, 64) == [255], "h %d" % chosen)
+def float_capacity(cov, h, noise):
+    """Summed MMSE MI of h in bits, each layer clamped to 0 .. 255 LSB"""
+    return sum(min(max(value, 0.0), 255.0) for value in float_layer_mi(cov, h, noise)) / 32
 
-    # Every layer against floating point, and the choice against the best
-    # clamped floating point sum, where a higher rank than that best may
-    # cost at most a quarter bit
-    rng = random.Random(23)
-    excess = 0.0
-    higher = 0
-    costliest = 0.0
-    losses = []
-    channels = 0
-    for k_db in (None, 20.0):
-        for snr_db in (25, 30, 35, 40):
-            for _ in range(20):
-                noise = rng.choice([16, 64, 256, 1024, 4096])
-                cov = nm.covariance(rician_rows(rng, snr_db, noise, k_db))
-                capacity = []
-                for h in range(96):
-                    reference = float_layer_mi(cov, h, noise)
-                    for value, exact in zip(nm.lane_mi(cov, h, noise), reference):
-                        excess = max(excess, value - min(exact, 255.0))
-                    capacity.append(sum(min(exact, 255.0) for exact in reference) / 32)
-                chosen = choose(cov, noise)
-                best = max(range(96), key=lambda h: capacity[h])
-                losses.append(capacity[best] - capacity[chosen])
-                if nm.codebook(chosen)["rank"] > nm.codebook(best)["rank"]:
-                    cost = capacity[best] - capacity[chosen]
-                    costliest = max(costliest, cost)
-                    higher += cost > HIGH_RANK_COST
-                channels += 1
+
+# Channels of the lane's high-SNR cases: NOISE and est_data of rows 0 to 3,
+# and the hypothesis that release 1.0.1 reported where it was right
+HIGH_SNR_CASES = [
+    ("flat H = 16000 at 36 dB", 0x40, [0x00003E8000003E8000003E8000003E80] * 4, None),
+    ("one strong beam at 18.5 dB", 0x1F,
+     [0x071efe1f03b9f981027f071d064f035f, 0xfa2f00dafd2303f10052facdfb93fd1c,
+      0x0044031f029903e7fc2cfe7efd0f0229, 0xfacefdd7fa0d01570292fa21fe68f992], 83),
+    ("correlated at 28.3 dB", 0x4,
+     [0xfa380459fc1603a5fb52032bfa080558, 0xfce804edfd2e0195fc1f01fcfc0504b0,
+      0xfa5e06b1f96d03a2fc3306c3fc580880, 0xfab00320face00d2fba901acfc4504fa], 80),
+    ("correlated at 40.1 dB", 0x10,
+     [0x324416f71eaa0af826eef6b11ea1edab, 0x272c16180e8b1c593b2a1fd43bc9f055,
+      0xfa4fe581f678ec97365710153de3e3e6, 0xfefbe256eac9c3503079e0f331c3cf30], 82),
+    ("rank one at 39.3 dB", 0x10,
+     [0xf9c40899fff70526075bfb8405a4fb40, 0xfebe1a5a06ef0abf092eecab0542ee74,
+      0xd75ea842d73fe8db02fb4e620cb341ed, 0xd07ed317e09cfbaf1585307918802637], None),
+]
+
+
+def check_high_snr_cases():
+    for name, noise, words, previous in HIGH_SNR_CASES:
+        cov = nm.covariance([nm.unpack_word(word) for word in words])
+        capacity = [float_capacity(cov, h, noise) for h in range(96)]
+        best = max(range(96), key=lambda h: capacity[h])
+        chosen = choose(cov, noise)
+        cost = capacity[best] - capacity[chosen]
+        passed = cost <= HIGH_RANK_COST and (previous is None or chosen == previous)
+        report("%s: choice within %.2f bit of the floating point best" % (name, HIGH_RANK_COST),
+               passed, "h %d, best h %d, %.2f bits" % (chosen, best, cost))
+
+
+# ----------------------------------------------------------------------------
+# Channel classes at 10 to 40 dB
+# ----------------------------------------------------------------------------
+
+CLASSES = ["i.i.d.", "rho 0.7", "rho 0.9", "Rician K = 10 dB", "Rician K = 20 dB", "rank one"]
+CLASS_SNR_DB = (10, 15, 20, 25, 30, 35, 40)
+CLASS_NOISE = (4, 16, 64, 256, 1024)
+
+
+def class_channel(rng, name):
+    """4 x 4 channel of a class, before scaling"""
+    def gaussian(shape):
+        return (rng.standard_normal(shape) + 1j * rng.standard_normal(shape)) / np.sqrt(2)
+
+    g = gaussian((4, 4))
+    if name == "i.i.d.":
+        return g
+    if name.startswith("rho"):
+        rho = float(name.split()[1])
+        r = np.array([[rho ** abs(i - j) for j in range(4)] for i in range(4)])
+        values, vectors = np.linalg.eigh(r)
+        root = vectors @ np.diag(np.sqrt(values)) @ vectors.T
+        return root @ g @ root.T
+    outer = np.outer(gaussian(4), gaussian(4))
+    if name == "rank one":
+        return outer
+    k = 10 ** (float(name.split()[3]) / 10)
+    return np.sqrt(k / (k + 1)) * outer + np.sqrt(1 / (k + 1)) * g
+
+
+def class_rows(h, snr_db, noise):
+    """Scaled so that the mean of |H[r][p]|^2 2^-10 over NOISE is the SNR,
+    rounded and saturated to 16 bits"""
+    h = h / np.sqrt(np.mean(np.abs(h) ** 2)) * np.sqrt(noise * 10 ** (snr_db / 10.0) * 1024)
+    return [[(nm.sat(int(round(h[r, p].real)), 16), nm.sat(int(round(h[r, p].imag)), 16))
+             for p in range(4)] for r in range(4)]
+
+
+def class_draw(job):
+    """One channel: the loss of the lane's choice and of release 1.0.1's
+    against the floating point best, and each layer's excess over MMSE"""
+    name, snr_db, seed = job
+    rng = np.random.default_rng(seed)
+    noise = CLASS_NOISE[rng.integers(len(CLASS_NOISE))]
+    cov = nm.covariance(class_rows(class_channel(rng, name), snr_db, noise))
+    capacity = []
+    sums = []
+    old_sums = []
+    excess = -255.0
+    replaced_excess = -255.0
+    replaced_layers = 0
+    for h in range(96):
+        reference = [min(max(value, 0.0), 255.0) for value in float_layer_mi(cov, h, noise)]
+        capacity.append(sum(reference) / 32)
+        trace = nm.lane_trace(cov, h, noise)
+        sums.append(sum(trace["MI"]))
+        old_sums.append(sum(nm.lane_mi(cov, h, noise, release_1_0_1=True)))
+        for value, exact in zip(trace["MI"], reference):
+            excess = max(excess, value - exact)
+            if trace["replaced"]:
+                replaced_layers += 1
+                replaced_excess = max(replaced_excess, value - exact)
+    best = max(range(96), key=lambda h: capacity[h])
+    chosen = max(range(96), key=lambda h: (sums[h], -h))
+    old = max(range(96), key=lambda h: (old_sums[h], -h))
+    return {"class": name, "snr": snr_db, "loss": capacity[best] - capacity[chosen],
+            "old_loss": capacity[best] - capacity[old],
+            "higher_rank": nm.codebook(chosen)["rank"] > nm.codebook(best)["rank"],
+            "excess": excess, "replaced_layers": replaced_layers,
+            "replaced_excess": replaced_excess}
+
+
+def check_classes(count, workers):
+    """count channels of each class at each SNR of CLASS_SNR_DB"""
+    jobs = [(name, snr_db, 1000003 * c + 1009 * s + i)
+            for c, name in enumerate(CLASSES) for s, snr_db in enumerate(CLASS_SNR_DB)
+            for i in range(count)]
+    if workers > 1:
+        with multiprocessing.Pool(workers) as pool:
+            draws = pool.map(class_draw, jobs, chunksize=4)
+    else:
+        draws = [class_draw(job) for job in jobs]
+
+    worse = [d for d in draws if d["loss"] > HIGH_RANK_COST and d["old_loss"] <= HIGH_RANK_COST]
+    detail = "%d channels" % len(draws)
+    if worse:
+        cells = {}
+        for d in worse:
+            cells[(d["class"], d["snr"])] = cells.get((d["class"], d["snr"]), 0) + 1
+        detail += ", %d lose more (worst %.2f bits): %s" % (
+            len(worse), max(d["loss"] for d in worse),
+            "; ".join("%s %d dB %d" % (c, s, n) for (c, s), n in sorted(cells.items())))
+    report("%d channels a class and SNR, 10 to 40 dB: no choice loses over %.2f bit where release "
+           "1.0.1 lost no more" % (count, HIGH_RANK_COST), not worse, detail)
+
+    rank_one = [d for d in draws if d["class"] == "rank one"]
+    higher = [d for d in rank_one if d["higher_rank"] and d["loss"] > HIGH_RANK_COST]
+    report("rank-one channels, 10 to 40 dB: no higher rank than the floating point best costs over "
+           "%.2f bit" % HIGH_RANK_COST, not higher,
+           "%d of %d channels, worst %.2f bits" % (len(higher), len(rank_one),
+                                                   max([d["loss"] for d in higher] or [0.0])))
+
+    high = [d for d in draws if d["class"] in ("rank one", "Rician K = 20 dB") and d["snr"] >= 25]
+    worst = max(d["excess"] for d in high)
     report("rank-one and K = 20 dB channels at 25 to 40 dB: no layer over %d LSB above MMSE"
-           % HIGH_SNR_EXCESS, excess <= HIGH_SNR_EXCESS,
-           "%d channels, worst %.1f LSB" % (channels, excess))
-    report("rank-one and K = 20 dB channels at 25 to 40 dB: no higher rank costing over %.2f bits"
-           % HIGH_RANK_COST, higher == 0,
-           "%d of %d channels, worst %.2f bits; any choice lost at most %.2f bits, %.3f on average"
-           % (higher, channels, costliest, max(losses), sum(losses) / len(losses)))
+           % HIGH_SNR_EXCESS, worst <= HIGH_SNR_EXCESS,
+           "%d channels, worst %.1f LSB" % (len(high), worst))
+
+    layers = sum(d["replaced_layers"] for d in draws)
+    worst = max(d["replaced_excess"] for d in draws)
+    report("layers of hypotheses whose D is replaced: none over %.1f LSB above MMSE"
+           % REPLACED_EXCESS, layers > 0 and worst <= REPLACED_EXCESS,
+           "%d layers, worst %.1f LSB" % (layers, worst))
+    return draws
 
 
 def best_per_rank(cov, noise, fixed, rank3_factor=12):
@@ -443,10 +534,24 @@ def check_reciprocal():
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Model checks against floating point and TS 38.214")
+    parser.add_argument("--channels", type=int, default=CLASS_CHANNELS,
+                        help="channels of each class at each SNR (default %d)" % CLASS_CHANNELS)
+    parser.add_argument("--workers", type=int, default=max(1, min(14, os.cpu_count() or 1)),
+                        help="processes for the channel-class draws")
+    parser.add_argument("--only-classes", action="store_true",
+                        help="run only the channel-class draws")
+    options = parser.parse_args()
+    if options.only_classes:
+        check_classes(options.channels, options.workers)
+        failed = results.count(False)
+        print("%d checks, %d failed" % (len(results), failed))
+        return 1 if failed else 0
     check_codebook()
     check_gram()
     check_sinr()
-    check_high_snr()
+    check_high_snr_cases()
+    check_classes(options.channels, options.workers)
     check_rank_three_loading()
     check_reciprocal()
     check_tables()

@@ -1115,6 +1115,21 @@ def case_high_snr(directory):
                 0xd75ea842d73fe8db02fb4e620cb341ed, 0xd07ed317e09cfbaf1585307918802637],
          0x0000000000008400),
     ]
+    # Two weak channels whose largest loaded diagonal has its leading one at
+    # bit 10, so that the normalizer's exponent takes that bit; and two
+    # saturated channels at 40 to 45 dB where a used minor of a layer above
+    # 0 is 0, so that the hypothesis gets MI 0. Each choice changes if that
+    # bit or that minor is not seen.
+    lane_channels += [
+        (0x4, [0x008bffcffeecffdf00730069fffa003b, 0x00690061ffa0ff04ffda0092ffca0015,
+               0x000dffc4ffb7005a003effef0013000f, 0xff7eff28002801da0087ff1b0066fff6], None),
+        (0x1, [0x002c001bffca001a0016ffdffff5fff2, 0xffd600a2ff7bff72007c00240022ffd1,
+               0x0053ff4f007900c0ff79ffbbffcf002e, 0x0127ff9cffaa015effbbff1aff95fffb], None),
+        (0x10, [0x8000f2b5e1148ab4e6c997301c10c4a7, 0x2a2fe0e01877114615670fd1041d0fad,
+                0xaae2b46c19aac44117f4cb691f72f033, 0x88080af3e47bc0ede8c3c76e0a94dc4b], None),
+        (0x10, [0x6abc409c098898f8038a1537c8aed247, 0x24a9fcadf03de5db048d046ceadbfed1,
+                0x20cd7b7f503fbacbf3891229f7b1b6f8, 0x7fff569b0c1c800004f31cadb4cac28e], None),
+    ]
     for noise, words, _ in lane_channels:
         h = np.array([[[complex(*value) for value in numerics.unpack_word(word)] for word in words]])
 
@@ -1124,8 +1139,11 @@ def case_high_snr(directory):
         case.report(h, setup)
     case.drain()
     for index, (_, _, expected) in enumerate(lane_channels):
-        require(case.model.reports[1 + index] == expected, 'high_snr: lane channel %d gives %016x'
-                % (index + 1, case.model.reports[1 + index]))
+        require(expected is None or case.model.reports[1 + index] == expected,
+                'high_snr: lane channel %d gives %016x' % (index + 1, case.model.reports[1 + index]))
+    for index, best in ((4, 16), (5, 16), (6, 32), (7, 55)):
+        require(case.model.records[1 + index]['best'] == best, 'high_snr: lane channel %d chooses h %d'
+                % (index + 1, case.model.records[1 + index]['best']))
 
     # Rank-one and Rician channels of K = 20 dB at 25 to 40 dB per element,
     # one estimate a report. A rank above the best in floating point may

@@ -140,8 +140,8 @@ named.
 | `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven, on the RTL of releases 1.0 and 1.0.1. The repairs of commits 37b1924 and acd6fea change outputs on purpose, so the check does not apply across them, and it has not been run on a later pair |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
 | `make slew` (flow stage) | on K11b: 2 driver swaps at SS, worst slew left 314.1 ps at SS, none above 310 ps at FF, hold through the swapped cells 84.2 and 18.2 ps at FF; fails with its threshold list emptied (2 pins above 320 ps on K11) and with its hold floor at 50 ps |
-| `make check-model`     | pass on the RTL and model of commit acd6fea: the flat rank-one channel at 36 dB chooses h 0 with MI 255; 160 rank-one and K = 20 dB channels at 25 to 40 dB SNR per element give no layer more than 24 LSB above floating point MMSE (worst 19.0 LSB) and no higher rank costing over a quarter bit (worst 0.19 bit); MI within 1 LSB for Gram diagonals of at least 1,024 LSB (worst 0.57 LSB, 3.58 LSB without the bound). On the numerics of release 1.0.1 the first three fail (h 87; 254.4 LSB; 19 channels, up to 11.83 bits) |
-| `make unit`            | pass on the RTL of commit acd6fea: the datapath bench bit-exact on 3,000 hypotheses, of which 828 take the loading floor and 95 have 0 < D < 64 (the vectors fail to build unless both are reached); the periphery bench's status check after 100-cycle ring resets at eight points of the handshake (fails at five on release 1.0.1, with counts 506 core cycles old); the selector bench on an empty mask from power-up values 0, 95, 96, 100 and 127 of `best_index_q` (fails at 96, 100 and 127 on release 1.0.1, SRAM 8 read at 228 to 231) |
+| `make check-model`     | pass on the model of commit 603abde: the flat rank-one channel at 36 dB chooses h 0 and the four channels of the lane's repair choose h 83, 80, 82 and 0, each the floating point best; on 10 channels of each of six classes at each of 10 to 40 dB (420), no choice loses over a quarter bit where release 1.0.1 lost no more, no rank-one channel takes a higher rank at over a quarter bit, no layer of a rank-one or K = 20 dB channel at 25 to 40 dB lies over 24 LSB above MMSE (worst 14.5 LSB), and no layer of a hypothesis whose D is replaced lies over 1 LSB above it (4,281 layers); MI within 1 LSB for Gram diagonals of at least 1,024 LSB (worst 0.57 LSB, 3.58 LSB without the bound). On the lane of commit 6984d43, behind a shim of the new model calls, the four channels and the first two class checks fail (18 of 420 lose more, up to 1.98 bits); on release 1.0.1's arithmetic the flat channel, the rank-one channel, the rank-one class and the 24 LSB check fail (h 87; 9 of 70 channels, up to 6.30 bits; 254.3 LSB). The same draws at full size, 1,000 channels a class and SNR (`make model-draws`, run N1), fail two checks, listed under the known weaknesses |
+| `make unit`            | pass on the RTL of commit 603abde: the datapath bench bit-exact on 3,000 hypotheses, of which 2,452 keep D, 16 replace it, 532 replace it by 0 or less, 279 of these by a used minor of 0 (the vectors fail to build unless each is reached); the periphery bench's status check after 100-cycle ring resets at eight points of the handshake (fails at five on release 1.0.1, with counts 506 core cycles old); the selector bench on an empty mask from power-up values 0, 95, 96, 100 and 127 of `best_index_q` (fails at 96, 100 and 127 on release 1.0.1, SRAM 8 read at 228 to 231) |
 
 ### Hand-off views
 
@@ -172,7 +172,7 @@ test that calls for it:
 | Commit  | Change                                                   | Reason                                  |
 |---------|----------------------------------------------------------|-----------------------------------------|
 | 3fb6003 | estimate word registers load whenever the port is ready  | X15: `est_valid` to `word_data_q`, -49.3 ps at func SS |
-| 37b1924 | lane: loading floored at 2 LSB after scaling, MI 0 for D under 64 | flat rank-one channel at 36 dB reported as rank 4 (`make check-model`, case `high_snr`) |
+| 37b1924, 354ad7e, 603abde | lane: where the estimate W of D's rounding error exceeds D / 2, D is replaced by D less that estimate, and a D' of 0 or less or a used minor of 0 gives MI 0 on every layer (354ad7e removed 37b1924's loading floor and D-under-64 rule) | flat rank-one channel at 36 dB reported as rank 4; 37b1924's rules dropped the best hypothesis of ill-conditioned channels and still chose rank 2 on a rank-one channel at 39.3 dB (`make check-model`, case `high_snr`) |
 | acd6fea | status crossing: first request after a ring reset not copied; selector: SRAM 8 reads and member compares need a taken candidate | STATUS 450 core cycles old after a ring reset; `sum_read_in_range` fired on an empty mask (`make unit`) |
 
 The earlier freeze at commit 84cc827 (run F1) set an outline of 200.93 x
@@ -405,17 +405,28 @@ its own database and reruns only when the content of its inputs changes.
   378.8 ps at SS against the 350 ps limit, and the skew ECO left 86.7 ps
   against 80 ps (record K6). Release 1.0.1's build K9 ran from an empty
   folder at commit 77aa69c and is signed off by run X26.
-- The lane keeps 16 bits after normalization by the largest loaded
-  diagonal. The loading floor of 2 LSB caps each layer's SINR at about
-  a[k] / 2 (over 39 dB for the largest diagonal), and at 35 to 40 dB SNR
-  per element the rounding of the other entries still moves small
-  eigenvalues by a few LSB. Over the 160 rank-one and K = 20 dB channels
-  of `make check-model`, a choice lost up to 0.97 bit against the best
-  clamped floating point sum, 0.033 bit on average, the largest losses on
-  the Rician channels at 35 and 40 dB. Two choices were rank 2 on rank-one
-  channels at 35 dB, at a cost of 0.19 bit, where layers of 9 and 255 beat
-  the rank-1 clamp of 255. Floors of 4 and 8 LSB were tried on the same
-  draw and lost more at 35 to 40 dB (up to 3.3 and 4.9 bits).
+- The lane misses two bounds of its repair on the full-size draws (run N1,
+  `make model-draws` at commit 603abde, 1,000 channels of each of six
+  classes at each of 10 to 40 dB SNR per element). 59 of 42,000 choices
+  (0.14%) lose more than a quarter bit against the floating point best
+  where the arithmetic of release 1.0.1 lost no more, up to 2.22 bits, all
+  at 30 to 40 dB on correlated (rho 0.9), Rician and rank-one channels; and
+  2 of 7,000 rank-one channels choose a rank above the best at a cost of
+  more than a quarter bit (worst 0.46 bit). The best hypothesis of the
+  first kind has a D of a few LSB, where D's own rounding is as large as
+  the difference between a determined D and one that is mostly rounding,
+  and the estimate W replaces both. The second kind are rank-2 hypotheses
+  whose weak layer the rounding of the 16-bit entries moves by slightly
+  more than W allows. Both need more fraction bits in the minors and the
+  determinant and wider normalized entries (record N1). The two checks
+  pass on the 420 channels of `make check-model`, which runs in CI.
+- The mutants check leaves a mutant of the D mantissa's rounding alive
+  (bit 15 of the aligned value stuck at 0 in its sticky bit,
+  `lane_backend.sv` line 346): it changes the mantissa only for a D4 with
+  one 18-bit pattern at a rounding tie, and then one layer's MI by at most
+  1 LSB, which a report shows only where that LSB decides a choice. The
+  datapath unit bench compares every layer's value with the model but is
+  not registered with the sign-off command.
 - The flow's slew repair did not see a tie cell's wire: a tie cell has no
   timing arc, and on K11 one tie-low cell fed 40 loads from 150 um away,
   which sign-off read at 331.8 ps of slew at FF (run X27). The ECO now
