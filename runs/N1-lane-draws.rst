@@ -6,7 +6,8 @@
 Run N1: channel-class draws
 =============================
 
-Run N1 is ``make model-draws`` at commit 603abde: the channel-class draws of
+Run N1 is the run of ``make model-draws`` of commit 508ebff on the model
+of commit 603abde, which 508ebff keeps: the channel-class draws of
 ``model/check_numerics.py`` with 1,000 channels of each class at each SNR,
 run as ``python3 model/check_numerics.py --only-classes --channels 1000
 --workers 5``. Each channel is one estimate, and every hypothesis is
@@ -42,7 +43,12 @@ and 8 misses, layers up to 33.6 LSB above MMSE, and replaced layers just
 over 1.0 LSB above it; set to 4 they gave 81 and 1 misses and layers up to
 14.7 LSB above MMSE, with both other checks passing.
 
-PRESENT_LANE
+The same draws on the lane of commit 6984d43 (the loading floor and the
+rule for D under 64), run with its model behind a shim of the calls that
+the checks make, gave 1,425 choices that lose more than release 1.0.1 (up
+to 4.58 bits, from 25 dB up, 355 of them on rho 0.9 at 40 dB), 30 rank-one
+channels that take a higher rank at a cost of over a quarter bit (worst
+0.83 bit), and layers up to 30.0 LSB above MMSE.
 
 2. Cause of the misses
 ======================

@@ -155,7 +155,7 @@ V1     660637a    views        n/a        n/a             n/a          n/a      
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views
 V4     7828393    views        n/a        n/a             n/a          n/a       n/a     n/a               K5 views: arcs within 2.4 ps, hops pass on the views
-N1     603abde    model        n/a        n/a             n/a          n/a       n/a     n/a               ``make model-draws``: 42,000 channels, 59 lose more than 1.0.1, 2 rank-one higher; record M1
+N1     508ebff    model        n/a        n/a             n/a          n/a       n/a     n/a               ``make model-draws``: 42,000 channels, 59 lose more than 1.0.1, 2 rank-one higher; record M1
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8

@@ -406,7 +406,7 @@ its own database and reruns only when the content of its inputs changes.
   against 80 ps (record K6). Release 1.0.1's build K9 ran from an empty
   folder at commit 77aa69c and is signed off by run X26.
 - The lane misses two bounds of its repair on the full-size draws (run N1,
-  `make model-draws` at commit 603abde, 1,000 channels of each of six
+  `make model-draws` at commit 508ebff, 1,000 channels of each of six
   classes at each of 10 to 40 dB SNR per element). 59 of 42,000 choices
   (0.14%) lose more than a quarter bit against the floating point best
   where the arithmetic of release 1.0.1 lost no more, up to 2.22 bits, all
