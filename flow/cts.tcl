@@ -408,6 +408,9 @@ if {$balance_window > 0} {
 # one for every 22 ps, rounded, so that none is left more than 11 ps early
 # (with 15 ps and whole steps, up to 37 ps early was left); gates and
 # buffers on the net stay where they are. Two rounds, each measured afresh.
+# The last buffer of a chain drives the registers and is a BUFx6f: on K13 a
+# BUFx4f last buffer drove 32 selector registers over 11.9 fF of wire at
+# 68.4 ps at TT, against sign-off's 60 ps at every clock pin.
 proc core_register_pins {} {
     set pins {}
     foreach pin [all_registers -clock_pins] {
@@ -424,6 +427,7 @@ proc core_register_pins {} {
 }
 
 set leaf_delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set leaf_delay_last_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set leaf_delay_threshold 11.0
 set leaf_delays 0
 for {set leaf_round 0} {$leaf_round < 2} {incr leaf_round} {
@@ -458,7 +462,8 @@ for {set leaf_round 0} {$leaf_round < 2} {incr leaf_round} {
         set source [$block findNet $name]
         for {set index 0} {$index < $count} {incr index} {
             incr leaf_delays
-            set buffer [odb::dbInst_create $block $leaf_delay_master clkbuf_leafdelay_$leaf_delays]
+            set master [expr {$index == $count - 1 ? $leaf_delay_last_master : $leaf_delay_master}]
+            set buffer [odb::dbInst_create $block $master clkbuf_leafdelay_$leaf_delays]
             set net [odb::dbNet_create $block clknet_leafdelay_$leaf_delays]
             $net setSigType CLOCK
             [$buffer findITerm A] connect $source
