@@ -21,7 +21,9 @@ the top level.
 The figures in this document come from run V7, the views of layout K11b,
 and from its sign-off run X28, unless another run is named. Layout K11b
 carries the repairs after release 1.0.1 and passed sign-off, but is not
-yet a release (Oldcastle-PMI Release Notes, section 1).
+yet a release (Oldcastle-PMI Release Notes, section 1). The RTL after it
+changes only the lane's arithmetic, and its layouts have not yet passed
+sign-off; their pins, budgets and hops are those given here.
 
 2. Pins
 =======

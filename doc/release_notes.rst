@@ -10,27 +10,26 @@ Oldcastle-PMI Release Notes
 ==============================
 
 The RTL and constraints after release 1.0.1 mend three faults of that
-release and give the SRAM's checks their margin. They reach sign-off on
-layout K11b: ``make signoff`` on its folder (run X28, commit 73e6484)
+release and give the SRAM's checks their margin. They are not yet a
+release, and release 1.0.1 stays the last release.
+
+Layout K11b carries these repairs with the first repair of the lane
+(commit 37b1924). ``make signoff`` on its folder (run X28, commit 73e6484)
 ended in **SIGNOFF PASS** (28 checks passed, and frozen, antenna, rebuilt,
 levels, faults and record had nothing to judge), and every own check
-passed in the same run (record K11, section 7). They are not yet a
-release. K11b's folder was built by ``make`` in three runs with no step by
-hand, whose content stamps all hold at commit 73e6484: synthesis and
-floorplan by K10 from an empty folder at adac4ab, placement to detailed
-route by K11 at 7658779, and the ECO, slew stage, final database and
-stream by K11b at 73e6484. Run K12, ``make gds`` from an empty folder at
-a51316b, gave a final DEF, netlist and SPEF equal to K11b's (record K12),
-but ``make signoff`` has not run on its folder, which the requirements ask
-of a signed-off release, so release 1.0.1 stays the last release.
+passed in the same run (record K11, section 7). K11b's folder was built by
+``make`` in three runs with no step by hand, and run K12 rebuilt it from an
+empty folder with an equal final DEF, netlist and SPEF (record K12).
 
-The first build, K10, missed setup by 14.2 ps on ``rpt_out_ready``
-because placement put the report link at the south edge (record K10). K11,
-with the link held near its north pins during global placement, routed
-clean, but its sign-off (run X27) failed the electrical check at FF: one
-tie-low cell fed 40 loads from 150 um away at 331.8 ps of slew (record K11,
-section 5). K11b ran the ECO again on K11's routed database with tie
-copies and a slew stage.
+The first repair of the lane dropped the best hypothesis of ill-conditioned
+channels and is replaced (section 1.1). The RTL with the replacement is
+laid out as K13, ``make gds`` from an empty folder at commit 603abde, and
+K13b, with the report hop's port paths swapped to faster thresholds
+(record K13). Neither passes sign-off: 85 clock pins are over 60 ps of
+slew at TT (worst 68.4 ps, runs X29 on K13 and X30 on K13b, where every
+other check passed). The tree stage at
+commit 9f45534 builds the delay buffer in front of those registers as a
+BUFx6f, and a layout from it has not been signed off.
 
 The main figures of X28 on K11b, beside X26 on K9 (release 1.0.1), are
 listed in the following table.
@@ -85,21 +84,24 @@ Views (port arcs), report hop        within 2.8 ps; +91.3 ps at SS (V7)        w
 - Flow. Placement holds the report link's cells in a region below the
   north SRAM band during global placement, and the tree stage's level-2
   balance rounds its buffer counts down.
+- Flow, the tree stage. The last buffer of each early leaf's delay chain,
+  which drives its registers, is a BUFx6f.
 - Flow, after the ECO. The ECO gives the loads of a tie cell that lie more
   than 30 um from it a copy of the cell at their centre, and a new slew
   stage swaps the drivers of nets above 310 ps to a faster threshold, at
-  SS and then at FF, each corner alone, and checks hold at FF through each
-  swapped cell.
+  SS and then at FF, each corner alone, swaps the cells of the report
+  hop's two worst port paths while their slacks at SS sum to under 210 ps,
+  and checks hold at FF through each swapped cell.
 
 1.2 Open items
 --------------
 
-- ``make signoff`` on K12's folder, the build from an empty folder, before
-  release 1.0.2 is tagged.
+- A layout from the tree stage of commit 9f45534 on, its sign-off, its
+  views and stack, and then release 1.0.2.
+- The lane's two misses on the draws of run N1, which the README lists.
 - The equivalence check does not apply across the repairs, and has not
   been run on a later pair of RTL revisions.
-- The weaknesses of section 2.4 stand, and the README lists the limits
-  of the lane arithmetic at 35 to 40 dB SNR per element.
+- The weaknesses of section 2.4 stand.
 
 2. Release 1.0.1
 ================

@@ -155,6 +155,17 @@ V1     660637a    views        n/a        n/a             n/a          n/a      
 V2     3e280d1    views        n/a        n/a             n/a          n/a       n/a     n/a               K1 views: arcs within 2.9 ps, hops pass
 V3     75342a0    views        n/a        n/a             n/a          n/a       n/a     n/a               K2 views: arcs within 2.2 ps, hops pass on the views
 V4     7828393    views        n/a        n/a             n/a          n/a       n/a     n/a               K5 views: arcs within 2.4 ps, hops pass on the views
+K13    603abde    placement    -7.65      -181.33         +7.74        n/a       n/a     n/a               ``make gds`` from an empty folder; before repair -131.6 ps in the lane's new W sum
+K13    603abde    clock tree   -83.20     -253.25         +14.85       n/a       n/a     n/a               1,244 hold buffers; setup at the write data of ``u_wide_sram``
+K13    603abde    global route +8.28      0               +10.07       0         n/a     n/a               24 buffers, 10 hold buffers
+K13    603abde    detail route n/a        n/a             n/a          0         0       n/a               23 min, 25.4 GB peak
+K13    603abde    ECO, final   +5.6       0               +9.3         n/a       0       n/a               2 gates moved, 1 tie copy, 20 hold buffers, full reroute; 267.1 - 309.3 ps, skew 42.2 at SS
+V8     8d45164    views        n/a        n/a             n/a          n/a       n/a     n/a               K13 views: arcs within 3.3 ps; stack fails, report hop -32.3 ps at SS
+X29    8d45164    sign-off     n/a        n/a             n/a          n/a       pass    n/a               K13: clocks fail, 85 clock pins over 60 ps at TT (68.4 ps); stopped by the kernel (memory)
+K13b   056d663    slew, final  +4.7       n/a             +9.3         n/a       n/a     n/a               K13 with 18 port-path swaps: report port slacks 168.1 and 47.8 ps at SS; record K13
+V9     056d663    views        n/a        n/a             n/a          n/a       n/a     n/a               K13b views: arcs within 3.3 ps, stack passes; report hop +58.7 ps at SS
+X30    056d663    sign-off     +4.7       0               +9.3         n/a       pass    n/a               K13b: SIGNOFF FAIL, clocks only (85 clock pins over 60 ps at TT, 68.4 ps); record K13
+K13d   9f45534    clock tree   -78.22     n/a             +14.85       n/a       n/a     n/a               K13's placement, BUFx6f last leaf delay: no clock pin over 55 ps at TT on estimates
 N1     508ebff    model        n/a        n/a             n/a          n/a       n/a     n/a               ``make model-draws``: 42,000 channels, 59 lose more than 1.0.1, 2 rank-one higher; record M1
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 

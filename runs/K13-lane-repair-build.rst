@@ -1,0 +1,180 @@
+.. ============================================================================
+.. K13-lane-repair-build.rst  Build of the lane's repair from an empty folder
+.. ============================================================================
+
+=====================================================
+K13: Build of the Lane's Repair from an Empty Folder
+=====================================================
+
+1. Run
+======
+
+K13 ran ``make gds`` in a fresh clone at commit 603abde, with ``build/`` a
+link to an empty folder, at 8 threads, with no step by hand. Commit 603abde
+holds the lane's repair (commits 354ad7e and 603abde) with the repairs of
+the status crossing, the selector and the SRAM's check margin that layout
+K11b already carried. Every later commit up to the sign-off commit changes
+only the model checks, test cases, records and documents, so the stage
+stamps are K13's.
+
+The stages ended at the times in the following table (by the machine's
+clock, from 01:21).
+
+============================ ========= ===================================================
+Stage                        Ended     Figures from the stage's log
+============================ ========= ===================================================
+Synthesis, floorplan         01:24     35,861 um2 of cells in synthesis
+Placement                    02:03     173,713 cells placed; before repair -131.6 ps, the
+                                       worst endpoint in the lane's new W sum
+                                       (``estimate_total[32]``); after repair and
+                                       legalization -7.65 ps, from ``rst_core_n`` into the
+                                       accumulator (941 ps bound)
+Clock trees, hold            02:14     1,244 hold buffers; setup -83.2 ps at SS into the
+                                       write data of ``u_wide_sram``, through two hold
+                                       buffers
+Global route                 02:22     repair to setup +8.28 ps and hold +10.07 ps (24
+                                       buffers, 10 hold buffers)
+Detailed route, filler       02:46     0 violations, 25.4 GB peak, 23 min
+ECO, slew, final, stream     03:31     see section 2
+============================ ========= ===================================================
+
+The whole ``make gds`` took 2 h 9 min (K12: 2 h 10 min).
+
+2. ECO and slew stage
+=====================
+
+On the routed extraction the ECO read setup -3.54 ps and hold +2.86 ps.
+Threshold swaps brought setup to +8.41 ps. It moved two clock gates of the
+lane to their registers (10.8 and 10.1 um away), gave one tie-low cell of
+the minors unit a copy for 2 of its 46 loads (up to 65.8 um away), mended
+one slew miss with a buffer, and mended hold with 20 hold buffers (worst
++10.05 ps, at the write data of ``u_sum_sram``). It then routed the design
+again from its guides (23 min, 25 GB peak, 0 violations). On the second
+extraction clk_core read 267.1 to 309.3 ps with a skew of 42.2 ps at SS, and
+the skew round swapped nothing; setup was +5.6 ps and hold +9.3 ps, and
+the shift session found hold at 14.1 ps with nothing to slow.
+
+The slew stage found no pin above 310 ps at SS alone or at FF alone, and
+so swapped nothing; its session at SS alone read setup +4.7 ps.
+
+3. Views of K13 and the report hop
+==================================
+
+Run V8 wrote the views of K13 with ``make views VIEWS_JOBS=3`` at commit
+8d45164. Every port arc lay within 3.3 ps of the block's own timing, but
+``make views-stack`` failed: the report hop read -32.3 ps of setup at SS on
+the views (K11b, run V7: +91.3 ps). The ``rpt_in_ready`` clock-to-output arc
+was 400.4 ps at SS (K11b: 312.3 ps) and the ``rpt_out_ready`` setup arc
+240.4 ps (K11b: 208.5 ps). The link's ``in_ready`` register sits 283 um north
+of its south pin on both layouts, with the same chain of buffers, but on K13
+the 100 um segment from ``place16701`` to ``wire1641`` carries 25.9 fF (K11b:
+10.7 fF), and the two buffers at its ends take 129.2 and 95.3 ps at SS
+(K11b: 91.8 and 43.7 ps). On both layouts the hop on the views read the sum
+of the block's own port slacks at SS, to ``rpt_in_ready`` and from
+``rpt_out_ready``, less 153 ps: 195.0 + 49.4 ps on K11b and 111.3 + 13.0 ps
+on K13.
+
+4. K13b: threshold swaps on the port paths
+==========================================
+
+Commit 056d663 adds ``flow/eco_ports.tcl`` to the slew stage, after its SS
+session: while the two port slacks sum to under 210 ps at SS, every cell on
+the worst path of each half takes the next faster threshold, which keeps
+footprints and wires. K13b is K13's folder, copied, with ``make gds`` run
+at commit 056d663 in a clone, which rebuilt the slew stage and everything
+after it (04:37 to 04:45). ``eco_ports.tcl`` swapped 18 cells to SLVT in
+two rounds, 14 of them in the first (the ``in_ready`` register, its
+inverter, the four buffers to the pin, and the input buffer and logic of
+``rpt_out_ready`` into ``out_data``): the slacks went from 111.3 and 13.0 ps
+to 168.1 and 47.8 ps, a sum of 215.9 ps, with setup +4.7 ps inside the
+block. Hold at FF through the 18 cells is at least 5 ps (worst hold 9.3 ps
+at FF), and the SS and FF slew sessions swapped nothing.
+
+5. Sign-off of K13 (run X29)
+============================
+
+Run X29 was ``make signoff`` on K13's folder in the build clone at commit
+8d45164, which rebuilt no stage. The sign-off command passed size (161,746
+cells of the 340,000 planned), structure, bench, design, equiv, coverage,
+grid, placement, mutants, DRC, gate simulation, macros, rtl, crossings,
+power, LVS, parasitics, electrical, slack, corners, IR, constrained,
+exceptions and sdc, and failed clocks:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 4431 s
+         fail slew/func/TT: 68.363 ps (at most 60), u_selector/record_mask[41]$_DFFE_PP_/CLK; 85 of 19499 pins over
+         fail slew/shift/TT: 68.363 ps (at most 60), u_selector/record_mask[41]$_DFFE_PP_/CLK; 85 of 19499 pins over
+
+The kernel then stopped the sign-off command for lack of memory, before
+routing, levels, goals, faults and record, while the sign-off of K13b ran
+beside it; the own checks did not run. The 85 pins hang on delay buffers of
+the early leaves: ``clkbuf_leafdelay_575``, a BUFx4f at the low threshold,
+drives 32 ``record_mask`` registers of the selector over 11.9 fF of wire.
+The tree stage's estimates gave 61.1 ps there (14 pins over 60 ps), and the
+routed wires 68.4 ps. K11b's worst was 54.8 ps.
+
+6. Views of K13b (run V9)
+=========================
+
+Run V9 wrote the views of K13b with ``make views VIEWS_JOBS=3`` at commit
+056d663 and timed them with ``make views-stack``. Every port arc lay within
+3.3 ps of the block's own timing. The stack passed: the report hop read
++58.7 ps of setup at SS and +167.7 ps of hold at FF, the ring hop +4,506.0
+and +74.1 ps, and the 16 scan hops +9,520.9 and +70.8 ps. The sum of the two
+port slacks less 153 ps predicted +62.9 ps for the report hop.
+
+7. Clock pin slew: threshold swaps and the tree stage
+=====================================================
+
+Threshold swaps of the drivers of every clock pin above 55 ps at TT, tried
+on K13b's slew database with a session that was not committed, took three
+delay buffers to SLVT and left 20 pins above 60 ps (worst 62.6 ps), so the
+routed database cannot be mended without new cells. Commit 9f45534 builds
+the last buffer of each delay chain, which drives the registers, as a
+BUFx6f. Its tree stage, run on K13's placement in a copy of the folder
+(K13d), gave the following slews at TT on the placement estimates, read by
+the same session on both trees.
+
+=================== ============= ============= ======================================
+Tree                Over 55 ps    Over 60 ps    Worst
+=================== ============= ============= ======================================
+K13                 95            14            61.1 ps, ``record_mask[41]``
+K13d                0             0             44.8 ps, ``record_mask[41]``
+=================== ============= ============= ======================================
+
+K13d's tree added 703 delay buffers in its two rounds (K13: 693), and its
+port registers lay within 20.1 ps of the mean (K13: 19.3 ps). It has not
+been routed or signed off.
+
+8. Sign-off of K13b (run X30)
+=============================
+
+Run X30 was ``make signoff`` on K13b's folder in its build clone at commit
+056d663, which rebuilt no stage. The sign-off command ended as follows
+(five lines of the run).
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 4066 s
+         fail slew/func/TT: 68.363 ps (at most 60), u_selector/record_mask[41]$_DFFE_PP_/CLK; 85 of 19499 pins over
+         fail slew/shift/TT: 68.363 ps (at most 60), u_selector/record_mask[41]$_DFFE_PP_/CLK; 85 of 19499 pins over
+   PASS  routing      6 of 6 items passed, 5004 s
+   SIGNOFF FAIL pmi (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +4.7 ps at func SS and hold +9.3 ps at FF in both
+modes (the worst hold at the write data of ``u_sum_sram``, an SRAM pin,
+with the check margin), 123.6 mW at TT on the workload, the worst signal
+slew 304.0 ps at SS (``u_covariance_unit/place10301/A``) and 293.1 ps at
+FF. The 85 clock pins are K13's; the port swaps changed no clock cell.
+
+The own checks then ran in order. check-floorplan passed (16 chains, 19,483
+scan flops), check-design passed (utilization 52.98%, SLVT 1.04% by count,
+middle band 43.16%), check-clock passed (clk_core 267.1 to 309.3 ps with a
+skew of 42.2 ps at SS, 217.9 to 247.9 ps and 30.0 ps at TT, 190.8 to
+221.7 ps and 31.0 ps at FF; clk_ring 206.4 to 223.0 ps at SS), and
+check-clock-aim passed (310.3 ps and 32.9 ps at SS on the tree stage's
+estimates, 309.5 ps and 42.8 ps routed before the ECO). check-timing had
+passed func at SS (setup +4.7 ps, hold +26.0 ps) and TT (+64.8 ps, +17.2
+ps) when the session ended; its four other sessions, stack-timing,
+scan-sim, fourstate and hops did not run.

@@ -9,56 +9,69 @@ a 64-bit report on a chain through the four stacked instances of the modem.
 It is hardened in ASAP7 as one flat block with ten 256x128 SRAMs at 1.0625 GHz
 (941 ps at SS, 0.63 V, 100 C).
 
-![routed layout, run K11b](runs/layout.png)
+![routed layout, run K13](runs/layout.png)
 
-The picture shows the routed stream of layout K11b, which passed sign-off
-in run X28 (`make picture`), with the SRAM bands at the south and north
-edges and the logic in the middle band.
+The picture shows the routed stream of layout K13 (`make picture`), with
+the SRAM bands at the south and north edges and the logic in the middle
+band. K13b has the same cells and wires.
 
 ## Status
 
-The RTL and constraints at this commit reach SIGNOFF PASS on layout K11b:
-`make signoff` on its folder (run X28, at commit 73e6484) ended in
-SIGNOFF PASS, with 28 checks passed and 6 that had nothing to judge
-(frozen, antenna, rebuilt, levels, faults, record) and no pending list, and
-every own check that it runs after the sign-off command passed. Later
-commits change only records and documents, so the stage stamps are
-K11b's. `runs/signoff.csv` holds X28's figures, written by its `--record`.
+The RTL at this commit is not yet signed off. Its layouts K13 and K13b
+fail the sign-off command's clock check at TT, and the flow at this
+commit changes the tree stage for that miss; no layout has been built
+from it yet. Release 1.0.1 (tag `v1.0.1`) stays the last release.
 
 This RTL mends three faults of release 1.0.1 and adds the SRAM's margin to
 its setup and hold checks (Oldcastle-PMI Release Notes, section 1).
 Rank-one channels at high SNR chose rank 3 or 4, `STATUS` could show
 counts from before a ring reset, and an RTL assertion fired on a report
-whose mask allowed no hypothesis.
+whose mask allowed no hypothesis. Its lane estimates the rounding error of
+the determinant and lowers it where that error may be over half of it,
+which replaces a first repair that dropped the best hypothesis of
+ill-conditioned channels (specification, section 3.8; record N1).
 
-K11b's folder was built by `make` in three runs, with no step by hand,
-and every content stamp holds at this commit:
+The layouts of this RTL are given below (record K13).
 
-- K10, `make gds` from an empty folder at commit adac4ab, gave synthesis
-  and the floorplan. Its own layout placed the report link at the south
-  edge and missed setup by 14.2 ps (record K10).
-- K11, `make gds` at commit 7658779, placed with the report link held near
-  its north pins, built the clock trees and routed (record K11).
-- K11b, `make gds` at commit 73e6484, ran the ECO again on K11's routed
-  database, then the slew stage, the final database and the stream
-  (record K11, section 6).
+- K13, `make gds` from an empty folder at commit 603abde in 2 h 9 min.
+  Its sign-off, run X29, failed the clock check: 85 of 19,499 clock pins
+  were over 60 ps of slew at TT, worst 68.4 ps at
+  `u_selector/record_mask[41]`, behind a BUFx4f delay buffer of the tree
+  stage that drives 32 registers. Every other check that it reached
+  passed, and the kernel stopped it for lack of memory before routing,
+  levels, goals, faults and record. Its views (run V8) failed the stack:
+  the report hop read -32.3 ps of setup at SS.
+- K13b, K13's folder with the slew stage of commit 056d663 run again,
+  which swaps 18 cells of the report hop's port paths to SLVT. Its views
+  and stack pass (run V9): every port arc is within 3.3 ps, and the report
+  hop reads +58.7 ps of setup at SS. Its sign-off, run X30 at commit
+  056d663, ended in SIGNOFF FAIL: 27 checks passed, clocks failed on the
+  same 85 pins, and frozen, antenna, rebuilt, levels, faults and record
+  had nothing to judge. Setup was +4.7 ps at func SS and hold +9.3 ps at
+  FF, with no slew over 304.0 ps. Of the own checks that `make signoff`
+  runs after the command, check-floorplan, check-design (utilization
+  52.98%, SLVT 1.04%), check-clock (clk_core 267.1 to 309.3 ps, skew 42.2
+  ps at SS) and check-clock-aim passed, and check-timing had passed func
+  at SS and TT (setup +4.7 ps, hold +26.0 ps at SS) when the session
+  ended; its other sessions, stack-timing, scan-sim, fourstate and hops
+  did not run.
+- Commit 9f45534 builds the last delay buffer of each early leaf as a
+  BUFx6f. On K13's placement its tree stage gave no clock pin over 55 ps
+  at TT on the placement estimates (worst 44.8 ps; K13's tree 61.1 ps).
+  A layout from it and its sign-off are the next step. K13d, a copy of
+  K13's folder, holds that tree stage and a route in progress.
 
-Run K12, `make gds` from an empty folder at commit a51316b in 2 h 10
-min, gave a final DEF, netlist and SPEF equal to K11b's (record K12). The
-requirements count a design as signed off when one `make signoff` from a
-clean checkout passes, and `make signoff` has not yet run on K12's folder,
-so no release is tagged from this commit yet, and release 1.0.1 (tag
-`v1.0.1`) stays the last release.
+Layout K11b, with the repairs of release 1.0.1 but the lane of commit
+37b1924, passed sign-off in run X28 at commit 73e6484: SIGNOFF PASS, with
+28 checks passed and 6 that had nothing to judge (frozen, antenna,
+rebuilt, levels, faults, record), and every own check passed. The target
+table and the own-check table below give its figures, and
+`runs/signoff.csv` holds X28's figures, written by its `--record`. K11b
+was built by `make` in three runs (records K10 and K11), and run K12
+rebuilt it from an empty folder with an equal final DEF, netlist and SPEF
+(record K12).
 
-Run X27, the sign-off of K11 before the ECO ran again, failed the
-electrical check at FF. One tie-low cell of the lane's Gram unit fed 40
-loads from 150 um away, and their slew was 331.8 ps against the 320 ps
-limit (record K11, section 5). The ECO now gives tie loads more than 30 um
-from their cell a copy of it. A new slew stage after the ECO swaps drivers
-to a faster threshold, at SS and then at FF, each corner alone (commits
-68f3743 and 73e6484).
-
-On X28:
+On X28 (K11b):
 
 - Setup is +8.7 ps at func SS and hold +9.5 ps at FF in both modes. Both
   are estimates at SRAM pins, now with the check margin.
@@ -134,12 +147,12 @@ named.
 | `make check-floorplan` | pass on the final database: 16 chains, 19,292 scan flops, middle band 42.4% |
 | `make scan-sim`        | pass on the final netlist: 16 chains, 19,292 flops, 8,640 shifts of flush and pattern, no wrong or unknown bit |
 | `make stack-timing`    | pass with the final SPEF: report hop setup +94.2 ps at SS and hold +159.8 ps at FF; ring hop +4,449.5 and +95.6 ps; the 16 scan hops +9,493.5 and +69.5 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
-| `make views`           | pass on K11b (run V7): abstract, pin rules, and every port arc of the 12 Liberty views within 2.8 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
-| `make views-stack`     | pass on K11b (run V7): report hop setup +91.3 ps at SS and hold +161.4 ps at FF, ring hop +4,447.8 and +98.0 ps, 16 scan hops +9,495.5 and +71.5 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
+| `make views`           | pass on K11b (run V7): abstract, pin rules, and every port arc of the 12 Liberty views within 2.8 ps of the block's own timing (limit 5 ps); pass on K13 (V8) and K13b (V9), within 3.3 ps; fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
+| `make views-stack`     | pass on K11b (run V7): report hop setup +91.3 ps at SS and hold +161.4 ps at FF, ring hop +4,447.8 and +98.0 ps, 16 scan hops +9,495.5 and +71.5 ps; fails on K13 (V8) with the report hop at -32.3 ps of setup at SS; passes on K13b (V9) with the report hop at +58.7 ps and +167.7 ps, ring +4,506.0 and +74.1 ps, scan +9,520.9 and +70.8 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset. The elaboration's run also prints 17 assertion failures at the first two edges, which the check does not judge (see the known weaknesses) |
 | `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven, on the RTL of releases 1.0 and 1.0.1. The repairs of commits 37b1924 and acd6fea change outputs on purpose, so the check does not apply across them, and it has not been run on a later pair |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
-| `make slew` (flow stage) | on K11b: 2 driver swaps at SS, worst slew left 314.1 ps at SS, none above 310 ps at FF, hold through the swapped cells 84.2 and 18.2 ps at FF; fails with its threshold list emptied (2 pins above 320 ps on K11) and with its hold floor at 50 ps |
+| `make slew` (flow stage) | on K11b: 2 driver swaps at SS, worst slew left 314.1 ps at SS, none above 310 ps at FF, hold through the swapped cells 84.2 and 18.2 ps at FF; fails with its threshold list emptied (2 pins above 320 ps on K11) and with its hold floor at 50 ps. On K13b its port step (commit 056d663) swapped 18 cells and raised the two report port slacks at SS from 111.3 and 13.0 ps to 168.1 and 47.8 ps, hold through them at least 5 ps at FF |
 | `make check-model`     | pass on the model of commit 603abde: the flat rank-one channel at 36 dB chooses h 0 and the four channels of the lane's repair choose h 83, 80, 82 and 0, each the floating point best; on 10 channels of each of six classes at each of 10 to 40 dB (420), no choice loses over a quarter bit where release 1.0.1 lost no more, no rank-one channel takes a higher rank at over a quarter bit, no layer of a rank-one or K = 20 dB channel at 25 to 40 dB lies over 24 LSB above MMSE (worst 14.5 LSB), and no layer of a hypothesis whose D is replaced lies over 1 LSB above it (4,281 layers); MI within 1 LSB for Gram diagonals of at least 1,024 LSB (worst 0.57 LSB, 3.58 LSB without the bound). On the lane of commit 6984d43, behind a shim of the new model calls, the four channels and the first two class checks fail (18 of 420 lose more, up to 1.98 bits); on release 1.0.1's arithmetic the flat channel, the rank-one channel, the rank-one class and the 24 LSB check fail (h 87; 9 of 70 channels, up to 6.30 bits; 254.3 LSB). The same draws at full size, 1,000 channels a class and SNR (`make model-draws`, run N1), fail two checks, listed under the known weaknesses |
 | `make unit`            | pass on the RTL of commit 603abde: the datapath bench bit-exact on 3,000 hypotheses, of which 2,452 keep D, 16 replace it, 532 replace it by 0 or less, 279 of these by a used minor of 0 (the vectors fail to build unless each is reached); the periphery bench's status check after 100-cycle ring resets at eight points of the handshake (fails at five on release 1.0.1, with counts 506 core cycles old); the selector bench on an empty mask from power-up values 0, 95, 96, 100 and 127 of `best_index_q` (fails at 96, 100 and 127 on release 1.0.1, SRAM 8 read at 228 to 231) |
 
@@ -216,7 +229,7 @@ Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 | `make cts`              | clock gates at their registers, clock trees, SRAM clock buffers, scan chains by clock group, and hold repair |
 | `make grt`, `make route`| global and detailed routing, filler                             |
 | `make eco`              | ECO on the routed database: extraction, threshold swaps for setup, clock gates moved to their registers or copied, and where gates moved or slew, capacitance or hold misses remain, buffers and a reroute; then on a second extraction, threshold swaps for clock skew and for hold in both modes |
-| `make slew`             | slew misses on the routed ECO database at SS alone, by driver threshold swaps above 310 ps, then hold at FF alone through each swapped cell (at least 5 ps) |
+| `make slew`             | slew misses on the routed ECO database at SS alone, by driver threshold swaps above 310 ps; the report hop's two port paths at SS alone, by threshold swaps while their slacks sum to under 210 ps; slew misses at FF alone; then hold at FF alone through each swapped cell (at least 5 ps) |
 | `make final`, `make gds`| final database, DEF, netlist and SPEF; KLayout stream           |
 | `make early`            | `signoff run --early` on the placed database                    |
 | `make check-floorplan`  | floorplan and scan rules (placed database unless `CHECK_FLOORPLAN_DB` names another) |
@@ -233,6 +246,7 @@ Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 | `make views-stack`      | two abutted instances timed on the Liberty views at SS and FF in both modes |
 | `make picture`          | the routed layout picture, `runs/layout.png`                    |
 | `make cases`            | regenerate `tests/cases` from the model                         |
+| `make model-draws`      | the model's channel-class draws at 1,000 channels a class and SNR (about 20 minutes on one core, not in `make ci`) |
 
 Build results go to `build/`, which is never committed. Each stage writes
 its own database and reruns only when the content of its inputs changes.
@@ -242,8 +256,9 @@ its own database and reruns only when the content of its inputs changes.
 - Mutants that survive the testbench without a proof (the mutants check at
   commit adac4ab, run with `--only` on the repaired RTL: 28 of 30 and 16 of
   20 caught; sign-off run X26 at commit 03731dd left the same kinds and the
-  selector's wide compare stuck at 1, and run X28 at commit 73e6484 the
-  same kinds without it): a bit of a Gram output register
+  selector's wide compare stuck at 1, run X28 at commit 73e6484 the
+  same kinds without it, and runs X29 and X30 at commits 8d45164 and
+  056d663 the same kinds and the D mantissa's sticky bit below): a bit of a Gram output register
   inverted (`lane_gram.sv`, line 816), a select copy of the Gram loading
   inverted (`lane_gram.sv`, line 238), the settle count of the status
   transfer skipped (`status_crossing.sv`, line 36), and the reset term of
@@ -380,12 +395,21 @@ its own database and reruns only when the content of its inputs changes.
   placement (K11), which keeps K9's arrangement with the crossing on the
   `rpt_in` side. On K11b the hop reads +91.3 ps at SS on the views (run
   V7) and +94.2 ps in flat timing (run X28), with the worst path of the
-  views still ending at the lower instance's `rpt_out_ready`. Other port
-  registers have no such bound.
+  views still ending at the lower instance's `rpt_out_ready`. On K13 the
+  same placement read -32.3 ps (run V8), because one 100 um segment of the
+  crossing wire took 25.9 fF against K11b's 10.7 fF; the slew stage now
+  swaps the port paths to faster thresholds until the block's two port
+  slacks sum to 210 ps, which gave +58.7 ps on K13b (run V9). The aim
+  rests on the sum less 153 ps that both layouts showed, not on a timing
+  of the hop inside the flow. Other port registers have no such bound.
 - The worst clock pin slew at TT on K11b is 54.8 ps against the sign-off
   limit of 60 ps (`u_selector/record_mask[19]`, run X28; K9: 58.8 ps, K5:
-  54.7 ps). The
-  tree stage has no aim below the limit for it.
+  54.7 ps), and on K13 68.4 ps, 85 pins over the limit (run X29). The
+  worst pins hang on the last delay buffer of an early leaf, which drives
+  up to 32 registers; commit 9f45534 builds it as a BUFx6f (44.8 ps worst
+  on the tree stage's estimates, not yet routed). The tree stage still has
+  no aim below the limit, and its estimates read 7 ps under the routed
+  slew on K13.
 - K5's stages ran partly by hand with the committed stage scripts: K2's
   stages through detailed routing (through the hold stage on 4 threads,
   routing on 8), then the ECO's steps by hand on 8 threads at commits
