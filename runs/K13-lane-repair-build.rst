@@ -144,8 +144,10 @@ K13d                0             0             44.8 ps, ``record_mask[41]``
 =================== ============= ============= ======================================
 
 K13d's tree added 703 delay buffers in its two rounds (K13: 693), and its
-port registers lay within 20.1 ps of the mean (K13: 19.3 ps). It has not
-been routed or signed off.
+port registers lay within 20.1 ps of the mean (K13: 19.3 ps). Its global
+route ended with setup and hold repaired, and its detailed route was
+stopped by the kernel for lack of memory while run X30 ran beside it; it
+has not been routed or signed off.
 
 8. Sign-off of K13b (run X30)
 =============================

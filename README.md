@@ -59,7 +59,8 @@ The layouts of this RTL are given below (record K13).
   BUFx6f. On K13's placement its tree stage gave no clock pin over 55 ps
   at TT on the placement estimates (worst 44.8 ps; K13's tree 61.1 ps).
   A layout from it and its sign-off are the next step. K13d, a copy of
-  K13's folder, holds that tree stage and a route in progress.
+  K13's folder, holds that tree stage and its global route; its detailed
+  route was stopped by the kernel for lack of memory while X30 ran.
 
 Layout K11b, with the repairs of release 1.0.1 but the lane of commit
 37b1924, passed sign-off in run X28 at commit 73e6484: SIGNOFF PASS, with
