@@ -255,8 +255,9 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/pmi.toml --early $(BUILD)/3_place.odb
 
 CHECK_FLOORPLAN_DB ?= $(BUILD)/3_place.odb
+CHECK_UTILIZATION_MAX ?=
 check-floorplan: $(CHECK_FLOORPLAN_DB)
-	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep FLOORPLAN; \
+	CHECK_DB=$(CHECK_FLOORPLAN_DB) CHECK_UTILIZATION_MAX=$(CHECK_UTILIZATION_MAX) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep FLOORPLAN; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 # The clock and design checks read the final database unless CHECK_DB names
@@ -414,7 +415,7 @@ views-stack:
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/pmi.toml -D build=$(BUILD) --record $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) || status=1; \
-	$(MAKE) check-floorplan CHECK_FLOORPLAN_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_DB=$(BUILD)/6_final.odb CHECK_UTILIZATION_MAX=55 || status=1; \
 	$(MAKE) check-design || status=1; \
 	$(MAKE) check-clock || status=1; \
 	$(MAKE) check-clock-aim || status=1; \

@@ -50,11 +50,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# The placed design starts at no more than 53%. The routed design may grow
+# to 55% (Oldcastle-PMI Precoder Search Engine, section 10.1); sign-off
+# passes that bound with the final database.
+set utilization_max 53.0
+if {[info exists ::env(CHECK_UTILIZATION_MAX)] && $::env(CHECK_UTILIZATION_MAX) ne ""} {
+    set utilization_max $::env(CHECK_UTILIZATION_MAX)
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {$utilization > 53.0} {
-    fail "utilization [format %.1f $utilization]% above 53%"
+if {$utilization > $utilization_max} {
+    fail "utilization [format %.2f $utilization]% above [format %.1f $utilization_max]%"
 } else {
-    pass "utilization [format %.1f $utilization]%"
+    pass "utilization [format %.2f $utilization]% (at most [format %.1f $utilization_max]%)"
 }
 
 # ----------------------------------------------------------------------------
