@@ -18,12 +18,11 @@ lie on the west edge, facing the top level's clock spine. The block routes
 on M1 to M7 and presents its supplies as M7 straps, and M8 and M9 belong to
 the top level.
 
-The figures in this document come from run V7, the views of layout K11b,
-and from its sign-off run X28, unless another run is named. Layout K11b
-carries the repairs after release 1.0.1 and passed sign-off, but is not
-yet a release (Oldcastle-PMI Release Notes, section 1). The RTL after it
-changes only the lane's arithmetic, and its layouts have not yet passed
-sign-off; their pins, budgets and hops are those given here.
+The figures in this document come from run V10, the views of layout K13d,
+and from its sign-off run X31, unless another run is named. K13d lays out
+the RTL of commit ce0f4ef, which carries the repairs after release 1.0.1
+and passed sign-off, but is not a release (Oldcastle-PMI Release Notes,
+section 1).
 
 2. Pins
 =======
@@ -145,18 +144,18 @@ clocks are asynchronous to each other.
 
 The views give the early and late insertion delay from each clock pin to
 the block's registers in ``pmi_insertion.tsv``, with the block's derates
-included. The figures of run V7 are given in the following table. The
+included. The figures of run V10 are given in the following table. The
 ``func`` and ``shift`` views give the same figures.
 
 =========== ======= ============= ============
 Clock       Corner  Early (ps)    Late (ps)
 =========== ======= ============= ============
-clk_core    SS      219.3         301.0
-clk_core    TT      178.4         242.5
-clk_core    FF      157.6         216.6
-clk_ring    SS      172.0         221.8
-clk_ring    TT      140.4         182.7
-clk_ring    FF      124.1         162.5
+clk_core    SS      222.5         301.4
+clk_core    TT      182.3         246.1
+clk_core    FF      159.8         219.9
+clk_ring    SS      175.8         219.8
+clk_ring    TT      143.5         180.6
+clk_ring    FF      126.8         160.5
 =========== ======= ============= ============
 
 With ideal clocks at the top, OpenSTA takes each instance's own tree out of
@@ -236,8 +235,8 @@ routes signals across the block on M8 and M9 only.
 ------------------
 
 The sign-off configuration adds 3 mW for each of the ten SRAMs to the
-workload's cell power for the drop analysis. Sign-off run X28 on layout
-K11b gave 0.83% on VDD and 0.87% on VSS at 123.3 mW on the workload at TT,
+workload's cell power for the drop analysis. Sign-off run X31 on layout
+K13d gave 0.85% on VDD and 0.84% on VSS at 123.9 mW on the workload at TT,
 with ideal supplies at the 54 M7 pin shapes of each rail, against a limit
 of 2% on each rail. This is the block's own share, and the drop in the top
 level's M8 and M9 grid comes on top of it.
@@ -245,10 +244,10 @@ level's M8 and M9 grid comes on top of it.
 6.3 Threshold voltage mix and leakage
 -------------------------------------
 
-Cells of layout K11b are 1.00% SLVT by count (1,761 of 176,033) and
-2.13% by area, the clock trees and gates being SLVT (design check of run
-X28). The cells' leakage is 1.59 mW at TT in sign-off run X28's power
-analysis, within its 123.3 mW on the workload.
+Cells of layout K13d are 1.04% SLVT by count (1,845 of 177,411) and
+2.03% by area, the clock trees and gates being SLVT (design check of run
+X31). The cells' leakage is 1.59 mW at TT in sign-off run X31's power
+analysis, within its 123.9 mW on the workload.
 
 7. Scan chains through the stack
 ================================
@@ -258,14 +257,14 @@ The block carries 16 scan chains from ``scan_in[i]`` on the south edge to
 four instances. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the
 ``clk_ring`` flops. Both clocks shift at 10 ns with ``scan_enable`` and
 ``test_mode`` at 1 on every instance. Every scan flop is an SDFH, whose only
-output is QN, so a chain inverts at each flop. The lengths of layout K11b
-(scan simulation of run X28) are given in the following table.
+output is QN, so a chain inverts at each flop. The lengths of layout K13d
+(scan simulation of run X31) are given in the following table.
 
 ============ ================ ================= ==========================
 Chains       Flops, block     Flops, column     Data through one block
 ============ ================ ================= ==========================
-0 to 13      1,247            4,988             inverted
-14           1,246            4,984             inverted
+0 to 13      1,260            5,040             inverted
+14           1,255            5,020             inverted
 15           588              2,352             inverted
 ============ ================ ================= ==========================
 
@@ -367,10 +366,10 @@ Port arcs         Each arc of the Liberty pair, read back in OpenSTA at the
 
 The port-arc check compares setup, hold, late and early clock-to-output,
 with the block's own timing run as sign-off runs it, with the SDC's derates
-and propagated clocks. In run V7 the largest difference was 2.8 ps, on the
-setup arc of ``rst_ring_n`` in ``shift`` at TT. The setup and hold arcs of
-the views were up to 2.8 ps more pessimistic than the block's own timing,
-and the clock-to-output arcs lay within 1.4 ps of it.
+and propagated clocks. In run V10 the largest difference was 3.5 ps, on
+the setup arc of ``rst_core_n`` in ``shift`` at SS. The setup and hold arcs
+of the views were up to 3.5 ps more pessimistic than the block's own
+timing, and the clock-to-output arcs lay within 2.4 ps of it.
 
 ``make views-stack`` times two instances of the views, one above the other,
 at SS and FF in both modes, over the report, ring and scan hops, with one
@@ -383,11 +382,11 @@ worst slack of each hop is given in the following table.
 Hop                       Clock     Setup SS,    Setup SS,    Hold FF,     Hold FF,
                                     views (ps)   flat (ps)    views (ps)   flat (ps)
 ========================= ========= ============ ============ ============ ============
-Report, ``func``          clk_core  91.3         94.2         161.4        159.8
-Ring, ``func``            clk_ring  4,447.8      4,449.5      98.0         95.6
-Scan 0 to 14, ``shift``   clk_core  9,495.5      n/a          71.5         n/a
-Scan 15, ``shift``        clk_ring  9,646.9      n/a          113.2        n/a
-All scan, ``shift``       both      9,495.5      9,493.5      71.5         69.5
+Report, ``func``          clk_core  53.7         57.4         160.8        143.5
+Ring, ``func``            clk_ring  4,500.2      4,502.5      77.4         74.8
+Scan 0 to 14, ``shift``   clk_core  9,494.4      n/a          89.4         n/a
+Scan 15, ``shift``        clk_ring  9,728.9      n/a          66.9         n/a
+All scan, ``shift``       both      9,494.4      9,493.4      66.9         65.1
 ========================= ========= ============ ============ ============ ============
 
 Every hop also passes at the other corner of each check on the views. The
@@ -397,12 +396,10 @@ keep the receiving instance's wire inside its arcs. The flat figures are
 therefore optimistic for setup and pessimistic for hold on that hop.
 
 The report hop's setup is set by the ready wire, from ``rpt_in_ready`` of
-the upper instance to ``rpt_out_ready`` of the lower one. On K11b the hop
-has +91.3 ps of setup at SS on the views, so a top level that adds wire or
-delay between two instances on this net has about 91 ps at SS. On K9,
-whose ``rpt_in_ready`` arc was 335.5 ps at SS because its register lay 271
-um from the pin, it had about 47 ps. The clock skew between the two
-instances (section 4.3) takes from the same slack.
+the upper instance to ``rpt_out_ready`` of the lower one. On K13d the hop
+has +53.7 ps of setup at SS on the views, so a top level that adds wire or
+delay between two instances on this net has about 53 ps at SS. The clock
+skew between the two instances (section 4.3) takes from the same slack.
 
 9. What the views leave out
 ===========================

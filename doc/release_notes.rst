@@ -10,50 +10,76 @@ Oldcastle-PMI Release Notes
 ==============================
 
 The RTL and constraints after release 1.0.1 mend three faults of that
-release and give the SRAM's checks their margin. They are not yet a
-release, and release 1.0.1 stays the last release.
+release, change the lane's arithmetic at high SNR and give the SRAM's
+checks their margin (section 1.3). They are not a release, and release
+1.0.1 stays the last release: the lane still chooses a wrong rank or beam
+on some correlated, Rician and rank-one channels at 30 to 40 dB SNR per
+element (section 1.4).
 
-Layout K11b carries these repairs with the first repair of the lane
-(commit 37b1924). ``make signoff`` on its folder (run X28, commit 73e6484)
-ended in **SIGNOFF PASS** (28 checks passed, and frozen, antenna, rebuilt,
-levels, faults and record had nothing to judge), and every own check
-passed in the same run (record K11, section 7). K11b's folder was built by
-``make`` in three runs with no step by hand, and run K12 rebuilt it from an
-empty folder with an equal final DEF, netlist and SPEF (record K12).
+Layout K13d lays out the RTL of commit ce0f4ef on the frozen outline of
+194.13 x 386.10 um with ten ``fakeram_256x128`` SRAMs and 161,746 cells in
+the sign-off count (173,068 synthesized, 177,411 placed). It was built by
+``make`` in three runs with no step by hand (record K13): ``make gds``
+from an empty folder at commit 603abde (K13), the tree stage of commit
+9f45534 with its global route on a copy of K13's folder, and ``make gds``
+at commit ce0f4ef from the detailed route on. Run K14, ``make gds`` from
+an empty folder at commit ce0f4ef, gave a final DEF and netlists equal to
+K13d's byte for byte.
 
-The first repair of the lane dropped the best hypothesis of ill-conditioned
-channels and is replaced (section 1.1). The RTL with the replacement is
-laid out as K13, ``make gds`` from an empty folder at commit 603abde, and
-K13b, with the report hop's port paths swapped to faster thresholds
-(record K13). Neither passes sign-off: 85 clock pins are over 60 ps of
-slew at TT (worst 68.4 ps, runs X29 on K13 and X30 on K13b, where every
-other check passed). The tree stage at
-commit 9f45534 builds the delay buffer in front of those registers as a
-BUFx6f, and a layout from it has not been signed off.
+1.1 Sign-off verdict
+--------------------
 
-The main figures of X28 on K11b, beside X26 on K9 (release 1.0.1), are
+Run X31, ``make signoff`` at commit ce0f4ef on K13d's folder, rebuilt no
+stage and ended in **SIGNOFF PASS** (28 checks passed, and frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge). Every own check
+that it runs after the command passed but check-floorplan, which held the
+final database to the placed design's utilization bound of 53% and failed
+at 53.00% (53.003%). Commit 99092cc holds the final database to the
+specification's routed bound of 55% (Oldcastle-PMI Precoder Search Engine,
+section 10.1), which check-design also holds, and run X31b ran every own
+check of ``make signoff`` again on the same folder at that commit: all
+passed, with X31's figures.
+
+The main figures of X31 on K13d, beside X26 on K9 (release 1.0.1), are
 listed in the following table.
 
 ==================================== ========================================= =========================================
-Figure                               X28 on K11b                               X26 on K9 (1.0.1)
+Figure                               X31 on K13d                               X26 on K9 (1.0.1)
 ==================================== ========================================= =========================================
-Setup, func SS, 941 ps               +8.7 ps (estimate, at ``u_wide_sram``,    +19.3 ps (estimate, at ``u_wide_sram``,
-                                     with the check margin), shift mode        without the check margin), shift mode
-                                     +747.9 ps                                 +786.6 ps
-Hold, every mode and corner          +9.5 ps at FF (estimate, at               +9.3 ps at FF (estimate, at
-                                     ``u_sum_sram``, with the margin), +24.5   ``u_sum_sram``, without the margin)
-                                     ps at SS, +16.1 ps at TT
-clk_core at SS, latest and skew      306.1 ps, 44.8 ps, no skew swap           314.8 ps, 43.3 ps, no skew swap
-Clock-pin slew at TT                 54.8 ps worst, none over 60 ps            58.8 ps worst, none over 60 ps
-Signal slew, worst                   314.1 ps at SS, 303.4 ps at FF            within 320 ps
-Routing, DRC, LVS                    0 opens, shorts or rules on 177,590       0 opens, shorts or rules on 174,699
+Setup, func SS, 941 ps               +7.6 ps (``est_tone[4]`` to               +19.3 ps (estimate, at ``u_wide_sram``,
+                                     ``word_tone_q[4]``), shift mode +754.9    without the check margin), shift mode
+                                     ps                                        +786.6 ps
+Hold, every mode and corner          +9.8 ps at FF (in the determinant         +9.3 ps at FF (estimate, at
+                                     unit), +26.3 ps at SS, +17.1 ps at TT     ``u_sum_sram``, without the margin)
+clk_core at SS, latest and skew      306.5 ps, 41.4 ps, no skew swap           314.8 ps, 43.3 ps, no skew swap
+Clock-pin slew at TT                 50.9 ps worst, none over 60 ps            58.8 ps worst, none over 60 ps
+Signal slew, worst                   301.8 ps at SS, 299.3 ps at FF            within 320 ps
+Routing, DRC, LVS                    0 opens, shorts or rules on 178,968       0 opens, shorts or rules on 174,699
                                      nets; pass                                nets; pass
-Static IR drop, VDD and VSS          0.83%, 0.87%                              0.90%, 0.80%
-Power at TT, cell leakage            123.3 mW, 1.59 mW                         122.3 mW, 1.58 mW
-Views (port arcs), report hop        within 2.8 ps; +91.3 ps at SS (V7)        within 3.0 ps; +46.9 ps at SS (V5)
+Static IR drop, VDD and VSS          0.85%, 0.84%                              0.90%, 0.80%
+Power at TT, cell leakage            123.9 mW, 1.59 mW                         122.3 mW, 1.58 mW
+Views (port arcs), report hop        within 3.5 ps; +53.7 ps at SS (V10)       within 3.0 ps; +46.9 ps at SS (V5)
 ==================================== ========================================= =========================================
 
-1.1 Changes
+Layout K11b carried the same repairs with the first repair of the lane
+(commit 37b1924), which dropped the best hypothesis of ill-conditioned
+channels and is replaced. It passed sign-off in run X28 and was never
+released (record K11, section 7). Layouts K13 and K13b, with the lane of
+K13d and the tree stage before commit 9f45534, failed
+the sign-off command's clock pin slew at TT (85 pins over 60 ps, worst
+68.4 ps, runs X29 and X30; record K13).
+
+1.2 Hand-off views
+------------------
+
+Run V10 wrote the views of K13d with ``make views VIEWS_JOBS=3`` at commit
+ce0f4ef, beside X31, and ``make views-stack`` timed two instances on them.
+Every port arc lies within 3.5 ps of the block's own timing, and the stack
+meets setup and hold at SS and FF in both modes: the report hop +53.7 ps
+of setup at SS and +160.8 ps of hold at FF, the ring hop +4,500.2 and
++77.4 ps, the scan hops +9,494.4 and +66.9 ps (record K13, section 9).
+
+1.3 Changes
 -----------
 
 - Lane arithmetic (Oldcastle-PMI Precoder Search Engine, section 3.8).
@@ -92,16 +118,31 @@ Views (port arcs), report hop        within 2.8 ps; +91.3 ps at SS (V7)        w
   SS and then at FF, each corner alone, swaps the cells of the report
   hop's two worst port paths while their slacks at SS sum to under 210 ps,
   and checks hold at FF through each swapped cell.
+- Own checks. ``make signoff`` runs check-floorplan on the final database
+  with the routed utilization bound of 55%; the placed design keeps the
+  bound of 53%.
 
-1.2 Open items
+1.4 Open items
 --------------
 
-- A layout from the tree stage of commit 9f45534 on, its sign-off, its
-  views and stack, and then release 1.0.2.
-- The lane's two misses on the draws of run N1, which the README lists.
+- The lane chooses a wrong rank or beam on some channels at 30 to 40 dB
+  (run N1): 59 of 42,000 choices lose more than a quarter bit where
+  release 1.0.1 lost no more, and 2 of 7,000 rank-one channels take a
+  higher rank at that cost. A hypothesis with weak layers there has a
+  determinant of 1 or 2 LSB, which the 16-bit normalized entries do not
+  determine, and no rule on D alone tells a determined value from
+  rounding.
+- The mutants check leaves the D mantissa's sticky-bit mutant alive, with
+  the survivors of release 1.0.1.
 - The equivalence check does not apply across the repairs, and has not
   been run on a later pair of RTL revisions.
-- The weaknesses of section 2.4 stand.
+- The report hop's aim in the slew stage rests on the sum of two port
+  slacks less 153 ps, which both K13b and K13d showed, and not on a timing
+  of the hop inside the flow.
+- The tree stage has no aim for clock pin slew below the sign-off limit;
+  its estimates read 6.1 ps under the routed slew on K13d.
+- The weaknesses of section 2.4 stand, but for the clock-pin slew of 58.8
+  ps, which is 50.9 ps on K13d.
 
 2. Release 1.0.1
 ================

@@ -29,12 +29,26 @@ RECIPROCAL_TOLERANCE = 5.0
 results = []
 
 
+misses = []
+
+
 def report(name, passed, detail=""):
     results.append(passed)
     line = "%s  %s" % ("PASS" if passed else "FAIL", name)
     if detail:
         line += "  (%s)" % detail
     print(line)
+
+
+def report_listed(name, passed, detail, reason):
+    """A check that the lane is known to fail: its failure prints MISS with
+    the reason and is counted apart; a pass fails, so that the listing is
+    taken off once the lane meets it"""
+    if passed:
+        report(name + ": a listed miss that passes, to be taken off the list", False, detail)
+        return
+    misses.append(name)
+    print("MISS  %s  (%s; listed: %s)" % (name, detail, reason))
 
 
 # ----------------------------------------------------------------------------
@@ -302,7 +316,11 @@ def float_capacity(cov, h, noise):
 
 
 # Channels of the lane's high-SNR cases: NOISE and est_data of rows 0 to 3,
-# and the hypothesis that release 1.0.1 reported where it was right
+# the hypothesis that release 1.0.1 reported where it was right, and for a
+# case that the lane is known to fail, the reason
+LANE_DETERMINANT_MISS = ("a weak layer's determinant of 1 or 2 LSB, which the 16-bit "
+                         "normalized entries do not determine (README, known weaknesses)")
+
 HIGH_SNR_CASES = [
     ("flat H = 16000 at 36 dB", 0x40, [0x00003E8000003E8000003E8000003E80] * 4, None),
     ("one strong beam at 18.5 dB", 0x1F,
@@ -317,19 +335,33 @@ HIGH_SNR_CASES = [
     ("rank one at 39.3 dB", 0x10,
      [0xf9c40899fff70526075bfb8405a4fb40, 0xfebe1a5a06ef0abf092eecab0542ee74,
       0xd75ea842d73fe8db02fb4e620cb341ed, 0xd07ed317e09cfbaf1585307918802637], None),
+    ("Rician K = 20 dB at 30 dB", 0x40,
+     [0xe67df61dd78e12490ff91bda2ef220b6, 0x00afecffecddef49f55210d0fc781e31,
+      0x11d4fae10ee9e7f3f2d1fa3ae1d901dc, 0xeda60d9ef952243217cd05c2281aeeb2], None,
+     LANE_DETERMINANT_MISS),
+    ("correlated (rho 0.9) at 40 dB", 0x4,
+     [0xf0f0187fea39173cec90115cf10a0de1, 0xf86d19e1f17816e5f3b114cbf83212c3,
+      0xf91112c7f0b810d7ee0010f0f2a70caa, 0xf0681352e9681138e9251042ee740ec9], None,
+     LANE_DETERMINANT_MISS),
 ]
 
 
 def check_high_snr_cases():
-    for name, noise, words, previous in HIGH_SNR_CASES:
+    for entry in HIGH_SNR_CASES:
+        name, noise, words, previous = entry[:4]
+        miss = entry[4] if len(entry) > 4 else None
         cov = nm.covariance([nm.unpack_word(word) for word in words])
         capacity = [float_capacity(cov, h, noise) for h in range(96)]
         best = max(range(96), key=lambda h: capacity[h])
         chosen = choose(cov, noise)
         cost = capacity[best] - capacity[chosen]
         passed = cost <= HIGH_RANK_COST and (previous is None or chosen == previous)
-        report("%s: choice within %.2f bit of the floating point best" % (name, HIGH_RANK_COST),
-               passed, "h %d, best h %d, %.2f bits" % (chosen, best, cost))
+        title = "%s: choice within %.2f bit of the floating point best" % (name, HIGH_RANK_COST)
+        detail = "h %d, best h %d, %.2f bits" % (chosen, best, cost)
+        if miss:
+            report_listed(title, passed, detail, miss)
+        else:
+            report(title, passed, detail)
 
 
 # ----------------------------------------------------------------------------
@@ -556,7 +588,7 @@ def main():
     check_reciprocal()
     check_tables()
     failed = results.count(False)
-    print("%d checks, %d failed" % (len(results), failed))
+    print("%d checks, %d failed, %d listed misses" % (len(results) + len(misses), failed, len(misses)))
     return 1 if failed else 0
 
 

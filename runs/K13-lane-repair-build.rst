@@ -180,3 +180,125 @@ estimates, 309.5 ps and 42.8 ps routed before the ECO). check-timing had
 passed func at SS (setup +4.7 ps, hold +26.0 ps) and TT (+64.8 ps, +17.2
 ps) when the session ended; its four other sessions, stack-timing,
 scan-sim, fourstate and hops did not run.
+
+9. K13d: routing and views (run V10)
+====================================
+
+K13d's folder held the tree stage of commit 9f45534 and its global route
+(section 7): setup +9.64 ps and hold +8.18 ps after repair (26 buffers, 12
+hold buffers), with no overflow on any layer. ``make gds`` in a build
+clone at commit ce0f4ef, whose stage stamps equal those of 9f45534, began
+at the detailed route and ran every later stage, with no step by hand, on
+8 threads from 06:58 to 08:05 by the machine's clock.
+
+============================ ========= ===================================================
+Stage                        Ended     Figures from the stage's log
+============================ ========= ===================================================
+Detailed route, filler       07:21     0 violations, 25.2 GB peak, 24 min
+ECO                          07:59     setup -7.06 ps and hold -0.32 ps on the routed
+                                       extraction (``u_estimate_buffer.word_tone_q[5]``);
+                                       +9.42 ps after threshold swaps; 2 clock gates
+                                       moved, 1 copied (28 registers, 66.1 ps of clock
+                                       slew at SS), 1 tie-low copy, 18 hold buffers; full
+                                       reroute from the guides, 23 min, 24.8 GB peak, 0
+                                       violations; then clk_core 265.1 to 306.5 ps, skew
+                                       41.4 ps at SS, no skew swap, setup +9.3 ps, hold
+                                       +9.8 ps, shift hold 13.3 ps with nothing to slow
+Slew and port step           08:05     port step: 26 cells to SLVT in four rounds, the
+                                       two report port slacks at SS from 106.4 and 14.2
+                                       ps to 162.3 and 49.0 ps (sum 211.3 ps); 1 swap at
+                                       SS (``u_covariance_unit/place10290/A``, 313.9 ps),
+                                       none at FF; setup +7.6 ps at SS, hold at least
+                                       16.2 ps at FF through the 27 swapped cells
+Final, stream                08:05     ``6_final.odb``, SPEF, netlist and GDS
+============================ ========= ===================================================
+
+A session on the final database and the flow's SPEF, with the TT libraries
+and the ``func`` constraints (not committed; the same reading as section
+7), put no clock pin over 55 ps at TT: worst 50.9 ps at
+``u_selector/record_mask[41]``, of 19,509 clock pins. The routed slew is
+6.1 ps over the tree stage's estimate at the same pin (44.8 ps).
+
+Run V10 wrote the views of K13d with ``make views VIEWS_JOBS=3`` at commit
+ce0f4ef, beside sign-off run X31, and timed them with ``make
+views-stack``. Both passed. Every port arc lay within 3.5 ps of the
+block's own timing (setup of ``rst_core_n`` in ``shift`` at SS). The
+stack's worst slacks are given in the following table.
+
+========================= ============ ============ ============ ============
+Hop                       Setup SS     Setup FF     Hold SS      Hold FF
+========================= ============ ============ ============ ============
+Report, ``func``          +53.7 ps     +343.8 ps    +291.7 ps    +160.8 ps
+Ring, ``func``            +4,500.2 ps  +4,666.3 ps  +150.2 ps    +77.4 ps
+Scan 0 to 14, ``shift``   +9,494.4 ps  +9,721.8 ps  +206.5 ps    +89.4 ps
+Scan 15, ``shift``        +9,728.9 ps  +9,825.6 ps  +128.5 ps    +66.9 ps
+========================= ============ ============ ============ ============
+
+The sum of the two report port slacks less 153 ps predicted +58.3 ps for
+the report hop, 4.6 ps above the views' figure.
+
+10. Sign-off of K13d (runs X31 and X31b)
+========================================
+
+Run X31 was ``make signoff`` in K13d's build clone at commit ce0f4ef. It
+rebuilt no stage, and the sign-off command printed:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 3977 s
+   PASS  electrical   13 of 13 items passed, 2814 s
+   PASS  routing      6 of 6 items passed, 4948 s
+   SIGNOFF PASS pmi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its report gives setup +7.64 ps at func SS (``est_tone[4]`` into
+``u_estimate_buffer.word_tone_q[4]``), +64.6 ps at TT and +94.2 ps at FF,
+and hold +9.84 ps at FF (inside the determinant unit), +26.3 ps at SS and
++17.1 ps at TT; shift setup +754.9, +815.4 and +850.8 ps. The worst clock
+pin slew is 50.9 ps at TT and the port register skew 17.2 ps. Power is
+123.9 mW at TT with 1.59 mW of cell leakage, the static IR drop 0.85% on
+VDD, and the wire 1.25 m on 1,716,820 vias. The mutants check caught 90%
+of all mutants and 80% of the control mutants, and left the survivors
+that the README lists.
+
+Of the own checks that ``make signoff`` runs after the command, all passed
+but check-floorplan, which printed:
+
+.. code-block:: text
+
+   FLOORPLAN FAIL: utilization 53.0% above 53%
+   FLOORPLAN CHECK FAILED: 1 rules broken
+
+It held the final database to the bound of the placed design, and the
+final database holds 53.003%. Commit 99092cc holds the final database to
+the specification's routed bound of 55% (``CHECK_UTILIZATION_MAX``, which
+``make signoff`` sets), and the check fails on the same database with the
+bound at 53% and at 52.9%. Run X31b ran every own check of ``make
+signoff`` on the same folder at commit 99092cc, by their make targets and
+not by ``make signoff``, whose sign-off command had already run. All
+passed: check-floorplan at 53.00% of at most 55% (middle band 42.7%),
+check-design 53.00% and SLVT 1.04%, check-clock and check-clock-aim with
+X31's figures (README, own checks), check-timing, stack-timing, scan-sim,
+fourstate and hops.
+
+11. K14: ``make gds`` from an empty folder
+==========================================
+
+Run K14 was ``make gds`` in an empty build folder at commit ce0f4ef, on 8
+threads from 09:08 to 11:19 by the machine's clock, while X31 ran. Its
+results were compared with K13d's by ``cmp`` and, for the stream, by a
+comparison of the GDS records (not committed):
+
+============================ ================================================
+File                         Against K13d
+============================ ================================================
+``1_synth.v``                equal byte for byte
+``6_final.def``              equal byte for byte
+``6_final.v``, ``6_final_pg.v`` equal byte for byte
+``6_final.spef``             differs only in its ``*DATE`` line
+``6_final.gds``              30,170,116 records each; only the time stamps of
+                             the library record and of 148 structure records
+                             differ
+============================ ================================================
+
+So ``make gds`` at commit ce0f4ef rebuilds K13d's layout from an empty
+folder in one run, with no step by hand.

@@ -166,7 +166,14 @@ K13b   056d663    slew, final  +4.7       n/a             +9.3         n/a      
 V9     056d663    views        n/a        n/a             n/a          n/a       n/a     n/a               K13b views: arcs within 3.3 ps, stack passes; report hop +58.7 ps at SS
 X30    056d663    sign-off     +4.7       0               +9.3         n/a       pass    n/a               K13b: SIGNOFF FAIL, clocks only (85 clock pins over 60 ps at TT, 68.4 ps); record K13
 K13d   9f45534    clock tree   -78.22     n/a             +14.85       n/a       n/a     n/a               K13's placement, BUFx6f last leaf delay: no clock pin over 55 ps at TT on estimates
-N1     508ebff    model        n/a        n/a             n/a          n/a       n/a     n/a               ``make model-draws``: 42,000 channels, 59 lose more than 1.0.1, 2 rank-one higher; record M1
+K13d   9f45534    global route +9.64      0               +8.18        0         n/a     n/a               26 buffers, 12 hold buffers; built in the session of X30
+K13d   ce0f4ef    detail route n/a        n/a             n/a          0         0       n/a               resumed by ``make gds``: 24 min, 25.2 GB peak
+K13d   ce0f4ef    ECO, final   +7.6       0               +9.8         n/a       0       n/a               2 gates moved, 1 copied, 1 tie copy, 18 hold buffers, full reroute; 26 port-path swaps, 1 slew swap
+V10    ce0f4ef    views        n/a        n/a             n/a          n/a       n/a     n/a               K13d views: arcs within 3.5 ps, stack passes; report hop +53.7 ps at SS
+X31    ce0f4ef    sign-off     +7.6       0               +9.8         n/a       pass    n/a               K13d: SIGNOFF PASS (28 checks); own check-floorplan fails at 53.003% (placed bound 53%); record K13
+X31b   99092cc    own checks   +7.6       0               +9.8         n/a       n/a     n/a               K13d: every own check of ``make signoff`` passes, floorplan at 53.00% of 55%
+K14    ce0f4ef    all, final   n/a        n/a             n/a          n/a       n/a     n/a               ``make gds`` from an empty folder: DEF and netlists equal to K13d's; 2 h 11 min
+N1     508ebff    model        n/a        n/a             n/a          n/a       n/a     n/a               ``make model-draws``: 42,000 channels, 59 lose more than 1.0.1, 2 rank-one higher; record N1
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8

@@ -9,152 +9,138 @@ a 64-bit report on a chain through the four stacked instances of the modem.
 It is hardened in ASAP7 as one flat block with ten 256x128 SRAMs at 1.0625 GHz
 (941 ps at SS, 0.63 V, 100 C).
 
-![routed layout, run K13](runs/layout.png)
+![routed layout, run K13d](runs/layout.png)
 
-The picture shows the routed stream of layout K13 (`make picture`), with
+The picture shows the routed stream of layout K13d (`make picture`), with
 the SRAM bands at the south and north edges and the logic in the middle
-band. K13b has the same cells and wires.
+band.
 
 ## Status
 
-The RTL at this commit is not yet signed off. Its layouts K13 and K13b
-fail the sign-off command's clock check at TT, and the flow at this
-commit changes the tree stage for that miss; no layout has been built
-from it yet. Release 1.0.1 (tag `v1.0.1`) stays the last release.
-
-This RTL mends three faults of release 1.0.1 and adds the SRAM's margin to
-its setup and hold checks (Oldcastle-PMI Release Notes, section 1).
+Release 1.0.1 (tag `v1.0.1`) is the last release. The RTL and constraints
+after it mend three of its faults, give the SRAM's setup and hold checks
+the 10% margin that the specification budgets (section 12), and change the
+lane's arithmetic at high SNR (Oldcastle-PMI Release Notes, section 1).
 Rank-one channels at high SNR chose rank 3 or 4, `STATUS` could show
 counts from before a ring reset, and an RTL assertion fired on a report
-whose mask allowed no hypothesis. Its lane estimates the rounding error of
-the determinant and lowers it where that error may be over half of it,
-which replaces a first repair that dropped the best hypothesis of
-ill-conditioned channels (specification, section 3.8; record N1).
+whose mask allowed no hypothesis. The lane now estimates the rounding
+error of the determinant and lowers it where that error may be over half
+of it (specification, section 3.8).
 
-The layouts of this RTL are given below (record K13).
+This RTL is not a release. Its lane still chooses a wrong rank or beam on
+some channels at 30 to 40 dB SNR per element: on the full-size draws of run
+N1, 59 of 42,000 choices lose more than a quarter bit against the floating
+point best where release 1.0.1 lost no more (up to 2.22 bits), and 2 of
+7,000 rank-one channels take a higher rank than the best at that cost (see
+the known weaknesses). Where a hypothesis has weak layers at this SNR, its
+determinant is 1 or 2 LSB, and the 16-bit normalized entries do not
+determine it.
 
-- K13, `make gds` from an empty folder at commit 603abde in 2 h 9 min.
-  Its sign-off, run X29, failed the clock check: 85 of 19,499 clock pins
-  were over 60 ps of slew at TT, worst 68.4 ps at
-  `u_selector/record_mask[41]`, behind a BUFx4f delay buffer of the tree
-  stage that drives 32 registers. Every other check that it reached
-  passed, and the kernel stopped it for lack of memory before routing,
-  levels, goals, faults and record. Its views (run V8) failed the stack:
-  the report hop read -32.3 ps of setup at SS.
-- K13b, K13's folder with the slew stage of commit 056d663 run again,
-  which swaps 18 cells of the report hop's port paths to SLVT. Its views
-  and stack pass (run V9): every port arc is within 3.3 ps, and the report
-  hop reads +58.7 ps of setup at SS. Its sign-off, run X30 at commit
-  056d663, ended in SIGNOFF FAIL: 27 checks passed, clocks failed on the
-  same 85 pins, and frozen, antenna, rebuilt, levels, faults and record
-  had nothing to judge. Setup was +4.7 ps at func SS and hold +9.3 ps at
-  FF, with no slew over 304.0 ps. Of the own checks that `make signoff`
-  runs after the command, check-floorplan, check-design (utilization
-  52.98%, SLVT 1.04%), check-clock (clk_core 267.1 to 309.3 ps, skew 42.2
-  ps at SS) and check-clock-aim passed, and check-timing had passed func
-  at SS and TT (setup +4.7 ps, hold +26.0 ps at SS) when the session
-  ended; its other sessions, stack-timing, scan-sim, fourstate and hops
-  did not run.
-- Commit 9f45534 builds the last delay buffer of each early leaf as a
-  BUFx6f. On K13's placement its tree stage gave no clock pin over 55 ps
-  at TT on the placement estimates (worst 44.8 ps; K13's tree 61.1 ps).
-  A layout from it and its sign-off are the next step. K13d, a copy of
-  K13's folder, holds that tree stage and its global route; its detailed
-  route was stopped by the kernel for lack of memory while X30 ran.
+Layout K13d of this RTL (commit ce0f4ef) is signed off. Sign-off run X31,
+`make signoff` on K13d's folder at commit ce0f4ef, ended in **SIGNOFF
+PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge. Of the own checks that `make signoff` runs
+after the command, every one passed in X31 but check-floorplan, which held
+the final database to the 53% utilization bound of the placed design and
+failed at 53.00% (53.003%). Commit 99092cc holds the final database to the
+specification's routed bound of 55% (section 10.1), and run X31b ran every
+own check of `make signoff` again on the same folder at that commit; all
+passed.
 
-Layout K11b, with the repairs of release 1.0.1 but the lane of commit
-37b1924, passed sign-off in run X28 at commit 73e6484: SIGNOFF PASS, with
-28 checks passed and 6 that had nothing to judge (frozen, antenna,
-rebuilt, levels, faults, record), and every own check passed. The target
-table and the own-check table below give its figures, and
-`runs/signoff.csv` holds X28's figures, written by its `--record`. K11b
-was built by `make` in three runs (records K10 and K11), and run K12
-rebuilt it from an empty folder with an equal final DEF, netlist and SPEF
-(record K12).
+K13d was built by `make` in three runs with no step by hand (record K13):
+K13, `make gds` from an empty folder at commit 603abde; the tree stage of
+commit 9f45534 on a copy of K13's folder, with its global route; and `make
+gds` at commit ce0f4ef from the detailed route on, whose stage stamps
+equal those of 9f45534. Run K14, `make gds` from an empty folder at commit
+ce0f4ef, gave a final DEF, netlist and synthesized netlist equal to K13d's
+byte for byte, a SPEF that differs only in its date line, and a stream
+that differs only in the time stamps of its library and structure records.
+K13 and K13b, built before the tree stage's change, failed the sign-off
+command's clock pin slew at TT (85 pins over 60 ps, runs X29 and X30).
 
-On X28 (K11b):
+On X31 (K13d):
 
-- Setup is +8.7 ps at func SS and hold +9.5 ps at FF in both modes. Both
-  are estimates at SRAM pins, now with the check margin.
-- clk_core reads 261.3 to 306.1 ps with a skew of 44.8 ps at SS, with no
+- Setup is +7.6 ps at func SS, from `est_tone[4]` into
+  `u_estimate_buffer.word_tone_q[4]`, and hold +9.8 ps at FF in both
+  modes, inside the determinant unit. Paths that touch an SRAM pin are
+  estimates, because the kit has a typical view only of
+  `fakeram_256x128`; the SRAM's setup and hold times carry the 10% of
+  margin that the specification budgets (section 12).
+- clk_core reads 265.1 to 306.5 ps with a skew of 41.4 ps at SS, with no
   skew swap. It is within the design aims of 330 ps and 70 ps on the tree
-  stage's estimates (305.9 ps, 31.8 ps) and on the routed extraction
-  before the ECO (305.9 ps, 43.8 ps), at SS, TT and FF.
-- No clock pin is over 60 ps at TT (worst 54.8 ps).
-- The worst signal slew is 314.1 ps at SS and 303.4 ps at FF, against 320
+  stage's estimates (310.7 ps, 33.8 ps) and on the routed extraction
+  before the ECO (306.9 ps, 42.3 ps), at SS, TT and FF.
+- No clock pin is over 60 ps at TT (worst 50.9 ps, K13: 68.4 ps).
+- The worst signal slew is 301.8 ps at SS and 299.3 ps at FF, against 320
   ps.
 - Bench, gate simulation, equivalence, rtl, crossings, routing, DRC, LVS,
   IR drop and sdc pass.
-- `make views` and `make views-stack` passed on K11b (run V7). Every port
-  arc is within 2.8 ps. The stack meets setup and hold at SS and FF in
-  both modes, with the report hop at +91.3 ps of setup at SS (K9: +46.9
-  ps).
-
-Figures of timing paths that start or end at an SRAM pin are estimates,
-because the kit has a typical view only of `fakeram_256x128`. Both worst
-paths of X28 end there: setup at `u_wide_sram` and hold at `u_sum_sram`.
-X28 takes the SRAM's setup and hold times with the 10% of margin that the
-specification budgets (section 12). X26 took them without it.
+- `make views` and `make views-stack` passed on K13d (run V10). Every port
+  arc is within 3.5 ps. The stack meets setup and hold at SS and FF in
+  both modes, with the report hop at +53.7 ps of setup at SS (release
+  1.0.1 on K9: +46.9 ps).
 
 Release 1.0.1 (tag `v1.0.1`) is signed off on layout K9, which `make gds`
 built from an empty folder at commit 77aa69c in 4 h 38 min (record K9).
 `make signoff` on the same folder in the next session (run X26, commit
-03731dd) rebuilt no stage and ended in SIGNOFF PASS. Its setup was +19.3
-ps and its hold +9.3 ps, both at SRAM pins without the check margin (Oldcastle-PMI
-Release Notes, section 2). Release 1.0 (tag `v1.0`) is not a full
-sign-off by the specification's definition: its layout K5 was built
-partly by hand (record K5; Oldcastle-PMI Release Notes, section 3).
+03731dd) rebuilt no stage and ended in SIGNOFF PASS. Layout K11b, with the
+repairs after that release but the lane's first repair, passed sign-off in
+run X28 and was never released (Oldcastle-PMI Release Notes, section 1).
+Release 1.0 (tag `v1.0`) is not a full sign-off by the specification's
+definition: its layout K5 was built partly by hand (record K5;
+Oldcastle-PMI Release Notes, section 3).
 
 The table below gives each target with the run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +8.7 ps, no failing endpoint (estimate: `u_accumulator/half_q[0]` to the write data of `u_wide_sram`, an SRAM pin, with the check margin); shift mode +747.9 ps | X28 |
-| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.5 ps at FF in both modes (estimate: `u_accumulator/g_sum[52].sum[2]` to the write data of `u_sum_sram`, an SRAM pin, with the check margin); +24.5 ps at SS, +16.1 ps at TT | X28 |
-| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X28 |
-| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X28 |
-| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X28 |
-| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 159,542 of 170,703 synthesized | X28  |
-| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 52.73%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | X28 |
-| SLVT share                               | at most 25%               | 1.00% by count, 2.13% by area (clock trees, gates and the ECO's swaps are SLVT) | X28 |
-| Middle band density                      | below 60%                 | 42.82%                           | X28  |
-| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 261.3 to 306.1 ps, skew 44.8 ps at SS; 211.0 to 246.0 ps, skew 35.0 ps at TT; 185.6 to 219.1 ps, skew 33.5 ps at FF; no skew swap | X28 |
-| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 202.4 to 226.7 ps at SS, 164.3 to 185.8 ps at TT, 144.7 to 165.0 ps at FF | X28 |
-| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none of 19,308 clock pins over 60 ps at TT in either mode, worst 54.8 ps at `u_selector/record_mask[19]`; port register skew 12.5 ps at SS against 47.1 ps | X28 |
-| Scan chains                              | 16, shift by simulation   | 16 chains, 19,292 flops, all shift (`make scan-sim`) | X28 |
-| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 177,590 nets | K11b; X28 |
-| DRC, LVS                                 | sign-off                  | pass, pass                       | X28  |
-| Static IR drop                           | at most 2% per rail       | 0.83% VDD, 0.87% VSS, fed at the 54 M7 pin shapes of each rail | X28 |
-| Power on the workload                    | reported                  | 123.3 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.59 mW at TT | X28 |
-| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner; worst slew 314.1 ps at SS (`place17103/A`) and 303.4 ps at FF | X28 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +7.6 ps, no failing endpoint (`est_tone[4]` to `u_estimate_buffer.word_tone_q[4]`); shift mode +754.9 ps | X31 |
+| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.8 ps at FF in both modes (`determinant_unit/second_sum_re[83]` to a scan input of `g_operand[2].row_copy[11]`); +26.3 ps at SS, +17.1 ps at TT | X31 |
+| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X31 |
+| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X31 |
+| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X31 |
+| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 161,746 of 173,068 synthesized | X31  |
+| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 53.00%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | X31 |
+| SLVT share                               | at most 25%               | 1.04% by count, 2.03% by area (clock trees, gates and the ECO's swaps are SLVT) | X31 |
+| Middle band density                      | below 60%                 | 43.17%                           | X31  |
+| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 265.1 to 306.5 ps, skew 41.4 ps at SS; 216.4 to 249.3 ps, skew 33.0 ps at TT; 188.2 to 222.6 ps, skew 34.5 ps at FF; no skew swap | X31 |
+| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 206.9 to 224.8 ps at SS, 167.8 to 183.7 ps at TT, 147.7 to 163.0 ps at FF | X31 |
+| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none of 19,499 clock pins over 60 ps at TT in either mode, worst 50.9 ps at `u_selector/record_mask[41]`; port register skew 17.1 ps at SS against 47.1 ps | X31 |
+| Scan chains                              | 16, shift by simulation   | 16 chains, 19,483 flops, all shift (`make scan-sim`) | X31 |
+| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 178,968 nets | K13d; X31 |
+| DRC, LVS                                 | sign-off                  | pass, pass                       | X31  |
+| Static IR drop                           | at most 2% per rail       | 0.85% VDD, 0.84% VSS, fed at the 54 M7 pin shapes of each rail | X31 |
+| Power on the workload                    | reported                  | 123.9 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.59 mW at TT | X31 |
+| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner; worst slew 301.8 ps at SS (`place16783/A`) and 299.3 ps at FF | X31 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
-and from `make bench` and `make hops`.
+and from `make bench` and `make hops`. `runs/signoff.csv` holds X31's
+figures, written by its `--record`.
 
 ### Own checks
 
 Each of these is a project script, seen to fail once on a bad input. The
-sign-off command makes none of them. The figures are from layout K11b's
+sign-off command makes none of them. The figures are from layout K13d's
 final database and its SPEF, with each check run by `make signoff` after
-the sign-off command in run X28, at commit 73e6484, unless another run is
-named.
+the sign-off command in run X31, at commit ce0f4ef, and again in run X31b
+at commit 99092cc with equal figures, unless another run is named.
 
 | Check                  | Result                                                         |
 |------------------------|----------------------------------------------------------------|
-| `make check-design`    | pass: utilization 52.73%, SLVT 1.00% by count (1,761 of 176,033; 2.13% by area), aspect 1.9889, middle band 42.82%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
-| `make check-clock`     | pass: clk_core 261.3 to 306.1 ps, skew 44.8 ps at SS; 211.0 to 246.0 ps, skew 35.0 ps at TT; 185.6 to 219.1 ps, skew 33.5 ps at FF; clk_ring 202.4 to 226.7 ps at SS (skew 24.3 ps), 164.3 to 185.8 ps at TT, 144.7 to 165.0 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
-| `make check-clock-aim` | pass: 274.2 to 305.9 ps, skew 31.8 ps at SS on the tree stage's estimates (TT 243.8 ps, 25.3 ps; FF 214.2 ps, 26.2 ps) and 262.1 to 305.9 ps, skew 43.8 ps routed before the ECO (TT 246.3 ps, 34.6 ps; FF 217.9 ps, 31.7 ps), within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS), on K6 (379.5 ps, 95.3 ps) and on K10's tree (334.8 ps at SS) |
-| `make check-timing`    | pass: setup +8.7 ps at func SS; hold +24.5, +16.1 and +9.5 ps in func and +34.5, +23.1 and +13.7 ps in shift at SS, TT and FF, no hold endpoint under 5 ps; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
-| `make check-floorplan` | pass on the final database: 16 chains, 19,292 scan flops, middle band 42.4% |
-| `make scan-sim`        | pass on the final netlist: 16 chains, 19,292 flops, 8,640 shifts of flush and pattern, no wrong or unknown bit |
-| `make stack-timing`    | pass with the final SPEF: report hop setup +94.2 ps at SS and hold +159.8 ps at FF; ring hop +4,449.5 and +95.6 ps; the 16 scan hops +9,493.5 and +69.5 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
-| `make views`           | pass on K11b (run V7): abstract, pin rules, and every port arc of the 12 Liberty views within 2.8 ps of the block's own timing (limit 5 ps); pass on K13 (V8) and K13b (V9), within 3.3 ps; fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
-| `make views-stack`     | pass on K11b (run V7): report hop setup +91.3 ps at SS and hold +161.4 ps at FF, ring hop +4,447.8 and +98.0 ps, 16 scan hops +9,495.5 and +71.5 ps; fails on K13 (V8) with the report hop at -32.3 ps of setup at SS; passes on K13b (V9) with the report hop at +58.7 ps and +167.7 ps, ring +4,506.0 and +74.1 ps, scan +9,520.9 and +70.8 ps; fails at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
+| `make check-design`    | pass: utilization 53.00%, SLVT 1.04% by count (1,845 of 177,411; 2.03% by area), aspect 1.9889, middle band 43.17%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
+| `make check-clock`     | pass: clk_core 265.1 to 306.5 ps, skew 41.4 ps at SS; 216.4 to 249.3 ps, skew 33.0 ps at TT; 188.2 to 222.6 ps, skew 34.5 ps at FF; clk_ring 206.9 to 224.8 ps at SS (skew 17.9 ps), 167.8 to 183.7 ps at TT, 147.7 to 163.0 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
+| `make check-clock-aim` | pass: 276.9 to 310.7 ps, skew 33.8 ps at SS on the tree stage's estimates (TT 253.9 ps, 33.3 ps; FF 225.3 ps, 34.7 ps) and 264.5 to 306.9 ps, skew 42.3 ps routed before the ECO (TT 247.8 ps, 31.3 ps; FF 221.2 ps, 33.0 ps), within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS), on K6 (379.5 ps, 95.3 ps) and on K10's tree (334.8 ps at SS) |
+| `make check-timing`    | pass: setup +7.6 ps at func SS; hold +26.3, +17.1 and +9.8 ps in func and +36.8, +23.1 and +13.3 ps in shift at SS, TT and FF, no hold endpoint under 5 ps; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
+| `make check-floorplan` | pass in X31b on the final database with the routed bound of 55%: utilization 53.00%, 16 chains, 19,483 scan flops, middle band 42.7%. In X31, with the placed design's bound of 53%, it failed at 53.00%; it fails on the same database with its bound at 52.9% |
+| `make scan-sim`        | pass on the final netlist: 16 chains, 19,483 flops, 8,666 shifts of flush and pattern, no wrong or unknown bit |
+| `make stack-timing`    | pass with the final SPEF: report hop setup +57.4 ps at SS and hold +143.5 ps at FF; ring hop +4,502.5 and +74.8 ps; the 16 scan hops +9,493.4 and +65.1 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
+| `make views`           | pass on K13d (run V10): abstract, pin rules, and every port arc of the 12 Liberty views within 3.5 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
+| `make views-stack`     | pass on K13d (run V10): report hop setup +53.7 ps at SS and hold +160.8 ps at FF, ring hop +4,500.2 and +77.4 ps, 16 scan hops +9,494.4 and +66.9 ps; fails on K13 (V8) with the report hop at -32.3 ps of setup at SS, and at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset. The elaboration's run also prints 17 assertion failures at the first two edges, which the check does not judge (see the known weaknesses) |
-| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven, on the RTL of releases 1.0 and 1.0.1. The repairs of commits 37b1924 and acd6fea change outputs on purpose, so the check does not apply across them, and it has not been run on a later pair |
+| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven, on the RTL of releases 1.0 and 1.0.1. The repairs of commits 37b1924, acd6fea, 354ad7e and 603abde change outputs on purpose, so the check does not apply across them, and it has not been run on a later pair |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
-| `make slew` (flow stage) | on K11b: 2 driver swaps at SS, worst slew left 314.1 ps at SS, none above 310 ps at FF, hold through the swapped cells 84.2 and 18.2 ps at FF; fails with its threshold list emptied (2 pins above 320 ps on K11) and with its hold floor at 50 ps. On K13b its port step (commit 056d663) swapped 18 cells and raised the two report port slacks at SS from 111.3 and 13.0 ps to 168.1 and 47.8 ps, hold through them at least 5 ps at FF |
-| `make check-model`     | pass on the model of commit 603abde: the flat rank-one channel at 36 dB chooses h 0 and the four channels of the lane's repair choose h 83, 80, 82 and 0, each the floating point best; on 10 channels of each of six classes at each of 10 to 40 dB (420), no choice loses over a quarter bit where release 1.0.1 lost no more, no rank-one channel takes a higher rank at over a quarter bit, no layer of a rank-one or K = 20 dB channel at 25 to 40 dB lies over 24 LSB above MMSE (worst 14.5 LSB), and no layer of a hypothesis whose D is replaced lies over 1 LSB above it (4,281 layers); MI within 1 LSB for Gram diagonals of at least 1,024 LSB (worst 0.57 LSB, 3.58 LSB without the bound). On the lane of commit 6984d43, behind a shim of the new model calls, the four channels and the first two class checks fail (18 of 420 lose more, up to 1.98 bits); on release 1.0.1's arithmetic the flat channel, the rank-one channel, the rank-one class and the 24 LSB check fail (h 87; 9 of 70 channels, up to 6.30 bits; 254.3 LSB). The same draws at full size, 1,000 channels a class and SNR (`make model-draws`, run N1), fail two checks, listed under the known weaknesses |
+| `make slew` (flow stage) | on K13d: 1 driver swap at SS, none at FF, worst slew left 301.8 ps at SS; its port step swapped 26 cells and raised the two report port slacks at SS from 106.4 and 14.2 ps to 162.3 and 49.0 ps, hold through the 27 swapped cells at least 16.2 ps at FF; fails with its threshold list emptied (2 pins above 320 ps on K11) and with its hold floor at 50 ps |
+| `make check-model`     | pass on the model of commit 603abde: the flat rank-one channel at 36 dB chooses h 0 and the four channels of the lane's repair choose h 83, 80, 82 and 0, each the floating point best; on 10 channels of each of six classes at each of 10 to 40 dB (420), no choice loses over a quarter bit where release 1.0.1 lost no more, no rank-one channel takes a higher rank at over a quarter bit, no layer of a rank-one or K = 20 dB channel at 25 to 40 dB lies over 24 LSB above MMSE (worst 14.5 LSB), and no layer of a hypothesis whose D is replaced lies over 1 LSB above it (4,281 layers); MI within 1 LSB for Gram diagonals of at least 1,024 LSB (worst 0.57 LSB, 3.58 LSB without the bound). On the lane of commit 6984d43, behind a shim of the new model calls, the four channels and the first two class checks fail (18 of 420 lose more, up to 1.98 bits); on release 1.0.1's arithmetic the flat channel, the rank-one channel, the rank-one class and the 24 LSB check fail (h 87; 9 of 70 channels, up to 6.30 bits; 254.3 LSB). The same draws at full size, 1,000 channels a class and SNR (`make model-draws`, run N1), fail two checks, listed under the known weaknesses. Two more channels, a Rician (K = 20 dB) channel at 30 dB and a correlated (rho 0.9) channel at 40 dB, print MISS as listed misses of the lane: it chooses h 82 where h 43 is best (1.23 bits less) and h 65 where h 89 is best (2.69 bits less). A listed miss that passes fails the check, which a listed passing case showed |
 | `make unit`            | pass on the RTL of commit 603abde: the datapath bench bit-exact on 3,000 hypotheses, of which 2,452 keep D, 16 replace it, 532 replace it by 0 or less, 279 of these by a used minor of 0 (the vectors fail to build unless each is reached); the periphery bench's status check after 100-cycle ring resets at eight points of the handshake (fails at five on release 1.0.1, with counts 506 core cycles old); the selector bench on an empty mask from power-up values 0, 95, 96, 100 and 127 of `best_index_q` (fails at 96, 100 and 127 on release 1.0.1, SRAM 8 read at 228 to 231) |
 
 ### Hand-off views
@@ -163,9 +149,9 @@ named.
 of each mode and a late and early Liberty model for each mode and corner
 from the final database, each model in a session with one corner loaded
 and from an SDC without its driving cell. `make views-stack` times two
-abutted instances on them. Run V7 wrote and checked them on layout K11b
+abutted instances on them. Run V10 wrote and checked them on layout K13d
 with `make views VIEWS_JOBS=3` and `make views-stack`, beside sign-off run
-X28 (record K11, section 7). Run V5 did so on release build K9 (record K9),
+X31 (record K13, section 9). Run V5 did so on release build K9 (record K9),
 and run V4 on the K5 layout of release 1.0 (record K5). Oldcastle-PMI
 Integration gives the pins, budgets, insertion delays and hop slacks that
 the top level needs. Sign-off was not run on the views.
@@ -258,8 +244,9 @@ its own database and reruns only when the content of its inputs changes.
   commit adac4ab, run with `--only` on the repaired RTL: 28 of 30 and 16 of
   20 caught; sign-off run X26 at commit 03731dd left the same kinds and the
   selector's wide compare stuck at 1, run X28 at commit 73e6484 the
-  same kinds without it, and runs X29 and X30 at commits 8d45164 and
-  056d663 the same kinds and the D mantissa's sticky bit below): a bit of a Gram output register
+  same kinds without it, and runs X29, X30 and X31 at commits 8d45164,
+  056d663 and ce0f4ef the same kinds and the D mantissa's sticky bit
+  below): a bit of a Gram output register
   inverted (`lane_gram.sv`, line 816), a select copy of the Gram loading
   inverted (`lane_gram.sv`, line 238), the settle count of the status
   transfer skipped (`status_crossing.sv`, line 36), and the reset term of
@@ -377,7 +364,7 @@ its own database and reruns only when the content of its inputs changes.
 - `make fourstate`'s run of the front-end elaboration prints 17 failures
   of 10 RTL assertions (sequencer, estimate buffer, accumulator, selector
   and top) at the first two clock edges, 3.3 and 4.2 ns, before the reset
-  synchronizers assert (runs X26 and X28, and an earlier run on `main`): the
+  synchronizers assert (runs X26, X28 and X31, and an earlier run on `main`): the
   elaboration turns processes into multiplexers, so an unknown select gives
   an unknown assertion condition. The check judges only the control
   outputs, so these messages neither fail it nor are counted.
@@ -400,17 +387,16 @@ its own database and reruns only when the content of its inputs changes.
   same placement read -32.3 ps (run V8), because one 100 um segment of the
   crossing wire took 25.9 fF against K11b's 10.7 fF; the slew stage now
   swaps the port paths to faster thresholds until the block's two port
-  slacks sum to 210 ps, which gave +58.7 ps on K13b (run V9). The aim
+  slacks sum to 210 ps, which gave +58.7 ps on K13b (run V9) and +53.7 ps
+  on K13d (run V10), 4.6 ps under the sum less 153 ps. The aim
   rests on the sum less 153 ps that both layouts showed, not on a timing
   of the hop inside the flow. Other port registers have no such bound.
-- The worst clock pin slew at TT on K11b is 54.8 ps against the sign-off
-  limit of 60 ps (`u_selector/record_mask[19]`, run X28; K9: 58.8 ps, K5:
-  54.7 ps), and on K13 68.4 ps, 85 pins over the limit (run X29). The
-  worst pins hang on the last delay buffer of an early leaf, which drives
-  up to 32 registers; commit 9f45534 builds it as a BUFx6f (44.8 ps worst
-  on the tree stage's estimates, not yet routed). The tree stage still has
-  no aim below the limit, and its estimates read 7 ps under the routed
-  slew on K13.
+- The worst clock pin slew at TT on K13d is 50.9 ps against the sign-off
+  limit of 60 ps (`u_selector/record_mask[41]`, run X31; K11b: 54.8 ps, K9:
+  58.8 ps). K13 and K13b, whose trees drove these registers from a BUFx4f
+  delay buffer, read 68.4 ps with 85 pins over the limit (runs X29 and
+  X30). The tree stage has no aim below the limit, and its estimates read
+  6.1 ps under the routed slew at the worst pin of K13d (44.8 ps).
 - K5's stages ran partly by hand with the committed stage scripts: K2's
   stages through detailed routing (through the hold stage on 4 threads,
   routing on 8), then the ECO's steps by hand on 8 threads at commits
@@ -430,7 +416,9 @@ its own database and reruns only when the content of its inputs changes.
   378.8 ps at SS against the 350 ps limit, and the skew ECO left 86.7 ps
   against 80 ps (record K6). Release 1.0.1's build K9 ran from an empty
   folder at commit 77aa69c and is signed off by run X26.
-- The lane misses two bounds of its repair on the full-size draws (run N1,
+- The lane chooses a wrong rank or beam on some channels at 30 to 40 dB, a
+  wrong result of the block's main function and the reason this RTL is not
+  a release. It misses two bounds on the full-size draws (run N1,
   `make model-draws` at commit 508ebff, 1,000 channels of each of six
   classes at each of 10 to 40 dB SNR per element). 59 of 42,000 choices
   (0.14%) lose more than a quarter bit against the floating point best
@@ -444,7 +432,8 @@ its own database and reruns only when the content of its inputs changes.
   whose weak layer the rounding of the 16-bit entries moves by slightly
   more than W allows. Both need more fraction bits in the minors and the
   determinant and wider normalized entries (record N1). The two checks
-  pass on the 420 channels of `make check-model`, which runs in CI.
+  pass on the 420 channels of `make check-model`, which runs in CI, and two
+  channels of the first kind stand in it as listed misses (own checks).
 - The mutants check leaves a mutant of the D mantissa's rounding alive
   (bit 15 of the aligned value stuck at 0 in its sticky bit,
   `lane_backend.sv` line 346): it changes the mantissa only for a D4 with
@@ -458,8 +447,9 @@ its own database and reruns only when the content of its inputs changes.
   gives loads more than 30 um from their tie cell a copy of it, but only
   after routing, so such a net costs the ECO a reroute. The slew stage
   after the ECO mends misses by threshold swaps only, which keep the
-  wires: `place17103/A` stays at 314.1 ps at SS on K11b, 5.9 ps under
-  the limit, behind an SLVT driver. The ECO's `ECO tie` log line counts
+  wires: on K13d it swapped the driver of
+  `u_covariance_unit/place10290/A` (313.9 ps at SS), and the worst slew
+  left is 301.8 ps at SS (run X31). The ECO's `ECO tie` log line counts
   the tie cell's own output among the net's loads.
 - The periphery bench's `--planted` mode, which `make ci` does not run,
   no longer passes on an untouched checkout: two of its planted bugs
