@@ -302,3 +302,6 @@ File                         Against K13d
 
 So ``make gds`` at commit ce0f4ef rebuilds K13d's layout from an empty
 folder in one run, with no step by hand.
+
+``runs/K13d-layout.png`` and ``runs/layout.png`` are K13d's stream, drawn
+by ``flow/gds_image.py`` with the platform's layer properties.
