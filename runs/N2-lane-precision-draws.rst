@@ -1,0 +1,106 @@
+.. ============================================================================
+.. N2-lane-precision-draws.rst  Record of run N2: lane precision draws
+.. ============================================================================
+
+===================================
+Run N2: lane precision on the draws
+===================================
+
+Run N2 is the channel-class draws of run N1 (1,000 channels of each of six
+classes at each of 10 to 40 dB SNR per element, 42,000 channels, the same
+seeds) on variants of the lane's arithmetic, run by
+``model/lane_width_draws.py`` on the model of commit 14e4cf8, on 6
+processes:
+
+.. code-block:: text
+
+   python3 model/lane_width_draws.py --widths 16 18 20 22 --channels 1000 --workers 6
+   python3 model/lane_width_draws.py --widths 12 14 16 --rules root --channels 1000 --workers 6
+
+The script is committed with this record. The first command ran before
+its root variant was added, which changes nothing else in it. The script
+changes nothing in the model. It replaces steps of
+``model/numerics.py`` inside its own process only, and the draws, the
+floating point reference and release 1.0.1's arithmetic are those of
+``model/check_numerics.py``. The variants are the following.
+
+============ ===================================================================
+Variant      Arithmetic
+============ ===================================================================
+NB, plain    Specification 3.6 to 3.8 with NB-bit normalized entries (14 and 16
+             replaced by NB - 2 and NB, and the roundings of C_k, v and D by
+             NB - 1 bits), D used as it is. NB = 16 is release 1.0.1.
+NB, estimate The same, with the estimate W of D's rounding error and its rules
+             (2^15 and 2^14 replaced by 2^(NB - 1) and 2^(NB - 2)). NB = 16 is
+             the present lane.
+NB, root     F = H W / 32, whose Gram F^H F is G, rounded to NB-bit entries at
+             the scale of the largest loaded diagonal; the loaded Gram of the
+             rounded F, its inverse and each layer's SINR in double precision,
+             and MI rounded to Q3.5. It stands for a lane that works on the
+             channel's square root, not for a design.
+============ ===================================================================
+
+1. Output
+=========
+
+Each line gives the choices that lose more than a quarter bit against the
+floating point best, those of them where release 1.0.1 lost no more, the
+choices of a higher rank than the best at that cost, and the worst layer
+above its MMSE value on rank-one and K = 20 dB channels at 25 to 40 dB.
+
+============ ========= ================= =============== ==============
+Variant      Lose more Of them, where    Higher rank     Worst layer
+             (worst)   1.0.1 did not     (worst)         above MMSE
+============ ========= ================= =============== ==============
+16, plain    1,391     0                 1,278 (11.94)   255.0 LSB
+16, estimate 188       59 (2.22 bits)    37 (1.49)       20.4 LSB
+18, plain    553       276 (11.87)       539 (11.87)     255.0 LSB
+18, estimate 31        6 (0.83)          6 (0.87)        17.6 LSB
+20, plain    177       105 (6.72)        177 (6.87)      220.8 LSB
+20, estimate 0         0                 0               13.9 LSB
+22, plain    125       74 (6.31)         125 (6.35)      92.3 LSB
+22, estimate 0         0                 0               12.9 LSB
+12, root     0         0                 0               9.1 LSB
+14, root     0         0                 0               9.1 LSB
+16, root     0         0                 0               9.1 LSB
+============ ========= ================= =============== ==============
+
+The line of the present lane (16, estimate) gives N1's 59 choices. Its
+37 choices of a higher rank count every class, where N1's check counted
+only the 2 on rank-one channels. A run of 30 channels a class and SNR gave
+3, 79 and 358 losing choices for the root variant at 10, 8 and 6 bits, so
+the width takes effect there. Its worst layer reads 9.1 LSB at 12, 14 and
+16 bits alike.
+
+2. Findings
+===========
+
+On the Gram matrix, no width alone mends the lane. With D used as it is,
+a hypothesis with more layers than the channel carries still has a D of a
+few LSB at 22 bits, because D keeps only 2 (NB - 1) fraction bits of a
+product of four entries, and 125 rank-one channels at 40 dB take a higher
+rank than the best.
+With the rounding estimate, 20-bit entries meet both bounds that the lane
+must meet, and 18 bits leave 6 and 6 choices.
+
+On the channel's square root, 12-bit entries meet both bounds with exact
+arithmetic after them. Rounding F moves the eigenvalues of F^H F that lie
+near the loading by about the square of F's rounding, where rounding the
+Gram matrix moves them by about its rounding.
+
+The minors and determinant units hold 12,220 um2 of K13d's 35,900 um2 of
+synthesized area (``1_synth_stat.txt``, with the SRAMs). Their products
+grow with the square of the operand width, so 20-bit entries would add
+several thousand um2, while the routed design has about 1,470 um2 (2
+points of the core) below the specification's 55% bound on the frozen
+outline. This is an estimate from the synthesized areas, and no 20-bit
+lane was synthesized.
+
+3. Not run
+==========
+
+No RTL, model or specification change follows from this run, and no
+fixed-point design of a square-root lane (the orthogonalization, the
+triangular inverse and their widths) was modelled. The root variant takes
+the channel rows H, which the lane does not receive today, since its input
+is the covariance of the estimate.

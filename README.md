@@ -431,7 +431,13 @@ its own database and reruns only when the content of its inputs changes.
   and the estimate W replaces both. The second kind are rank-2 hypotheses
   whose weak layer the rounding of the 16-bit entries moves by slightly
   more than W allows. Both need more fraction bits in the minors and the
-  determinant and wider normalized entries (record N1). The two checks
+  determinant and wider normalized entries (record N1). On the same draws
+  (run N2), 20-bit normalized entries with the rounding estimate meet both
+  bounds and 18-bit ones do not, and a lane on the channel's square root
+  meets them with 12-bit entries and exact arithmetic after them. The
+  frozen outline leaves about 1,470 um2 below the 55% bound, and the
+  minors and determinant units hold 12,220 um2 of synthesized area, so a
+  20-bit lane does not fit it by that estimate (record N2). The two checks
   pass on the 420 channels of `make check-model`, which runs in CI, and two
   channels of the first kind stand in it as listed misses (own checks).
 - The mutants check leaves a mutant of the D mantissa's rounding alive
