@@ -150,9 +150,68 @@ def install_root(width):
 ORIGINAL_COVARIANCE = nm.covariance
 
 
+def install_givens(width):
+    """A square-root lane in fixed point: [F, 0; sqrt(L) I, I] is brought
+    to upper triangular form by complex Givens rotations, whose cosines,
+    sines and every rotated entry are rounded to width - 1 fraction bits.
+    The right block's top rows are then Q2^H, and SINR_k + 1 is one over the
+    squared norm of its column k."""
+    import numpy as np
+
+    install_root(width)
+    unit = float(1 << (width - 1))
+
+    def fixed(x):
+        return (np.round(x.real * unit) + 1j * np.round(x.imag * unit)) / unit
+
+    def lane_trace(cov, h, noise, load_factor=None, release_1_0_1=False):
+        if release_1_0_1:
+            return ORIGINAL["lane_trace"](cov, h, noise, load_factor, True)
+        book = nm.codebook(h)
+        rank = book["rank"]
+        channel = np.array([[complex(*value) for value in row] for row in cov["rows"]])
+        precoder = np.array([[np.exp(1j * np.pi * phases[p] / 4) for phases in book["phases"]]
+                             for p in range(4)])
+        factor = channel @ precoder / 32.0
+        loading = (4 * rank if load_factor is None else load_factor) * noise
+        largest = max(float(np.sum(np.abs(factor[:, c]) ** 2)) + loading for c in range(rank))
+        scale = 1.0 / np.sqrt(2.0 ** (nm.msb(int(largest)) + 1))
+        work = np.zeros((4 + rank, 2 * rank), dtype=complex)
+        work[:4, :rank] = fixed(factor * scale)
+        root_loading = fixed(np.array([np.sqrt(loading) * scale]))[0]
+        for c in range(rank):
+            work[4 + c, c] = root_loading
+            work[4 + c, rank + c] = 1.0
+        for j in range(rank):
+            for i in range(j + 1, 4 + rank):
+                a = work[j, j]
+                b = work[i, j]
+                if b == 0:
+                    continue
+                norm = np.sqrt(abs(a) ** 2 + abs(b) ** 2)
+                cosine = fixed(np.array([a / norm]))[0]
+                sine = fixed(np.array([b / norm]))[0]
+                top = work[j].copy()
+                work[j] = fixed(np.conj(cosine) * top + np.conj(sine) * work[i])
+                work[i] = fixed(-sine * top + cosine * work[i])
+        mi = []
+        for k in range(rank):
+            energy = float(np.sum(np.abs(work[:rank, rank + k]) ** 2))
+            value = 1.0 / energy if energy > 0 else 2.0 ** 16
+            mi.append(int(min(max(round(32 * np.log2(value)), 0), 255)))
+        return {"rank": rank, "replaced": False, "MI": mi}
+
+    nm.lane_trace = lane_trace
+    nm.lane_mi = lambda cov, h, noise, release_1_0_1=False: lane_trace(
+        cov, h, noise, release_1_0_1=release_1_0_1)["MI"]
+
+
 def initialise(width, rule):
     if rule == "root":
         install_root(width)
+        return
+    if rule == "givens":
+        install_givens(width)
         return
     install(width, rule)
 
@@ -163,6 +222,9 @@ def main():
     parser.add_argument("--rules", nargs="+", default=["plain", "estimate"])
     parser.add_argument("--channels", type=int, default=100)
     parser.add_argument("--workers", type=int, default=6)
+    parser.add_argument("--classes", nargs="+", default=cn.CLASSES,
+                        help="class names as check_numerics.py spells them")
+    parser.add_argument("--snr", type=int, nargs="+", default=list(cn.CLASS_SNR_DB))
     options = parser.parse_args()
     status = 0
     for width in options.widths:
@@ -172,7 +234,8 @@ def main():
             initialise(width, rule)
             jobs = [(name, snr_db, 1000003 * c + 1009 * s + i)
                     for c, name in enumerate(cn.CLASSES) for s, snr_db in enumerate(cn.CLASS_SNR_DB)
-                    for i in range(options.channels)]
+                    for i in range(options.channels)
+                    if name in options.classes and snr_db in options.snr]
             with multiprocessing.Pool(options.workers, initialise, (width, rule)) as pool:
                 draws = pool.map(cn.class_draw, jobs, chunksize=4)
             worse = [d for d in draws if d["loss"] > cn.HIGH_RANK_COST and d["old_loss"] <= cn.HIGH_RANK_COST]

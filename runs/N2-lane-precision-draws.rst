@@ -16,6 +16,7 @@ processes:
 
    python3 model/lane_width_draws.py --widths 16 18 20 22 --channels 1000 --workers 6
    python3 model/lane_width_draws.py --widths 12 14 16 --rules root --channels 1000 --workers 6
+   python3 model/lane_width_draws.py --widths 12 14 16 18 --rules givens --channels 1000 --workers 6
 
 The script is committed with this record. The first command ran before
 its root variant was added, which changes nothing else in it. The script
@@ -38,6 +39,13 @@ NB, root     F = H W / 32, whose Gram F^H F is G, rounded to NB-bit entries at
              rounded F, its inverse and each layer's SINR in double precision,
              and MI rounded to Q3.5. It stands for a lane that works on the
              channel's square root, not for a design.
+NB, givens   The same F, rounded alike, in [F, 0; sqrt(L) I, I], brought to
+             upper triangular form by complex Givens rotations (4 r of them
+             for rank r). The cosines, sines and every rotated entry are
+             rounded to NB - 1 fraction bits. The top rows of the right block
+             are then Q2^H, with Q2 = sqrt(L) R^-1, and SINR_k + 1 is one over
+             the squared norm of its column k. Norms, square roots and the
+             final division and logarithm are in double precision.
 ============ ===================================================================
 
 1. Output
@@ -63,6 +71,10 @@ Variant      Lose more Of them, where    Higher rank     Worst layer
 12, root     0         0                 0               9.1 LSB
 14, root     0         0                 0               9.1 LSB
 16, root     0         0                 0               9.1 LSB
+12, givens   173       152 (0.95)        42 (0.95)       81.3 LSB
+14, givens   0         0                 0               38.6 LSB
+16, givens   0         0                 0               11.5 LSB
+18, givens   0         0                 0               9.0 LSB
 ============ ========= ================= =============== ==============
 
 The line of the present lane (16, estimate) gives N1's 59 choices. Its
@@ -86,7 +98,11 @@ must meet, and 18 bits leave 6 and 6 choices.
 On the channel's square root, 12-bit entries meet both bounds with exact
 arithmetic after them. Rounding F moves the eigenvalues of F^H F that lie
 near the loading by about the square of F's rounding, where rounding the
-Gram matrix moves them by about its rounding.
+Gram matrix moves them by about its rounding. With every rotation rounded
+as well, 14 bits meet both bounds, and 16 bits keep every layer of the
+rank-one and K = 20 dB channels within 11.5 LSB of MMSE. Each layer's SINR
+then comes from a norm, with no determinant or minor, so no rule on a
+small D is needed.
 
 The minors and determinant units hold 12,220 um2 of K13d's 35,900 um2 of
 synthesized area (``1_synth_stat.txt``, with the SRAMs). Their products
@@ -99,8 +115,9 @@ lane was synthesized.
 3. Not run
 ==========
 
-No RTL, model or specification change follows from this run, and no
-fixed-point design of a square-root lane (the orthogonalization, the
-triangular inverse and their widths) was modelled. The root variant takes
+No RTL, model or specification change follows from this run. The givens
+variant fixes only the widths of the rotations, and no design of its
+angle computation, norms, reciprocal and logarithm in fixed point, its
+schedule or its area was made. The root variant takes
 the channel rows H, which the lane does not receive today, since its input
 is the covariance of the estimate.

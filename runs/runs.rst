@@ -174,7 +174,7 @@ X31    ce0f4ef    sign-off     +7.6       0               +9.8         n/a      
 X31b   99092cc    own checks   +7.6       0               +9.8         n/a       n/a     n/a               K13d: every own check of ``make signoff`` passes, floorplan at 53.00% of 55%
 K14    ce0f4ef    all, final   n/a        n/a             n/a          n/a       n/a     n/a               ``make gds`` from an empty folder: DEF and netlists equal to K13d's; 2 h 11 min
 N1     508ebff    model        n/a        n/a             n/a          n/a       n/a     n/a               ``make model-draws``: 42,000 channels, 59 lose more than 1.0.1, 2 rank-one higher; record N1
-N2     14e4cf8    model        n/a        n/a             n/a          n/a       n/a     n/a               lane variants on N1's draws: 20-bit entries with W, or a 12-bit square root, meet both bounds; record N2
+N2     14e4cf8    model        n/a        n/a             n/a          n/a       n/a     n/a               lane variants on N1's draws: 20-bit entries with W, or Givens rotations at 14 bits, meet both bounds; record N2
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8

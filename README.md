@@ -434,7 +434,7 @@ its own database and reruns only when the content of its inputs changes.
   determinant and wider normalized entries (record N1). On the same draws
   (run N2), 20-bit normalized entries with the rounding estimate meet both
   bounds and 18-bit ones do not, and a lane on the channel's square root
-  meets them with 12-bit entries and exact arithmetic after them. The
+  meets them with Givens rotations rounded to 14 bits. The
   frozen outline leaves about 1,470 um2 below the 55% bound, and the
   minors and determinant units hold 12,220 um2 of synthesized area, so a
   20-bit lane does not fit it by that estimate (record N2). The two checks
