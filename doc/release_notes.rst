@@ -40,6 +40,11 @@ section 10.1), which check-design also holds, and run X31b ran every own
 check of ``make signoff`` again on the same folder at that commit: all
 passed, with X31's figures.
 
+Run X32, ``make signoff`` at commit 99092cc on the folder of K14, rebuilt
+no stage and ended in **SIGNOFF PASS** with the same 28 checks, and every
+own check passed in the same run. The figures of its report equal X31's
+but for the bench's run time, and ``runs/signoff.csv`` holds them.
+
 The main figures of X31 on K13d, beside X26 on K9 (release 1.0.1), are
 listed in the following table.
 

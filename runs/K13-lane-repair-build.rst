@@ -305,3 +305,37 @@ folder in one run, with no step by hand.
 
 ``runs/K13d-layout.png`` and ``runs/layout.png`` are K13d's stream, drawn
 by ``flow/gds_image.py`` with the platform's layer properties.
+
+12. Sign-off of K14 (run X32)
+=============================
+
+Run X32 was ``make signoff`` in K14's build clone at commit 99092cc, from
+15:55 to 18:02 by the machine's clock, with the model draws of run N2
+beside it at the lowest priority. It rebuilt no stage. The sign-off
+command printed:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 3960 s
+   PASS  routing      6 of 6 items passed, 4812 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pmi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure of its report equals X31's but the bench's run time (34.1 s
+against 33.7 s), and ``runs/signoff.csv`` is its ``--record``. Every own
+check after the command passed, and its log holds no failure:
+
+.. code-block:: text
+
+   FLOORPLAN PASS: utilization 53.00% (at most 55.0%)
+   FLOORPLAN CHECK PASSED
+   DESIGN CHECK PASSED
+   TIMING func SS: setup +7.6 ps, hold +26.3 ps, 0 hold endpoints under 5.0 ps
+   TIMING shift FF: setup +850.8 ps, hold +13.3 ps, 0 hold endpoints under 5.0 ps
+   STACK PASS: every hop has positive setup and hold slack
+   SCAN PASS 16 chains, 19483 flops, 8666 shifts, 0 failures
+   FOURSTATE elaborated: PASS 2003 core and 379 ring samples, 0 unknown
+   HOPS PASS
+
+check-clock and check-clock-aim printed the figures of X31 at every
+corner (README, own checks).

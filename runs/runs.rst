@@ -173,6 +173,7 @@ V10    ce0f4ef    views        n/a        n/a             n/a          n/a      
 X31    ce0f4ef    sign-off     +7.6       0               +9.8         n/a       pass    n/a               K13d: SIGNOFF PASS (28 checks); own check-floorplan fails at 53.003% (placed bound 53%); record K13
 X31b   99092cc    own checks   +7.6       0               +9.8         n/a       n/a     n/a               K13d: every own check of ``make signoff`` passes, floorplan at 53.00% of 55%
 K14    ce0f4ef    all, final   n/a        n/a             n/a          n/a       n/a     n/a               ``make gds`` from an empty folder: DEF and netlists equal to K13d's; 2 h 11 min
+X32    99092cc    sign-off     +7.6       0               +9.8         n/a       pass    n/a               K14: SIGNOFF PASS (28 checks) and every own check passes, figures equal to X31's; record K13
 N1     508ebff    model        n/a        n/a             n/a          n/a       n/a     n/a               ``make model-draws``: 42,000 channels, 59 lose more than 1.0.1, 2 rank-one higher; record N1
 N2     14e4cf8    model        n/a        n/a             n/a          n/a       n/a     n/a               lane variants on N1's draws: 20-bit entries with W, or Givens rotations at 14 bits, meet both bounds; record N2
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================

@@ -36,29 +36,30 @@ the known weaknesses). Where a hypothesis has weak layers at this SNR, its
 determinant is 1 or 2 LSB, and the 16-bit normalized entries do not
 determine it.
 
-Layout K13d of this RTL (commit ce0f4ef) is signed off. Sign-off run X31,
-`make signoff` on K13d's folder at commit ce0f4ef, ended in **SIGNOFF
-PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and
-record had nothing to judge. Of the own checks that `make signoff` runs
-after the command, every one passed in X31 but check-floorplan, which held
-the final database to the 53% utilization bound of the placed design and
-failed at 53.00% (53.003%). Commit 99092cc holds the final database to the
-specification's routed bound of 55% (section 10.1), and run X31b ran every
-own check of `make signoff` again on the same folder at that commit; all
-passed.
+Layout K13d of this RTL (commit ce0f4ef) is signed off. Run K14, `make
+gds` from an empty folder at commit ce0f4ef, gave a final DEF, netlist and
+synthesized netlist equal to K13d's byte for byte, a SPEF that differs
+only in its date line, and a stream that differs only in the time stamps
+of its library and structure records (record K13, section 11). Sign-off
+run X32, `make signoff` on K14's folder at commit 99092cc, rebuilt no stage
+and ended in **SIGNOFF PASS**: 28 checks passed, and frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge. Every own check
+that `make signoff` runs after the command passed in the same run. Its
+report's figures equal those of run X31, the same command on K13d's
+folder at commit ce0f4ef, but for the bench's run time. X31's own
+check-floorplan held the final database to the placed design's bound of
+53% and failed at 53.003%, and commit 99092cc holds the final database to
+the specification's routed bound of 55% (section 10.1).
 
-K13d was built by `make` in three runs with no step by hand (record K13):
-K13, `make gds` from an empty folder at commit 603abde; the tree stage of
-commit 9f45534 on a copy of K13's folder, with its global route; and `make
-gds` at commit ce0f4ef from the detailed route on, whose stage stamps
-equal those of 9f45534. Run K14, `make gds` from an empty folder at commit
-ce0f4ef, gave a final DEF, netlist and synthesized netlist equal to K13d's
-byte for byte, a SPEF that differs only in its date line, and a stream
-that differs only in the time stamps of its library and structure records.
-K13 and K13b, built before the tree stage's change, failed the sign-off
-command's clock pin slew at TT (85 pins over 60 ps, runs X29 and X30).
+K13d's folder was built by `make` in three runs with no step by hand
+(record K13): K13, `make gds` from an empty folder at commit 603abde; the
+tree stage of commit 9f45534 on a copy of K13's folder, with its global
+route; and `make gds` at commit ce0f4ef from the detailed route on, whose
+stage stamps equal those of 9f45534. K13 and K13b, built before the tree
+stage's change, failed the sign-off command's clock pin slew at TT (85
+pins over 60 ps, runs X29 and X30).
 
-On X31 (K13d):
+On X32 (K14, equal to K13d):
 
 - Setup is +7.6 ps at func SS, from `est_tone[4]` into
   `u_estimate_buffer.word_tone_q[4]`, and hold +9.8 ps at FF in both
@@ -94,36 +95,37 @@ The table below gives each target with the run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +7.6 ps, no failing endpoint (`est_tone[4]` to `u_estimate_buffer.word_tone_q[4]`); shift mode +754.9 ps | X31 |
-| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.8 ps at FF in both modes (`determinant_unit/second_sum_re[83]` to a scan input of `g_operand[2].row_copy[11]`); +26.3 ps at SS, +17.1 ps at TT | X31 |
-| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X31 |
-| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X31 |
-| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X31 |
-| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 161,746 of 173,068 synthesized | X31  |
-| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 53.00%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | X31 |
-| SLVT share                               | at most 25%               | 1.04% by count, 2.03% by area (clock trees, gates and the ECO's swaps are SLVT) | X31 |
-| Middle band density                      | below 60%                 | 43.17%                           | X31  |
-| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 265.1 to 306.5 ps, skew 41.4 ps at SS; 216.4 to 249.3 ps, skew 33.0 ps at TT; 188.2 to 222.6 ps, skew 34.5 ps at FF; no skew swap | X31 |
-| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 206.9 to 224.8 ps at SS, 167.8 to 183.7 ps at TT, 147.7 to 163.0 ps at FF | X31 |
-| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none of 19,499 clock pins over 60 ps at TT in either mode, worst 50.9 ps at `u_selector/record_mask[41]`; port register skew 17.1 ps at SS against 47.1 ps | X31 |
-| Scan chains                              | 16, shift by simulation   | 16 chains, 19,483 flops, all shift (`make scan-sim`) | X31 |
-| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 178,968 nets | K13d; X31 |
-| DRC, LVS                                 | sign-off                  | pass, pass                       | X31  |
-| Static IR drop                           | at most 2% per rail       | 0.85% VDD, 0.84% VSS, fed at the 54 M7 pin shapes of each rail | X31 |
-| Power on the workload                    | reported                  | 123.9 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.59 mW at TT | X31 |
-| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner; worst slew 301.8 ps at SS (`place16783/A`) and 299.3 ps at FF | X31 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +7.6 ps, no failing endpoint (`est_tone[4]` to `u_estimate_buffer.word_tone_q[4]`); shift mode +754.9 ps | X32 |
+| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.8 ps at FF in both modes (`determinant_unit/second_sum_re[83]` to a scan input of `g_operand[2].row_copy[11]`); +26.3 ps at SS, +17.1 ps at TT | X32 |
+| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X32 |
+| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X32 |
+| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X32 |
+| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 161,746 of 173,068 synthesized | X32  |
+| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 53.00%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | X32 |
+| SLVT share                               | at most 25%               | 1.04% by count, 2.03% by area (clock trees, gates and the ECO's swaps are SLVT) | X32 |
+| Middle band density                      | below 60%                 | 43.17%                           | X32  |
+| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 265.1 to 306.5 ps, skew 41.4 ps at SS; 216.4 to 249.3 ps, skew 33.0 ps at TT; 188.2 to 222.6 ps, skew 34.5 ps at FF; no skew swap | X32 |
+| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 206.9 to 224.8 ps at SS, 167.8 to 183.7 ps at TT, 147.7 to 163.0 ps at FF | X32 |
+| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none of 19,499 clock pins over 60 ps at TT in either mode, worst 50.9 ps at `u_selector/record_mask[41]`; port register skew 17.1 ps at SS against 47.1 ps | X32 |
+| Scan chains                              | 16, shift by simulation   | 16 chains, 19,483 flops, all shift (`make scan-sim`) | X32 |
+| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 178,968 nets | K13d; X32 |
+| DRC, LVS                                 | sign-off                  | pass, pass                       | X32  |
+| Static IR drop                           | at most 2% per rail       | 0.85% VDD, 0.84% VSS, fed at the 54 M7 pin shapes of each rail | X32 |
+| Power on the workload                    | reported                  | 123.9 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.59 mW at TT | X32 |
+| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner; worst slew 301.8 ps at SS (`place16783/A`) and 299.3 ps at FF | X32 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
-and from `make bench` and `make hops`. `runs/signoff.csv` holds X31's
+and from `make bench` and `make hops`. `runs/signoff.csv` holds X32's
 figures, written by its `--record`.
 
 ### Own checks
 
 Each of these is a project script, seen to fail once on a bad input. The
-sign-off command makes none of them. The figures are from layout K13d's
-final database and its SPEF, with each check run by `make signoff` after
-the sign-off command in run X31, at commit ce0f4ef, and again in run X31b
-at commit 99092cc with equal figures, unless another run is named.
+sign-off command makes none of them. The figures are from the final
+database and SPEF of K14, which equal K13d's, with each check run by `make
+signoff` after the sign-off command in run X32 at commit 99092cc, unless
+another run is named. Runs X31 and X31b gave the same figures on K13d's
+folder.
 
 | Check                  | Result                                                         |
 |------------------------|----------------------------------------------------------------|
@@ -131,7 +133,7 @@ at commit 99092cc with equal figures, unless another run is named.
 | `make check-clock`     | pass: clk_core 265.1 to 306.5 ps, skew 41.4 ps at SS; 216.4 to 249.3 ps, skew 33.0 ps at TT; 188.2 to 222.6 ps, skew 34.5 ps at FF; clk_ring 206.9 to 224.8 ps at SS (skew 17.9 ps), 167.8 to 183.7 ps at TT, 147.7 to 163.0 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
 | `make check-clock-aim` | pass: 276.9 to 310.7 ps, skew 33.8 ps at SS on the tree stage's estimates (TT 253.9 ps, 33.3 ps; FF 225.3 ps, 34.7 ps) and 264.5 to 306.9 ps, skew 42.3 ps routed before the ECO (TT 247.8 ps, 31.3 ps; FF 221.2 ps, 33.0 ps), within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS), on K6 (379.5 ps, 95.3 ps) and on K10's tree (334.8 ps at SS) |
 | `make check-timing`    | pass: setup +7.6 ps at func SS; hold +26.3, +17.1 and +9.8 ps in func and +36.8, +23.1 and +13.3 ps in shift at SS, TT and FF, no hold endpoint under 5 ps; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
-| `make check-floorplan` | pass in X31b on the final database with the routed bound of 55%: utilization 53.00%, 16 chains, 19,483 scan flops, middle band 42.7%. In X31, with the placed design's bound of 53%, it failed at 53.00%; it fails on the same database with its bound at 52.9% |
+| `make check-floorplan` | pass on the final database with the routed bound of 55%: utilization 53.00%, 16 chains, 19,483 scan flops, middle band 42.7%. In X31, with the placed design's bound of 53%, it failed at 53.00%; it fails on the same database with its bound at 52.9% |
 | `make scan-sim`        | pass on the final netlist: 16 chains, 19,483 flops, 8,666 shifts of flush and pattern, no wrong or unknown bit |
 | `make stack-timing`    | pass with the final SPEF: report hop setup +57.4 ps at SS and hold +143.5 ps at FF; ring hop +4,502.5 and +74.8 ps; the 16 scan hops +9,493.4 and +65.1 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
 | `make views`           | pass on K13d (run V10): abstract, pin rules, and every port arc of the 12 Liberty views within 3.5 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
