@@ -112,12 +112,42 @@ points of the core) below the specification's 55% bound on the frozen
 outline. This is an estimate from the synthesized areas, and no 20-bit
 lane was synthesized.
 
-3. Not run
+3. Area of a rotation datapath
+==============================
+
+``study/givens_pair`` holds a pipelined datapath that applies one complex
+Givens rotation (real cosine, complex sine) to one pair of complex entries
+a clock, with 12 real products, rounding and saturation, in four register
+stages. ``study/givens_pair/run.sh`` checks it on 10,000 random vectors
+against integer arithmetic in Icarus (it also fails on a copy of the
+testbench with one sign of the reference flipped), maps it with Yosys and
+ABC to the RVT and LVT cells at SS, and times it in OpenSTA with an ideal
+941 ps clock and no wire. It printed:
+
+.. code-block:: text
+
+   abc 941 width 16:    Chip area for module '\givens_pair': 2188.399680, worst slack max -112.9
+   abc 941 width 14:    Chip area for module '\givens_pair': 1730.806380, worst slack max -112.5
+   abc 820 width 16:    Chip area for module '\givens_pair': 2206.085220, worst slack max -13.1
+   abc 820 width 14:    Chip area for module '\givens_pair': 1735.909380, worst slack max -21.4
+
+ABC's delay target leaves out the flops' clock-to-output and setup
+times, so the 820 ps target is the nearer one, and neither width closes
+941 ps even there. A lane on the Givens variant rotates up to 3,776 entry
+pairs an estimate (up to 4 r (r (r + 1) / 2 + r^2) for a hypothesis of rank
+r), and an estimate has 396 clk_core cycles at the present report
+interval, so it needs about ten such datapaths, 17,000 to 22,000 um2 before
+the angle computation. That is more than the 12,220 um2 of the present
+minors and determinant units, which the Gram and covariance units (4,720
+um2) would only partly offset.
+
+4. Not run
 ==========
 
 No RTL, model or specification change follows from this run. The givens
 variant fixes only the widths of the rotations, and no design of its
-angle computation, norms, reciprocal and logarithm in fixed point, its
-schedule or its area was made. The root variant takes
+angle computation, norms, reciprocal and logarithm in fixed point or its
+schedule was made. The rotation datapath was not closed at 941 ps, and no
+rotation by shifts and adds (CORDIC) was sized. The root variant takes
 the channel rows H, which the lane does not receive today, since its input
 is the covariance of the estimate.

@@ -197,6 +197,7 @@ placements, and keep every output bit and cycle.
 | `flow/`         | synthesis settings and the Tcl stages of the back end          |
 | `signoff/`      | sign-off configuration, locked limits, open items              |
 | `runs/`         | run table, run records, layout picture                         |
+| `study/`        | sized experiments for the lane's arithmetic, outside the build and CI |
 
 ## Tools
 
@@ -439,7 +440,10 @@ its own database and reruns only when the content of its inputs changes.
   meets them with Givens rotations rounded to 14 bits. The
   frozen outline leaves about 1,470 um2 below the 55% bound, and the
   minors and determinant units hold 12,220 um2 of synthesized area, so a
-  20-bit lane does not fit it by that estimate (record N2). The two checks
+  20-bit lane does not fit it by that estimate. A Givens lane built from
+  the 16-bit rotation datapath of `study/givens_pair` would need about
+  ten of them at about 2,200 um2 each, so it does not fit either (record
+  N2). The two checks
   pass on the 420 channels of `make check-model`, which runs in CI, and two
   channels of the first kind stand in it as listed misses (own checks).
 - The mutants check leaves a mutant of the D mantissa's rounding alive
