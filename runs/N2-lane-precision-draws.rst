@@ -141,13 +141,34 @@ the angle computation. That is more than the 12,220 um2 of the present
 minors and determinant units, which the Gram and covariance units (4,720
 um2) would only partly offset.
 
+``study/cordic_pair`` does the same rotation with three CORDIC rotators
+(the bottom entry's phase, then the real rotation of the real and of the
+imaginary parts), given the angles as direction bits, with the gain
+compensated by shifts and adds. ``study/cordic_pair/run.sh`` checks it on
+10,000 random vectors against floating point within 5 LSB (worst 4.5 LSB
+at 16 bits, 3.9 LSB at 14 bits), sees the check fail with one direction
+bit of the reference flipped, and maps and times it as above. With two
+micro-rotations a stage it printed:
+
+.. code-block:: text
+
+   width  abc per_stage stages latency  cells      area flops   slack
+      16  820         2      8      19  14604 2055.911220  1602  -100.5
+      14  820         2      7      17  11395 1611.017100  1262   -72.1
+
+With three or four micro-rotations a stage it missed by 460 to 880 ps. So
+in this flow a CORDIC rotation is no smaller than the multiplier form,
+because its flops and its 18-bit adders, which ABC maps as ripple chains
+(README, known weaknesses), cost as much as the products. Neither form
+was given the carry-select adders that the Gram and covariance units use.
+
 4. Not run
 ==========
 
 No RTL, model or specification change follows from this run. The givens
 variant fixes only the widths of the rotations, and no design of its
 angle computation, norms, reciprocal and logarithm in fixed point or its
-schedule was made. The rotation datapath was not closed at 941 ps, and no
-rotation by shifts and adds (CORDIC) was sized. The root variant takes
+schedule was made. Neither rotation datapath was closed at 941 ps, and
+the CORDIC one was not tried with one micro-rotation a stage. The root variant takes
 the channel rows H, which the lane does not receive today, since its input
 is the covariance of the estimate.

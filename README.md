@@ -442,8 +442,9 @@ its own database and reruns only when the content of its inputs changes.
   minors and determinant units hold 12,220 um2 of synthesized area, so a
   20-bit lane does not fit it by that estimate. A Givens lane built from
   the 16-bit rotation datapath of `study/givens_pair` would need about
-  ten of them at about 2,200 um2 each, so it does not fit either (record
-  N2). The two checks
+  ten of them at about 2,200 um2 each, and the CORDIC datapath of
+  `study/cordic_pair` is about 2,060 um2, so it does not fit either by
+  that estimate (record N2). The two checks
   pass on the 420 channels of `make check-model`, which runs in CI, and two
   channels of the first kind stand in it as listed misses (own checks).
 - The mutants check leaves a mutant of the D mantissa's rounding alive
