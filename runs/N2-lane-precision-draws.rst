@@ -139,7 +139,11 @@ r), and an estimate has 396 clk_core cycles at the present report
 interval, so it needs about ten such datapaths, 17,000 to 22,000 um2 before
 the angle computation. That is more than the 12,220 um2 of the present
 minors and determinant units, which the Gram and covariance units (4,720
-um2) would only partly offset.
+um2) would only partly offset. Hypotheses of rank 1 and 2 have closed
+forms that need no rotation, and ranks 3 and 4 alone rotate up to 2,624
+entry pairs, about seven datapaths or 15,000 um2, again before the angle
+computation. Whether such a lane fits the outline is therefore not
+settled by these figures.
 
 ``study/cordic_pair`` does the same rotation with three CORDIC rotators
 (the bottom entry's phase, then the real rotation of the real and of the
@@ -156,8 +160,8 @@ micro-rotations a stage it printed:
       16  820         2      8      19  14604 2055.911220  1602  -100.5
       14  820         2      7      17  11395 1611.017100  1262   -72.1
 
-With three or four micro-rotations a stage it missed by 460 to 880 ps. So
-in this flow a CORDIC rotation is no smaller than the multiplier form,
+With three or four micro-rotations a stage it missed by 460 to 880 ps. In
+this flow a CORDIC rotation is thus no smaller than the multiplier form,
 because its flops and its 18-bit adders, which ABC maps as ripple chains
 (README, known weaknesses), cost as much as the products. Neither form
 was given the carry-select adders that the Gram and covariance units use.

@@ -440,11 +440,11 @@ its own database and reruns only when the content of its inputs changes.
   meets them with Givens rotations rounded to 14 bits. The
   frozen outline leaves about 1,470 um2 below the 55% bound, and the
   minors and determinant units hold 12,220 um2 of synthesized area, so a
-  20-bit lane does not fit it by that estimate. A Givens lane built from
-  the 16-bit rotation datapath of `study/givens_pair` would need about
-  ten of them at about 2,200 um2 each, and the CORDIC datapath of
-  `study/cordic_pair` is about 2,060 um2, so it does not fit either by
-  that estimate (record N2). The two checks
+  20-bit lane does not fit it by that estimate. A Givens lane would need
+  seven to ten rotation datapaths of about 2,100 to 2,200 um2 each
+  (`study/givens_pair`, `study/cordic_pair`), as much as the units it
+  replaces or more, so whether it fits is not settled (record N2). The
+  two checks
   pass on the 420 channels of `make check-model`, which runs in CI, and two
   channels of the first kind stand in it as listed misses (own checks).
 - The mutants check leaves a mutant of the D mantissa's rounding alive
