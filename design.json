@@ -11,10 +11,10 @@
     "rtl/estimate_buffer.sv",
     "rtl/hypothesis_lane.sv",
     "rtl/lane_backend.sv",
-    "rtl/lane_determinant.sv",
+    "rtl/lane_eliminate.sv",
     "rtl/lane_gram.sv",
-    "rtl/lane_minors.sv",
     "rtl/lane_normalize.sv",
+    "rtl/lane_product.sv",
     "rtl/log2_table.sv",
     "rtl/pmi.sv",
     "rtl/register_file.sv",

@@ -185,78 +185,77 @@ The register ``NOISE`` holds sigma^2 in units of the covariance LSB (24 bits,
 unsigned). The lane loads L = 4 r sigma^2 on the diagonal:
 A[c][c] = G[c][c] + L for c < r, and A[a][b] = G[a][b] off the diagonal.
 
-The r by r matrix A is then normalized to 16 bits. M is the largest A[c][c]
+The r by r matrix A is then normalized to 20 bits. M is the largest A[c][c]
 for c < r. The exponent is e = msb(M) for M > 0 and e = 0 for M <= 0 (M can be
 negative only for a covariance that is not positive semidefinite). Every value
 x of A is mapped to
 
 .. code-block:: text
 
-   n(x) = sat_16(x * 2^(14 - e))           e <= 14, exact
-   n(x) = sat_16(rne(x, e - 14))           e > 14
+   n(x) = sat_20(x * 2^(18 - e))           e <= 18, exact
+   n(x) = sat_20(rne(x, e - 18))           e > 18
 
-The normalized diagonal entries a[c] lie in 0 .. 32767 (Q1.15), the largest in
-16384 .. 32767. Off-diagonal entries b[i][j] (i < j) are complex Q1.15. The
-loading L is not normalized. The back end reduces it to its own mantissa and
-exponent and applies e there (section 3.8). For r < 4 the matrix is padded to
-4 by 4: a[c] = 16384 (0.5) and b[i][c] = 0 for c >= r. The padding multiplies
-both the determinant and the principal minors of the used layers by the same
-power of two, so the SINR is unchanged.
+The result is the Hermitian matrix X. Its diagonal entries X[c][c] lie in
+0 .. 2^19 - 1, the largest in 2^18 .. 2^19 - 1. The entries X[i][j] with i < j
+are complex, and X[j][i] is the conjugate of X[i][j]. For r < 4 the matrix is
+padded to 4 by 4 with X[c][c] = 2^18 and X[i][c] = 0 for c >= r. A padded
+index changes no SINR of a used layer (section 3.7). The loading L is not
+normalized. The back end applies it and e (section 3.8).
 
-3.7 Diagonal of the inverse
----------------------------
+3.7 Elimination
+---------------
 
-The lane computes the MMSE SINR of layer k as
-SINR_k + 1 = det(A) / (L C_k), where C_k is the principal minor of A without
-row and column k. All products below are exact integers, and each result is
-rounded once.
+The lane computes the MMSE SINR of layer k as SINR_k + 1 = S_k / L, where
+S_k = 1 / [A^-1][k][k] is the Schur complement of the other layers in A. It
+forms S_k by Gaussian elimination without division, in two halves of two
+pivot steps each. The following table gives the pivots of each half and
+the pair of layers that it leaves.
 
-The two-by-two principal minor of indices i, j is
-``P[i][j] = a[i] a[j] - |b[i][j]|^2`` (Q2.30, exact).
+====== ================ ============ ==========
+Half   First pivot p    Second q     Pair s, t
+====== ================ ============ ==========
+0      3                2            0, 1
+1      0                1            2, 3
+====== ================ ============ ==========
 
-The three-by-three principal minor of indices i < j < k is
-
-.. code-block:: text
-
-   t    = b[i][j] * b[j][k]                             (complex, exact, Q.30)
-   u    = tre * bre[i][k] + tim * bim[i][k]            (Re(t conj(b[i][k])), Q.45)
-   det3 = rne( a[i]*P[j][k] - a[j]*|b[i][k]|^2 - a[k]*|b[i][j]|^2 + 2u , 15)
-   C    = clamp(det3, 0, 2^31 - 1)                     (Q.30)
-
-C_k is C of the three indices other than k (C_0 from 1, 2, 3; C_1 from
-0, 2, 3; C_2 from 0, 1, 3; C_3 from 0, 1, 2).
-
-The determinant uses the adjugate of the upper three-by-three block B
-(indices 0 to 2) and the last column x = (b[0][3], b[1][3], b[2][3]):
+A pivot step on p over the index set I (the indices not yet eliminated,
+p excluded) forms, for i <= j in I,
 
 .. code-block:: text
 
-   adj[0][0] = P[1][2]     adj[1][1] = P[0][2]     adj[2][2] = P[0][1]
-   adj[0][1] = b[0][2] conj(b[1][2]) - a[2] b[0][1]
-   adj[0][2] = b[0][1] b[1][2]       - a[1] b[0][2]
-   adj[1][2] = conj(b[0][1]) b[0][2] - a[0] b[1][2]
-   adj[j][i] = conj(adj[i][j])                         (all exact, Q.30)
-   v[i] = rne( sum over j of adj[i][j] x[j] , 15)     (complex, Q.30, one rounding per part)
-   q    = sum over i of ( xre[i] vre[i] + xim[i] vim[i] )      (Q.45, exact)
-   D    = clamp( rne( a[3] * C_3 - q , 15), 0, 2^31 - 1)       (Q.30)
+   Y[i][j] = X[p][p] X[i][j] - X[i][p] X[p][j]          (exact; real for i = j)
+   f       = msb( largest Y[i][i] over I )
+   X'[i][j] = n_f(Y[i][j])                               (each part)
+
+where n_f is the mapping of section 3.6 with f in place of e. The first step
+of a half runs on X over the three indices other than p, and the second on
+X' over the pair. Each step multiplies the Schur complement by X[p][p] and
+scales it to 20 bits, so that its largest diagonal again has its leading one
+at bit 18. The half then forms
+
+.. code-block:: text
+
+   det = X''[s][s] X''[t][t] - |X''[s][t]|^2            (exact)
+   Pi  = X[p][p] X'[q][q]                                (exact)
+
+and for layer s, with C_s = X''[t][t] (layer t alike, with C_t = X''[s][s]),
+
+.. code-block:: text
+
+   SINR_s + 1 = det 2^(e + f1 + f2 - 54) / (L Pi C_s)
+
+where f1 and f2 are the exponents of the half's two steps. A half is void
+where a pivot X[p][p] or X'[q][q] is 0 or less, or where a step's largest
+Y[i][i] is 0 or less. These arise only where the rounded matrix is not
+positive definite. A padded pivot scales the other entries by 2^18 and f
+undoes it exactly, so that for r < 4 each used layer's SINR is that of the
+r by r matrix. Layers 0 and 1 take half 0, and layers 2 and 3 take half 1.
 
 3.8 Reciprocal, SINR and mutual information
 -------------------------------------------
 
-The back end forms SINR_k + 1 = D' 2^(e + 1) / (L C_k), which is
-D' 2^15 / (n(L) C_k) with n(L) = L 2^(14 - e) taken without rounding. D' is D,
-or a lower value where the rounding of D may be a large part of it:
-
-.. code-block:: text
-
-   S  = a[3] + sum over i < 3 of ( |bre[i][3]| + |bim[i][3]| )
-   W  = S + 3 (C_0 + ... + C_(r-1))                 (the used layers only)
-   D4 = 0                           where a used C_k is 0
-   D4 = 4 D - 2 - ceil(W / 2^14)    elsewhere, where W > (D - 1) 2^15
-   D4 = 4 D                         elsewhere         (D4 = 4 D', two fraction bits)
-
-D4, L and C_k are first reduced to 16-bit mantissas. For a positive integer X
-with eX = msb(X), the mantissa mX is
+det, Pi, L and C_k are first reduced to 16-bit mantissas. For a positive
+integer X with eX = msb(X), the mantissa mX is
 
 .. code-block:: text
 
@@ -268,72 +267,59 @@ For each layer k < r it computes, in one cycle of throughput:
 
 .. code-block:: text
 
-   if D4 <= 0:              MI = 0
-   else if L == 0:          MI = 255
-   q  = mL * mC                                     (exact, 2^30 .. 2^32 - 1)
-   eq, mq                                           (mantissa of q as above)
+   if void, det <= 0 or C_k <= 0:   MI = 0
+   else if L == 0:                  MI = 255
+   z  = mL * mPi                                    (exact, 2^30 .. 2^32 - 1)
+   ez, mz                                           (mantissa of z as above)
+   q  = mz * mC                                     (exact, 2^30 .. 2^32 - 1)
+   eq, mq                                           (mantissa of q)
    r0 = SEED[ (mq >> 9) & 63 ]                      (Q0.16)
    s  = rne(mq * r0, 15)                            (Q.16)
    r1 = rne(r0 * (131072 - s), 16)                  (Q.16, one Newton step)
    P  = mD * r1                                     (exact, 2^29 .. 2^33)
    eP = msb(P)
    f  = (P >> (eP - 8)) & 255
-   T  = 1024 (eP + eD - 2 + e - eL - eC - eq) + LOG2[f]      (Q.10)
+   T  = 1024 (eP + eD + e + f1 + f2 - eq - ez - eL - ePi - eC - 25) + LOG2[f]   (Q.10)
    MI = clamp( rne(T, 5), 0, 255 )
 
-where eD and mD are taken from D4, and eC and mC from C_k. ``SEED[i] = rne(2^16 / (1 + (i + 0.5) / 64))``
-and ``LOG2[f] = rne(1024 log2(1 + (f + 0.5) / 256))`` are fixed tables of 64
+where eD and mD are taken from det, ePi and mPi from Pi, and eC and mC from
+C_k. ``SEED[i] = rne(2^16 / (1 + (i + 0.5) / 64))`` and
+``LOG2[f] = rne(1024 log2(1 + (f + 0.5) / 256))`` are fixed tables of 64
 entries of 16 bits and 256 entries of 10 bits, generated by ``model/tables.py``.
 For every mq, r1 is within 5 LSB of 2^31 / mq. P is then
-(SINR_k + 1) 2^(eq + eL + eC - eD + 2 - e), so MI is log2(1 + SINR_k) in Q3.5,
-the mutual information of layer k in bits. A hypothesis of rank r gives r
-values, one per cycle, in layer order.
+(SINR_k + 1) 2^(eq + ez + eL + ePi + eC + 25 - eD - e - f1 - f2), so MI is
+log2(1 + SINR_k) in Q3.5, the mutual information of layer k in bits. A
+hypothesis of rank r gives r values, one per cycle, in layer order.
 
-D' = D - 1/2 - W / 2^16, rounded down to a quarter LSB, is D less an estimate of
-its error in its own LSB. The 1/2 is the rounding of D itself. S / 2^16 bounds
-the roundings of C_3 (1/2 LSB, weighted by a[3] / 2^15) and of the six parts of
-v (1/2 LSB each, weighted by |x| / 2^15). 3 (C_0 + ... + C_(r-1)) / 2^16 is the
-first-order change of D when every used diagonal entry moves by 1.5 LSB, which
-stands for the rounding of all normalized entries to 16 bits. D is replaced
-where the estimate exceeds D / 2, that is where the arithmetic does not
-determine D to within a factor of two. Elsewhere D is used as it is. Such a D
-arises where a hypothesis has weak layers whose eigenvalues lie near the
-loading or near the rounding of the normalized entries: more layers than the
-channel carries at high SNR, or weak beams beside a strong one. A D' of 0 or
-less gives MI 0 on every layer of the hypothesis. A used C_k of 0 was clamped
-from a negative value, so the rounded matrix is not positive definite and D
-is not determined, and it also gives MI 0 on every layer. The weight 3 of
-the minors was set on the draws below: 2 left layers up to 33.6 LSB above
-the MMSE value, and 4 lost more on correlated channels.
+A void half, a det of 0 or less, or a C_k of 0 or less gives MI 0 on the
+layers concerned. Each arises only where the rounding of the entries leaves
+a matrix that is not positive definite, and none arose on the draws below.
 
-The model checks of ``model/check_numerics.py`` give the following accuracy.
+The elimination rounds only once per step, at the scale of the Schur
+complement that the step leaves, so its error is that of the 20-bit entries
+of X, about 2^-19 M on each eigenvalue of A. A layer whose Schur complement
+lies near the loading is thus determined to within about 2^-19 M / L of
+itself. The model checks of ``model/check_numerics.py`` give the following
+accuracy.
 
-* For cond(A) < 100, n(L) >= 512 and every used Gram diagonal G[c][c] of at
-  least 1,024 LSB, MI is within 1 LSB of 32 log2(1 + SINR_k) computed in
-  floating point from the unquantized Gram matrix (5,552 layers, worst 0.57
-  LSB). Below 1,024 LSB the rounding of the covariance to its LSB dominates
-  (worst 3.6 LSB in the same draw).
-* Run N1 drew 1,000 channels of each of six classes at each of 10, 15, ...,
+* For cond(A) < 100 and every used Gram diagonal G[c][c] of at least 1,024
+  LSB, MI is within 1 LSB of 32 log2(1 + SINR_k) computed in floating point
+  from the unquantized Gram matrix (7,590 layers, worst 0.58 LSB). Below
+  1,024 LSB the rounding of the covariance to its LSB dominates (worst 3.6
+  LSB in the same draw).
+* Run N3 drew 1,000 channels of each of six classes at each of 10, 15, ...,
   40 dB SNR per element, 42,000 in all: i.i.d., exponentially correlated at
   both ends with rho 0.7 and 0.9, Rician with K = 10 and 20 dB, and rank
   one. The SNR is the mean of |H[r][p]|^2 2^-10 over ``NOISE``, with
   ``NOISE`` drawn from 4, 16, 64, 256 and 1,024, and H is rounded and
   saturated to 16 bits. On these draws:
 
-  * No layer of a hypothesis whose D is replaced lies above the floating
-    point MMSE value clamped at 255 (398,208 layers).
-  * For rank-one and K = 20 dB channels at 25 to 40 dB, no layer lies more
-    than 24 LSB above that value (8,000 channels, worst 20.4 LSB).
-  * 59 choices (0.14%) lose more than a quarter bit against the floating
-    point best where the arithmetic of release 1.0.1 lost no more, up to
-    2.22 bits, all at 30 to 40 dB on correlated (rho 0.9), Rician and
-    rank-one channels. There D is 1 or 2 LSB, so its own rounding is as
-    large as the difference between a determined D and one that is mostly
-    rounding, and the estimate replaces both.
-  * On 2 of the 7,000 rank-one channels a rank above that of the floating
-    point best is chosen at a cost of more than a quarter bit (worst 0.46
-    bit), where the rounding of the 16-bit entries moves a weak layer by
-    slightly more than the estimate allows.
+  * No choice loses more than a quarter bit against the floating point
+    best where the arithmetic of release 1.0.1 lost no more.
+  * No choice of a rank above that of the floating point best costs more
+    than a quarter bit.
+  * No layer lies more than 24 LSB above the floating point MMSE value
+    clamped at 255 (worst 7.4 LSB).
 
 4. Report search
 ================

@@ -13,16 +13,15 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import minors_lane as previous  # noqa: E402
 import numerics as nm  # noqa: E402
 import tables  # noqa: E402
 
 MI_TOLERANCE = 1.0
-MIN_LN = 512
 MIN_GRAM_DIAGONAL = 1024
 MAX_CONDITION = 100.0
 HIGH_SNR_EXCESS = 24
 HIGH_RANK_COST = 0.25
-REPLACED_EXCESS = 1.0
 CLASS_CHANNELS = 10
 RECIPROCAL_TOLERANCE = 5.0
 
@@ -272,7 +271,7 @@ def sinr_errors(minimum_diagonal):
             if min(trace["G"][(c, c)][0] for c in range(trace["rank"])) < minimum_diagonal:
                 continue
             sinr, condition = float_sinr_plus_one(cov, h, noise)
-            if condition > MAX_CONDITION or nm.normalize_value(trace["L"], trace["e"]) < MIN_LN:
+            if condition > MAX_CONDITION:
                 continue
             for k, value in enumerate(sinr):
                 reference = 32 * np.log2(value)
@@ -284,8 +283,8 @@ def sinr_errors(minimum_diagonal):
 
 def check_sinr():
     worst, compared = sinr_errors(MIN_GRAM_DIAGONAL)
-    report("MI within %.1f LSB of 32 log2(SINR + 1), cond(A) < %d, Ln >= %d, Gram diagonal >= %d"
-           % (MI_TOLERANCE, MAX_CONDITION, MIN_LN, MIN_GRAM_DIAGONAL),
+    report("MI within %.1f LSB of 32 log2(SINR + 1), cond(A) < %d, Gram diagonal >= %d"
+           % (MI_TOLERANCE, MAX_CONDITION, MIN_GRAM_DIAGONAL),
            compared > 4000 and worst <= MI_TOLERANCE,
            "%d layers, worst %.3f LSB" % (compared, worst))
 
@@ -304,9 +303,11 @@ def float_layer_mi(cov, h, noise):
     return [32 * np.log2(value) for value in sinr]
 
 
-def choose(cov, noise, release_1_0_1=False):
-    """Hypothesis with the largest summed MI, the lower index on ties"""
-    sums = [sum(nm.lane_mi(cov, h, noise, release_1_0_1)) for h in range(96)]
+def choose(cov, noise, lane=None):
+    """Hypothesis with the largest summed MI, the lower index on ties, of the
+    present lane or of another lane_mi"""
+    lane = nm.lane_mi if lane is None else lane
+    sums = [sum(lane(cov, h, noise)) for h in range(96)]
     return max(range(96), key=lambda h: (sums[h], -h))
 
 
@@ -316,52 +317,52 @@ def float_capacity(cov, h, noise):
 
 
 # Channels of the lane's high-SNR cases: NOISE and est_data of rows 0 to 3,
-# the hypothesis that release 1.0.1 reported where it was right, and for a
-# case that the lane is known to fail, the reason
-LANE_DETERMINANT_MISS = ("a weak layer's determinant of 1 or 2 LSB, which the 16-bit "
-                         "normalized entries do not determine (README, known weaknesses)")
+# the hypothesis that release 1.0.1 reported where it was right, and the
+# earlier lane that chose more than a quarter bit below the best, if any.
+# The rank 4 hypotheses of i1,1 = l and l + 4 hold the same columns in
+# another order, so either is right where the best is one of them.
+RELEASE_1_0_1 = ("release 1.0.1", lambda cov, h, noise: previous.lane_mi(cov, h, noise, release_1_0_1=True))
+COMMIT_603ABDE = ("the lane of commit 603abde", lambda cov, h, noise: previous.lane_mi(cov, h, noise))
 
 HIGH_SNR_CASES = [
-    ("flat H = 16000 at 36 dB", 0x40, [0x00003E8000003E8000003E8000003E80] * 4, None),
+    ("flat H = 16000 at 36 dB", 0x40, [0x00003E8000003E8000003E8000003E80] * 4, None, RELEASE_1_0_1),
     ("one strong beam at 18.5 dB", 0x1F,
      [0x071efe1f03b9f981027f071d064f035f, 0xfa2f00dafd2303f10052facdfb93fd1c,
-      0x0044031f029903e7fc2cfe7efd0f0229, 0xfacefdd7fa0d01570292fa21fe68f992], 83),
+      0x0044031f029903e7fc2cfe7efd0f0229, 0xfacefdd7fa0d01570292fa21fe68f992], 83, None),
     ("correlated at 28.3 dB", 0x4,
      [0xfa380459fc1603a5fb52032bfa080558, 0xfce804edfd2e0195fc1f01fcfc0504b0,
-      0xfa5e06b1f96d03a2fc3306c3fc580880, 0xfab00320face00d2fba901acfc4504fa], 80),
+      0xfa5e06b1f96d03a2fc3306c3fc580880, 0xfab00320face00d2fba901acfc4504fa], 80, None),
     ("correlated at 40.1 dB", 0x10,
      [0x324416f71eaa0af826eef6b11ea1edab, 0x272c16180e8b1c593b2a1fd43bc9f055,
-      0xfa4fe581f678ec97365710153de3e3e6, 0xfefbe256eac9c3503079e0f331c3cf30], 82),
+      0xfa4fe581f678ec97365710153de3e3e6, 0xfefbe256eac9c3503079e0f331c3cf30], 82, None),
     ("rank one at 39.3 dB", 0x10,
      [0xf9c40899fff70526075bfb8405a4fb40, 0xfebe1a5a06ef0abf092eecab0542ee74,
-      0xd75ea842d73fe8db02fb4e620cb341ed, 0xd07ed317e09cfbaf1585307918802637], None),
+      0xd75ea842d73fe8db02fb4e620cb341ed, 0xd07ed317e09cfbaf1585307918802637], None, RELEASE_1_0_1),
     ("Rician K = 20 dB at 30 dB", 0x40,
      [0xe67df61dd78e12490ff91bda2ef220b6, 0x00afecffecddef49f55210d0fc781e31,
-      0x11d4fae10ee9e7f3f2d1fa3ae1d901dc, 0xeda60d9ef952243217cd05c2281aeeb2], None,
-     LANE_DETERMINANT_MISS),
+      0x11d4fae10ee9e7f3f2d1fa3ae1d901dc, 0xeda60d9ef952243217cd05c2281aeeb2], None, COMMIT_603ABDE),
     ("correlated (rho 0.9) at 40 dB", 0x4,
      [0xf0f0187fea39173cec90115cf10a0de1, 0xf86d19e1f17816e5f3b114cbf83212c3,
-      0xf91112c7f0b810d7ee0010f0f2a70caa, 0xf0681352e9681138e9251042ee740ec9], None,
-     LANE_DETERMINANT_MISS),
+      0xf91112c7f0b810d7ee0010f0f2a70caa, 0xf0681352e9681138e9251042ee740ec9], None, COMMIT_603ABDE),
 ]
 
 
 def check_high_snr_cases():
-    for entry in HIGH_SNR_CASES:
-        name, noise, words, previous = entry[:4]
-        miss = entry[4] if len(entry) > 4 else None
+    for name, noise, words, released, earlier in HIGH_SNR_CASES:
         cov = nm.covariance([nm.unpack_word(word) for word in words])
         capacity = [float_capacity(cov, h, noise) for h in range(96)]
         best = max(range(96), key=lambda h: capacity[h])
         chosen = choose(cov, noise)
         cost = capacity[best] - capacity[chosen]
-        passed = cost <= HIGH_RANK_COST and (previous is None or chosen == previous)
-        title = "%s: choice within %.2f bit of the floating point best" % (name, HIGH_RANK_COST)
-        detail = "h %d, best h %d, %.2f bits" % (chosen, best, cost)
-        if miss:
-            report_listed(title, passed, detail, miss)
-        else:
-            report(title, passed, detail)
+        report("%s: choice within %.2f bit of the floating point best" % (name, HIGH_RANK_COST),
+               cost <= HIGH_RANK_COST and (released is None or chosen == released),
+               "h %d, best h %d, %.2f bits" % (chosen, best, cost))
+        if earlier:
+            label, lane = earlier
+            wrong = choose(cov, noise, lane)
+            cost = capacity[best] - capacity[wrong]
+            report("%s: the same check fails on %s" % (name, label), cost > HIGH_RANK_COST,
+                   "h %d, %.2f bits" % (wrong, cost))
 
 
 # ----------------------------------------------------------------------------
@@ -413,27 +414,21 @@ def class_draw(job):
     sums = []
     old_sums = []
     excess = -255.0
-    replaced_excess = -255.0
-    replaced_layers = 0
     for h in range(96):
         reference = [min(max(value, 0.0), 255.0) for value in float_layer_mi(cov, h, noise)]
         capacity.append(sum(reference) / 32)
         trace = nm.lane_trace(cov, h, noise)
         sums.append(sum(trace["MI"]))
-        old_sums.append(sum(nm.lane_mi(cov, h, noise, release_1_0_1=True)))
+        old_sums.append(sum(previous.lane_mi(cov, h, noise, release_1_0_1=True)))
         for value, exact in zip(trace["MI"], reference):
             excess = max(excess, value - exact)
-            if trace["replaced"]:
-                replaced_layers += 1
-                replaced_excess = max(replaced_excess, value - exact)
     best = max(range(96), key=lambda h: capacity[h])
     chosen = max(range(96), key=lambda h: (sums[h], -h))
     old = max(range(96), key=lambda h: (old_sums[h], -h))
     return {"class": name, "snr": snr_db, "loss": capacity[best] - capacity[chosen],
             "old_loss": capacity[best] - capacity[old],
             "higher_rank": nm.codebook(chosen)["rank"] > nm.codebook(best)["rank"],
-            "excess": excess, "replaced_layers": replaced_layers,
-            "replaced_excess": replaced_excess}
+            "excess": excess}
 
 
 def check_classes(count, workers):
@@ -459,11 +454,10 @@ def check_classes(count, workers):
     report("%d channels a class and SNR, 10 to 40 dB: no choice loses over %.2f bit where release "
            "1.0.1 lost no more" % (count, HIGH_RANK_COST), not worse, detail)
 
-    rank_one = [d for d in draws if d["class"] == "rank one"]
-    higher = [d for d in rank_one if d["higher_rank"] and d["loss"] > HIGH_RANK_COST]
-    report("rank-one channels, 10 to 40 dB: no higher rank than the floating point best costs over "
+    higher = [d for d in draws if d["higher_rank"] and d["loss"] > HIGH_RANK_COST]
+    report("every class, 10 to 40 dB: no higher rank than the floating point best costs over "
            "%.2f bit" % HIGH_RANK_COST, not higher,
-           "%d of %d channels, worst %.2f bits" % (len(higher), len(rank_one),
+           "%d of %d channels, worst %.2f bits" % (len(higher), len(draws),
                                                    max([d["loss"] for d in higher] or [0.0])))
 
     high = [d for d in draws if d["class"] in ("rank one", "Rician K = 20 dB") and d["snr"] >= 25]
@@ -472,11 +466,9 @@ def check_classes(count, workers):
            % HIGH_SNR_EXCESS, worst <= HIGH_SNR_EXCESS,
            "%d channels, worst %.1f LSB" % (len(high), worst))
 
-    layers = sum(d["replaced_layers"] for d in draws)
-    worst = max(d["replaced_excess"] for d in draws)
-    report("layers of hypotheses whose D is replaced: none over %.1f LSB above MMSE"
-           % REPLACED_EXCESS, layers > 0 and worst <= REPLACED_EXCESS,
-           "%d layers, worst %.1f LSB" % (layers, worst))
+    worst = max(d["excess"] for d in draws)
+    report("every class, 10 to 40 dB: no layer over %d LSB above MMSE" % HIGH_SNR_EXCESS,
+           worst <= HIGH_SNR_EXCESS, "%d channels, worst %.1f LSB" % (len(draws), worst))
     return draws
 
 

@@ -105,115 +105,6 @@ def group_mask(*hypotheses):
 
 
 # ----------------------------------------------------------------------------
-# Lane front end on many estimates at once
-# ----------------------------------------------------------------------------
-
-# The same integer steps as numerics.lane_trace up to D, on int64 arrays, for
-# rank 4 only. It is a fast filter for searches, and every estimate that it
-# picks is checked again with numerics.
-
-def rne_array(x, n):
-    n = np.asarray(n, dtype=np.int64)
-    quotient = x >> n
-    remainder = x - (quotient << n)
-    half = np.where(n > 0, np.left_shift(np.int64(1), np.maximum(n - 1, 0)), 0)
-    return quotient + ((n > 0) & ((remainder > half) | ((remainder == half) & (quotient & 1 == 1))))
-
-
-def msb_array(x):
-    top = np.zeros_like(x)
-    for k in range(1, 48):
-        top += (x >> k) > 0
-    return top
-
-
-def covariance_array(h):
-    re = np.rint(h.real).astype(np.int64)
-    im = np.rint(h.imag).astype(np.int64)
-    limit = 1 << 23
-    cov = {}
-    for p in range(4):
-        for q in range(4):
-            total_re = (re[:, :, p] * re[:, :, q] + im[:, :, p] * im[:, :, q]).sum(axis=1)
-            total_im = (re[:, :, p] * im[:, :, q] - im[:, :, p] * re[:, :, q]).sum(axis=1)
-            cov[(p, q)] = (np.clip(rne_array(total_re, 10), -limit, limit - 1),
-                           np.clip(rne_array(total_im, 10), -limit, limit - 1))
-    return cov
-
-
-def determinant_array(cov, hypothesis, noise):
-    """D and the real parts of adj x before their rounding to v"""
-    def cmul(x, y):
-        return (x[0] * y[0] - x[1] * y[1], x[0] * y[1] + x[1] * y[0])
-
-    def conj(x):
-        return (x[0], -x[1])
-
-    # Gram matrix, as numerics.gram
-    phases = numerics.codebook(hypothesis)['phases']
-    g = {}
-    for a in range(4):
-        for b in range(a, 4):
-            even = [0, 0]
-            odd = [0, 0]
-            for p in range(4):
-                for q in range(4):
-                    d = (phases[b][q] - phases[a][p]) % 8
-                    re, im = cov[(p, q)]
-                    term = [(re, im), (-im, re), (-re, -im), (im, -re)][(d >> 1) % 4]
-                    target = odd if d & 1 else even
-                    target[0] = target[0] + term[0]
-                    target[1] = target[1] + term[1]
-            g[(a, b)] = (even[0] + rne_array(numerics.K * (odd[0] - odd[1]), 16),
-                         even[1] + rne_array(numerics.K * (odd[0] + odd[1]), 16))
-
-    # Loading and normalization
-    diagonal = [g[(c, c)][0] + 16 * noise for c in range(4)]
-    largest = np.maximum.reduce(diagonal)
-    e = np.where(largest > 0, msb_array(np.maximum(largest, 1)), 0)
-
-    def normalize(x):
-        left = np.left_shift(x, np.maximum(14 - e, 0))
-        right = rne_array(x, np.maximum(e - 14, 0))
-        return np.clip(np.where(e <= 14, left, right), -32768, 32767)
-
-    a = [normalize(value) for value in diagonal]
-    b = {pair: (normalize(g[pair][0]), normalize(g[pair][1])) for pair in numerics.PAIRS}
-
-    # Minors, adjugate and D, as numerics.determinant
-    def minor2(i, j):
-        return a[i] * a[j] - (b[(i, j)][0] ** 2 + b[(i, j)][1] ** 2)
-
-    t = cmul(b[(0, 1)], b[(1, 2)])
-    total = (a[0] * minor2(1, 2) - a[1] * (b[(0, 2)][0] ** 2 + b[(0, 2)][1] ** 2)
-             - a[2] * (b[(0, 1)][0] ** 2 + b[(0, 1)][1] ** 2)
-             + 2 * (t[0] * b[(0, 2)][0] + t[1] * b[(0, 2)][1]))
-    c3 = np.clip(rne_array(total, 15), 0, numerics.CLAMP31)
-
-    zero = np.zeros_like(a[0])
-    adj01 = cmul(b[(0, 2)], conj(b[(1, 2)]))
-    adj02 = cmul(b[(0, 1)], b[(1, 2)])
-    adj12 = cmul(conj(b[(0, 1)]), b[(0, 2)])
-    adj01 = (adj01[0] - a[2] * b[(0, 1)][0], adj01[1] - a[2] * b[(0, 1)][1])
-    adj02 = (adj02[0] - a[1] * b[(0, 2)][0], adj02[1] - a[1] * b[(0, 2)][1])
-    adj12 = (adj12[0] - a[0] * b[(1, 2)][0], adj12[1] - a[0] * b[(1, 2)][1])
-    adj = [[(minor2(1, 2), zero), adj01, adj02],
-           [conj(adj01), (minor2(0, 2), zero), adj12],
-           [conj(adj02), conj(adj12), (minor2(0, 1), zero)]]
-    x = [b[(0, 3)], b[(1, 3)], b[(2, 3)]]
-    sums = []
-    q = 0
-    for i in range(3):
-        products = [cmul(adj[i][j], x[j]) for j in range(3)]
-        total_re = sum(product[0] for product in products)
-        total_im = sum(product[1] for product in products)
-        sums.append(total_re)
-        q = q + x[i][0] * rne_array(total_re, 15) + x[i][1] * rne_array(total_im, 15)
-    d = np.clip(rne_array(a[3] * c3 - q, 15), 0, numerics.CLAMP31)
-    return d, sums
-
-
-# ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
 
@@ -902,9 +793,9 @@ def diagonal_channel(length, magnitudes, coupling):
 
 
 def mantissa_carries(estimate, noise, hypothesis):
-    """Mantissas of L, D, C_k and q that round up to 65536"""
+    """Mantissas of L, det, Pi, z, C_k and q that round up to 65536"""
     def carry(value):
-        top = numerics.msb(value) if value > 0 else 0
+        top = numerics.msb(value) if value is not None and value > 0 else 0
         return top > 15 and numerics.rne(value, top - 15) == 1 << 16
 
     cov = numerics.covariance([[(int(x.real), int(x.imag)) for x in row]
@@ -913,12 +804,16 @@ def mantissa_carries(estimate, noise, hypothesis):
     found = set()
     if carry(trace['L']):
         found.add('L')
-    if carry(trace['D']):
-        found.add('D')
-    if any(carry(trace['C'][k]) for k in range(trace['rank'])):
-        found.add('C')
-    if any(layer['q'] is not None and carry(layer['q']) for layer in trace['layers']):
-        found.add('q')
+    for k, layer in enumerate(trace['layers']):
+        if layer['mD'] is None:
+            continue
+        result = trace['halves'][k >> 1]
+        s, t = result['pair']
+        partner = t if k == s else s
+        for name, value in (('D', result['det']), ('Pi', result['Pi']), ('z', layer['z']),
+                            ('C', result['second']['X'][(partner, partner)][0]), ('q', layer['q'])):
+            if carry(value):
+                found.add(name)
     return found
 
 
@@ -928,11 +823,13 @@ def case_corners(directory):
     # Full reports of one repeated estimate, each with a mantissa of the back
     # end at 65536 after rounding, where the exponent takes the carry
     plans = [
-        # carry  magnitudes                  coupling  noise      hypothesis
-        ('q',    (5787, 5787, 5787, 5798),   9,        16385,     32),
-        ('C',    (5788, 5788, 5788, 5796),   10,       10923,     64),
-        ('D',    (5791, 5791, 5791, 5798),   0,        16384,     32),
-        ('L',    (5791, 5791, 5791, 5798),   0,        0xFFFFFF,  32),
+        # carry  magnitudes                    coupling  noise      hypothesis
+        ('q',    (5791, 5799, 5791, 5792),     1,        8191,      80),
+        ('C',    (5796, 5796, 5789, 5789),     39,       10923,     64),
+        ('D',    (5779, 5798, 5802, 5791),     21,       10923,     64),
+        ('L',    (5797, 5803, 5781, 5787),     7,        0xFFFFFF,  0),
+        ('Pi',   (5796, 5798, 5796, 5802),     22,       10923,     64),
+        ('z',    (14799, 12516, 9962, 11374),  6,        66186,     71),
     ]
     for index, (carry, magnitudes, coupling, noise, hypothesis) in enumerate(plans):
         h = diagonal_channel(137, magnitudes, coupling)
@@ -1002,33 +899,62 @@ def flat_rank_one(rng, count, low, high):
     return np.rint(h.real) + 1j * np.rint(h.imag)
 
 
-def other_rounding(trace, row, total):
-    """Summed MI with Re v[row] rounded the other way from rne(total, 15)"""
-    fraction = (total & 0x7FFF) - 0x4000
-    rounded_up = fraction > 0 or (fraction == 0 and (total >> 15) & 1)
-    v = [list(value) for value in trace['v']]
-    v[row][0] += -1 if rounded_up else 1
-    a, b = trace['a'], trace['b']
-    x = [b[(0, 3)], b[(1, 3)], b[(2, 3)]]
-    q = sum(x[i][0] * v[i][0] + x[i][1] * v[i][1] for i in range(3))
-    d = numerics.clamp(numerics.rne(a[3] * trace['C'][3] - q, 15), 0, numerics.CLAMP31)
-    d4 = numerics.determinant_used(d, trace['W'])[0]
-    return sum(numerics.layer(d4, trace['L'], trace['e'], trace['C'][k])['MI'] for k in range(4))
+def rounding_ties(trace, margin_bits=10):
+    """Scaled entries of the elimination whose Y lies within 2^-margin_bits
+    of a rounding tie, each with the step that the other rounding takes"""
+    ties = []
+    for index, result in enumerate(trace['halves']):
+        for number, step in enumerate((result['first'], result['second'])):
+            if step is None or step['f'] is None or step['f'] <= numerics.ENTRY_TOP:
+                continue
+            n = step['f'] - numerics.ENTRY_TOP
+            half = 1 << (n - 1)
+            for key, value in step['Y'].items():
+                for part in (0, 1) if key[0] != key[1] else (0,):
+                    remainder = value[part] - ((value[part] >> n) << n)
+                    if abs(remainder - half) <= (half >> margin_bits):
+                        up = remainder > half or (remainder == half and (value[part] >> n) & 1)
+                        ties.append((index, number, key, part, -1 if up else 1))
+    return ties
 
 
-def rounding_decides(estimate, fronts, n, hypothesis, noise):
-    cov = None
-    for member, (d, sums) in enumerate(fronts):
-        rows = [i for i in range(3) if abs((int(sums[i][n]) & 0x7FFF) - 0x4000) <= 32]
-        if not 1 <= d[n] <= 16 or not rows:
-            continue
-        if cov is None:
-            cov = numerics.covariance([[(int(x.real), int(x.imag)) for x in row] for row in estimate])
-            traces = [numerics.lane_trace(cov, hypothesis + k, noise) for k in (0, 1)]
-            totals = [sum(trace['MI']) for trace in traces]
-        for i in rows:
+def other_rounding(trace, tie):
+    """Summed MI with one scaled entry of the elimination rounded the other way"""
+    index, number, key, part, delta = tie
+    (p, q), (s, t) = numerics.HALVES[index]
+
+    def moved(entries):
+        entries = dict(entries)
+        value = list(entries[key])
+        value[part] += delta
+        entries[key] = tuple(value)
+        return entries
+
+    first = numerics.eliminate(trace['X'], p, [i for i in range(4) if i != p])
+    scaled = moved(first['X']) if number == 0 else first['X']
+    second = numerics.eliminate(scaled, q, [s, t])
+    total = 0
+    for k in range(trace['rank']):
+        if k >> 1 != index:
+            total += trace['MI'][k]
+        elif second['X'] is not None:
+            last = moved(second['X']) if number == 1 else second['X']
+            det = last[(s, s)][0] * last[(t, t)][0] - (last[(s, t)][0] ** 2 + last[(s, t)][1] ** 2)
+            partner = t if k == s else s
+            total += numerics.layer(det, trace['X'][(p, p)][0] * scaled[(q, q)][0], trace['L'],
+                                    trace['e'] + first['f'] + second['f'],
+                                    last[(partner, partner)][0])['MI']
+    return total
+
+
+def rounding_decides(estimate, hypothesis, noise):
+    cov = numerics.covariance([[(int(x.real), int(x.imag)) for x in row] for row in estimate])
+    traces = [numerics.lane_trace(cov, hypothesis + k, noise) for k in (0, 1)]
+    totals = [sum(trace['MI']) for trace in traces]
+    for member, trace in enumerate(traces):
+        for tie in rounding_ties(trace):
             changed = list(totals)
-            changed[member] = other_rounding(traces[member], i, int(sums[i][n]))
+            changed[member] = other_rounding(trace, tie)
             if (changed[1] > changed[0]) != (totals[1] > totals[0]):
                 return True
     return False
@@ -1036,16 +962,14 @@ def rounding_decides(estimate, fronts, n, hypothesis, noise):
 
 def tie_estimates(rng, hypothesis, noise, count):
     """Flat rank-one estimates for hypothesis and hypothesis + 1, where
-    for one member Re v lies within 2^-10 of a rounding tie, D is at most 16,
-    and rounding it the other way changes which member wins the subband."""
+    for one member a scaled entry of the elimination lies within 2^-10 of
+    a rounding tie, and rounding it the other way changes which member
+    wins the subband."""
     found = []
     while len(found) < count:
-        h = flat_rank_one(rng, 4096, 2000.0, 8192.0)
-        cov = covariance_array(h)
-        fronts = [determinant_array(cov, hypothesis + member, noise) for member in (0, 1)]
-        for n in range(len(h)):
-            if len(found) < count and rounding_decides(h[n], fronts, n, hypothesis, noise):
-                found.append(h[n])
+        for estimate in flat_rank_one(rng, 256, 2000.0, 8192.0):
+            if len(found) < count and rounding_decides(estimate, hypothesis, noise):
+                found.append(estimate)
     return found
 
 
@@ -1057,7 +981,7 @@ def case_rounding(directory):
     case.configure(carrier=2, size=0, first=2, noise=noise, mask=group_mask(hypothesis))
 
     # Each subband of two estimates holds one flat near-singular channel, so
-    # that its co-phasing choice rests on one rounding of v = adj x
+    # that its co-phasing choice rests on one rounding of the elimination
     estimates = tie_estimates(rng, hypothesis, noise, 19)
     h = np.array([estimate for estimate in estimates for _ in range(2)])
     case.words(h)
@@ -1097,40 +1021,37 @@ def case_high_snr(directory):
     require(case.model.reports == [0x8400], 'high_snr: flat channel gives %s'
             % ['%016x' % report for report in case.model.reports])
 
-    # Four channels of one estimate at 18.5 to 40.1 dB, as est_data words of
-    # rows 0 to 3: the best hypothesis of each (h 83, 80, 82 and 0) has a
-    # small D, a normalized loading of 1 LSB, or a weak layer at the scale
-    # of the rounding of the normalized entries
+    # Channels of one estimate, as est_data words of rows 0 to 3, on which
+    # earlier lanes chose a wrong rank or beam: four at 18.5 to 40.1 dB whose
+    # best hypothesis (h 83, 80, 82 and 0) has a small determinant, a small
+    # normalized loading or a weak layer near the rounding of the entries;
+    # two weak channels with the largest loaded diagonal's leading one at
+    # bit 10; two saturated channels at 40 to 45 dB; a Rician channel (K =
+    # 20 dB) at 30 dB whose best is rank 2 (h 43); and a correlated channel
+    # (rho 0.9) at 40 dB whose best is rank 4 (h 81 or 89, the same columns)
     lane_channels = [
         (0x1F, [0x071efe1f03b9f981027f071d064f035f, 0xfa2f00dafd2303f10052facdfb93fd1c,
-                0x0044031f029903e7fc2cfe7efd0f0229, 0xfacefdd7fa0d01570292fa21fe68f992],
-         0x0000000004010407),
+                0x0044031f029903e7fc2cfe7efd0f0229, 0xfacefdd7fa0d01570292fa21fe68f992]),
         (0x04, [0xfa380459fc1603a5fb52032bfa080558, 0xfce804edfd2e0195fc1f01fcfc0504b0,
-                0xfa5e06b1f96d03a2fc3306c3fc580880, 0xfab00320face00d2fba901acfc4504fa],
-         0x0000000000020403),
+                0xfa5e06b1f96d03a2fc3306c3fc580880, 0xfab00320face00d2fba901acfc4504fa]),
         (0x10, [0x324416f71eaa0af826eef6b11ea1edab, 0x272c16180e8b1c593b2a1fd43bc9f055,
-                0xfa4fe581f678ec97365710153de3e3e6, 0xfefbe256eac9c3503079e0f331c3cf30],
-         0x0000000000030407),
+                0xfa4fe581f678ec97365710153de3e3e6, 0xfefbe256eac9c3503079e0f331c3cf30]),
         (0x10, [0xf9c40899fff70526075bfb8405a4fb40, 0xfebe1a5a06ef0abf092eecab0542ee74,
-                0xd75ea842d73fe8db02fb4e620cb341ed, 0xd07ed317e09cfbaf1585307918802637],
-         0x0000000000008400),
-    ]
-    # Two weak channels whose largest loaded diagonal has its leading one at
-    # bit 10, so that the normalizer's exponent takes that bit; and two
-    # saturated channels at 40 to 45 dB where a used minor of a layer above
-    # 0 is 0, so that the hypothesis gets MI 0. Each choice changes if that
-    # bit or that minor is not seen.
-    lane_channels += [
+                0xd75ea842d73fe8db02fb4e620cb341ed, 0xd07ed317e09cfbaf1585307918802637]),
         (0x4, [0x008bffcffeecffdf00730069fffa003b, 0x00690061ffa0ff04ffda0092ffca0015,
-               0x000dffc4ffb7005a003effef0013000f, 0xff7eff28002801da0087ff1b0066fff6], None),
+               0x000dffc4ffb7005a003effef0013000f, 0xff7eff28002801da0087ff1b0066fff6]),
         (0x1, [0x002c001bffca001a0016ffdffff5fff2, 0xffd600a2ff7bff72007c00240022ffd1,
-               0x0053ff4f007900c0ff79ffbbffcf002e, 0x0127ff9cffaa015effbbff1aff95fffb], None),
+               0x0053ff4f007900c0ff79ffbbffcf002e, 0x0127ff9cffaa015effbbff1aff95fffb]),
         (0x10, [0x8000f2b5e1148ab4e6c997301c10c4a7, 0x2a2fe0e01877114615670fd1041d0fad,
-                0xaae2b46c19aac44117f4cb691f72f033, 0x88080af3e47bc0ede8c3c76e0a94dc4b], None),
+                0xaae2b46c19aac44117f4cb691f72f033, 0x88080af3e47bc0ede8c3c76e0a94dc4b]),
         (0x10, [0x6abc409c098898f8038a1537c8aed247, 0x24a9fcadf03de5db048d046ceadbfed1,
-                0x20cd7b7f503fbacbf3891229f7b1b6f8, 0x7fff569b0c1c800004f31cadb4cac28e], None),
+                0x20cd7b7f503fbacbf3891229f7b1b6f8, 0x7fff569b0c1c800004f31cadb4cac28e]),
+        (0x40, [0xe67df61dd78e12490ff91bda2ef220b6, 0x00afecffecddef49f55210d0fc781e31,
+                0x11d4fae10ee9e7f3f2d1fa3ae1d901dc, 0xeda60d9ef952243217cd05c2281aeeb2]),
+        (0x4, [0xf0f0187fea39173cec90115cf10a0de1, 0xf86d19e1f17816e5f3b114cbf83212c3,
+               0xf91112c7f0b810d7ee0010f0f2a70caa, 0xf0681352e9681138e9251042ee740ec9]),
     ]
-    for noise, words, _ in lane_channels:
+    for noise, words in lane_channels:
         h = np.array([[[complex(*value) for value in numerics.unpack_word(word)] for word in words]])
 
         def setup(noise=noise):
@@ -1138,12 +1059,16 @@ def case_high_snr(directory):
 
         case.report(h, setup)
     case.drain()
-    for index, (_, _, expected) in enumerate(lane_channels):
-        require(expected is None or case.model.reports[1 + index] == expected,
-                'high_snr: lane channel %d gives %016x' % (index + 1, case.model.reports[1 + index]))
-    for index, best in ((4, 16), (5, 16), (6, 32), (7, 55)):
-        require(case.model.records[1 + index]['best'] == best, 'high_snr: lane channel %d chooses h %d'
-                % (index + 1, case.model.records[1 + index]['best']))
+
+    # Each choice must be the floating point best or a hypothesis of equal
+    # capacity
+    for index, (noise, words) in enumerate(lane_channels):
+        h = np.array([[[complex(*value) for value in numerics.unpack_word(word)] for word in words]])
+        capacity = float_capacity(h, noise)
+        best = max(capacity, key=capacity.get)
+        chosen = case.model.records[1 + index]['best']
+        require(capacity[best] - capacity[chosen] < 1e-9, 'high_snr: lane channel %d chooses h %d, best h %d'
+                % (index + 1, chosen, best))
 
     # Rank-one and Rician channels of K = 20 dB at 25 to 40 dB per element,
     # one estimate a report. A rank above the best in floating point may

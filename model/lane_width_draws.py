@@ -3,8 +3,9 @@
 # lane_width_draws.py    Channel-class draws of the lane at other widths
 # ============================================================================
 
-# The variants replace steps of numerics.py inside this process only, so
-# the model and its checks are unchanged.
+# The variants replace steps of minors_lane.py, the 16-bit lane of commit
+# 603abde, inside this process only, and stand in for the lane in the model
+# checks' draws, so the model and its checks are unchanged.
 
 import argparse
 import multiprocessing
@@ -15,7 +16,8 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import check_numerics as cn  # noqa: E402
-import numerics as nm  # noqa: E402
+import minors_lane as nm  # noqa: E402
+import numerics  # noqa: E402
 
 ORIGINAL = {name: getattr(nm, name) for name in ("normalize_value", "minor3", "determinant",
                                                  "determinant_estimate", "determinant_used",
@@ -100,9 +102,16 @@ def install(width, rule):
         return {"rank": rank, "D": det["D"], "D4": d4, "replaced": replaced, "C": c,
                 "layers": layers, "MI": [entry["MI"] for entry in layers]}
 
+    publish(lane_trace)
+
+
+def publish(lane_trace):
+    """Puts a variant in place of both the 16-bit lane and the present one"""
     nm.lane_trace = lane_trace
     nm.lane_mi = lambda cov, h, noise, release_1_0_1=False: lane_trace(
         cov, h, noise, release_1_0_1=release_1_0_1)["MI"]
+    numerics.lane_trace = lane_trace
+    numerics.lane_mi = nm.lane_mi
 
 
 def install_root(width):
@@ -142,12 +151,11 @@ def install_root(width):
         return {"rank": rank, "replaced": False, "MI": mi}
 
     nm.covariance = covariance_with_rows
-    nm.lane_trace = lane_trace
-    nm.lane_mi = lambda cov, h, noise, release_1_0_1=False: lane_trace(
-        cov, h, noise, release_1_0_1=release_1_0_1)["MI"]
+    numerics.covariance = covariance_with_rows
+    publish(lane_trace)
 
 
-ORIGINAL_COVARIANCE = nm.covariance
+ORIGINAL_COVARIANCE = numerics.covariance
 
 
 def install_givens(width):
@@ -201,9 +209,7 @@ def install_givens(width):
             mi.append(int(min(max(round(32 * np.log2(value)), 0), 255)))
         return {"rank": rank, "replaced": False, "MI": mi}
 
-    nm.lane_trace = lane_trace
-    nm.lane_mi = lambda cov, h, noise, release_1_0_1=False: lane_trace(
-        cov, h, noise, release_1_0_1=release_1_0_1)["MI"]
+    publish(lane_trace)
 
 
 def initialise(width, rule):

@@ -16,7 +16,7 @@ module hypothesis_lane (
   output logic                  mi_last
 );
 
-  localparam int STAGES = 27;
+  localparam int STAGES = 34;
 
   // ==========================================================================
   // Stage tracking
@@ -69,9 +69,9 @@ module hypothesis_lane (
   // Context, copied every four stages
   // ==========================================================================
 
-  logic [6:0] context_hypothesis [4];
-  logic [1:0] context_rank [4];
-  logic       context_same_beam [4];
+  logic [6:0] context_hypothesis [6];
+  logic [1:0] context_rank [6];
+  logic       context_same_beam [6];
 
   always_ff @(posedge clk) begin
     if (stage[0]) begin
@@ -79,7 +79,7 @@ module hypothesis_lane (
       context_rank[0] <= issue_rank;
       context_same_beam[0] <= issue_same_beam;
     end
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 6; i++) begin
       if (stage[4 * i]) begin
         context_hypothesis[i] <= context_hypothesis[i - 1];
         context_rank[i] <= context_rank[i - 1];
@@ -111,9 +111,9 @@ module hypothesis_lane (
     .loading        (loading)
   );
 
-  logic [3:0][15:0] a;
-  logic [5:0][15:0] b_re;
-  logic [5:0][15:0] b_im;
+  logic [3:0][19:0] a;
+  logic [5:0][19:0] b_re;
+  logic [5:0][19:0] b_im;
   logic [4:0]       exponent;
 
   lane_normalize normalize (
@@ -130,58 +130,45 @@ module hypothesis_lane (
     .exponent  (exponent)
   );
 
-  logic [30:0] minor;
-  logic [32:0] p12;
-  logic [32:0] p02;
-  logic [32:0] p01;
+  logic [3:0][19:0] pair_diagonal;
+  logic [41:0]      pivot_product;
+  logic [41:0]      determinant;
+  logic [1:0][6:0]  half_exponent;
+  logic [1:0]       void_half;
 
-  lane_minors minors (
-    .clk   (clk),
-    .stage (stage[15:9]),
-    .a     (a),
-    .b_re  (b_re),
-    .b_im  (b_im),
-    .minor (minor),
-    .p12   (p12),
-    .p02   (p02),
-    .p01   (p01)
-  );
-
-  logic [30:0] determinant;
-
-  lane_determinant determinant_unit (
-    .clk         (clk),
-    .stage       (stage[24:9]),
-    .a           (a),
-    .b_re        (b_re),
-    .b_im        (b_im),
-    .p12         (p12),
-    .p02         (p02),
-    .p01         (p01),
-    .minor       (minor),
-    .determinant (determinant)
+  lane_eliminate eliminate (
+    .clk           (clk),
+    .stage         (stage[26:9]),
+    .a             (a),
+    .b_re          (b_re),
+    .b_im          (b_im),
+    .pair_diagonal (pair_diagonal),
+    .pivot_product (pivot_product),
+    .determinant   (determinant),
+    .exponent      (half_exponent),
+    .void_half     (void_half)
   );
 
   logic backend_busy;
 
   lane_backend backend (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .stage       (stage[27:8]),
-    .hypothesis  (context_hypothesis[3]),
-    .rank        (context_rank[3]),
-    .loading     (loading),
-    .exponent    (exponent),
-    .minor       (minor),
-    .determinant (determinant),
-    .corner      (a[3]),
-    .column_re   ({b_re[5], b_re[4], b_re[2]}),
-    .column_im   ({b_im[5], b_im[4], b_im[2]}),
-    .busy        (backend_busy),
-    .mi_valid    (mi_valid),
-    .mi_hyp      (mi_hyp),
-    .mi_value    (mi_value),
-    .mi_last     (mi_last)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .stage         (stage[34:8]),
+    .hypothesis    (context_hypothesis[5]),
+    .rank          (context_rank[5]),
+    .loading       (loading),
+    .exponent      (exponent),
+    .pair_diagonal (pair_diagonal),
+    .pivot_product (pivot_product),
+    .determinant   (determinant),
+    .half_exponent (half_exponent),
+    .void_half     (void_half),
+    .busy          (backend_busy),
+    .mi_valid      (mi_valid),
+    .mi_hyp        (mi_hyp),
+    .mi_value      (mi_value),
+    .mi_last       (mi_last)
   );
 
   assign busy = (|stage_q) || backend_busy;

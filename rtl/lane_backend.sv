@@ -5,16 +5,16 @@
 module lane_backend (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [27:8]           stage,
+  input  logic [34:8]           stage,
   input  logic [6:0]            hypothesis,
   input  logic [1:0]            rank,
   input  logic [27:0]           loading,
   input  logic [4:0]            exponent,
-  input  logic [30:0]           minor,
-  input  logic [30:0]           determinant,
-  input  logic [15:0]           corner,
-  input  logic [2:0][15:0]      column_re,
-  input  logic [2:0][15:0]      column_im,
+  input  logic [3:0][19:0]      pair_diagonal,
+  input  logic [41:0]           pivot_product,
+  input  logic [41:0]           determinant,
+  input  logic [1:0][6:0]       half_exponent,
+  input  logic [1:0]            void_half,
   output logic                  busy,
   output logic                  mi_valid,
   output logic [6:0]            mi_hyp,
@@ -23,6 +23,11 @@ module lane_backend (
 );
 
   localparam int DEPTH = 16;
+
+  // Layer k enters in stage 23 + k and takes C_k from the pair diagonals:
+  // layer 0 X''[1][1], layer 1 X''[0][0], layer 2 X''[3][3] and layer 3
+  // X''[2][2]. Layers 0 and 1 take the values of half 0, layers 2 and 3
+  // those of half 1.
 
   // ==========================================================================
   // Enable copies
@@ -34,7 +39,6 @@ module lane_backend (
   logic capture_load [2];
   logic offset_load;
   logic held_load;
-  logic determinant_load [2];
 
   for (genvar n = 0; n < 2; n++) begin : g_capture_load
     logic copy;
@@ -47,17 +51,6 @@ module lane_backend (
     assign capture_load[n] = copy;
   end
 
-  for (genvar n = 0; n < 2; n++) begin : g_determinant_load
-    logic copy;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      copy <= stage[24];
-    end
-
-    assign determinant_load[n] = copy;
-  end
-
   (* keep *)
   always_ff @(posedge clk) begin
     offset_load <= stage[10];
@@ -68,12 +61,12 @@ module lane_backend (
     held_load <= stage[14];
   end
 
-  function automatic logic [4:0] leading_one(input logic [30:0] value);
-    logic [4:0] top;
+  function automatic logic [5:0] leading_one(input logic [40:0] value);
+    logic [5:0] top;
     top = '0;
-    for (int i = 0; i < 31; i++) begin
+    for (int i = 0; i < 41; i++) begin
       if (value[i]) begin
-        top = 5'(i);
+        top = 6'(i);
       end
     end
     return top;
@@ -81,17 +74,17 @@ module lane_backend (
 
   // Mantissa in 32768 .. 65536; 65536 means a carry into the exponent
   // top_high and top_low are equal copies, one for each half of the shift
-  function automatic logic [16:0] mantissa(input logic [30:0] value, input logic [4:0] top_high,
-                                           input logic [4:0] top_low);
-    logic [30:0] aligned_high;
-    logic [30:0] aligned_low;
+  function automatic logic [16:0] mantissa(input logic [40:0] value, input logic [5:0] top_high,
+                                           input logic [5:0] top_low);
+    logic [40:0] aligned_high;
+    logic [40:0] aligned_low;
     logic        guard;
     logic        sticky;
-    aligned_high = value << (5'd30 - top_high);
-    aligned_low = value << (5'd30 - top_low);
-    guard = aligned_low[14];
-    sticky = |aligned_low[13:0];
-    return 17'(aligned_high[30:15]) + 17'(guard && (sticky || aligned_high[15]));
+    aligned_high = value << (6'd40 - top_high);
+    aligned_low = value << (6'd40 - top_low);
+    guard = aligned_low[24];
+    sticky = |aligned_low[23:0];
+    return 17'(aligned_high[40:25]) + 17'(guard && (sticky || aligned_high[25]));
   endfunction
 
   // ==========================================================================
@@ -99,12 +92,12 @@ module lane_backend (
   // ==========================================================================
 
   logic [27:0]       loading_value;
-  logic [4:0]        loading_top [2];
+  logic [5:0]        loading_top [2];
   logic [4:0]        loading_exponent;
   logic              loading_zero;
   logic [15:0]       loading_mantissa [3];
-  logic signed [7:0] loading_offset [2];
-  logic              loading_saturate [2];
+  logic signed [7:0] loading_offset [4];
+  logic              loading_saturate [4];
 
   always_ff @(posedge clk) begin
     if (capture_load[0]) begin
@@ -117,26 +110,26 @@ module lane_backend (
   end
 
   for (genvar n = 0; n < 2; n++) begin : g_loading_top
-    logic [4:0] copy;
+    logic [5:0] copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (capture_load[1]) begin
-        copy <= leading_one(31'(loading));
+        copy <= leading_one(41'(loading));
       end
     end
 
     assign loading_top[n] = copy;
   end
 
-  // offset = e - eL. Hypothesis values are copied forward every four stages
-  // because the next issue overwrites the earlier register.
+  // offset = e - eL - 25. Hypothesis values are copied forward every four
+  // stages because the next issue overwrites the earlier register.
   always_ff @(posedge clk) begin
     if (offset_load) begin
       logic [16:0] rounded;
-      rounded = mantissa(31'(loading_value), loading_top[0], loading_top[1]);
+      rounded = mantissa(41'(loading_value), loading_top[0], loading_top[1]);
       loading_mantissa[0] <= rounded[16] ? 16'h8000 : rounded[15:0];
-      loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top[0]) - 8'(rounded[16]);
+      loading_offset[0] <= 8'(loading_exponent) - 8'(loading_top[0]) - 8'(rounded[16]) - 8'sd25;
       loading_saturate[0] <= loading_zero;
     end
     if (held_load) begin
@@ -144,8 +137,114 @@ module lane_backend (
       loading_offset[1] <= loading_offset[0];
       loading_saturate[1] <= loading_saturate[0];
     end
-    if (stage[17]) begin
+    if (stage[19]) begin
       loading_mantissa[2] <= loading_mantissa[1];
+      loading_offset[2] <= loading_offset[1];
+      loading_saturate[2] <= loading_saturate[1];
+    end
+    if (stage[22]) begin
+      loading_offset[3] <= loading_offset[2];
+      loading_saturate[3] <= loading_saturate[2];
+    end
+  end
+
+  // ==========================================================================
+  // z = mL mPi of each half
+  // ==========================================================================
+
+  // Pi is on its input in stage 19 for half 0 and 20 for half 1. Each
+  // step below takes one cycle, half 1 one cycle behind half 0, so mz of
+  // half 0 is written in stage 23 and that of half 1 in stage 24.
+  logic [40:0]       pivot_value;
+  logic [5:0]        pivot_top [2];
+  logic [15:0]       pivot_mantissa;
+  logic [6:0]        pivot_exponent;
+  logic [19:0]       z_part [4];
+  logic [6:0]        z_exponent [2];
+  logic [31:0]       z;
+  logic [6:0]        z_pivot_exponent;
+  logic [31:0]       z_aligned;
+  logic [16:0]       z_rounded;
+  logic [1:0][15:0]  z_mantissa;
+  logic [1:0][7:0]   half_step;
+
+  always_ff @(posedge clk) begin
+    pivot_value <= pivot_product[40:0];
+    for (int n = 0; n < 2; n++) begin
+      pivot_top[n] <= leading_one(pivot_product[40:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [16:0] rounded;
+    rounded = mantissa(pivot_value, pivot_top[0], pivot_top[1]);
+    pivot_mantissa <= rounded[16] ? 16'h8000 : rounded[15:0];
+    pivot_exponent <= 7'(pivot_top[0]) + 7'(rounded[16]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      z_part[i] <= loading_mantissa[2] * pivot_mantissa[4 * i +: 4];
+    end
+    z_exponent[0] <= pivot_exponent;
+    z <= 32'(z_part[0]) + (32'(z_part[1]) << 4) + (32'(z_part[2]) << 8) + (32'(z_part[3]) << 12);
+    z_pivot_exponent <= z_exponent[0];
+  end
+
+  // z lies in 2^30 .. 2^32 - 1
+  assign z_aligned = z[31] ? z : {z[30:0], 1'b0};
+  assign z_rounded = 17'(z_aligned[31:16]) + 17'(z_aligned[15] && ((|z_aligned[14:0]) || z_aligned[16]));
+
+  // step = -(ez + ePi), added to the layer's exponent two stages after it
+  // enters
+  always_ff @(posedge clk) begin
+    if (stage[23] || stage[24]) begin
+      logic half;
+      half = stage[24];
+      z_mantissa[half] <= z_rounded[16] ? 16'h8000 : z_rounded[15:0];
+      half_step[half] <= -8'sd30 - 8'(z[31]) - 8'(z_rounded[16]) - 8'(z_pivot_exponent);
+    end
+  end
+
+  // ==========================================================================
+  // det of each half, its mantissa and exponent
+  // ==========================================================================
+
+  // det is on its input in stage 27 (half 0) and 29 (half 1), rounded in
+  // the next stage and copied forward for the layers, half 0 at stages 35
+  // and 36, half 1 at 37 and 38
+  logic [41:0]      determinant_value;
+  logic [5:0]       determinant_top [2];
+  logic [1:0][15:0] determinant_mantissa [2];
+  logic [1:0][6:0]  determinant_exponent [2];
+  logic [1:0]       determinant_clear [2];
+
+  always_ff @(posedge clk) begin
+    determinant_value <= determinant;
+    for (int n = 0; n < 2; n++) begin
+      determinant_top[n] <= leading_one(determinant[40:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[28] || stage[30]) begin
+      logic [16:0] rounded;
+      logic        half;
+      half = stage[30];
+      rounded = mantissa(determinant_value[40:0], determinant_top[0], determinant_top[1]);
+      determinant_mantissa[0][half] <= rounded[16] ? 16'h8000 : rounded[15:0];
+      determinant_exponent[0][half] <= 7'(determinant_top[0]) + 7'(rounded[16]);
+      determinant_clear[0][half] <= determinant_value[41] || (determinant_value == '0);
+    end
+    if (stage[32]) begin
+      determinant_mantissa[1][0] <= determinant_mantissa[0][0];
+      determinant_exponent[1][0] <= determinant_exponent[0][0];
+      determinant_clear[1][0] <= determinant_clear[0][0];
+    end
+    if (stage[34]) begin
+      determinant_mantissa[1][1] <= determinant_mantissa[0][1];
+      determinant_exponent[1][1] <= determinant_exponent[0][1];
+      determinant_clear[1][1] <= determinant_clear[0][1];
     end
   end
 
@@ -153,7 +252,7 @@ module lane_backend (
   // Layer pipeline control
   // ==========================================================================
 
-  // Stages 16 to 19 enter layers 0 to 3; a layer at or above the rank runs
+  // Stages 23 to 26 enter layers 0 to 3; a layer at or above the rank runs
   // through without being emitted
   logic           enter;
   logic [1:0]     enter_layer;
@@ -162,22 +261,23 @@ module lane_backend (
   logic [DEPTH:1] valid;
   logic [DEPTH:1] emit;
   logic [DEPTH:1] last;
+  logic [DEPTH:1] layer_half;
 
-  assign enter = |stage[19:16];
+  assign enter = |stage[26:23];
 
   always_comb begin
     enter_layer = 2'd0;
-    if (stage[17]) begin
+    if (stage[24]) begin
       enter_layer = 2'd1;
-    end else if (stage[18]) begin
+    end else if (stage[25]) begin
       enter_layer = 2'd2;
-    end else if (stage[19]) begin
+    end else if (stage[26]) begin
       enter_layer = 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_load) begin
+    if (stage[22]) begin
       held_hypothesis <= hypothesis;
       held_rank <= rank;
     end
@@ -195,163 +295,56 @@ module lane_backend (
     end
   end
 
+  always_ff @(posedge clk) begin
+    layer_half <= {layer_half[DEPTH - 1:1], enter_layer[1]};
+  end
+
   // ==========================================================================
   // Mantissa of C_k
   // ==========================================================================
 
-  logic [30:0] minor_value;
-  logic [4:0]  minor_top [2];
+  logic [19:0] partner;
+  logic [19:0] minor_value;
+  logic [5:0]  minor_top [2];
   logic [16:0] minor_rounded;
   logic [15:0] minor_mantissa;
+  logic        minor_clear;
+
+  always_comb begin
+    partner = pair_diagonal[1];
+    if (stage[24]) begin
+      partner = pair_diagonal[0];
+    end else if (stage[25]) begin
+      partner = pair_diagonal[3];
+    end else if (stage[26]) begin
+      partner = pair_diagonal[2];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    minor_value <= minor;
+    minor_value <= partner;
+    minor_clear <= void_half[enter_layer[1]];
   end
 
   for (genvar n = 0; n < 2; n++) begin : g_top
-    logic [4:0] copy;
+    logic [5:0] copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      copy <= leading_one(minor);
+      copy <= leading_one(41'(partner[18:0]));
     end
 
     assign minor_top[n] = copy;
   end
 
-
-  assign minor_rounded = mantissa(minor_value, minor_top[0], minor_top[1]);
+  assign minor_rounded = mantissa(41'(minor_value[18:0]), minor_top[0], minor_top[1]);
 
   always_ff @(posedge clk) begin
     minor_mantissa <= minor_rounded[16] ? 16'h8000 : minor_rounded[15:0];
   end
 
   // ==========================================================================
-  // Rounding estimate W of D
-  // ==========================================================================
-
-  // W = S + 3 (sum of C_k over the used layers), where S = a[3] plus the
-  // magnitudes of the parts of b[0][3], b[1][3] and b[2][3] (section 3.8).
-  // The normalized matrix holds from stage 10 to 13; S is copied forward at
-  // stage 15 for the sum over the minors in stages 17 to 20.
-  function automatic logic [15:0] magnitude(input logic [15:0] value);
-    return value[15] ? 16'(-$signed(value)) : value;
-  endfunction
-
-  logic [17:0] corner_part [3];
-  logic [18:0] corner_sum [2];
-  logic [35:0] estimate_total;
-  logic [35:0] estimate;
-  logic        minor_zero_total;
-  logic        minor_zero;
-  logic [35:0] minor_triple;
-
-  assign minor_triple = {4'd0, minor_value, 1'b0} + 36'(minor_value);
-
-  always_ff @(posedge clk) begin
-    if (stage[10]) begin
-      corner_part[0] <= 18'(corner) + 18'(magnitude(column_re[0])) + 18'(magnitude(column_im[0]));
-      corner_part[1] <= 18'(magnitude(column_re[1])) + 18'(magnitude(column_im[1]));
-      corner_part[2] <= 18'(magnitude(column_re[2])) + 18'(magnitude(column_im[2]));
-    end
-    if (stage[11]) begin
-      corner_sum[0] <= 19'(corner_part[0]) + 19'(corner_part[1]) + 19'(corner_part[2]);
-    end
-    if (stage[15]) begin
-      corner_sum[1] <= corner_sum[0];
-    end
-  end
-
-  // Layer k's minor is in minor_value at stage 17 + k; emit[1] marks the used
-  // layers. A used minor of 0 was clamped from a negative value, so the
-  // rounded matrix is not positive definite and the hypothesis gets MI 0.
-  // The totals hold at stage 21 only, and are copied there.
-  always_ff @(posedge clk) begin
-    if (stage[17]) begin
-      estimate_total <= 36'(corner_sum[1]) + (emit[1] ? minor_triple : 36'd0);
-      minor_zero_total <= emit[1] && (minor_value == 31'd0);
-    end else if (|stage[20:18]) begin
-      estimate_total <= estimate_total + (emit[1] ? minor_triple : 36'd0);
-      minor_zero_total <= minor_zero_total || (emit[1] && (minor_value == 31'd0));
-    end
-    if (stage[21]) begin
-      estimate <= estimate_total;
-      minor_zero <= minor_zero_total;
-    end
-  end
-
-  // ==========================================================================
-  // D as used, its mantissa and exponent
-  // ==========================================================================
-
-  // Where W > (D - 1) 2^15, D is replaced by D' = D - 1/2 - ceil(W / 2^14) / 4,
-  // taken in quarter LSB: 4 D' = 4 D - 2 - ceil(W / 2^14). Otherwise 4 D is
-  // used. A D' of 0 or less, or a used minor of 0, gives MI 0 on every layer
-  // of the hypothesis.
-  // D is on its input in stage 25, which forms both; stage 26 selects and
-  // finds the leading one, and stage 27 rounds the mantissa, held for the
-  // layers at stages 28 to 31.
-  logic [30:0]        determinant_value;
-  logic               determinant_replace;
-  logic               determinant_void;
-  logic signed [25:0] determinant_reduced;
-  logic [32:0]        determinant_used;
-  logic [5:0]         determinant_top [2];
-  logic               determinant_zero;
-  logic [15:0]        determinant_mantissa;
-  logic [5:0]         determinant_exponent;
-  logic               determinant_clear;
-
-  // The leading one of a 33-bit value
-  function automatic logic [5:0] leading_one_wide(input logic [32:0] value);
-    logic [5:0] top;
-    top = '0;
-    for (int i = 0; i < 33; i++) begin
-      if (value[i]) begin
-        top = 6'(i);
-      end
-    end
-    return top;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (determinant_load[0]) begin
-      determinant_value <= determinant;
-    end
-    // D arrives in the stage after stage 24, when the load copies are high
-    if (determinant_load[1]) begin
-      logic [21:0] high_part;
-      logic [21:0] quarter_part;
-      high_part = 22'(estimate[35:15]) + 22'(|estimate[14:0]);
-      quarter_part = 22'(estimate[35:14]) + 22'(|estimate[13:0]);
-      // W > (D - 1) 2^15 exactly when floor(W / 2^15) + (W mod 2^15 != 0) >= D
-      determinant_replace <= (determinant[30:22] == '0) && (22'(determinant[21:0]) <= high_part);
-      determinant_void <= minor_zero;
-      determinant_reduced <= $signed({2'b00, determinant[21:0], 2'b00}) - 26'sd2 - $signed({4'b0000, quarter_part});
-    end
-    if (stage[26]) begin
-      logic [32:0] used;
-      used = determinant_replace ? 33'(unsigned'(determinant_reduced)) : {determinant_value, 2'b00};
-      determinant_zero <= determinant_void || (determinant_replace && (determinant_reduced <= 26'sd0));
-      determinant_used <= used;
-      determinant_top[0] <= leading_one_wide(used);
-      determinant_top[1] <= leading_one_wide(used);
-    end
-    if (stage[27]) begin
-      logic [32:0] aligned_high;
-      logic [32:0] aligned_low;
-      logic [16:0] rounded;
-      aligned_high = determinant_used << (6'd32 - determinant_top[0]);
-      aligned_low = determinant_used << (6'd32 - determinant_top[1]);
-      rounded = 17'(aligned_high[32:17]) + 17'(aligned_low[16] && ((|aligned_low[15:0]) || aligned_high[17]));
-      determinant_mantissa <= rounded[16] ? 16'h8000 : rounded[15:0];
-      determinant_exponent <= determinant_top[0] + 6'(rounded[16]);
-      determinant_clear <= determinant_zero;
-    end
-  end
-
-  // ==========================================================================
-  // q = mL mC and its mantissa
+  // q = mz mC and its mantissa
   // ==========================================================================
 
   logic [19:0] q_part [4];
@@ -362,7 +355,7 @@ module lane_backend (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      q_part[i] <= loading_mantissa[2] * minor_mantissa[4 * i +: 4];
+      q_part[i] <= z_mantissa[layer_half[2]] * minor_mantissa[4 * i +: 4];
     end
     q <= 32'(q_part[0]) + (32'(q_part[1]) << 4) + (32'(q_part[2]) << 8) + (32'(q_part[3]) << 12);
   end
@@ -433,6 +426,9 @@ module lane_backend (
   // ==========================================================================
 
   logic [21:0] p_part [4];
+  logic [15:0] layer_determinant;
+
+  assign layer_determinant = layer_half[12] ? determinant_mantissa[1][1] : determinant_mantissa[1][0];
   logic [33:0] p;
   logic [2:0]  p_top;
   logic [33:0] p_aligned;
@@ -440,7 +436,7 @@ module lane_backend (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      p_part[i] <= r1 * determinant_mantissa[4 * i +: 4];
+      p_part[i] <= r1 * layer_determinant[4 * i +: 4];
     end
     p <= 34'(p_part[0]) + (34'(p_part[1]) << 4) + (34'(p_part[2]) << 8) + (34'(p_part[3]) << 12);
   end
@@ -466,36 +462,37 @@ module lane_backend (
   // ==========================================================================
 
   // Layer data stages are not gated; valid, emit and last qualify them
-  logic signed [7:0] exponent_step [DEPTH:2];
-  logic signed [7:0] layer_exponent [DEPTH:1];
+  logic signed [9:0] exponent_step [DEPTH:2];
+  logic signed [9:0] layer_exponent [DEPTH:1];
   logic              layer_saturate [DEPTH:1];
-  logic              layer_clear [DEPTH:13];
+  logic              layer_clear [DEPTH:2];
   logic [6:0]        layer_hypothesis [DEPTH:1];
 
   always_comb begin
     for (int i = 2; i <= DEPTH; i++) begin
-      exponent_step[i] = 8'sd0;
+      exponent_step[i] = 10'sd0;
     end
-    exponent_step[2] = -8'(minor_top[0]) - 8'(minor_rounded[16]);
-    exponent_step[5] = -8'sd30 - 8'(q[31]) - 8'(q_rounded[16]);
-    exponent_step[13] = 8'(determinant_exponent);
-    // 4 D' carries two fraction bits, so 29 - 2
-    exponent_step[15] = 8'sd27 + 8'(p_top);
+    exponent_step[2] = -10'(minor_top[0]) - 10'(minor_rounded[16]);
+    exponent_step[3] = 10'($signed(half_step[layer_half[2]]));
+    exponent_step[5] = -10'sd30 - 10'(q[31]) - 10'(q_rounded[16]);
+    exponent_step[13] = 10'(determinant_exponent[1][layer_half[12]]);
+    exponent_step[15] = 10'sd29 + 10'(p_top);
   end
 
   always_ff @(posedge clk) begin
-    layer_exponent[1] <= loading_offset[1];
-    layer_saturate[1] <= loading_saturate[1];
+    layer_exponent[1] <= 10'(loading_offset[3]) + 10'(half_exponent[enter_layer[1]]);
+    layer_saturate[1] <= loading_saturate[3];
     layer_hypothesis[1] <= held_hypothesis;
     for (int i = 2; i <= DEPTH; i++) begin
       layer_exponent[i] <= layer_exponent[i - 1] + exponent_step[i];
       layer_saturate[i] <= layer_saturate[i - 1];
       layer_hypothesis[i] <= layer_hypothesis[i - 1];
     end
-    layer_clear[13] <= determinant_clear;
-    for (int i = 14; i <= DEPTH; i++) begin
+    layer_clear[2] <= minor_clear;
+    for (int i = 3; i <= DEPTH; i++) begin
       layer_clear[i] <= layer_clear[i - 1];
     end
+    layer_clear[13] <= layer_clear[12] || determinant_clear[1][layer_half[12]];
   end
 
   // ==========================================================================
@@ -503,7 +500,7 @@ module lane_backend (
   // ==========================================================================
 
   logic [9:0]         log_value;
-  logic signed [17:0] layer_total;
+  logic signed [19:0] layer_total;
 
   log2_table log_rom (
     .address (fraction),
@@ -511,7 +508,7 @@ module lane_backend (
   );
 
   always_ff @(posedge clk) begin
-    layer_total <= (18'(layer_exponent[15]) <<< 10) + 18'(log_value);
+    layer_total <= (20'(layer_exponent[15]) <<< 10) + 20'(log_value);
   end
 
   always_ff @(posedge clk) begin
@@ -524,15 +521,15 @@ module lane_backend (
 
   always_ff @(posedge clk) begin
     if (valid[DEPTH]) begin
-      logic signed [17:0] rounded;
-      rounded = (layer_total + 18'sd15 + $signed({17'd0, layer_total[5]})) >>> 5;
+      logic signed [19:0] rounded;
+      rounded = (layer_total + 20'sd15 + $signed({19'd0, layer_total[5]})) >>> 5;
       if (layer_clear[DEPTH]) begin
         mi_value <= 8'd0;
       end else if (layer_saturate[DEPTH]) begin
         mi_value <= 8'd255;
-      end else if (rounded < 18'sd0) begin
+      end else if (rounded < 20'sd0) begin
         mi_value <= 8'd0;
-      end else if (rounded > 18'sd255) begin
+      end else if (rounded > 20'sd255) begin
         mi_value <= 8'd255;
       end else begin
         mi_value <= rounded[7:0];

@@ -1,5 +1,5 @@
 // ============================================================================
-// lane_normalize.sv      Rank mapping, common exponent and 16-bit scaling
+// lane_normalize.sv      Rank mapping, common exponent and 20-bit scaling
 // ============================================================================
 
 module lane_normalize (
@@ -10,9 +10,9 @@ module lane_normalize (
   input  logic [3:0][30:0]      diagonal,
   input  logic [5:0][30:0]      off_re,
   input  logic [5:0][30:0]      off_im,
-  output logic [3:0][15:0]      a,
-  output logic [5:0][15:0]      b_re,
-  output logic [5:0][15:0]      b_im,
+  output logic [3:0][19:0]      a,
+  output logic [5:0][19:0]      b_re,
+  output logic [5:0][19:0]      b_im,
   output logic [4:0]            exponent
 );
 
@@ -158,18 +158,18 @@ module lane_normalize (
   // and each bit drives 16 values. Every bit is decoded on its own, because
   // a mask built as (1 << n) - 1 synthesizes as a borrow ripple.
   logic [29:0] above_mask;
-  logic [16:0] guard_mask;
-  logic [15:0] sticky_mask;
+  logic [10:0] guard_mask;
+  logic [9:0]  sticky_mask;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 30; i++) begin
       above_mask[i] <= i > int'(top);
     end
-    for (int i = 0; i < 17; i++) begin
-      guard_mask[i] <= int'(top) == i + 15;
+    for (int i = 0; i < 11; i++) begin
+      guard_mask[i] <= int'(top) == i + 19;
     end
-    for (int i = 0; i < 16; i++) begin
-      sticky_mask[i] <= int'(top) >= i + 16;
+    for (int i = 0; i < 10; i++) begin
+      sticky_mask[i] <= int'(top) >= i + 20;
     end
   end
 
@@ -189,16 +189,16 @@ module lane_normalize (
   // Scaling
   // ==========================================================================
 
-  // sat_16(rne(x * 2^14, e)) covers both the exact left shift (e <= 14) and
-  // the rounded right shift (e > 14)
-  function automatic logic [15:0] scale(input logic signed [30:0] value,
+  // sat_20(rne(x * 2^18, e)) covers both the exact left shift (e <= 18) and
+  // the rounded right shift (e > 18)
+  function automatic logic [19:0] scale(input logic signed [30:0] value,
                                         input logic [6:0] shift);
-    logic [46:0] widened;
-    logic [22:0] stage_8;
-    logic [18:0] stage_4;
-    logic [16:0] stage_2;
-    logic [15:0] quotient;
-    logic [15:0] incremented;
+    logic [50:0] widened;
+    logic [26:0] stage_8;
+    logic [22:0] stage_4;
+    logic [20:0] stage_2;
+    logic [19:0] quotient;
+    logic [19:0] incremented;
     logic        fits;
     logic        guard;
     logic        sticky;
@@ -208,51 +208,51 @@ module lane_normalize (
     // Exponent bits 4 and 3 come one-hot in shift[6:3] and pick one of four
     // windows at once. Each stage is then only as wide as the bits still
     // needed, and the low shift bits drive few loads.
-    widened = 47'($signed({value, 14'd0}));
+    widened = 51'($signed({value, 18'd0}));
     stage_8 = '0;
     for (int m = 0; m < 4; m++) begin
-      stage_8 |= {23{shift[3 + m]}} & widened[8 * m +: 23];
+      stage_8 |= {27{shift[3 + m]}} & widened[8 * m +: 27];
     end
-    stage_4 = shift[2] ? stage_8[22:4] : stage_8[18:0];
-    stage_2 = shift[1] ? stage_4[18:2] : stage_4[16:0];
-    quotient = shift[0] ? stage_2[16:1] : stage_2[15:0];
+    stage_4 = shift[2] ? stage_8[26:4] : stage_8[22:0];
+    stage_2 = shift[1] ? stage_4[22:2] : stage_4[20:0];
+    quotient = shift[0] ? stage_2[20:1] : stage_2[19:0];
 
     // Range check before rounding
-    // The quotient fits 16 bits exactly when value bits 29 down to shift + 1
+    // The quotient fits 20 bits exactly when value bits 29 down to shift + 1
     // all equal the sign bit.
     fits = !(|((value[29:0] ^ {30{value[30]}}) & above_mask));
 
     // Round bits
-    // The low 14 bits of the widened value are zero, so only value bits 16:0
+    // The low 18 bits of the widened value are zero, so only value bits 10:0
     // count.
-    guard = |(value[16:0] & guard_mask);
-    sticky = |(value[15:0] & sticky_mask);
+    guard = |(value[10:0] & guard_mask);
+    sticky = |(value[9:0] & sticky_mask);
     round_up = guard && (sticky || quotient[0]);
 
     // Increment and saturation
-    // Rounding up can reach 32768 only from 32767, and never passes -32768.
-    incremented = quotient + 16'd1;
+    // Rounding up can reach 2^19 only from 2^19 - 1, and never passes -2^19.
+    incremented = quotient + 20'd1;
     if (!fits) begin
-      return value[30] ? 16'h8000 : 16'h7FFF;
+      return value[30] ? 20'h80000 : 20'h7FFFF;
     end
     if (!round_up) begin
       return quotient;
     end
-    return (quotient == 16'h7FFF) ? 16'h7FFF : incremented;
+    return (quotient == 20'h7FFFF) ? 20'h7FFFF : incremented;
   endfunction
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       if (group_load[c]) begin
-        a[c] <= group_active[c] ? scale(column_diagonal[c], shift_copy[c]) : 16'd16384;
+        a[c] <= group_active[c] ? scale(column_diagonal[c], shift_copy[c]) : 20'd262144;
       end
     end
     for (int i = 0; i < 6; i++) begin
       if (group_load[4 + i]) begin
-        b_re[i] <= group_active[4 + i] ? scale(column_re[i], shift_copy[4 + i]) : 16'd0;
+        b_re[i] <= group_active[4 + i] ? scale(column_re[i], shift_copy[4 + i]) : 20'd0;
       end
       if (group_load[10 + i]) begin
-        b_im[i] <= group_active[10 + i] ? scale(column_im[i], shift_copy[10 + i]) : 16'd0;
+        b_im[i] <= group_active[10 + i] ? scale(column_im[i], shift_copy[10 + i]) : 20'd0;
       end
     end
   end

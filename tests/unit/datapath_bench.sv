@@ -7,7 +7,7 @@ module datapath_bench;
   localparam int MAX_COVARIANCES = 4096;
   localparam int MAX_HYPOTHESES  = 8192;
   localparam int COV_LATENCY     = 67;
-  localparam int LANE_LATENCY    = 33;
+  localparam int LANE_LATENCY    = 40;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

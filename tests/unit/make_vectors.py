@@ -152,6 +152,8 @@ def main():
         (random_hermitian(rng), 1000),
         (nm.covariance([[(16000, 0)] * 4 for _ in range(4)]), 64),
         (nm.covariance(near_singular_channel(rng, 20000, 1)), 16),
+        (nm.covariance(near_singular_channel(rng, 20000, 1)), 0),
+        (nm.covariance(near_singular_channel(rng, 3000, 2)), 1),
     ]
     for cov, noise in specials:
         for h in range(96):
@@ -168,16 +170,24 @@ def main():
 
     inputs = []
     expected = []
-    reached = {"D replaced": 0, "D replaced, MI 0": 0, "D kept": 0, "used minor 0": 0}
+    reached = {"computed": 0, "step 1 void": 0, "step 2 void": 0, "det 0 or less": 0,
+               "step scaled up": 0, "step rounded": 0}
     for cov, h, noise in cases:
         trace = nm.lane_trace(cov, h, noise)
         values = trace["MI"]
-        if 0 in trace["C"][:trace["rank"]]:
-            reached["used minor 0"] += 1
-        if trace["replaced"]:
-            reached["D replaced, MI 0" if trace["D4"] <= 0 else "D replaced"] += 1
-        else:
-            reached["D kept"] += 1
+        for k, entry in enumerate(trace["layers"]):
+            result = trace["halves"][k >> 1]
+            if result["first"]["X"] is None:
+                reached["step 1 void"] += 1
+            elif result["second"]["X"] is None:
+                reached["step 2 void"] += 1
+            elif result["det"] <= 0:
+                reached["det 0 or less"] += 1
+            else:
+                reached["computed"] += 1
+            for step in (result["first"], result["second"]):
+                if step is not None and step["f"] is not None:
+                    reached["step scaled up" if step["f"] < nm.ENTRY_TOP else "step rounded"] += 1
         packed = len(values) - 1
         for k, value in enumerate(values):
             packed |= value << (8 + 8 * k)
@@ -188,8 +198,8 @@ def main():
     write_lines(os.path.join(options.directory, "lane_input.hex"), 416, inputs)
     write_lines(os.path.join(options.directory, "lane_expected.hex"), 40, expected)
 
-    # D must be kept, replaced by D', replaced by a D' of 0 or less, and
-    # voided by a used minor of 0
+    # Every outcome of a used layer and both directions of a step's scaling
+    # must be reached
     print("reached: %s" % ", ".join("%s %d" % item for item in sorted(reached.items())))
     if not all(reached.values()):
         print("FAIL vectors miss a rule of the lane")

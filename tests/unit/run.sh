@@ -20,8 +20,8 @@ verilator --binary --timing -j 3 -O2 -Wno-fatal -Wno-lint -Wno-style \
   "$ROOT/rtl/covariance_unit.sv" \
   "$ROOT/rtl/lane_gram.sv" \
   "$ROOT/rtl/lane_normalize.sv" \
-  "$ROOT/rtl/lane_minors.sv" \
-  "$ROOT/rtl/lane_determinant.sv" \
+  "$ROOT/rtl/lane_product.sv" \
+  "$ROOT/rtl/lane_eliminate.sv" \
   "$ROOT/rtl/lane_backend.sv" \
   "$ROOT/rtl/hypothesis_lane.sv" \
   "$ROOT/tests/unit/datapath_bench.sv" > "$BUILD/build.log"
