@@ -122,7 +122,9 @@ Release 1.0.1 was checked against the requirements and documents on legal
 input, with the rank choice compared to floating point MMSE. The following
 table gives each finding, its severity, the change made, and the test that
 covers it. The tests of J1 to J4 fail on release 1.0.1. J5 is a fault of
-J1's first fix, and its tests fail on the lane of commit 37b1924.
+J1's first fix, and its tests fail on the lane of commit 37b1924. J6 is a
+fault of J1's second fix, and its tests fail on the lane of commit 603abde.
+J6's fix replaces the rule of J1 and J5.
 
 ===== ========================================== ======== ================================================ ==================================================
 Item  Finding                                    Severity Fix                                              Covered by
@@ -149,4 +151,13 @@ J5    The first fix of J1 (commit 37b1924)       high     The floor and the D-un
       channels (h = 83 at 18.5 dB, D = 26,                                                                 kept, replaced and voided vectors
       lost 0.48 bit), and rank-one channels at
       35 to 40 dB still chose rank 2 (0.92 bit)
+J6    The second fix of J1 (commit 603abde)      high     The minors and determinant of 16-bit entries     Model checks "Rician K = 20 dB at 30 dB",
+      still decides rank and beam on a D of 1             are replaced by division-free elimination,       "correlated (rho 0.9) at 40 dB" (each also
+      or 2 LSB: a Rician (K = 20 dB) channel at           rounded once a pivot step to 20 bits at the      seen to fail on the lane of 603abde) and the
+      30 dB chooses rank 4 (h 82) where rank 2            scale of the Schur complement it leaves, and     draws of six channel classes; case ``high_snr``;
+      (h 43) is 1.23 bits better, and a                   each layer's SINR is its Schur complement over   the datapath unit bench's void, det and scaling
+      correlated (rho 0.9) channel at 40 dB               L (sections 3.6 to 3.8). The rounding estimate   vectors
+      drops h 89 (2.69 bits); on the class                W and its rules are removed
+      draws 59 choices lose more than release
+      1.0.1 and 37 take a higher rank
 ===== ========================================== ======== ================================================ ==================================================

@@ -31,7 +31,7 @@ Unit                 Function
 ``sequencer``        Reads one estimate per step, issues hypotheses to lanes,
                      runs subband and report boundaries
 ``covariance_unit``  Hermitian port covariance of each estimate
-``hypothesis_lane``  Precoding, noise loading, diagonal of the inverse, MMSE
+``hypothesis_lane``  Precoding, noise loading, diagonal of the inverse by elimination, MMSE
                      SINR and mutual information, one layer per cycle
 ``accumulator``      Running subband sums in flops, flush to SRAM 8,
                      wideband read-modify-write of SRAM 9
@@ -92,8 +92,9 @@ All values are two's complement integers with an implied binary point. Qm.n
 denotes n fraction bits. ``rne(x, n)`` is x divided by 2^n and rounded to the
 nearest integer, ties to even. ``sat_w(x)`` clamps x to the signed w-bit range,
 ``usat_w(x)`` to 0 .. 2^w - 1. ``msb(x)`` is the index of the highest set bit
-of a positive integer. Every narrowing uses ``rne`` and every sum saturates, so
-that the RTL and the model agree bit for bit.
+of a positive integer. Every narrowing uses ``rne``, and only the values
+written with ``sat_w`` or ``usat_w`` saturate. Every other sum and product is
+exact, so that the RTL and the model agree bit for bit.
 
 3.2 Estimate word
 -----------------
@@ -143,6 +144,9 @@ v(l) = [0, l] and phi(n) = 2n as phase indices, all modulo 8:
    col(l, n)      = [0, l, 2n, 2n + l]
    colneg(l, n)   = [0, l, 2n + 4, 2n + 4 + l]
 
+Element p of a column is the phase index of port p. Layer k of a hypothesis
+is its column k in the order of the following table.
+
 The hypothesis index h, rank r and the columns of W are listed in the
 following table.
 
@@ -187,8 +191,8 @@ A[c][c] = G[c][c] + L for c < r, and A[a][b] = G[a][b] off the diagonal.
 
 The r by r matrix A is then normalized to 20 bits. M is the largest A[c][c]
 for c < r. The exponent is e = msb(M) for M > 0 and e = 0 for M <= 0 (M can be
-negative only for a covariance that is not positive semidefinite). Every value
-x of A is mapped to
+negative only for a covariance that is not positive semidefinite). Each part
+x of every entry of A is mapped to
 
 .. code-block:: text
 
@@ -267,7 +271,7 @@ For each layer k < r it computes, in one cycle of throughput:
 
 .. code-block:: text
 
-   if void, det <= 0 or C_k <= 0:   MI = 0
+   if void or det <= 0:             MI = 0
    else if L == 0:                  MI = 255
    z  = mL * mPi                                    (exact, 2^30 .. 2^32 - 1)
    ez, mz                                           (mantissa of z as above)
@@ -291,9 +295,11 @@ For every mq, r1 is within 5 LSB of 2^31 / mq. P is then
 log2(1 + SINR_k) in Q3.5, the mutual information of layer k in bits. A
 hypothesis of rank r gives r values, one per cycle, in layer order.
 
-A void half, a det of 0 or less, or a C_k of 0 or less gives MI 0 on the
-layers concerned. Each arises only where the rounding of the entries leaves
-a matrix that is not positive definite, and none arose on the draws below.
+A void half or a det of 0 or less gives MI 0 on both layers of the half.
+Either arises only where the rounding of the entries leaves a matrix that is
+not positive definite, and neither arose on the draws below. A positive det
+with a positive largest diagonal makes both diagonals of the pair, and so
+C_k, positive.
 
 The elimination rounds only once per step, at the scale of the Schur
 complement that the step leaves, so its error is that of the 20-bit entries
@@ -693,7 +699,7 @@ so its latency adds to the search only once per report.
 ======================= ============= ==============================================
 Unit                    Latency       Counted from
 ======================= ============= ==============================================
-``hypothesis_lane``     33 cycles     issue to the layer 0 result (layer k at 33 + k)
+``hypothesis_lane``     40 cycles     issue to the layer 0 result (layer k at 40 + k)
 ``covariance_unit``     67 cycles     ``start`` to ``ready``
 ======================= ============= ==============================================
 
@@ -712,9 +718,11 @@ together are taken as 30%. The ten SRAMs take 14,045 um2.
 
 The block is estimated at 170,000 synthesized cells with one lane (run S15
 gave 170,972), and the cell limit is twice that. The first estimate of
-50,000 cells did not hold the lane's minors and determinant, which keep Q.30
-precision in multipliers of up to 38 by 16 bits, and one lane is the least
-that meets the report interval of section 9.
+50,000 cells did not hold the lane of that RTL, whose minors and
+determinant kept Q.30 precision in multipliers of up to 38 by 16 bits. One
+lane is the least that meets the report interval of section 9. The present
+lane, with the elimination of section 3.7, synthesizes to 147,033 cells
+(run S19).
 
 RTL freeze is set at the RTL that was synthesized as run S15 and routed as
 run F4. The outline is derived in the following table from F4's routed cell

@@ -103,6 +103,22 @@ def noise_value(rng):
     return rng.randint(0, 0xFFFFFF)
 
 
+def tie_counts(step, number, reached):
+    """Exact rounding ties of a step's scaling, by the parity that the
+    quotient takes"""
+    counts = {}
+    shift = step["f"] - nm.ENTRY_TOP
+    if shift <= 0:
+        return counts
+    for key, value in step["Y"].items():
+        for part in (0, 1) if key[0] != key[1] else (0,):
+            remainder = value[part] - ((value[part] >> shift) << shift)
+            if remainder == 1 << (shift - 1):
+                name = "step %d tie, %s quotient" % (number + 1, "odd" if (value[part] >> shift) & 1 else "even")
+                counts[name] = counts.get(name, reached[name]) + 1
+    return counts
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -171,7 +187,8 @@ def main():
     inputs = []
     expected = []
     reached = {"computed": 0, "step 1 void": 0, "step 2 void": 0, "det 0 or less": 0,
-               "step scaled up": 0, "step rounded": 0}
+               "step scaled up": 0, "step rounded": 0, "step 1 tie, even quotient": 0, "step 1 tie, odd quotient": 0,
+               "step 2 tie, even quotient": 0, "step 2 tie, odd quotient": 0}
     for cov, h, noise in cases:
         trace = nm.lane_trace(cov, h, noise)
         values = trace["MI"]
@@ -185,9 +202,10 @@ def main():
                 reached["det 0 or less"] += 1
             else:
                 reached["computed"] += 1
-            for step in (result["first"], result["second"]):
+            for number, step in enumerate((result["first"], result["second"])):
                 if step is not None and step["f"] is not None:
                     reached["step scaled up" if step["f"] < nm.ENTRY_TOP else "step rounded"] += 1
+                    reached.update(tie_counts(step, number, reached))
         packed = len(values) - 1
         for k, value in enumerate(values):
             packed |= value << (8 + 8 * k)
@@ -198,8 +216,8 @@ def main():
     write_lines(os.path.join(options.directory, "lane_input.hex"), 416, inputs)
     write_lines(os.path.join(options.directory, "lane_expected.hex"), 40, expected)
 
-    # Every outcome of a used layer and both directions of a step's scaling
-    # must be reached
+    # Every outcome of a used layer, both directions of a step's scaling and
+    # exact ties of both steps must be reached
     print("reached: %s" % ", ".join("%s %d" % item for item in sorted(reached.items())))
     if not all(reached.values()):
         print("FAIL vectors miss a rule of the lane")

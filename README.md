@@ -273,9 +273,7 @@ its own database and reruns only when the content of its inputs changes.
   selection, which other seeds catch, so one fixed seed catches a missing
   reset on a one- or two-bit register only about half of the time. The datapath unit bench, which compares every
   layer's value with the model, is not registered with the sign-off
-  command, so its stronger checks do not count against these mutants. The
-  `rounding` case targets ties in the real part of the determinant's
-  quadratic form only.
+  command, so its stronger checks do not count against these mutants.
 - The RTL's assertions are disabled only by the domain reset, so from some
   random start states (seeds 2, 4, 10 and 16 of 1 to 16) an assertion in
   `sequencer.sv` (lines 306 and 328) fires at the first edges, before the
@@ -287,10 +285,6 @@ its own database and reruns only when the content of its inputs changes.
   machine. The configuration doubles every time-out (`patience = 2`). The
   test simulates 421 us, so the testbench's length and not the design sets
   this cost.
-- The lane keeps the minors and the determinant at Q.30 precision, which
-  sets its size. Rounding the first-level products to 18 bits was modelled and
-  gave errors of up to 26 LSB on correlated channels, so a smaller lane needs
-  another algorithm, such as an LDL factorization in the log domain.
 - The flow leaves `test_mode` free, so its own timing shows paths from the
   reset pins through the synchronizers' test bypass that no mode has. In
   shift mode the resets take the 40% input share of the shift clock as held
@@ -419,41 +413,6 @@ its own database and reruns only when the content of its inputs changes.
   378.8 ps at SS against the 350 ps limit, and the skew ECO left 86.7 ps
   against 80 ps (record K6). Release 1.0.1's build K9 ran from an empty
   folder at commit 77aa69c and is signed off by run X26.
-- The lane chooses a wrong rank or beam on some channels at 30 to 40 dB, a
-  wrong result of the block's main function and the reason this RTL is not
-  a release. It misses two bounds on the full-size draws (run N1,
-  `make model-draws` at commit 508ebff, 1,000 channels of each of six
-  classes at each of 10 to 40 dB SNR per element). 59 of 42,000 choices
-  (0.14%) lose more than a quarter bit against the floating point best
-  where the arithmetic of release 1.0.1 lost no more, up to 2.22 bits, all
-  at 30 to 40 dB on correlated (rho 0.9), Rician and rank-one channels; and
-  2 of 7,000 rank-one channels choose a rank above the best at a cost of
-  more than a quarter bit (worst 0.46 bit). The best hypothesis of the
-  first kind has a D of a few LSB, where D's own rounding is as large as
-  the difference between a determined D and one that is mostly rounding,
-  and the estimate W replaces both. The second kind are rank-2 hypotheses
-  whose weak layer the rounding of the 16-bit entries moves by slightly
-  more than W allows. Both need more fraction bits in the minors and the
-  determinant and wider normalized entries (record N1). On the same draws
-  (run N2), 20-bit normalized entries with the rounding estimate meet both
-  bounds and 18-bit ones do not, and a lane on the channel's square root
-  meets them with Givens rotations rounded to 14 bits. The
-  frozen outline leaves about 1,470 um2 below the 55% bound, and the
-  minors and determinant units hold 12,220 um2 of synthesized area, so a
-  20-bit lane does not fit it by that estimate. A Givens lane would need
-  seven to ten rotation datapaths of about 2,100 to 2,200 um2 each
-  (`study/givens_pair`, `study/cordic_pair`), as much as the units it
-  replaces or more, so whether it fits is not settled (record N2). The
-  two checks
-  pass on the 420 channels of `make check-model`, which runs in CI, and two
-  channels of the first kind stand in it as listed misses (own checks).
-- The mutants check leaves a mutant of the D mantissa's rounding alive
-  (bit 15 of the aligned value stuck at 0 in its sticky bit,
-  `lane_backend.sv` line 346): it changes the mantissa only for a D4 with
-  one 18-bit pattern at a rounding tie, and then one layer's MI by at most
-  1 LSB, which a report shows only where that LSB decides a choice. The
-  datapath unit bench compares every layer's value with the model but is
-  not registered with the sign-off command.
 - The flow's slew repair did not see a tie cell's wire: a tie cell has no
   timing arc, and on K11 one tie-low cell fed 40 loads from 150 um away,
   which sign-off read at 331.8 ps of slew at FF (run X27). The ECO now
