@@ -15,6 +15,7 @@
     "rtl/lane_gram.sv",
     "rtl/lane_normalize.sv",
     "rtl/lane_product.sv",
+    "rtl/lane_scale_control.sv",
     "rtl/log2_table.sv",
     "rtl/pmi.sv",
     "rtl/register_file.sv",

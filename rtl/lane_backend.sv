@@ -304,8 +304,8 @@ module lane_backend (
   // ==========================================================================
 
   logic [19:0] partner;
-  logic [19:0] minor_value;
-  logic [5:0]  minor_top [2];
+  logic [18:0] minor_value;
+  logic [4:0]  minor_top [2];
   logic [16:0] minor_rounded;
   logic [15:0] minor_mantissa;
   logic        minor_clear;
@@ -321,26 +321,54 @@ module lane_backend (
     end
   end
 
+  function automatic logic [4:0] leading_one_19(input logic [18:0] value);
+    logic [4:0] top;
+    top = '0;
+    for (int i = 0; i < 19; i++) begin
+      if (value[i]) begin
+        top = 5'(i);
+      end
+    end
+    return top;
+  endfunction
+
   always_ff @(posedge clk) begin
-    minor_value <= partner;
+    minor_value <= partner[18:0];
     minor_clear <= void_half[enter_layer[1]];
   end
 
   for (genvar n = 0; n < 2; n++) begin : g_top
-    logic [5:0] copy;
+    logic [4:0] copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      copy <= leading_one(41'(partner[18:0]));
+      copy <= leading_one_19(partner[18:0]);
     end
 
     assign minor_top[n] = copy;
   end
 
-  assign minor_rounded = mantissa(41'(minor_value[18:0]), minor_top[0], minor_top[1]);
+  // C_k lies below 2^19, so its mantissa is a left shift with at most three
+  // bits rounded off
+  logic [18:0] minor_aligned_high;
+  logic [18:0] minor_aligned_low;
+
+  assign minor_aligned_high = minor_value << (5'd18 - minor_top[0]);
+  assign minor_aligned_low = minor_value << (5'd18 - minor_top[1]);
+  assign minor_rounded = 17'(minor_aligned_high[18:3])
+                       + 17'(minor_aligned_low[2] && ((|minor_aligned_low[1:0]) || minor_aligned_high[3]));
 
   always_ff @(posedge clk) begin
     minor_mantissa <= minor_rounded[16] ? 16'h8000 : minor_rounded[15:0];
+  end
+
+  // The half's values for the layer, selected a cycle ahead of their use
+  logic [15:0]       layer_z;
+  logic signed [7:0] layer_step;
+
+  always_ff @(posedge clk) begin
+    layer_z <= layer_half[1] ? z_mantissa[1] : z_mantissa[0];
+    layer_step <= layer_half[1] ? half_step[1] : half_step[0];
   end
 
   // ==========================================================================
@@ -355,7 +383,7 @@ module lane_backend (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      q_part[i] <= z_mantissa[layer_half[2]] * minor_mantissa[4 * i +: 4];
+      q_part[i] <= layer_z * minor_mantissa[4 * i +: 4];
     end
     q <= 32'(q_part[0]) + (32'(q_part[1]) << 4) + (32'(q_part[2]) << 8) + (32'(q_part[3]) << 12);
   end
@@ -427,8 +455,14 @@ module lane_backend (
 
   logic [21:0] p_part [4];
   logic [15:0] layer_determinant;
+  logic [6:0]  layer_determinant_exponent;
+  logic        layer_determinant_clear;
 
-  assign layer_determinant = layer_half[12] ? determinant_mantissa[1][1] : determinant_mantissa[1][0];
+  always_ff @(posedge clk) begin
+    layer_determinant <= layer_half[11] ? determinant_mantissa[1][1] : determinant_mantissa[1][0];
+    layer_determinant_exponent <= layer_half[11] ? determinant_exponent[1][1] : determinant_exponent[1][0];
+    layer_determinant_clear <= layer_half[11] ? determinant_clear[1][1] : determinant_clear[1][0];
+  end
   logic [33:0] p;
   logic [2:0]  p_top;
   logic [33:0] p_aligned;
@@ -473,9 +507,9 @@ module lane_backend (
       exponent_step[i] = 10'sd0;
     end
     exponent_step[2] = -10'(minor_top[0]) - 10'(minor_rounded[16]);
-    exponent_step[3] = 10'($signed(half_step[layer_half[2]]));
+    exponent_step[3] = 10'(layer_step);
     exponent_step[5] = -10'sd30 - 10'(q[31]) - 10'(q_rounded[16]);
-    exponent_step[13] = 10'(determinant_exponent[1][layer_half[12]]);
+    exponent_step[13] = 10'(layer_determinant_exponent);
     exponent_step[15] = 10'sd29 + 10'(p_top);
   end
 
@@ -492,7 +526,7 @@ module lane_backend (
     for (int i = 3; i <= DEPTH; i++) begin
       layer_clear[i] <= layer_clear[i - 1];
     end
-    layer_clear[13] <= layer_clear[12] || determinant_clear[1][layer_half[12]];
+    layer_clear[13] <= layer_clear[12] || layer_determinant_clear;
   end
 
   // ==========================================================================

@@ -86,45 +86,63 @@ module lane_eliminate (
   // Scaling to 20 bits
   // ==========================================================================
 
+  // Scale control: the leading one f of a step's largest diagonal, as its
+  // binary value, the one-hot window f / 8 and the masks of section 3.6's
+  // range check and rounding, decoded once when f is found
+  typedef struct packed {
+    logic [5:0]  top;
+    logic [5:0]  window;
+    logic [40:0] above;
+    logic [21:0] guard;
+    logic [20:0] sticky;
+  } control_t;
+
   // n_f(value) = sat_20(value 2^(18 - f)), exact for f <= 18 and rounded to
   // nearest, ties to even, for f > 18
-  function automatic entry_t scale(input logic [SUM - 1:0] value, input logic [5:0] top);
-    logic signed [SUM + 17:0] widened;
-    logic signed [SUM + 17:0] shifted;
-    logic [SUM + 17:0]        below;
-    logic                     guard;
-    logic                     sticky;
-    logic signed [SUM + 17:0] rounded;
-    widened = $signed({value, 18'd0});
-    shifted = widened >>> top;
-    below = widened & (((SUM + 18)'(1) << top) - (SUM + 18)'(1));
-    guard = (top != 6'd0) && widened[top - 6'd1];
-    sticky = (top > 6'd1) && ((below & ~((SUM + 18)'(1) << (top - 6'd1))) != '0);
-    rounded = shifted + (SUM + 18)'(guard && (sticky || shifted[0]));
-    if (rounded > $signed((SUM + 18)'((1 << (W - 1)) - 1))) begin
-      return entry_t'((1 << (W - 1)) - 1);
+  function automatic entry_t scale(input logic [SUM - 1:0] value, input control_t control);
+    logic [66:0] widened;
+    logic [5:0]  window;
+    logic [26:0] stage_8;
+    logic [22:0] stage_4;
+    logic [20:0] stage_2;
+    entry_t      quotient;
+    logic        fits;
+    logic        round_up;
+
+    // Shift from the top bits down, the window of f / 8 first
+    widened = 67'($signed({value, 18'd0}));
+    window = control.window;
+    stage_8 = '0;
+    for (int m = 0; m < 6; m++) begin
+      if (window[m]) begin
+        stage_8 |= widened[8 * m +: 27];
+      end
     end
-    if (rounded < -$signed((SUM + 18)'(1 << (W - 1)))) begin
-      return entry_t'(1 << (W - 1));
+    stage_4 = control.top[2] ? stage_8[26:4] : stage_8[22:0];
+    stage_2 = control.top[1] ? stage_4[22:2] : stage_4[20:0];
+    quotient = control.top[0] ? stage_2[20:1] : stage_2[19:0];
+
+    // Range and rounding
+    // The quotient fits 20 bits exactly when the value's bits above f all
+    // equal its sign. The low 18 bits of the widened value are zero, so
+    // the round bits are value bits f - 19 and below.
+    fits = !(|((value[SUM - 2:0] ^ {(SUM - 1){value[SUM - 1]}}) & control.above));
+    round_up = (|(value[21:0] & control.guard)) && ((|(value[20:0] & control.sticky)) || quotient[0]);
+
+    // Rounding up can reach 2^19 only from 2^19 - 1, and never passes -2^19
+    if (!fits) begin
+      return value[SUM - 1] ? entry_t'(1 << (W - 1)) : entry_t'((1 << (W - 1)) - 1);
     end
-    return entry_t'(rounded);
+    if (!round_up) begin
+      return quotient;
+    end
+    return (quotient == entry_t'((1 << (W - 1)) - 1)) ? quotient : quotient + entry_t'(1);
   endfunction
 
   // The leading one of the largest positive value of a set is that of the
   // OR of its positive values, so they are merged instead of compared
   function automatic logic [SUM - 2:0] merge(input logic [SUM - 1:0] value);
     return value[SUM - 1] ? '0 : value[SUM - 2:0];
-  endfunction
-
-  function automatic logic [5:0] leading_one(input logic [SUM - 2:0] value);
-    logic [5:0] top;
-    top = '0;
-    for (int i = 0; i < SUM - 1; i++) begin
-      if (value[i]) begin
-        top = 6'(i);
-      end
-    end
-    return top;
   endfunction
 
   // ==========================================================================
@@ -215,22 +233,60 @@ module lane_eliminate (
 
   // The diagonals are in the sum registers in stage 13, the entries of
   // half 0 in stage 15 and those of half 1 in stage 16
+  control_t [1:0]          first_control;
   logic [1:0][5:0]         first_top;
   logic [1:0]              first_void;
   logic [FIRST - 1:0][SUM - 1:0] first_diagonal_held;
   logic [1:0][W - 1:0]     pivot_held;
 
+  for (genvar h = 0; h < 2; h++) begin : g_first_control
+    control_t control;
+    logic     zero;
+
+    lane_scale_control find (
+      .merged (merge(first_sum[3 * h]) | merge(first_sum[3 * h + 1]) | merge(first_sum[3 * h + 2])),
+      .top    (control.top),
+      .window (control.window),
+      .above  (control.above),
+      .guard  (control.guard),
+      .sticky (control.sticky),
+      .zero   (zero)
+    );
+
+    always_ff @(posedge clk) begin
+      if (stage[13]) begin
+        first_control[h] <= control;
+        first_void[h] <= !positive(h ? a[0] : a[3]) || zero;
+      end
+    end
+
+    assign first_top[h] = first_control[h].top;
+  end
+
   always_ff @(posedge clk) begin
     if (stage[13]) begin
-      first_top[0] <= leading_one(merge(first_sum[0]) | merge(first_sum[1]) | merge(first_sum[2]));
-      first_top[1] <= leading_one(merge(first_sum[3]) | merge(first_sum[4]) | merge(first_sum[5]));
-      first_void[0] <= !positive(a[3])
-                     || ((merge(first_sum[0]) | merge(first_sum[1]) | merge(first_sum[2])) == '0);
-      first_void[1] <= !positive(a[0])
-                     || ((merge(first_sum[3]) | merge(first_sum[4]) | merge(first_sum[5])) == '0);
       first_diagonal_held <= first_sum;
       pivot_held <= {a[0], a[3]};
     end
+  end
+
+  // The control in use, half 0's from stage 15 and half 1's from stage 16,
+  // held in three kept copies of three scaled values each
+  control_t first_active [3];
+
+  for (genvar c = 0; c < 3; c++) begin : g_first_active
+    control_t copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (stage[14]) begin
+        copy <= first_control[0];
+      end else if (stage[15]) begin
+        copy <= first_control[1];
+      end
+    end
+
+    assign first_active[c] = copy;
   end
 
   // X' of half 0: diagonals 0, 1, 2 and entries 01, 02, 12. X' of half 1:
@@ -240,19 +296,17 @@ module lane_eliminate (
   logic [1:0][2:0][W - 1:0] scaled_re;
   logic [1:0][2:0][W - 1:0] scaled_im;
 
-  always_ff @(posedge clk) begin
-    if (stage[15]) begin
-      for (int i = 0; i < 3; i++) begin
-        scaled_diagonal[0][i] <= scale(first_diagonal_held[i], first_top[0]);
-        scaled_re[0][i] <= scale(first_sum[2 * i], first_top[0]);
-        scaled_im[0][i] <= scale(first_sum[2 * i + 1], first_top[0]);
+  for (genvar i = 0; i < 3; i++) begin : g_first_scale
+    always_ff @(posedge clk) begin
+      if (stage[15]) begin
+        scaled_diagonal[0][i] <= scale(first_diagonal_held[i], first_active[i]);
+        scaled_re[0][i] <= scale(first_sum[2 * i], first_active[i]);
+        scaled_im[0][i] <= scale(first_sum[2 * i + 1], first_active[i]);
       end
-    end
-    if (stage[16]) begin
-      for (int i = 0; i < 3; i++) begin
-        scaled_diagonal[1][i] <= scale(first_diagonal_held[3 + i], first_top[1]);
-        scaled_re[1][i] <= scale(first_sum[2 * i], first_top[1]);
-        scaled_im[1][i] <= scale(first_sum[2 * i + 1], first_top[1]);
+      if (stage[16]) begin
+        scaled_diagonal[1][i] <= scale(first_diagonal_held[3 + i], first_active[i]);
+        scaled_re[1][i] <= scale(first_sum[2 * i], first_active[i]);
+        scaled_im[1][i] <= scale(first_sum[2 * i + 1], first_active[i]);
       end
     end
   end
@@ -329,24 +383,51 @@ module lane_eliminate (
   end
 
   // Diagonals are in the sum registers in stage 19 (half 0) and 21 (half
-  // 1), entries in stage 20 and 22
-  logic [5:0]              second_top;
-  logic [1:0][6:0]         exponent_sum;
+  // 1), entries in stage 20 and 22. The control is held in two kept copies,
+  // one for the diagonals and one for the entries.
+  control_t                second_control;
+  logic                    second_zero;
+  control_t                second_active [2];
   logic [1:0]              half_void;
   logic [1:0][SUM - 1:0]   second_diagonal_held;
+  logic [5:0]              first_top_held;
+
+  lane_scale_control second_find (
+    .merged (merge(second_sum[0]) | merge(second_sum[1])),
+    .top    (second_control.top),
+    .window (second_control.window),
+    .above  (second_control.above),
+    .guard  (second_control.guard),
+    .sticky (second_control.sticky),
+    .zero   (second_zero)
+  );
+
+  for (genvar c = 0; c < 2; c++) begin : g_second_active
+    control_t copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (stage[19] || stage[21]) begin
+        copy <= second_control;
+      end
+    end
+
+    assign second_active[c] = copy;
+  end
+
+  logic [5:0] second_top;
 
   always_ff @(posedge clk) begin
     if (stage[19] || stage[21]) begin
-      second_top <= leading_one(merge(second_sum[0]) | merge(second_sum[1]));
       second_diagonal_held <= second_sum;
+      second_top <= second_control.top;
     end
     if (stage[19]) begin
-      exponent_sum[0] <= 7'(first_top_late[0]) + 7'(leading_one(merge(second_sum[0]) | merge(second_sum[1])));
-      half_void[0] <= pivot_void[0] || ((merge(second_sum[0]) | merge(second_sum[1])) == '0);
+      half_void[0] <= pivot_void[0] || second_zero;
     end
     if (stage[21]) begin
-      exponent_sum[1] <= 7'(first_top_late[1]) + 7'(leading_one(merge(second_sum[0]) | merge(second_sum[1])));
-      half_void[1] <= pivot_void[1] || ((merge(second_sum[0]) | merge(second_sum[1])) == '0);
+      half_void[1] <= pivot_void[1] || second_zero;
+      first_top_held <= first_top_late[1];
     end
   end
 
@@ -359,11 +440,11 @@ module lane_eliminate (
   for (genvar h = 0; h < 2; h++) begin : g_pair
     always_ff @(posedge clk) begin
       if (stage[20 + 2 * h]) begin
-        pair_diagonal_q[h][0] <= scale(second_diagonal_held[0], second_top);
-        pair_diagonal_q[h][1] <= scale(second_diagonal_held[1], second_top);
-        pair_re[h] <= scale(second_sum[0], second_top);
-        pair_im[h] <= scale(second_sum[1], second_top);
-        exponent[h] <= exponent_sum[h];
+        pair_diagonal_q[h][0] <= scale(second_diagonal_held[0], second_active[0]);
+        pair_diagonal_q[h][1] <= scale(second_diagonal_held[1], second_active[0]);
+        pair_re[h] <= scale(second_sum[0], second_active[1]);
+        pair_im[h] <= scale(second_sum[1], second_active[1]);
+        exponent[h] <= 7'(h ? first_top_held : first_top_late[0]) + 7'(second_top);
         void_half[h] <= half_void[h];
       end
     end

@@ -111,27 +111,42 @@ module lane_product #(
   // Reduction and sum
   // ==========================================================================
 
-  logic [1:0][SUM_BITS - 1:0] reduced;
+  // The rows are reduced in two groups, each to a kept pair of words, and
+  // the four words are added in the next cycle, because one tree over all
+  // rows was 42 ps over the cycle after placement
+  localparam int FIRST_ROWS = ROWS / 2;
+  localparam int SECOND_ROWS = ROWS - FIRST_ROWS;
+
+  logic [1:0][SUM_BITS - 1:0] first_reduced;
+  logic [1:0][SUM_BITS - 1:0] second_reduced;
 
   carry_save_pair #(
-    .OPERANDS (ROWS),
+    .OPERANDS (FIRST_ROWS),
     .WIDTH    (SUM_BITS)
-  ) reduce (
-    .terms (rows),
-    .pair  (reduced)
+  ) reduce_first (
+    .terms (rows[FIRST_ROWS - 1:0]),
+    .pair  (first_reduced)
+  );
+
+  carry_save_pair #(
+    .OPERANDS (SECOND_ROWS),
+    .WIDTH    (SUM_BITS)
+  ) reduce_second (
+    .terms (rows[ROWS - 1:FIRST_ROWS]),
+    .pair  (second_reduced)
   );
 
   (* keep *)
-  logic [1:0][SUM_BITS - 1:0] pair_q;
+  logic [3:0][SUM_BITS - 1:0] pair_q;
 
   always_ff @(posedge clk) begin
-    pair_q <= reduced;
+    pair_q <= {second_reduced, first_reduced};
   end
 
   logic [SUM_BITS - 1:0] total;
 
   carry_save_sum #(
-    .OPERANDS (2),
+    .OPERANDS (4),
     .WIDTH    (SUM_BITS),
     .BLOCK    (4)
   ) add (

@@ -21,6 +21,7 @@ verilator --binary --timing -j 3 -O2 -Wno-fatal -Wno-lint -Wno-style \
   "$ROOT/rtl/lane_gram.sv" \
   "$ROOT/rtl/lane_normalize.sv" \
   "$ROOT/rtl/lane_product.sv" \
+  "$ROOT/rtl/lane_scale_control.sv" \
   "$ROOT/rtl/lane_eliminate.sv" \
   "$ROOT/rtl/lane_backend.sv" \
   "$ROOT/rtl/hypothesis_lane.sv" \

@@ -423,6 +423,12 @@ its own database and reruns only when the content of its inputs changes.
   `u_covariance_unit/place10290/A` (313.9 ps at SS), and the worst slew
   left is 301.8 ps at SS (run X31). The ECO's `ECO tie` log line counts
   the tie cell's own output among the net's loads.
+- The saturation of a scaled entry at 2^19 - 1 (specification, sections 3.6
+  and 3.7) changes no MI on any input tried: an implementation of sections
+  3.1 to 3.8 written from the text alone matched the model on 160,000
+  hypotheses, and without that saturation it still matched on 57,600. The
+  clamp only lowers a largest diagonal rounded up to 2^19 by one LSB, so
+  neither the unit bench nor the testbench would see it removed.
 - The periphery bench's `--planted` mode, which `make ci` does not run,
   no longer passes on an untouched checkout: two of its planted bugs
   ('est_ready gated by the reset', 'wrong SUBBAND reset value') no longer
