@@ -78,7 +78,7 @@ $(BUILD)/stamps/route: flow/detail_route.tcl flow/views.tcl FORCE
 $(BUILD)/stamps/eco: flow/eco_extract.tcl flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_hold_swaps.tcl flow/eco_hold_shift.tcl flow/eco_clock.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call stamp,eco threads $(THREADS))
 
-$(BUILD)/stamps/slew: flow/eco_slew.tcl flow/eco_ports.tcl flow/eco_slew_hold.tcl flow/views.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/slew: flow/eco_slew.tcl flow/eco_ports.tcl flow/eco_setup.tcl flow/eco_slew_hold.tcl flow/views.tcl constraints/func.sdc FORCE
 	$(call stamp,slew threads $(THREADS))
 
 $(BUILD)/stamps/final: flow/final.tcl FORCE
@@ -175,17 +175,20 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/eco
 
 # Slew misses that the reroute left, by threshold swaps at SS alone; the
 # report hop's port paths, by threshold swaps at SS alone (eco_ports.tcl);
-# slew misses at FF alone; and hold at FF alone through the swapped cells
+# setup misses left at SS, by threshold swaps (eco_setup.tcl); slew misses
+# at FF alone; and hold at FF alone through the swapped cells
 slew: $(BUILD)/5_4_slew.odb
 $(BUILD)/5_4_slew.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/slew
 	STAGE_IN=$< STAGE_OUT=$(BUILD)/5_4_slew_ss.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) ECO_SLEW_CORNER=SS \
 	    $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(BUILD)/5_4_slew_ss.log; test $${PIPESTATUS[0]} -eq 0
 	STAGE_IN=$(BUILD)/5_4_slew_ss.odb STAGE_OUT=$(BUILD)/5_4_ports.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
 	    $(OPENROAD) flow/eco_ports.tcl 2>&1 | tee $(BUILD)/5_4_ports.log; test $${PIPESTATUS[0]} -eq 0
-	STAGE_IN=$(BUILD)/5_4_ports.odb STAGE_OUT=$(BUILD)/5_4_slew_ff.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) ECO_SLEW_CORNER=FF \
+	STAGE_IN=$(BUILD)/5_4_ports.odb STAGE_OUT=$(BUILD)/5_4_setup.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
+	    $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/5_4_setup.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE_IN=$(BUILD)/5_4_setup.odb STAGE_OUT=$(BUILD)/5_4_slew_ff.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) ECO_SLEW_CORNER=FF \
 	    $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(BUILD)/5_4_slew_ff.log; test $${PIPESTATUS[0]} -eq 0
 	STAGE_IN=$(BUILD)/5_4_slew_ff.odb STAGE_DIR=$(PROJECT_ROOT)/$(BUILD) \
-	    ECO_SLEW_SWAPS="$(BUILD)/5_4_slew_ss_swaps.txt $(BUILD)/5_4_ports_swaps.txt $(BUILD)/5_4_slew_ff_swaps.txt" \
+	    ECO_SLEW_SWAPS="$(BUILD)/5_4_slew_ss_swaps.txt $(BUILD)/5_4_ports_swaps.txt $(BUILD)/5_4_setup_swaps.txt $(BUILD)/5_4_slew_ff_swaps.txt" \
 	    $(OPENROAD) flow/eco_slew_hold.tcl 2>&1 | tee $(BUILD)/5_4_slew_hold.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(BUILD)/5_4_slew_ff.odb $@
 

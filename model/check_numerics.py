@@ -28,26 +28,12 @@ RECIPROCAL_TOLERANCE = 5.0
 results = []
 
 
-misses = []
-
-
 def report(name, passed, detail=""):
     results.append(passed)
     line = "%s  %s" % ("PASS" if passed else "FAIL", name)
     if detail:
         line += "  (%s)" % detail
     print(line)
-
-
-def report_listed(name, passed, detail, reason):
-    """A check that the lane is known to fail: its failure prints MISS with
-    the reason and is counted apart; a pass fails, so that the listing is
-    taken off once the lane meets it"""
-    if passed:
-        report(name + ": a listed miss that passes, to be taken off the list", False, detail)
-        return
-    misses.append(name)
-    print("MISS  %s  (%s; listed: %s)" % (name, detail, reason))
 
 
 # ----------------------------------------------------------------------------
@@ -580,7 +566,7 @@ def main():
     check_reciprocal()
     check_tables()
     failed = results.count(False)
-    print("%d checks, %d failed, %d listed misses" % (len(results) + len(misses), failed, len(misses)))
+    print("%d checks, %d failed" % (len(results), failed))
     return 1 if failed else 0
 
 

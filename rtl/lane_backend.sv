@@ -197,12 +197,12 @@ module lane_backend (
 
   // step = -(ez + ePi), added to the layer's exponent two stages after it
   // enters
-  always_ff @(posedge clk) begin
-    if (stage[23] || stage[24]) begin
-      logic half;
-      half = stage[24];
-      z_mantissa[half] <= z_rounded[16] ? 16'h8000 : z_rounded[15:0];
-      half_step[half] <= -8'sd30 - 8'(z[31]) - 8'(z_rounded[16]) - 8'(z_pivot_exponent);
+  for (genvar h = 0; h < 2; h++) begin : g_half_z
+    always_ff @(posedge clk) begin
+      if (stage[23 + h]) begin
+        z_mantissa[h] <= z_rounded[16] ? 16'h8000 : z_rounded[15:0];
+        half_step[h] <= -8'sd30 - 8'(z[31]) - 8'(z_rounded[16]) - 8'(z_pivot_exponent);
+      end
     end
   end
 
@@ -226,25 +226,24 @@ module lane_backend (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[28] || stage[30]) begin
-      logic [16:0] rounded;
-      logic        half;
-      half = stage[30];
-      rounded = mantissa(determinant_value[40:0], determinant_top[0], determinant_top[1]);
-      determinant_mantissa[0][half] <= rounded[16] ? 16'h8000 : rounded[15:0];
-      determinant_exponent[0][half] <= 7'(determinant_top[0]) + 7'(rounded[16]);
-      determinant_clear[0][half] <= determinant_value[41] || (determinant_value == '0);
-    end
-    if (stage[32]) begin
-      determinant_mantissa[1][0] <= determinant_mantissa[0][0];
-      determinant_exponent[1][0] <= determinant_exponent[0][0];
-      determinant_clear[1][0] <= determinant_clear[0][0];
-    end
-    if (stage[34]) begin
-      determinant_mantissa[1][1] <= determinant_mantissa[0][1];
-      determinant_exponent[1][1] <= determinant_exponent[0][1];
-      determinant_clear[1][1] <= determinant_clear[0][1];
+  logic [16:0] determinant_rounded;
+
+  assign determinant_rounded = mantissa(determinant_value[40:0], determinant_top[0], determinant_top[1]);
+
+  // Each half's registers are written with constant indices, so that every
+  // register keeps one name from the RTL to the netlist
+  for (genvar h = 0; h < 2; h++) begin : g_half_determinant
+    always_ff @(posedge clk) begin
+      if (stage[28 + 2 * h]) begin
+        determinant_mantissa[0][h] <= determinant_rounded[16] ? 16'h8000 : determinant_rounded[15:0];
+        determinant_exponent[0][h] <= 7'(determinant_top[0]) + 7'(determinant_rounded[16]);
+        determinant_clear[0][h] <= determinant_value[41] || (determinant_value == '0);
+      end
+      if (stage[32 + 2 * h]) begin
+        determinant_mantissa[1][h] <= determinant_mantissa[0][h];
+        determinant_exponent[1][h] <= determinant_exponent[0][h];
+        determinant_clear[1][h] <= determinant_clear[0][h];
+      end
     end
   end
 
