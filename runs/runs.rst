@@ -7,7 +7,7 @@ Run Table
 =========
 
 Every run of the flow is listed in the following table, with the figures that
-its reports gave. Rows N1 and N2 are runs of the model checks. Timing is at the SS corner in the ``func`` mode. A figure
+its reports gave. Rows N1 to N3a are runs of the model checks. Timing is at the SS corner in the ``func`` mode. A figure
 that the run's last stage does not produce, or that was not measured, reads
 n/a.
 
@@ -176,6 +176,26 @@ K14    ce0f4ef    all, final   n/a        n/a             n/a          n/a      
 X32    99092cc    sign-off     +7.6       0               +9.8         n/a       pass    n/a               K14: SIGNOFF PASS (28 checks) and every own check passes, figures equal to X31's; record K13
 N1     508ebff    model        n/a        n/a             n/a          n/a       n/a     n/a               ``make model-draws``: 42,000 channels, 59 lose more than 1.0.1, 2 rank-one higher; record N1
 N2     14e4cf8    model        n/a        n/a             n/a          n/a       n/a     n/a               lane variants on N1's draws: 20-bit entries with W, or Givens rotations at 14 bits, meet both bounds; record N2
+S19    c814480    synthesis    n/a        n/a             n/a          n/a       n/a     32,748            147,033 cells; elimination lane (K15's synthesis)
+P18    c814480*   placement    n/a        n/a             n/a          n/a       n/a     n/a               stopped in repair; the RTL before its rewrite for Icarus, same outputs
+X33    99092cc    bench        n/a        n/a             n/a          n/a       n/a     n/a               lane of 603abde on c814480's ``high_snr``: fails on two channels (h 82, h 65)
+N3     c814480    model        n/a        n/a             n/a          n/a       n/a     n/a               ``make model-draws``: every class check passes, worst layer 7.4 LSB above MMSE; record N3
+N3a    c814480    model        n/a        n/a             n/a          n/a       n/a     n/a               elimination widths 16 to 22 on N3's draws: 18 bits leave 24.2 LSB; record N3
+K15    c814480    placement    -156.2     -76,753         n/a          n/a       n/a     n/a               ``make gds`` from an empty folder, stopped: elimination scaling -156.2 ps; record K16
+K16    dc48a89    placement    -0.73      -1.34           +14.45       n/a       n/a     34,498            ``make gds`` from an empty folder; before repair -78.57 ps; record K16
+K16    dc48a89    clock tree   -0.75      n/a             +15.04       n/a       n/a     n/a               1,120 hold buffers
+K16    dc48a89    global route +8.68      n/a             +10.38       0         n/a     n/a
+K16    dc48a89    detail route n/a        n/a             n/a          0         0       n/a               21 min 34 s, 23.0 GB peak
+K16    dc48a89    ECO, final   -4.1       n/a             +10.3        n/a       0       n/a               second extraction -23.2 ps; 10 port-path swaps leave ``rpt_out_ready`` at -4.1 ps
+X34    dc48a89    sign-off     n/a        n/a             n/a          n/a       pass    n/a               K16: ended with the session, no verdict; ``rtl`` fails (44 registers); record K16
+K17    e91fc25    placement    -1.00      -1.92           +14.45       n/a       n/a     34,477            ``make gds`` from an empty folder, 2 h 25 min; before repair -111.28 ps; record K16
+K17    e91fc25    clock tree   -35.11     -98.91          +15.00       n/a       n/a     35,076            1,294 hold buffers
+K17    e91fc25    global route +9.74      0               +10.01       0         n/a     n/a               616 cells resized, 26 hold buffers
+K17    e91fc25    detail route n/a        n/a             n/a          0         0       n/a               27 min 27 s, 23.0 GB peak
+K17    e91fc25    ECO, final   +26.5      0               +9.3         n/a       0       n/a               12 tie copies, 56 nets changed, full reroute, 2 hold swaps; 15 port-path swaps, no setup swap
+X35    e91fc25    sign-off     +26.5      0               +9.3         n/a       pass    n/a               K17: SIGNOFF PASS (28 checks); own check-design fails at 47.62% utilization; record K16
+V11    e91fc25    views        n/a        n/a             n/a          n/a       n/a     n/a               K17 views: arcs within 2.7 ps, stack passes; report hop +151.1 ps at SS
+X36    e91fc25    equivalence  n/a        n/a             n/a          n/a       n/a     n/a               ``make equivalence GOLD_REV=dc48a89``: 48 signals of z and the exponent step unproven
 ====== ========== ============ ========== =============== ============ ========= ======= ================= =======================================
 
 Areas include the ten SRAMs (14,045 um2). S2 combines the lane of 130fde8
@@ -188,4 +208,6 @@ Rows C3a to C5a ran the clock-tree stage of commit 652a991 with its group
 size, gate master and tree-builder option set by hand as the note says,
 on the P15 database; F4 ran the stages of 652a991 unchanged (record F4).
 A commit marked * carries the uncommitted changes of the trial snapshots
-that record K8 describes; they landed in the commit after it.
+that record K8 describes; they landed in the commit after it. P18 ran on
+the working tree before commit c814480, whose lane files differ from it
+only in the generate loops that Icarus needs.
