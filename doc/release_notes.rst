@@ -10,97 +10,83 @@ Oldcastle-PMI Release Notes
 ==============================
 
 The RTL and constraints after release 1.0.1 mend three faults of that
-release, change the lane's arithmetic at high SNR and give the SRAM's
-checks their margin (section 1.3). They are not a release, and release
-1.0.1 stays the last release: the lane still chooses a wrong rank or beam
-on some correlated, Rician and rank-one channels at 30 to 40 dB SNR per
-element (section 1.4).
+release, replace the lane's arithmetic (section 1.3) and give the SRAM's
+checks their margin. They are not a release, and release 1.0.1 stays the
+last release.
 
-Layout K13d lays out the RTL of commit ce0f4ef on the frozen outline of
-194.13 x 386.10 um with ten ``fakeram_256x128`` SRAMs and 161,746 cells in
-the sign-off count (173,068 synthesized, 177,411 placed). It was built by
-``make`` in three runs with no step by hand (record K13): ``make gds``
-from an empty folder at commit 603abde (K13), the tree stage of commit
-9f45534 with its global route on a copy of K13's folder, and ``make gds``
-at commit ce0f4ef from the detailed route on. Run K14, ``make gds`` from
-an empty folder at commit ce0f4ef, gave a final DEF and netlists equal to
-K13d's byte for byte.
+Layout K17 lays out the RTL of commit e91fc25 on the frozen outline of
+194.13 x 386.10 um with ten ``fakeram_256x128`` SRAMs and 130,325 cells in
+the sign-off count (140,045 synthesized, 143,653 placed). ``make gds``
+built it from an empty folder in 2 h 25 min with no step by hand (record
+K16).
 
 1.1 Sign-off verdict
 --------------------
 
-Run X31, ``make signoff`` at commit ce0f4ef on K13d's folder, rebuilt no
-stage and ended in **SIGNOFF PASS** (28 checks passed, and frozen, antenna,
-rebuilt, levels, faults and record had nothing to judge). Every own check
-that it runs after the command passed but check-floorplan, which held the
-final database to the placed design's utilization bound of 53% and failed
-at 53.00% (53.003%). Commit 99092cc holds the final database to the
-specification's routed bound of 55% (Oldcastle-PMI Precoder Search Engine,
-section 10.1), which check-design also holds, and run X31b ran every own
-check of ``make signoff`` again on the same folder at that commit: all
-passed, with X31's figures.
+Run X35, ``make signoff`` at commit e91fc25 on K17's folder, rebuilt no
+stage and ended in **SIGNOFF PASS** (28 checks passed, and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge).
+Every own check that it runs after the command passed but check-design,
+which found the routed utilization at 47.62% of the frozen core, below the
+window of 51% to 55% (section 1.4). K17 is therefore not signed off by the
+specification's definition. ``runs/signoff.csv`` holds the figures of
+X35's report.
 
-Run X32, ``make signoff`` at commit 99092cc on the folder of K14, rebuilt
-no stage and ended in **SIGNOFF PASS** with the same 28 checks, and every
-own check passed in the same run. The figures of its report equal X31's
-but for the bench's run time, and ``runs/signoff.csv`` holds them.
-
-The main figures of X31 on K13d, beside X26 on K9 (release 1.0.1), are
-listed in the following table.
+The main figures of X35 on K17, beside X31 on K13d (commit ce0f4ef, the
+lane of commit 603abde), are listed in the following table.
 
 ==================================== ========================================= =========================================
-Figure                               X31 on K13d                               X26 on K9 (1.0.1)
+Figure                               X35 on K17                                X31 on K13d
 ==================================== ========================================= =========================================
-Setup, func SS, 941 ps               +7.6 ps (``est_tone[4]`` to               +19.3 ps (estimate, at ``u_wide_sram``,
-                                     ``word_tone_q[4]``), shift mode +754.9    without the check margin), shift mode
-                                     ps                                        +786.6 ps
-Hold, every mode and corner          +9.8 ps at FF (in the determinant         +9.3 ps at FF (estimate, at
-                                     unit), +26.3 ps at SS, +17.1 ps at TT     ``u_sum_sram``, without the margin)
-clk_core at SS, latest and skew      306.5 ps, 41.4 ps, no skew swap           314.8 ps, 43.3 ps, no skew swap
-Clock-pin slew at TT                 50.9 ps worst, none over 60 ps            58.8 ps worst, none over 60 ps
-Signal slew, worst                   301.8 ps at SS, 299.3 ps at FF            within 320 ps
-Routing, DRC, LVS                    0 opens, shorts or rules on 178,968       0 opens, shorts or rules on 174,699
+Setup, func SS, 941 ps               +26.5 ps (estimate, at ``u_wide_sram``),  +7.6 ps (``est_tone[4]`` to
+                                     shift mode +752.7 ps                      ``word_tone_q[4]``), shift mode +754.9 ps
+Hold, every mode and corner          +9.3 ps at FF (estimate, at               +9.8 ps at FF, +26.3 ps at SS,
+                                     ``u_sum_sram``), +20.9 ps at SS, +14.4    +17.1 ps at TT
+                                     ps at TT
+clk_core at SS, latest and skew      306.2 ps, 47.7 ps, no skew swap           306.5 ps, 41.4 ps, no skew swap
+Clock-pin slew at TT                 48.0 ps worst, none over 60 ps            50.9 ps worst, none over 60 ps
+Signal slew, worst                   293.5 ps at SS, 301.9 ps at FF            301.8 ps at SS, 299.3 ps at FF
+Routing, DRC, LVS                    0 opens, shorts or rules on 145,210       0 opens, shorts or rules on 178,968
                                      nets; pass                                nets; pass
-Static IR drop, VDD and VSS          0.85%, 0.84%                              0.90%, 0.80%
-Power at TT, cell leakage            123.9 mW, 1.59 mW                         122.3 mW, 1.58 mW
-Views (port arcs), report hop        within 3.5 ps; +53.7 ps at SS (V10)       within 3.0 ps; +46.9 ps at SS (V5)
+Static IR drop, VDD and VSS          0.90%, 1.02%                              0.85%, 0.84%
+Power at TT, cell leakage            121.4 mW, 1.54 mW                         123.9 mW, 1.59 mW
+Utilization                          47.62% (below 51%)                        53.00%
+Views (port arcs), report hop        within 2.7 ps; +151.1 ps at SS (V11)      within 3.5 ps; +53.7 ps at SS (V10)
 ==================================== ========================================= =========================================
 
-Layout K11b carried the same repairs with the first repair of the lane
-(commit 37b1924), which dropped the best hypothesis of ill-conditioned
-channels and is replaced. It passed sign-off in run X28 and was never
-released (record K11, section 7). Layouts K13 and K13b, with the lane of
-K13d and the tree stage before commit 9f45534, failed
-the sign-off command's clock pin slew at TT (85 pins over 60 ps, worst
-68.4 ps, runs X29 and X30; record K13).
+Layout K13d passed sign-off in runs X31 and X32. Its lane, that of commit
+603abde, still chose a wrong rank or beam on some channels at 30 to 40 dB
+SNR per element, so it is not a layout of the present RTL.
 
 1.2 Hand-off views
 ------------------
 
-Run V10 wrote the views of K13d with ``make views VIEWS_JOBS=3`` at commit
-ce0f4ef, beside X31, and ``make views-stack`` timed two instances on them.
-Every port arc lies within 3.5 ps of the block's own timing, and the stack
-meets setup and hold at SS and FF in both modes: the report hop +53.7 ps
-of setup at SS and +160.8 ps of hold at FF, the ring hop +4,500.2 and
-+77.4 ps, the scan hops +9,494.4 and +66.9 ps (record K13, section 9).
+Run V11 wrote the views of K17 with ``make views VIEWS_JOBS=2`` at commit
+e91fc25, beside X35, and ``make views-stack`` timed two instances on them.
+Every port arc lies within 2.7 ps of the block's own timing, and the stack
+meets setup and hold at SS and FF in both modes: the report hop +151.1 ps
+of setup at SS and +154.8 ps of hold at FF, the ring hop +4,531.7 and
++110.0 ps, the scan hops +9,507.6 and +87.0 ps (record K16, section 5).
 
 1.3 Changes
 -----------
 
-- Lane arithmetic (Oldcastle-PMI Precoder Search Engine, section 3.8).
-  The back end estimates the error of D from the roundings that form it
-  and from the rounding of the 16-bit normalized entries. Where that
-  estimate exceeds D / 2, D is replaced by D less the estimate, and a
-  result of 0 or less, or a used minor of 0, gives MI 0 on every layer of
-  the hypothesis. Elsewhere the arithmetic is that of release 1.0.1.
-  Rank-one channels at high SNR chose rank 3 or 4 (H = 16000 on every
-  element with NOISE 64 gave rank 4, h = 87, MI 255 on each layer), because
-  D and C_k fell to a few LSB of rounding. A first repair floored the
-  normalized loading at 2 LSB and gave MI 0 for D under 64; it dropped the
-  best hypothesis of ill-conditioned channels and is removed. The model
-  checks, the unit bench and the testbench's ``high_snr`` case cover the
-  rules, and run N1 gives their accuracy on 42,000 drawn channels, with two
-  misses that the README lists.
+- Lane arithmetic (Oldcastle-PMI Precoder Search Engine, sections 3.6 to
+  3.8). The lane forms each layer's SINR from the Schur complement of the
+  other layers, by division-free Gaussian elimination in two halves of two
+  pivot steps on 20-bit entries, each step rounded once at the scale of
+  the complement that it leaves. The 16-bit minors and determinant are
+  gone, and with them the rounding estimate W and its rules. On release
+  1.0.1, rank-one channels at high SNR chose rank 3 or 4 (H = 16000 on
+  every element with NOISE 64 gave rank 4, h = 87, MI 255 on each layer),
+  because the determinant and minors fell to a few LSB of rounding; two
+  repairs that kept them (commits 37b1924 and 603abde) still chose wrong
+  ranks or beams on some channels at 30 to 40 dB. On the 42,000 channels
+  of run N3 no choice loses more than a quarter bit where release 1.0.1
+  lost no more, none takes a higher rank at that cost, and no layer lies
+  more than 7.4 LSB above MMSE. The lane's latency is 40 cycles (33 in
+  release 1.0.1). The block synthesizes to 32,324 um2 with the SRAMs in
+  K17, against 35,861 um2 in K13d.
 - Status crossing. After its own reset the ring side acknowledges the
   first status request without a copy, so ``STATUS`` never shows counts
   held from before or during a ring reset. ``STATUS`` and ``STATUS1`` read
@@ -122,7 +108,8 @@ of setup at SS and +160.8 ps of hold at FF, the ring hop +4,500.2 and
   stage swaps the drivers of nets above 310 ps to a faster threshold, at
   SS and then at FF, each corner alone, swaps the cells of the report
   hop's two worst port paths while their slacks at SS sum to under 210 ps,
-  and checks hold at FF through each swapped cell.
+  swaps every cell on a path still under +5 ps of setup at SS to a faster
+  threshold, and checks hold at FF through each swapped cell.
 - Own checks. ``make signoff`` runs check-floorplan on the final database
   with the routed utilization bound of 55%; the placed design keeps the
   bound of 53%.
@@ -130,24 +117,27 @@ of setup at SS and +160.8 ps of hold at FF, the ring hop +4,500.2 and
 1.4 Open items
 --------------
 
-- The lane chooses a wrong rank or beam on some channels at 30 to 40 dB
-  (run N1): 59 of 42,000 choices lose more than a quarter bit where
-  release 1.0.1 lost no more, and 2 of 7,000 rank-one channels take a
-  higher rank at that cost. A hypothesis with weak layers there has a
-  determinant of 1 or 2 LSB, which the 16-bit normalized entries do not
-  determine, and no rule on D alone tells a determined value from
-  rounding.
-- The mutants check leaves the D mantissa's sticky-bit mutant alive, with
-  the survivors of release 1.0.1.
-- The equivalence check does not apply across the repairs, and has not
-  been run on a later pair of RTL revisions.
+- The routed utilization of K17 is 47.62% of the frozen core, below the
+  window of 51% to 55% (Oldcastle-PMI Precoder Search Engine, section
+  10.1), so check-design fails and the item stands in ``signoff/pending``.
+  The outline was derived from the cell area of the lane that the
+  elimination replaced, which was 3,537 um2 larger at synthesis.
+- The mutants check leaves two survivors in the elimination besides the
+  survivors of release 1.0.1 (README, known weaknesses).
+- The equivalence check does not apply across the lane repairs, which
+  change outputs on purpose. Against commit dc48a89 it leaves 48 register
+  inputs of the back end unproven on commit e91fc25 (README, known
+  weaknesses).
 - The report hop's aim in the slew stage rests on the sum of two port
   slacks less 153 ps, which both K13b and K13d showed, and not on a timing
   of the hop inside the flow.
 - The tree stage has no aim for clock pin slew below the sign-off limit;
   its estimates read 6.1 ps under the routed slew on K13d.
+- The saturation of a scaled entry at 2^19 - 1 (Oldcastle-PMI Precoder
+  Search Engine, sections 3.6 and 3.7) changes no MI on any input tried, so
+  no test would see it removed.
 - The weaknesses of section 2.4 stand, but for the clock-pin slew of 58.8
-  ps, which is 50.9 ps on K13d.
+  ps, which is 48.0 ps on K17.
 
 2. Release 1.0.1
 ================

@@ -9,141 +9,90 @@ a 64-bit report on a chain through the four stacked instances of the modem.
 It is hardened in ASAP7 as one flat block with ten 256x128 SRAMs at 1.0625 GHz
 (941 ps at SS, 0.63 V, 100 C).
 
-![routed layout, run K13d](runs/layout.png)
+![routed layout, run K17](runs/layout.png)
 
-The picture shows the routed stream of layout K13d (`make picture`), with
+The picture shows the routed stream of layout K17 (`make picture`), with
 the SRAM bands at the south and north edges and the logic in the middle
 band.
 
 ## Status
 
-Release 1.0.1 (tag `v1.0.1`) is the last release. The RTL and constraints
-after it mend three of its faults, give the SRAM's setup and hold checks
-the 10% margin that the specification budgets (section 12), and change the
-lane's arithmetic at high SNR (Oldcastle-PMI Release Notes, section 1).
-Rank-one channels at high SNR chose rank 3 or 4, `STATUS` could show
-counts from before a ring reset, and an RTL assertion fired on a report
-whose mask allowed no hypothesis. The lane now estimates the rounding
-error of the determinant and lowers it where that error may be over half
-of it (specification, section 3.8).
+The RTL, last changed at commit e91fc25, forms each layer's SINR from its Schur
+complement by division-free elimination on 20-bit entries (specification,
+sections 3.6 to 3.8). On the 42,000 channels of run N3 no choice loses more
+than a quarter bit against the floating point best where release 1.0.1 lost
+no more, none takes a higher rank at that cost, and no layer lies more than
+7.4 LSB above the MMSE value. It keeps the repairs after release 1.0.1 of
+`STATUS` after a ring reset, the selector's SRAM 8 read on an empty mask
+and the 10% margin on the SRAM's setup and hold checks (Oldcastle-PMI
+Release Notes, section 1).
 
-This RTL is not a release. Its lane still chooses a wrong rank or beam on
-some channels at 30 to 40 dB SNR per element: on the full-size draws of run
-N1, 59 of 42,000 choices lose more than a quarter bit against the floating
-point best where release 1.0.1 lost no more (up to 2.22 bits), and 2 of
-7,000 rank-one channels take a higher rank than the best at that cost (see
-the known weaknesses). Where a hypothesis has weak layers at this SNR, its
-determinant is 1 or 2 LSB, and the 16-bit normalized entries do not
-determine it.
+Layout K17 was built by `make gds` from an empty folder at commit e91fc25,
+with no step by hand, in 2 h 25 min (record K16). Sign-off run X35, `make
+signoff` on K17's folder at the same commit, rebuilt no stage and ended in
+SIGNOFF PASS. Every own check that it runs after the command passed but
+`make check-design`: the routed utilization is 47.62% of the frozen core,
+below the window of 51% to 55%, because the elimination lane is smaller
+than the lane that the outline was derived for. That item stands in
+`signoff/pending`, so K17 is not signed off by the specification's
+definition, and no layout of the present RTL is.
 
-Layout K13d of this RTL (commit ce0f4ef) is signed off. Run K14, `make
-gds` from an empty folder at commit ce0f4ef, gave a final DEF, netlist and
-synthesized netlist equal to K13d's byte for byte, a SPEF that differs
-only in its date line, and a stream that differs only in the time stamps
-of its library and structure records (record K13, section 11). Sign-off
-run X32, `make signoff` on K14's folder at commit 99092cc, rebuilt no stage
-and ended in **SIGNOFF PASS**: 28 checks passed, and frozen, antenna,
-rebuilt, levels, faults and record had nothing to judge. Every own check
-that `make signoff` runs after the command passed in the same run. Its
-report's figures equal those of run X31, the same command on K13d's
-folder at commit ce0f4ef, but for the bench's run time. X31's own
-check-floorplan held the final database to the placed design's bound of
-53% and failed at 53.003%, and commit 99092cc holds the final database to
-the specification's routed bound of 55% (section 10.1).
-
-K13d's folder was built by `make` in three runs with no step by hand
-(record K13): K13, `make gds` from an empty folder at commit 603abde; the
-tree stage of commit 9f45534 on a copy of K13's folder, with its global
-route; and `make gds` at commit ce0f4ef from the detailed route on, whose
-stage stamps equal those of 9f45534. K13 and K13b, built before the tree
-stage's change, failed the sign-off command's clock pin slew at TT (85
-pins over 60 ps, runs X29 and X30).
-
-On X32 (K14, equal to K13d):
-
-- Setup is +7.6 ps at func SS, from `est_tone[4]` into
-  `u_estimate_buffer.word_tone_q[4]`, and hold +9.8 ps at FF in both
-  modes, inside the determinant unit. Paths that touch an SRAM pin are
-  estimates, because the kit has a typical view only of
-  `fakeram_256x128`; the SRAM's setup and hold times carry the 10% of
-  margin that the specification budgets (section 12).
-- clk_core reads 265.1 to 306.5 ps with a skew of 41.4 ps at SS, with no
-  skew swap. It is within the design aims of 330 ps and 70 ps on the tree
-  stage's estimates (310.7 ps, 33.8 ps) and on the routed extraction
-  before the ECO (306.9 ps, 42.3 ps), at SS, TT and FF.
-- No clock pin is over 60 ps at TT (worst 50.9 ps, K13: 68.4 ps).
-- The worst signal slew is 301.8 ps at SS and 299.3 ps at FF, against 320
-  ps.
-- Bench, gate simulation, equivalence, rtl, crossings, routing, DRC, LVS,
-  IR drop and sdc pass.
-- `make views` and `make views-stack` passed on K13d (run V10). Every port
-  arc is within 3.5 ps. The stack meets setup and hold at SS and FF in
-  both modes, with the report hop at +53.7 ps of setup at SS (release
-  1.0.1 on K9: +46.9 ps).
-
-Release 1.0.1 (tag `v1.0.1`) is signed off on layout K9, which `make gds`
-built from an empty folder at commit 77aa69c in 4 h 38 min (record K9).
-`make signoff` on the same folder in the next session (run X26, commit
-03731dd) rebuilt no stage and ended in SIGNOFF PASS. Layout K11b, with the
-repairs after that release but the lane's first repair, passed sign-off in
-run X28 and was never released (Oldcastle-PMI Release Notes, section 1).
-Release 1.0 (tag `v1.0`) is not a full sign-off by the specification's
-definition: its layout K5 was built partly by hand (record K5;
-Oldcastle-PMI Release Notes, section 3).
+Release 1.0.1 (tag `v1.0.1`) is signed off on layout K9 (run X26), and
+stays the last release. Layout K13d, of commit ce0f4ef with the lane of
+commit 603abde, passed sign-off in runs X31 and X32 and is not a layout of
+the present RTL.
 
 The table below gives each target with the run that measured it.
 
 | Target                                   | Limit                     | Measured                         | Run  |
 |------------------------------------------|---------------------------|----------------------------------|------|
-| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +7.6 ps, no failing endpoint (`est_tone[4]` to `u_estimate_buffer.word_tone_q[4]`); shift mode +754.9 ps | X32 |
-| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.8 ps at FF in both modes (`determinant_unit/second_sum_re[83]` to a scan input of `g_operand[2].row_copy[11]`); +26.3 ps at SS, +17.1 ps at TT | X32 |
-| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,265 (LANES = 1)               | bench, X32 |
-| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X32 |
-| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X32 |
-| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 161,746 of 173,068 synthesized | X32  |
-| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 53.00%, die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | X32 |
-| SLVT share                               | at most 25%               | 1.04% by count, 2.03% by area (clock trees, gates and the ECO's swaps are SLVT) | X32 |
-| Middle band density                      | below 60%                 | 43.17%                           | X32  |
-| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 265.1 to 306.5 ps, skew 41.4 ps at SS; 216.4 to 249.3 ps, skew 33.0 ps at TT; 188.2 to 222.6 ps, skew 34.5 ps at FF; no skew swap | X32 |
-| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 206.9 to 224.8 ps at SS, 167.8 to 183.7 ps at TT, 147.7 to 163.0 ps at FF | X32 |
-| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none of 19,499 clock pins over 60 ps at TT in either mode, worst 50.9 ps at `u_selector/record_mask[41]`; port register skew 17.1 ps at SS against 47.1 ps | X32 |
-| Scan chains                              | 16, shift by simulation   | 16 chains, 19,483 flops, all shift (`make scan-sim`) | X32 |
-| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 178,968 nets | K13d; X32 |
-| DRC, LVS                                 | sign-off                  | pass, pass                       | X32  |
-| Static IR drop                           | at most 2% per rail       | 0.85% VDD, 0.84% VSS, fed at the 54 M7 pin shapes of each rail | X32 |
-| Power on the workload                    | reported                  | 123.9 mW at TT with the ten SRAMs at 3 mW each; cell leakage 1.59 mW at TT | X32 |
-| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner; worst slew 301.8 ps at SS (`place16783/A`) and 299.3 ps at FF | X32 |
+| Core clock at SS, 5% OCV, 28 ps setup    | 941 ps                    | +26.5 ps, no failing endpoint (`u_accumulator/half_q[18]` to the write data of `u_wide_sram`, an estimate on the SRAM's typical view); shift mode +752.7 ps | X35 |
+| Hold, every mode and corner              | 0 ps (flow aim 5 ps)      | +9.3 ps at FF in both modes (`u_accumulator/g_sum[11].sum[5]` to the write data of `u_sum_sram`, an estimate); +20.9 ps at SS, +14.4 ps at TT | X35 |
+| Throughput, report interval x lanes      | at most 70,144 cycles     | 54,391 (LANES = 1)               | bench, X35 |
+| Chain and ring hops                      | chain at most 3 clk_core cycles, ring exactly 3 clk_ring cycles | chain 2 cycles on 300 reports, ring 3 cycles on 317 frames (RTL) | `make hops`, X35 |
+| Running-sum update                       | one cycle (a lane adds into one sum on consecutive cycles) | 2,456 back-to-back adds of 4,520 all in the flushed sums (RTL); accumulator alone, adds 1 to 4 cycles apart all in the sums | `make hops`, X35 |
+| Cells (sign-off count, buffers and ties aside) | at most 340,000     | 130,325 of 140,045 synthesized   | X35  |
+| Utilization and outline                  | 53% +- 2, aspect 1.98 to 2.02, die at most 75,000 um2 | 47.62%, below the window (`make check-design` fails); die 194.13 x 386.10 um (74,954 um2), aspect 1.9889 | X35 |
+| SLVT share                               | at most 25%               | 1.08% by count (1,558 of 143,653 cells), 2.11% by area (clock trees, gates and the ECO's swaps are SLVT) | X35 |
+| Middle band density                      | below 60%                 | 42.04%                           | X35  |
+| Clock insertion delay and skew, clk_core | 350 ps, 80 ps at SS, TT, FF | 258.5 to 306.2 ps, skew 47.7 ps at SS; 210.8 to 249.6 ps, skew 38.9 ps at TT; 183.9 to 224.6 ps, skew 40.8 ps at FF; no skew swap | X35 |
+| Clock insertion delay and skew, clk_ring | 350 ps, 80 ps             | 173.9 to 182.4 ps at SS, 141.2 to 149.2 ps at TT, 124.5 to 132.4 ps at FF | X35 |
+| Clock pin slew, port registers           | 60 ps at TT (sign-off)    | none of 16,877 clock pins over 60 ps at TT in either mode, worst 48.0 ps at `u_covariance_unit/partial[0][31]`; port register skew 15.2 ps at SS against 47.1 ps | X35 |
+| Scan chains                              | 16, shift by simulation   | 16 chains, 16,851 flops, all shift (`make scan-sim`) | X35 |
+| Detailed routing                         | no violation              | 0 (ECO reroute); sign-off: 0 opens, shorts or rule violations on 145,210 nets | K17; X35 |
+| DRC, LVS                                 | sign-off                  | pass, pass                       | X35  |
+| Static IR drop                           | at most 2% per rail       | 0.90% VDD, 1.02% VSS, fed at the 54 M7 pin shapes of each rail | X35 |
+| Power on the workload                    | reported                  | 121.4 mW at TT, of which 59.9 mW in the ten SRAMs from their Liberty view (an estimate); cell leakage 1.54 mW at TT | X35 |
+| Electrical (slew, capacitance)           | sign-off                  | pass: slew and capacitance within Liberty's and the SDC's limits in both modes at every corner; worst slew 293.5 ps at SS and 301.9 ps at FF (`u_estimate_buffer.g_bank_sram[0].u_sram/_815_/B`) | X35 |
 
 Figures come from the runs listed in `runs/runs.rst` (records in `runs/`)
-and from `make bench` and `make hops`. `runs/signoff.csv` holds X32's
+and from `make bench` and `make hops`. `runs/signoff.csv` holds X35's
 figures, written by its `--record`.
 
 ### Own checks
 
 Each of these is a project script, seen to fail once on a bad input. The
 sign-off command makes none of them. The figures are from the final
-database and SPEF of K14, which equal K13d's, with each check run by `make
-signoff` after the sign-off command in run X32 at commit 99092cc, unless
-another run is named. Runs X31 and X31b gave the same figures on K13d's
-folder.
+database and SPEF of K17, with each check run by `make signoff` after the
+sign-off command in run X35 at commit e91fc25, unless another run is named.
 
 | Check                  | Result                                                         |
 |------------------------|----------------------------------------------------------------|
-| `make check-design`    | pass: utilization 53.00%, SLVT 1.04% by count (1,845 of 177,411; 2.03% by area), aspect 1.9889, middle band 43.17%; fails on the F4 layout of the old outline (utilization 46.91% outside 51% to 55%) |
-| `make check-clock`     | pass: clk_core 265.1 to 306.5 ps, skew 41.4 ps at SS; 216.4 to 249.3 ps, skew 33.0 ps at TT; 188.2 to 222.6 ps, skew 34.5 ps at FF; clk_ring 206.9 to 224.8 ps at SS (skew 17.9 ps), 167.8 to 183.7 ps at TT, 147.7 to 163.0 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
-| `make check-clock-aim` | pass: 276.9 to 310.7 ps, skew 33.8 ps at SS on the tree stage's estimates (TT 253.9 ps, 33.3 ps; FF 225.3 ps, 34.7 ps) and 264.5 to 306.9 ps, skew 42.3 ps routed before the ECO (TT 247.8 ps, 31.3 ps; FF 221.2 ps, 33.0 ps), within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS), on K6 (379.5 ps, 95.3 ps) and on K10's tree (334.8 ps at SS) |
-| `make check-timing`    | pass: setup +7.6 ps at func SS; hold +26.3, +17.1 and +9.8 ps in func and +36.8, +23.1 and +13.3 ps in shift at SS, TT and FF, no hold endpoint under 5 ps; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
-| `make check-floorplan` | pass on the final database with the routed bound of 55%: utilization 53.00%, 16 chains, 19,483 scan flops, middle band 42.7%. In X31, with the placed design's bound of 53%, it failed at 53.00%; it fails on the same database with its bound at 52.9% |
-| `make scan-sim`        | pass on the final netlist: 16 chains, 19,483 flops, 8,666 shifts of flush and pattern, no wrong or unknown bit |
-| `make stack-timing`    | pass with the final SPEF: report hop setup +57.4 ps at SS and hold +143.5 ps at FF; ring hop +4,502.5 and +74.8 ps; the 16 scan hops +9,493.4 and +65.1 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
-| `make views`           | pass on K13d (run V10): abstract, pin rules, and every port arc of the 12 Liberty views within 3.5 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
-| `make views-stack`     | pass on K13d (run V10): report hop setup +53.7 ps at SS and hold +160.8 ps at FF, ring hop +4,500.2 and +77.4 ps, 16 scan hops +9,494.4 and +66.9 ps; fails on K13 (V8) with the report hop at -32.3 ps of setup at SS, and at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
+| `make check-design`    | FAIL: utilization 47.62% outside 51% to 55%; SLVT 1.08% by count (1,558 of 143,653; 2.11% by area), aspect 1.9889, middle band 42.04% pass. It also fails on the F4 layout of the old outline (46.91%) |
+| `make check-clock`     | pass: clk_core 258.5 to 306.2 ps, skew 47.7 ps at SS; 210.8 to 249.6 ps, skew 38.9 ps at TT; 183.9 to 224.6 ps, skew 40.8 ps at FF; clk_ring 173.9 to 182.4 ps at SS (skew 8.5 ps), 141.2 to 149.2 ps at TT, 124.5 to 132.4 ps at FF. K2, before the clock ECO, missed the skew limit at SS with 86.7 ps |
+| `make check-clock-aim` | pass: 269.6 to 308.0 ps, skew 38.4 ps at SS on the tree stage's estimates (TT 253.0 ps, 38.4 ps; FF 225.5 ps, 39.7 ps) and 258.6 to 305.9 ps, skew 47.3 ps routed before the ECO (TT 249.9 ps, 39.5 ps; FF 224.9 ps, 41.6 ps), within 330 ps and 70 ps; fails on K8a (358.9 ps, skew 95.6 ps at SS), on K6 (379.5 ps, 95.3 ps) and on K10's tree (334.8 ps at SS) |
+| `make check-timing`    | pass: setup +26.5 ps at func SS; hold +20.9, +14.4 and +9.3 ps in func and +34.8, +22.3 and +9.9 ps in shift at SS, TT and FF, no hold endpoint under 5 ps; fails on K5 with +2.0 ps (func FF, from `scan_in[2]`) and +0.8 ps (shift FF, from `rpt_out_ready`) |
+| `make check-floorplan` | pass on the final database with the routed bound of 55%: utilization 47.62%, 16 chains, 16,851 scan flops, middle band 41.6%. In X31, with the placed design's bound of 53%, it failed on K13d at 53.00% |
+| `make scan-sim`        | pass on the final netlist: 16 chains, 16,851 flops, 8,316 shifts of flush and pattern, no wrong or unknown bit |
+| `make stack-timing`    | pass with the final SPEF: report hop setup +153.5 ps at SS and hold +153.2 ps at FF; ring hop +4,535.1 and +106.7 ps; the 16 scan hops +9,509.8 and +85.3 ps. Each joined net carries only the driving instance's wire (F1: report hop setup -107.6 ps) |
+| `make views`           | pass on K17 (run V11): abstract, pin rules, and every port arc of the 12 Liberty views within 2.7 ps of the block's own timing (limit 5 ps); fails on an abstract without its M7 obstruction, on a moved pin (run V1), and on a view SDC that holds `set_driving_cell` (V2) |
+| `make views-stack`     | pass on K17 (run V11): report hop setup +151.1 ps at SS and hold +154.8 ps at FF, ring hop +4,531.7 and +110.0 ps, 16 scan hops +9,507.6 and +87.0 ps; fails on K13 (V8) with the report hop at -32.3 ps of setup at SS, and at -69.9 ps on a copy of the FF early view with one input's hold raised by 200 ps (V2) |
 | `make fourstate`       | pass on the RTL as written and on the front-end elaboration: 2,003 core and 379 ring samples, none unknown, each output checked from the edge that the interface specification (section 9) gives after the reset falls; fails with 2,001 unknown samples on a copy whose `ready_port_q` has no reset. The elaboration's run also prints 17 assertion failures at the first two edges, which the check does not judge (see the known weaknesses) |
-| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven, on the RTL of releases 1.0 and 1.0.1. The repairs of commits 37b1924, acd6fea, 354ad7e and 603abde change outputs on purpose, so the check does not apply across them, and it has not been run on a later pair |
+| `make equivalence`     | pass with `GOLD_REV=3fb6003`, the RTL before the rewrite for Icarus: 4,314 ports and cut points, 94,071 signals proven, on the RTL of releases 1.0 and 1.0.1. The repairs of commits 37b1924, acd6fea, 354ad7e, 603abde and c814480 change outputs on purpose, so the check does not apply across them. Run X36 on commit e91fc25 against dc48a89 (`GOLD_REV=dc48a89`), whose back end e91fc25 rewrites with the same outputs, fails with 48 signals unproven (see the known weaknesses) |
 | `make hops`            | pass on the RTL as written: chain hop 2 cycles (300 reports), ring hop 3 cycles (317 frames), 43 reads in the cycle after their write return the new value, every sum of SRAMs 8 and 9 equal to the sum of the lane results; fails with the ring output registered once more (4 cycles), the report output registered twice more (4 cycles), the sum bypass removed, or the sums written a cycle late (accumulator bench only) |
-| `make slew` (flow stage) | on K13d: 1 driver swap at SS, none at FF, worst slew left 301.8 ps at SS; its port step swapped 26 cells and raised the two report port slacks at SS from 106.4 and 14.2 ps to 162.3 and 49.0 ps, hold through the 27 swapped cells at least 16.2 ps at FF; fails with its threshold list emptied (2 pins above 320 ps on K11) and with its hold floor at 50 ps |
-| `make check-model`     | pass on the model of commit 603abde: the flat rank-one channel at 36 dB chooses h 0 and the four channels of the lane's repair choose h 83, 80, 82 and 0, each the floating point best; on 10 channels of each of six classes at each of 10 to 40 dB (420), no choice loses over a quarter bit where release 1.0.1 lost no more, no rank-one channel takes a higher rank at over a quarter bit, no layer of a rank-one or K = 20 dB channel at 25 to 40 dB lies over 24 LSB above MMSE (worst 14.5 LSB), and no layer of a hypothesis whose D is replaced lies over 1 LSB above it (4,281 layers); MI within 1 LSB for Gram diagonals of at least 1,024 LSB (worst 0.57 LSB, 3.58 LSB without the bound). On the lane of commit 6984d43, behind a shim of the new model calls, the four channels and the first two class checks fail (18 of 420 lose more, up to 1.98 bits); on release 1.0.1's arithmetic the flat channel, the rank-one channel, the rank-one class and the 24 LSB check fail (h 87; 9 of 70 channels, up to 6.30 bits; 254.3 LSB). The same draws at full size, 1,000 channels a class and SNR (`make model-draws`, run N1), fail two checks, listed under the known weaknesses. Two more channels, a Rician (K = 20 dB) channel at 30 dB and a correlated (rho 0.9) channel at 40 dB, print MISS as listed misses of the lane: it chooses h 82 where h 43 is best (1.23 bits less) and h 65 where h 89 is best (2.69 bits less). A listed miss that passes fails the check, which a listed passing case showed |
-| `make unit`            | pass on the RTL of commit 603abde: the datapath bench bit-exact on 3,000 hypotheses, of which 2,452 keep D, 16 replace it, 532 replace it by 0 or less, 279 of these by a used minor of 0 (the vectors fail to build unless each is reached); the periphery bench's status check after 100-cycle ring resets at eight points of the handshake (fails at five on release 1.0.1, with counts 506 core cycles old); the selector bench on an empty mask from power-up values 0, 95, 96, 100 and 127 of `best_index_q` (fails at 96, 100 and 127 on release 1.0.1, SRAM 8 read at 228 to 231) |
+| `make slew` (flow stage) | on K17: no driver swap at SS or FF, worst slew 293.5 ps at SS; its port step swapped 15 cells and raised the two report port slacks at SS from 185.0 and 21.9 ps to 239.9 and 64.5 ps; its setup step found no endpoint under +5 ps and swapped nothing (on K16's database it took -4.1 to +4.6 ps in 38 swaps); hold through the 15 swapped cells at least 17.1 ps at FF; fails with its threshold list emptied (2 pins above 320 ps on K11) and with its hold floor at 50 ps |
+| `make check-model`     | pass on the model of commit e91fc25 (36 and 6 checks): the flat rank-one channel at 36 dB and a rank-one channel at 39.3 dB choose h 0, and the strong beam, the two correlated channels and the two channels of the `high_snr` case choose the floating point best or one of equal capacity, each within 0.00 bits; on 10 channels of each of six classes at each of 10 to 40 dB (420), no choice loses over a quarter bit where release 1.0.1 lost no more, none takes a higher rank at that cost, and no layer lies over 24 LSB above MMSE (worst 6.2 LSB); MI within 1 LSB for Gram diagonals of at least 1,024 LSB (worst 0.58 LSB, 3.58 LSB without the bound). The first two channels fail on release 1.0.1's arithmetic (h 87, 6.14 bits; h 58, 0.92 bits), and the two `high_snr` channels fail on the lane of commit 603abde (h 82, 1.23 bits; h 65, 2.69 bits). The same draws at full size, 1,000 channels a class and SNR (`make model-draws`, run N3 at commit c814480), pass every class check, worst layer 7.4 LSB above MMSE |
+| `make unit`            | pass on the RTL of commit e91fc25: the datapath bench bit-exact on 3,000 hypotheses (6,513 layers), whose vectors reach 302 determinants of 0 or less, 321 and 253 void first and second steps, exact ties of both steps with even and odd quotients (163, 178, 95, 58), 12,129 rounded and 2 scaled-up steps (the vectors fail to build unless each is reached); the periphery bench's status check after 100-cycle ring resets at eight points of the handshake (fails at five on release 1.0.1, with counts 506 core cycles old); the selector bench on an empty mask from power-up values 0, 95, 96, 100 and 127 of `best_index_q` (fails at 96, 100 and 127 on release 1.0.1, SRAM 8 read at 228 to 231) |
 
 ### Hand-off views
 
@@ -151,11 +100,10 @@ folder.
 of each mode and a late and early Liberty model for each mode and corner
 from the final database, each model in a session with one corner loaded
 and from an SDC without its driving cell. `make views-stack` times two
-abutted instances on them. Run V10 wrote and checked them on layout K13d
-with `make views VIEWS_JOBS=3` and `make views-stack`, beside sign-off run
-X31 (record K13, section 9). Run V5 did so on release build K9 (record K9),
-and run V4 on the K5 layout of release 1.0 (record K5). Oldcastle-PMI
-Integration gives the pins, budgets, insertion delays and hop slacks that
+abutted instances on them. Run V11 wrote and checked them on layout K17
+with `make views VIEWS_JOBS=2` and `make views-stack`, beside sign-off run
+X35 (record K16, section 5). Run V5 did so on release build K9 (record K9).
+Oldcastle-PMI Integration gives the pins, budgets, insertion delays and hop slacks that
 the top level needs. Sign-off was not run on the views.
 
 ### RTL freeze
@@ -174,8 +122,10 @@ test that calls for it:
 | Commit  | Change                                                   | Reason                                  |
 |---------|----------------------------------------------------------|-----------------------------------------|
 | 3fb6003 | estimate word registers load whenever the port is ready  | X15: `est_valid` to `word_data_q`, -49.3 ps at func SS |
-| 37b1924, 354ad7e, 603abde | lane: where the estimate W of D's rounding error exceeds D / 2, D is replaced by D less that estimate, and a D' of 0 or less or a used minor of 0 gives MI 0 on every layer (354ad7e removed 37b1924's loading floor and D-under-64 rule) | flat rank-one channel at 36 dB reported as rank 4; 37b1924's rules dropped the best hypothesis of ill-conditioned channels and still chose rank 2 on a rank-one channel at 39.3 dB (`make check-model`, case `high_snr`) |
+| 37b1924, 354ad7e, 603abde | lane: rules on the rounding error of its 16-bit determinant D, replaced by the elimination of c814480 | flat rank-one channel at 36 dB reported as rank 4 (`make check-model`, case `high_snr`) |
 | acd6fea | status crossing: first request after a ring reset not copied; selector: SRAM 8 reads and member compares need a taken candidate | STATUS 450 core cycles old after a ring reset; `sum_read_in_range` fired on an empty mask (`make unit`) |
+| c814480, dc48a89 | lane: each layer's Schur complement by division-free elimination on 20-bit entries, in place of the 16-bit minors and determinant (specification, sections 3.6 to 3.8); dc48a89 restructures its scaling, product trees and back-end selects with the same outputs | lane of 603abde chose h 82 for h 43 (1.23 bits less) and h 65 for h 89 (2.69 bits less) at 30 and 40 dB (`make check-model`, case `high_snr`); placement K15 of c814480, -156.2 ps at SS in the scaling |
+| e91fc25 | lane back end: each half's registers written by constant index, same outputs | sign-off run X34: 44 registers of `lane_backend` unmatched in the netlist (check `rtl`) |
 
 The earlier freeze at commit 84cc827 (run F1) set an outline of 200.93 x
 402.03 um that was never built. The changes after it (commits a59691a,
@@ -219,7 +169,7 @@ Icarus Verilog and Python 3. Only the ASAP7 kit of the platform is used.
 | `make cts`              | clock gates at their registers, clock trees, SRAM clock buffers, scan chains by clock group, and hold repair |
 | `make grt`, `make route`| global and detailed routing, filler                             |
 | `make eco`              | ECO on the routed database: extraction, threshold swaps for setup, clock gates moved to their registers or copied, and where gates moved or slew, capacitance or hold misses remain, buffers and a reroute; then on a second extraction, threshold swaps for clock skew and for hold in both modes |
-| `make slew`             | slew misses on the routed ECO database at SS alone, by driver threshold swaps above 310 ps; the report hop's two port paths at SS alone, by threshold swaps while their slacks sum to under 210 ps; slew misses at FF alone; then hold at FF alone through each swapped cell (at least 5 ps) |
+| `make slew`             | slew misses on the routed ECO database at SS alone, by driver threshold swaps above 310 ps; the report hop's two port paths at SS alone, by threshold swaps while their slacks sum to under 210 ps; every cell on a path under +5 ps of setup at SS, by a swap to the next faster threshold; slew misses at FF alone; then hold at FF alone through each swapped cell (at least 5 ps) |
 | `make final`, `make gds`| final database, DEF, netlist and SPEF; KLayout stream           |
 | `make early`            | `signoff run --early` on the placed database                    |
 | `make check-floorplan`  | floorplan and scan rules (placed database unless `CHECK_FLOORPLAN_DB` names another) |
@@ -243,23 +193,24 @@ its own database and reruns only when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Mutants that survive the testbench without a proof (the mutants check at
-  commit adac4ab, run with `--only` on the repaired RTL: 28 of 30 and 16 of
-  20 caught; sign-off run X26 at commit 03731dd left the same kinds and the
-  selector's wide compare stuck at 1, run X28 at commit 73e6484 the
-  same kinds without it, and runs X29, X30 and X31 at commits 8d45164,
-  056d663 and ce0f4ef the same kinds and the D mantissa's sticky bit
-  below): a bit of a Gram output register
-  inverted (`lane_gram.sv`, line 816), a select copy of the Gram loading
-  inverted (`lane_gram.sv`, line 238), the settle count of the status
-  transfer skipped (`status_crossing.sv`, line 36), and the reset term of
+- Mutants that survive the testbench without a proof (sign-off run X35 at
+  commit e91fc25: 26 of 30 and 16 of 20 caught): a bit of a Gram output
+  register inverted (`lane_gram.sv`, line 816), a select copy of the Gram
+  loading inverted (`lane_gram.sv`, line 238), the settle count of the
+  status transfer skipped (`status_crossing.sv`, line 36), the reset term of
   the lane and selector clock-gate enables stuck at 0 (`pmi.sv` line 227,
-  and twice `selector.sv` line 54). The inverted Gram register flips its bit on every
+  and twice `selector.sv` line 54), and two in the elimination: one bit of
+  the leading-one search's first level inverted in a first-step control
+  (`lane_scale_control.sv`, line 35) and bit 3 of a scaled entry's first
+  shift stage stuck at 0 (`lane_eliminate.sv`, line 118). The datapath unit
+  bench fails on the last one applied to every scaled entry (83 of 6,513
+  layers differ from the model). Bit 7 of the first
+  search level inverted in every control passes that bench's 3,000
+  hypotheses, and no proof shows whether a leading one that low is reached.
+  The inverted Gram register flips its bit on every
   cycle that it is not loaded, and it is read an even number of cycles
   after each load, so it reads correctly. The mutated load select still
-  loads its register in the one cycle that is read. The extra wide
-  compares only meet sums that never exceed the best allowed one, because
-  every flush clears the sums of the hypotheses that the mask leaves out.
+  loads its register in the one cycle that is read.
   The skipped settle count only shortens the time between status
   transfers, which stays inside the 128-cycle bound, so it is a crossing
   fault that no zero-delay simulation shows. The reset terms change
@@ -322,10 +273,6 @@ its own database and reruns only when the content of its inputs changes.
   unit and `carry_save_sum` therefore build their final adders from
   carry-select blocks whose block carries are kept from ABC (commits
   1475b11, 12f3068 and eb88aed).
-- The determinant's carry-save registers and operand copies (commit
-  db3fc7f) raised the testbench's run time from under 40 s to 64 s in all
-  (run X14), above the 20 s that the requirements ask for, which also slows
-  the mutant and gate-simulation checks.
 - Synthesis with the platform's ABC area script (run S11) meets 941 ps on
   ideal clocks but costs 60,000 more cells, and placed no better than S10
   before repair (-512 ps WNS, -225,269 ps TNS), so the flow keeps ABC's
@@ -361,7 +308,7 @@ its own database and reruns only when the content of its inputs changes.
 - `make fourstate`'s run of the front-end elaboration prints 17 failures
   of 10 RTL assertions (sequencer, estimate buffer, accumulator, selector
   and top) at the first two clock edges, 3.3 and 4.2 ns, before the reset
-  synchronizers assert (runs X26, X28 and X31, and an earlier run on `main`): the
+  synchronizers assert (runs X26, X28, X31 and X35): the
   elaboration turns processes into multiplexers, so an unknown select gives
   an unknown assertion condition. The check judges only the control
   outputs, so these messages neither fail it nor are counted.
@@ -385,12 +332,13 @@ its own database and reruns only when the content of its inputs changes.
   crossing wire took 25.9 fF against K11b's 10.7 fF; the slew stage now
   swaps the port paths to faster thresholds until the block's two port
   slacks sum to 210 ps, which gave +58.7 ps on K13b (run V9) and +53.7 ps
-  on K13d (run V10), 4.6 ps under the sum less 153 ps. The aim
-  rests on the sum less 153 ps that both layouts showed, not on a timing
+  on K13d (run V10), 4.6 ps under the sum less 153 ps. On K17 the port
+  slacks sum to 304.4 ps and the hop reads +151.1 ps (run V11). The aim
+  rests on the sum less 153 ps that these layouts showed, not on a timing
   of the hop inside the flow. Other port registers have no such bound.
-- The worst clock pin slew at TT on K13d is 50.9 ps against the sign-off
-  limit of 60 ps (`u_selector/record_mask[41]`, run X31; K11b: 54.8 ps, K9:
-  58.8 ps). K13 and K13b, whose trees drove these registers from a BUFx4f
+- The worst clock pin slew at TT on K17 is 48.0 ps against the sign-off
+  limit of 60 ps (`u_covariance_unit/partial[0][31]`, run X35; K13d: 50.9
+  ps, K11b: 54.8 ps, K9: 58.8 ps). K13 and K13b, whose trees drove these registers from a BUFx4f
   delay buffer, read 68.4 ps with 85 pins over the limit (runs X29 and
   X30). The tree stage has no aim below the limit, and its estimates read
   6.1 ps under the routed slew at the worst pin of K13d (44.8 ps).
@@ -420,9 +368,18 @@ its own database and reruns only when the content of its inputs changes.
   after routing, so such a net costs the ECO a reroute. The slew stage
   after the ECO mends misses by threshold swaps only, which keep the
   wires: on K13d it swapped the driver of
-  `u_covariance_unit/place10290/A` (313.9 ps at SS), and the worst slew
-  left is 301.8 ps at SS (run X31). The ECO's `ECO tie` log line counts
+  `u_covariance_unit/place10290/A` (313.9 ps at SS). On K17 no pin was
+  above 310 ps, and the worst slew is 293.5 ps at SS (run X35). The ECO's `ECO tie` log line counts
   the tie cell's own output among the net's loads.
+- Commit e91fc25 writes the back end's z mantissa and exponent step of
+  each half by a constant index, where dc48a89 chose the half by a
+  variable. The old and new writes differ only when `stage[23]` and
+  `stage[24]` are set together, which the lane's issue of one hypothesis
+  every four cycles excludes, so the equivalence check against dc48a89
+  leaves those 48 register inputs unproven (run X36). No assertion or proof
+  covers that exclusion. The datapath bench gives the same outputs on both
+  commits, and sign-off's rtl check of X35 matched every register but left
+  27 of the determinant's compare points to 20,000 random cycles.
 - The saturation of a scaled entry at 2^19 - 1 (specification, sections 3.6
   and 3.7) changes no MI on any input tried: an implementation of sections
   3.1 to 3.8 written from the text alone matched the model on 160,000
